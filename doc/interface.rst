@@ -1,0 +1,514 @@
+Interface specification
+=======================
+
+The kink finder ``kdf`` takes beam-tracker segments (upstream of the decay
+volume) and spectrometer segments (downstream), both transported to the
+reference plane at the centre of the volume, and tests every upstream and
+downstream pair of one event window. Pairs that pass the geometry cuts are
+sent out as 64-bit trigger primitives. This document gives everything that is
+seen at the ports and registers, fully enough to verify the block from it.
+
+Clocks and ports
+----------------
+
+The main clock ``clk`` runs at 137.5 MHz (7.27 ns). The register ring runs on
+``ring_clk`` at 20 MHz, asynchronous to ``clk``. Every port is sampled or
+driven at the rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - main reset, active low
+   * - ``bt_valid``, ``bt_ready``, ``bt_last``, ``bt_data``
+     - in, out, in, in
+     - 1, 1, 1, 88
+     - ``clk``
+     - beam-tracker segment port
+   * - ``sp_valid``, ``sp_ready``, ``sp_last``, ``sp_data``
+     - in, out, in, in
+     - 1, 1, 1, 88
+     - ``clk``
+     - spectrometer segment port
+   * - ``tp_valid``, ``tp_ready``, ``tp_data``
+     - out, in, out
+     - 1, 1, 64
+     - ``clk``
+     - trigger primitive port
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - ``ring_clk``
+     - ring words from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - ``ring_clk``
+     - ring words to the next node
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - static in mission mode
+     - scan shift enable and test mode, both 0 in mission mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - ``clk`` or ``ring_clk``
+     - scan chains; ``scan_out`` is 0 until the chains are stitched
+
+Every output is driven from a flip-flop and every input except ``tp_ready``
+goes straight into a flip-flop.
+
+Segment ports
+-------------
+
+``bt_*`` and ``sp_*`` follow the same rules. A beat is transferred at a rising
+edge of ``clk`` where both valid and ready are high. While valid is high and
+ready is low, the sender must hold the beat. Ready may rise or fall at any
+time and never depends combinationally on valid.
+
+.. list-table:: Segment word (``bt_data`` and ``sp_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+     - unit
+   * - 87:80
+     - ``tag``
+     - unsigned
+     - event number modulo 256
+   * - 79:64
+     - ``p``
+     - unsigned
+     - 10 MeV/c
+   * - 63:48
+     - ``ty``
+     - signed
+     - 10 µrad
+   * - 47:32
+     - ``tx``
+     - signed
+     - 10 µrad
+   * - 31:16
+     - ``y``
+     - signed
+     - 0.1 mm
+   * - 15:0
+     - ``x``
+     - signed
+     - 0.1 mm
+
+Positions and slopes are those at the reference plane. A beat with ``p`` = 0
+is a marker. It carries no segment and is not stored, because no measured
+track has zero momentum.
+
+A window is the sequence of beats up to and including a beat with last = 1.
+Its tag is the tag of its first beat, and the tags of later beats are
+ignored. Segments are numbered from 0 in the order they arrive, markers not
+counted. A window holds at most 256 segments. The 257th and later segments of
+a window are dropped and each is counted in the side's segment-drop counter.
+A window made of markers alone is an empty window.
+
+Tags of one side increase by 1 to 64 from window to window, modulo 256. A side
+with no segments in an event may send nothing for it, but it must send at
+least one beat every 64 events, a marker with last = 1 where it has no
+segment. The pairing below compares tags by their signed difference modulo
+256, which is only correct while the two sides' oldest windows are less than
+128 events apart. The 64-event rule keeps them within that range.
+
+Pairing and order
+-----------------
+
+Each side buffers up to two complete windows. The block compares the oldest
+complete window of each side as soon as both exist. With tags ``tu``
+(upstream) and ``td`` (downstream), let ``d`` = ``tu`` − ``td`` modulo 256,
+read as a signed 8-bit number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d``
+     - outcome
+   * - 0
+     - the windows are paired and every pair is tested; ``WINDOWS_PAIRED`` counts it
+   * - negative
+     - the upstream window has no partner and is discarded whole; ``BT_WIN_DISCARDED`` counts it
+   * - positive
+     - the downstream window has no partner and is discarded whole; ``SP_WIN_DISCARDED`` counts it
+
+A discarded window frees its buffer, and the comparison is repeated with that
+side's next window. Paired windows in which either side is empty produce no
+primitives.
+
+With L lanes (``LANES``, 2 in this block), a paired window of U upstream and D
+downstream segments is tested in ceil(U/L) passes. Pass k tests upstream
+segments kL to kL + L − 1 against downstream segments 0 to D − 1. Primitives
+leave the block in this order: windows in pairing order, passes in order,
+downstream segments in order, and, for one downstream segment, upstream
+segments in increasing number.
+
+Geometry cut
+------------
+
+All arithmetic below is exact integer arithmetic on the fields above, with
+floor division and no rounding that the formulas do not state. For an
+upstream segment u and a downstream segment d of one window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - definition
+     - range
+   * - ``dx``, ``dy``
+     - x_d − x_u, y_d − y_u
+     - 17-bit signed
+   * - ``dtx``, ``dty``
+     - tx_d − tx_u, ty_d − ty_u
+     - 17-bit signed
+   * - ``C``
+     - dx·dty − dy·dtx
+     - 35-bit signed
+   * - ``S``
+     - dtx² + dty²
+     - 34-bit unsigned
+   * - ``N``
+     - −(dx·dtx + dy·dty)
+     - 35-bit signed
+   * - ``Cc``
+     - min(\|C\|, 2²⁵ − 1)
+     - 25-bit unsigned
+
+The distance of closest approach is \|C\|/√S in units of 0.1 mm, the vertex
+position is N/S in units of 10 m from the reference plane, and the kink angle
+is √S in units of 10 µrad. The pair passes when all of these hold:
+
+- Cc² < ``DCA2``·S
+- ``ZMIN``·S < 1024·N < ``ZMAX``·S (``ZMIN`` and ``ZMAX`` signed)
+- ``TH2MIN`` < S < ``TH2MAX``
+
+``Cc`` replaces \|C\| without changing the outcome, because any \|C\| of
+2²⁵ or more fails the first cut for every ``DCA2`` and S. A passing pair has
+S < 2²⁸, Cc < 2²² and \|N\| < 2³¹.
+
+Trigger primitive
+-----------------
+
+For a passing pair, with s = S, c = Cc and n = N:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - definition
+   * - r
+     - floor(√s), from 1 to 2¹⁴ − 1
+   * - zmag
+     - min(floor(\|n\|·64/s), 2047)
+   * - q1
+     - min(floor(p_d·4096/p_u), 65535), or 65535 if p_u = 0
+   * - q2
+     - min(floor(p_u·4096/p_d), 65535), or 65535 if p_d = 0
+   * - t1
+     - floor(``MK2``·(4096 − q1)/4096)
+   * - t2(h)
+     - floor(``MH2``·(4096 − q2)/4096), with ``MH2`` = ``MPI2`` or ``MMU2``
+   * - t3
+     - floor(p_u·p_d·s/2³⁰)
+   * - m2(h)
+     - t1 + t2(h) − t3
+
+The missing mass squared is m2(h) in units of 2³⁰·10⁻¹⁴ GeV²/c⁴ (about
+1.074·10⁻⁵), from the small-angle form
+m_K²(1 − p_d/p_u) + m_h²(1 − p_u/p_d) − p_u·p_d·θ². Floor division rounds
+towards minus infinity.
+
+.. list-table:: Trigger primitive (``tp_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+     - unit
+   * - 63:56
+     - ``tag``
+     - the window's tag
+     -
+   * - 55:44
+     - ``z``
+     - zmag, negated if n < 0 (signed)
+     - 10 m/64
+   * - 43:36
+     - ``dca``
+     - min(floor(c/r), 255)
+     - 0.1 mm
+   * - 35:24
+     - ``theta``
+     - floor(r/4)
+     - 40 µrad
+   * - 23:12
+     - ``m2pi``
+     - clamp(floor(m2(π)/16), −2048, 2047) (signed)
+     - 16 units of m2
+   * - 11:0
+     - ``m2mu``
+     - clamp(floor(m2(µ)/16), −2048, 2047) (signed)
+     - 16 units of m2
+
+Every pair of a window is cut and finished with one set of constants, the set
+that was active when the window's first pair was tested.
+
+Trigger primitive port
+----------------------
+
+``tp_valid`` and ``tp_data`` come from flip-flops. A primitive is transferred
+at a rising edge where ``tp_valid`` and ``tp_ready`` are both high. Once
+``tp_valid`` is high it stays high, with ``tp_data`` unchanged, until the
+transfer. ``tp_ready`` may change in any cycle. Every primitive is sent
+exactly once and in the order above. No primitive is dropped while
+``tp_ready`` is low: the block stops accepting segments once its buffers are
+full.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - pairs tested per cycle
+     - L (2), 275 million per second at 137.5 MHz
+   * - cycles of a paired window
+     - ceil(U/L) passes of max(D, L) cycles
+   * - downstream read to candidate FIFO write
+     - 10 cycles, 12 at most for every pair
+   * - candidate to primitive
+     - at most 16 cycles a candidate while the output FIFO has room
+   * - buffered candidates and primitives
+     - 256 each
+
+Register ring
+-------------
+
+The ring carries 32-bit words from node to node, one word a ``ring_clk``
+cycle and without backpressure. The block registers each word at
+``ring_in_*`` and drives it, changed or not, at ``ring_out_*`` one cycle
+later: a word sampled at rising edge k is driven from edge k + 1. Words keep
+their order. A cycle with ``ring_in_valid`` low gives a cycle with
+``ring_out_valid`` low.
+
+.. list-table:: Ring word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31
+     - ``write``
+     - 1 for a write, 0 for a read
+   * - 30
+     - ``done``
+     - set by the node that carried out the access
+   * - 29:24
+     - ``node``
+     - node address; this block is node 0x2B
+   * - 23:16
+     - ``addr``
+     - register address
+   * - 15:0
+     - ``data``
+     - write data, or read data once done is set
+
+The block carries out a word whose ``node`` is 0x2B, whose ``done`` is 0 and
+whose ``addr`` is in the map below. A write updates the register and is
+forwarded with done set. A read is forwarded with done set and with ``data``
+replaced by the register's value. A write to a read-only register only sets
+done. Every other word is forwarded unchanged, so a word that comes back with
+done clear was not carried out. A read sees every write that reached the
+block before it. Unused register bits read 0.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - description
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x4B44
+     - block identifier
+   * - 0x01
+     - ``CONTROL``
+     - R/W
+     - 0
+     - write: bit 0 ``APPLY``, bit 1 ``SNAPSHOT`` (commands); read: bit 0 apply busy, bit 1 snapshot busy
+   * - 0x04
+     - ``DCA2``
+     - R/W
+     - 400
+     - squared distance cut, (0.1 mm)²
+   * - 0x05
+     - ``ZMIN``
+     - R/W
+     - −4096
+     - lower vertex cut, signed, 10 m/1024
+   * - 0x06
+     - ``ZMAX``
+     - R/W
+     - 4096
+     - upper vertex cut, signed, 10 m/1024
+   * - 0x07, 0x08
+     - ``TH2MIN_LO``, ``TH2MIN_HI``
+     - R/W
+     - 10000
+     - lower angle cut, bits 15:0 and 27:16, (10 µrad)²
+   * - 0x09, 0x0A
+     - ``TH2MAX_LO``, ``TH2MAX_HI``
+     - R/W
+     - 4000000
+     - upper angle cut, bits 15:0 and 27:16, (10 µrad)²
+   * - 0x0B
+     - ``MK2``
+     - R/W
+     - 22698
+     - parent mass squared, units of m2
+   * - 0x0C
+     - ``MPI2``
+     - R/W
+     - 1814
+     - pion mass squared
+   * - 0x0D
+     - ``MMU2``
+     - R/W
+     - 1040
+     - muon mass squared
+   * - 0x10
+     - ``BT_WIN_DISCARDED``
+     - R
+     - 0
+     - beam-tracker windows without partner
+   * - 0x11
+     - ``SP_WIN_DISCARDED``
+     - R
+     - 0
+     - spectrometer windows without partner
+   * - 0x12
+     - ``BT_SEG_DROPPED``
+     - R
+     - 0
+     - beam-tracker segments past the 256th of a window
+   * - 0x13
+     - ``SP_SEG_DROPPED``
+     - R
+     - 0
+     - spectrometer segments past the 256th of a window
+   * - 0x14
+     - ``WINDOWS_PAIRED``
+     - R
+     - 0
+     - windows paired by tag
+   * - 0x15
+     - ``PRIMITIVES_SENT``
+     - R
+     - 0
+     - primitives transferred at ``tp_*``
+
+Registers 0x04 to 0x0D are the editable set. They act on the data path only
+through an apply. Registers 0x10 to 0x15 show the main domain's counters as
+they were at the last completed snapshot. The counters count from 0 after a
+main reset. The four discard and drop counters stop at 0xFFFF, and the other
+two wrap modulo 2¹⁶.
+
+Apply
+-----
+
+Writing ``CONTROL`` with bit 0 set, while apply busy is clear, starts an
+apply. The editable set is copied into a holding set in the ring domain,
+apply busy is set, and a request goes to the main domain. The holding set is
+not changed again until the next apply starts, so writes to the editable set
+while apply busy is set are kept but do not reach this apply. A write with bit
+0 set while apply busy is set is carried out as a write with no command.
+
+The main domain keeps two banks of constants, the active one and the idle
+one. It copies the holding set into the idle bank once no issued pair and no
+queued candidate still uses that bank. It then acknowledges, and apply busy
+clears after the four-phase handshake completes. The copied bank becomes
+active at the first pair of the next paired window that tests pairs. Until
+then the previous constants stay in use, and a second apply before that
+point overwrites the idle bank again, so the last one wins. Apply busy can
+stay set for as long as queued candidates keep the idle bank in use, for
+example while ``tp_ready`` is low.
+
+Snapshot
+--------
+
+Writing ``CONTROL`` with bit 1 set, while snapshot busy is clear, starts a
+snapshot: the main domain copies its six counters into a main-side holding
+set, and the ring domain copies that into registers 0x10 to 0x15 before
+snapshot busy clears. The six values are taken at one ``clk`` edge. A write
+with bit 1 set while snapshot busy is set has no command effect. Bits 0 and 1
+may be set in one write.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously to its own
+clock, two cycles after its pin rises.
+
+A main reset alone (``rst_n`` low while the ring runs) empties both sides'
+buffers, the pipeline and both FIFOs, clears the counters and marks both banks
+empty. ``bt_ready``, ``sp_ready`` and ``tp_valid`` are low during the reset. A
+transfer in progress at ``tp_*`` is lost. After the release the main domain
+requests a reload from the ring. The ring answers by sending its holding set,
+which is the set of the last apply, or the defaults if no apply has completed
+since the last ring reset. The editable set is not copied for a reload. The
+reloaded bank becomes active at once. ``bt_ready`` and ``sp_ready`` stay low
+until the reload is complete, within 40 ``clk`` cycles and 10 ``ring_clk``
+cycles of the release. A beat offered in the first cycle after the release
+waits for ready.
+
+A ring reset alone (``ring_rst_n`` low while the main domain runs) returns the
+editable set, the holding set and the snapshot registers to their defaults,
+clears both busy bits and holds ``ring_out_valid`` low. Words arriving during
+the reset are lost. The main domain keeps both banks and goes on processing.
+An apply in progress is cancelled unless the main domain has already
+acknowledged it, and a cancelled apply leaves the active and idle constants as
+they were. A word arriving in the first three ``ring_clk`` cycles after
+``ring_rst_n`` rises is not guaranteed to be carried out or forwarded. From
+the fourth cycle on, every word is.
+
+Test mode
+---------
+
+With ``test_mode`` high, each reset reaches the flip-flops straight from its
+pin, bypassing the synchronizer, so that a scan shift never resets a domain
+from inside. With ``scan_en`` high every memory is disabled. Both inputs are 0
+in mission mode. The chains are listed in the design plan.

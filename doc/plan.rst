@@ -1,0 +1,175 @@
+Design plan
+===========
+
+The block ``kdf`` is hardened flat as one level in IHP SG13G2. It is built
+around one stream: a downstream segment leaves a buffer macro every cycle,
+is sent to every geometry lane, meets the upstream segment that each lane
+holds, and the pairs that pass are packed into the candidate FIFO. The
+kinematics unit drains that FIFO at a lower rate and fills the output FIFO.
+The ports, registers and arithmetic are given in the interface specification.
+This plan gives the units, the cycle budget, the memories, clocks, resets,
+test and floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - ``kdf_ingest`` (``u_ingest_bt``, ``u_ingest_sp``)
+     - port flip-flops, two-entry skid buffer, window bookkeeping, the side's
+       four macros (two halves of 256x64 and 256x16) and their port sharing
+   * - ``kdf_sched``
+     - window pairing, pass sequencing, downstream reads, upstream loads into
+       the lanes, half release, candidate FIFO credit
+   * - ``kdf_bcast``
+     - capture flip-flops at both downstream halves' pins and one registered
+       copy of the word for each lane
+   * - ``kdf_lane`` (``LANES`` instances)
+     - current and next upstream segment, differences, products and cuts
+   * - ``kdf_merge``
+     - packs the passing pairs of one cycle into at most two candidate writes
+   * - ``kdf_cand_fifo``
+     - four two-port macros, pointers, port sharing between writes and the
+       kinematics read
+   * - ``kdf_kin``
+     - square root, dividers and multipliers for one candidate at a time
+   * - ``kdf_out_fifo``
+     - two two-port macros and the two-entry output stage behind ``tp_*``
+   * - ``kdf_ring``
+     - ring node, register map and snapshot registers (``ring_clk``)
+   * - ``kdf_cfg_cdc``
+     - holding sets, both handshakes, the two main-domain banks, bank use
+       tracking and the status counters
+   * - wrappers
+     - ``kdf_sram_1p``, ``kdf_sram_2p``, ``kdf_clock_gate``, ``kdf_sync``,
+       ``kdf_reset_sync``
+
+Internal timing
+---------------
+
+All internal interfaces are in the main clock domain unless stated. Edge 0
+is the rising edge at which ``kdf_sched`` presents a downstream read to the
+macro. Each stage below is one register stage.
+
+.. list-table:: Downstream word
+   :header-rows: 1
+
+   * - edge
+     - register
+     - unit
+   * - 0
+     - ``dn_rd_*`` and ``issue_*``
+     - ``kdf_sched``
+   * - 1
+     - capture at both halves' macro pins
+     - ``kdf_bcast``
+   * - 2
+     - ``bc_*``, one copy for each lane
+     - ``kdf_bcast``
+   * - 3
+     - dx, dy, dtx, dty
+     - ``kdf_lane``
+   * - 4
+     - dx·dty, dy·dtx, dx·dtx, dy·dty, dtx², dty²
+     - ``kdf_lane``
+   * - 5
+     - C, S, N
+     - ``kdf_lane``
+   * - 6
+     - Cc², ``DCA2``·S, ``ZMIN``·S, ``ZMAX``·S
+     - ``kdf_lane``
+   * - 7
+     - ``pass``, ``cand``
+     - ``kdf_lane``
+   * - 8
+     - packed candidates
+     - ``kdf_merge``
+   * - 9
+     - ``wr0_*``, ``wr1_*`` in the west corridor
+     - ``kdf_merge``
+   * - 10
+     - macro write
+     - ``kdf_cand_fifo``
+
+The bound is 12 cycles, so two spare stages are left for a stage that
+placed timing shows too long. An assertion in ``kdf`` checks that every
+candidate write comes exactly 10 cycles after its read.
+
+An upstream load is issued by ``kdf_sched`` at edge u, captured at the
+upstream macro pins at u + 1, registered in the corridor at u + 2 and written
+into the lane's next-segment register at u + 3. ``load_*`` is valid after edge
+u + 2. A lane swaps next into current at the edge where the first word of a
+pass (``bc_first``) reaches its difference stage, and uses the new segment for
+that word. Loads for pass k + 1 are therefore issued no earlier than the
+first read of pass k and no later than one cycle before the first read of
+pass k + 1. A pass lasts max(D, L) cycles, which leaves room for the L loads.
+A load with ``load_seg_valid`` low marks a lane that has no segment in the
+next pass, which happens in the last pass when U is not a multiple of L. Such
+a lane never passes a pair.
+
+``kdf_sched`` issues a downstream read only while ``cand_free`` is at least L
+times the number of reads still in the pipeline plus one, so a write never
+finds the candidate FIFO full. The pipeline never stalls.
+
+A downstream half is released after the last read of its window's last
+pass, and an upstream half after its last next-segment load. A paired window
+in which either side is empty is released at once.
+
+Candidate FIFO and kinematics
+-----------------------------
+
+The FIFO is 256 entries of 128 bits over four macros of 256x32. ``wr0`` goes
+to the next free entry and ``wr1`` to the one after it, through ports A and B
+of every macro. The kinematics reads through port B in a cycle where port B
+does not write. ``kdf_cand_fifo`` starts a read when it holds a candidate,
+``rd_ready`` is high and no read is in flight. The candidate appears on
+``rd_cand`` with a one-cycle ``rd_valid`` pulse one cycle after the read, and
+the next read starts no earlier than the cycle after that pulse. A candidate
+is readable from the cycle after its write.
+
+``kdf_kin`` holds one candidate for up to 16 cycles a phase and may work on a
+few in successive phases. It writes a primitive when ``prim_ready`` is high
+and stalls otherwise. ``done`` pulses with the candidate's bank when its
+primitive is written.
+
+Constants and banks
+-------------------
+
+``kdf_cfg_cdc`` keeps two banks, ``cfg0`` and ``cfg1``. Every issued word and
+every candidate carries a bank bit, and the lanes and the kinematics select
+the bank by that bit. ``window_bank`` is the bank that a window starting in
+this cycle would use: the idle bank if an apply is waiting to be switched in,
+else the active one. ``kdf_sched`` pulses ``window_start`` at the first read
+of a paired window, takes ``window_bank`` for all of that window's words, and
+the switch takes effect at that edge.
+
+A bank is in use while a word issued with it may still be in the pipeline
+(within 16 cycles of its issue) or a candidate marked with it is queued or in
+the kinematics, counted from its FIFO write to its ``done``. A copy into the
+idle bank waits until the idle bank is not in use. The copy goes first into a
+staging set, and is moved into the idle bank only when the request is still
+high four cycles later, so that a ring reset during the copy cannot leave a
+mixture of old and reset bits in a bank.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``ring_clk`` are asynchronous. Each reset pin goes through its
+``kdf_reset_sync``, which under ``test_mode`` passes the pin through. The
+crossings are the four handshake signals (apply request and acknowledge,
+snapshot request and acknowledge), the reload request, and the data held
+stable behind them: the holding set (ring to main) and the status holding set
+(main to ring). Every handshake signal goes through a two-flop ``kdf_sync``.
+
+Test
+----
+
+The 16 scan chains are stitched after the first global placement. Chains
+never mix ``clk`` and ``ring_clk`` flip-flops, no chain is longer than 600
+flip-flops, and no chain ends on a synchronizer's first stage. ``scan_out``
+is tied low in the RTL until stitching. Clock gates are ``sg13g2_slgcp_1``
+with the test enable on ``scan_en``. Under ``scan_en`` every macro is
+disabled.

@@ -1,0 +1,80 @@
+# Kink finder block: the specification's limits for both revisions (base and interface ECO).
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 64000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Main clock, 137.5 MHz in both revisions' mission modes, 25 MHz in scan shift.
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "func_north"]
+optional = true
+period_ns = 7.27
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40.0
+
+# Register ring clock, 20 MHz and asynchronous to clk; 25 MHz in scan shift.
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func", "func_north"]
+optional = true
+period_ns = 50.0
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["shift"]
+period_ns = 40.0
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.05, 0.22]
+
+# Beam-tracker port, west edge, in both revisions.
+[[timing.port]]
+name = ["bt_*"]
+modes = ["func", "func_north"]
+optional = true
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# Spectrometer port, south edge, base revision. The ECO revision states its own.
+[[timing.port]]
+name = ["sp_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Trigger primitive port, east edge, base revision. The ECO revision states its own.
+[[timing.port]]
+name = ["tp_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Register ring, north edge, against ring_clk, in both revisions.
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func", "func_north"]
+optional = true
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# Drivers and loads at every port, as the chip top presents them.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# Throughput at two lanes: 2 x 137.5 = 275 Mpairs/s peak, 95% of it on the workload.
+[[goal]]
+figure = "bench_mpairs_per_s"
+min = 260.0
