@@ -22,4 +22,64 @@ module kdf_bcast
   output seg_t                  bc_seg [LANES]
 );
 
+  // edge 1: capture at the macro pins
+  logic [SEG_W-1:0] capture_h0;
+  logic [SEG_W-1:0] capture_h1;
+  logic             capture_half;
+  logic             capture_valid;
+  logic             capture_first;
+  logic             capture_bank;
+  logic [TAG_W-1:0] capture_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_h0 <= dn_rd_data_h0;
+    capture_h1 <= dn_rd_data_h1;
+    capture_half <= dn_rd_half;
+    capture_first <= issue_first;
+    capture_bank <= issue_bank;
+    capture_tag <= issue_tag;
+  end
+
+  // edge 2: one copy for each lane
+  // keep stops synthesis from joining the equal copies. Each copy is placed beside its lane, and one
+  // shared register would have to drive the word across the whole lane band.
+  for (genvar lane = 0; lane < LANES; lane++) begin : copy
+    logic             valid;
+    logic             first;
+    logic             bank;
+    logic [TAG_W-1:0] tag;
+    logic [SEG_W-1:0] seg;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= capture_valid;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      first <= capture_first;
+      bank <= capture_bank;
+      tag <= capture_tag;
+      seg <= capture_half ? capture_h1 : capture_h0;
+    end
+
+    assign bc_valid[lane] = valid;
+    assign bc_first[lane] = first;
+    assign bc_bank[lane] = bank;
+    assign bc_tag[lane] = tag;
+    assign bc_seg[lane] = seg;
+  end
+
 endmodule
