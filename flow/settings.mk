@@ -1,0 +1,82 @@
+# design
+export TOP := kdf
+export RTL_FILES := rtl/kdf_pkg.sv rtl/kdf_sram_1p.sv rtl/kdf_sram_2p.sv \
+  rtl/kdf_reset_sync.sv rtl/kdf_sync.sv rtl/kdf_clock_gate.sv \
+  rtl/kdf_ingest.sv rtl/kdf_sched.sv rtl/kdf_bcast.sv rtl/kdf_lane.sv \
+  rtl/kdf_merge.sv rtl/kdf_cand_fifo.sv rtl/kdf_kin.sv rtl/kdf_out_fifo.sv \
+  rtl/kdf_ring.sv rtl/kdf_cfg_cdc.sv rtl/kdf.sv
+export SDC_FUNC := constraints/kdf_func.sdc
+export SDC_SHIFT := constraints/kdf_shift.sdc
+
+# kit
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELLS := $(KIT)/sg13g2_stdcell
+SRAM := $(KIT)/sg13g2_sram
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+export TECH_LEF := $(CELLS)/lef/sg13g2_tech.lef
+export CELL_LEF := $(CELLS)/lef/sg13g2_stdcell.lef
+export MACRO_LEF := $(foreach m,$(MACROS),$(SRAM)/lef/$(m).lef)
+export LIB_SLOW := $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
+export LIB_FAST := $(CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
+export RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# synthesis
+# Clock gates come only from the rtl wrapper, with their test enable, and no
+# net needs a bus keeper.
+export DONT_USE := sg13g2_lgcp_1 sg13g2_sighold
+export TIE_HIGH := sg13g2_tiehi/L_HI
+export TIE_LOW := sg13g2_tielo/L_LO
+
+# floorplan
+export SITE := CoreSite
+export CORE_WIDTH := 1514.88
+export CORE_HEIGHT := 2422.98
+# margins keep the core on the site and track grid (0.48 by 3.78)
+export CORE_MARGIN_X := 10.08
+export CORE_MARGIN_Y := 11.34
+export UTILIZATION := 52
+export UTILIZATION_TOLERANCE := 2
+export ROUTING_LAYERS := Metal2-Metal5
+export TOP_ROUTING_LAYER := Metal5
+export SUPPLY_LAYER := TopMetal1
+
+# scan
+export SCAN_CHAINS := 16
+export SCAN_MAX_LENGTH := 600
+export SCAN_RING_CHAINS := 1
+export SCAN_BAND := 60
+export SCAN_PAIRS := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+  sg13g2_dfrbp_1:sg13g2_sdfrbp_1
+
+# macros
+# Back-to-back rows keep a gap for the strap vias only, and rows that face
+# each other keep the channel that the pins need.
+export MACRO_BACK_GAP := 7.56
+export MACRO_HALO := 5.0
+export LANE_BAND := 506.52
+export CANDIDATE_CHANNEL := 132.3
+export UPSTREAM_CHANNEL := 200.34
+export OUTPUT_CHANNEL := 98.28
+
+# pins
+export PIN_LAYER_VERTICAL := Metal2
+export PIN_LAYER_HORIZONTAL := Metal3
+
+# grid
+export RAIL_WIDTH := 0.44
+export SUPPLY_STRAP_WIDTH := 4.0
+export SUPPLY_STRAP_PITCH := 75.6
+export MACRO_STRAP_WIDTH := 2.0
+export MACRO_STRAP_PITCH := 12.0
+
+# placement
+export PLACE_DENSITY := 0.62
+export PLACE_SEED := 1
+
+# global route, for the congestion map
+export ROUTE_ADJUST_METAL2 := 0.65
+export ROUTE_ADJUST_METAL3 := 0.5
+export ROUTE_ADJUST_UPPER := 0.15
