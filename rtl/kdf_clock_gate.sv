@@ -5,4 +5,11 @@ module kdf_clock_gate (
   output logic gclk
 );
 
+  sg13g2_slgcp_1 u_cell (
+    .CLK(clk),
+    .GATE(enable),
+    .SCE(scan_en),
+    .GCLK(gclk)
+  );
+
 endmodule
