@@ -156,18 +156,24 @@ module kdf_lane
     n_5 <= -34'(x_tx_4) - 34'(y_ty_4);
   end
 
-  // edge 6: products against the cuts of the word's bank
+  // cuts of the word's bank, copied into the lane
+  // The banks sit far from the lanes, so the word's constants are registered here one stage
+  // ahead of their use. A bank never changes while a word that carries it is in flight.
   logic        [15:0] dca2_5;
   logic signed [15:0] zmin_5;
   logic signed [15:0] zmax_5;
   logic        [27:0] th2min_5;
   logic        [27:0] th2max_5;
 
-  assign dca2_5 = side_5.bank ? cfg1.dca2 : cfg0.dca2;
-  assign zmin_5 = side_5.bank ? cfg1.zmin : cfg0.zmin;
-  assign zmax_5 = side_5.bank ? cfg1.zmax : cfg0.zmax;
-  assign th2min_5 = side_5.bank ? cfg1.th2min : cfg0.th2min;
-  assign th2max_5 = side_5.bank ? cfg1.th2max : cfg0.th2max;
+  always_ff @(posedge clk) begin
+    dca2_5 <= side_4.bank ? cfg1.dca2 : cfg0.dca2;
+    zmin_5 <= side_4.bank ? cfg1.zmin : cfg0.zmin;
+    zmax_5 <= side_4.bank ? cfg1.zmax : cfg0.zmax;
+    th2min_5 <= side_4.bank ? cfg1.th2min : cfg0.th2min;
+    th2max_5 <= side_4.bank ? cfg1.th2max : cfg0.th2max;
+  end
+
+  // edge 6: products against the cuts
 
   // the mass constants are read by the kinematics only
   logic masses_unused;
