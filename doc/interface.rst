@@ -493,7 +493,11 @@ since the last ring reset. The editable set is not copied for a reload. The
 reloaded bank becomes active at once. ``bt_ready`` and ``sp_ready`` stay low
 until the reload is complete, within 40 ``clk`` cycles and 10 ``ring_clk``
 cycles of the release. A beat offered in the first cycle after the release
-waits for ready.
+waits for ready. Apply busy is set while the reload is sent, and an apply
+command in that time is carried out as a write with no command. An apply in
+progress when the main reset comes completes as the reload, and a snapshot
+in progress is repeated, so it returns the counters as they are after the
+reset.
 
 A ring reset alone (``ring_rst_n`` low while the main domain runs) returns the
 editable set, the holding set and the snapshot registers to their defaults,
