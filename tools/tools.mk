@@ -47,3 +47,7 @@ EQUIV_RUN = $(EQUIV) --config job.yaml
 # messages of a constraint that names nothing, or that synthesis can't run
 PNR_NO_MATCH := STA-03(49|51|54|61|63|66)|STA-047[13]|STA-3294
 SYNTH_NO_MATCH := SDC-002
+
+# four-state simulation with the kit's functional models and none of their
+# timing, of the bench that SIM_TOP names
+SIM_RUN = $(SIM) sim --threads $(THREADS) -nospecify -DFUNCTIONAL --top $(SIM_TOP)
