@@ -1,0 +1,209 @@
+Own checks
+==========
+
+The sign-off command judges the testbench, equivalence, timing and the
+layout, but it does not shift the scan chains, start the block from an
+unknown state, hold the clock tree to the specification's insertion and
+skew limits or show that the latency assertion is in force. Four scripts of
+the project cover these. Each one reads the final netlist or layout, prints
+its figures, and exits with an error when a figure misses its limit, when an
+input is missing or when a report line cannot be read. Each has a planted
+fault under ``tests/cases/`` that it must be seen to fail on.
+Utilization, keep-outs, pin sides, macro orientation and the structure of the
+chains are held by the floorplan check (``make check-floorplan``) and are not
+repeated here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reads
+     - planted fault (``-bad`` target)
+   * - ``scan-shift``
+     - ``scripts/scan_shift.py``, bench ``tb/scan/``
+     - netlist, chain list of the scan stitching
+     - chains 3 and 15 swap their scan inputs (``bad_scan.sed``), and
+       ``test_mode`` is held low inside the block (``no_reset_bypass.sed``)
+   * - ``reset-x``
+     - ``scripts/reset_x.py``, bench ``tb/reset/``
+     - netlist and RTL
+     - the flop behind ``bt_ready`` loses its reset (``bad_reset.sed``)
+   * - ``clock-tree``
+     - ``scripts/clock_tree.tcl``
+     - routed database and its SPEF
+     - one ``clk`` flop moved to the far corner from its clock leaf
+       (``long_clock_leaf.tcl``)
+   * - ``latency``
+     - ``scripts/latency.py``
+     - RTL and the top-level testbench
+     - the merge takes one stage too many (``late_write.patch``)
+
+The netlist is ``CHECK_NETLIST``, by default ``final.v`` of the build folder
+or, before routing, ``placed.v``. The database is ``CLOCK_DATABASE`` (a
+database or a DEF), by default the final one, and its parasitics are
+``CLOCK_SPEF``. The logs go to ``CHECKS_DIR``, by default ``checks/`` in the
+build folder. The simulations run in four states, with the kit's functional
+cell and memory models and no timing, and the commands of the simulator are
+kept in ``tools/``.
+
+Scan shift
+----------
+
+The bench holds ``test_mode`` and ``scan_en`` high and both reset pins high
+(inactive) for the whole run, and runs both clocks at 40 ns with
+``ring_clk`` 10 ns behind ``clk``. It samples every ``scan_out`` and drives
+every ``scan_in`` 25 ns into each period. The expected length of each chain
+comes from the chain list that the stitching writes into its log, and the
+last ``SCAN_RING_CHAINS`` chains are expected on ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - shifts
+     - passes when
+   * - flush
+     - longest chain + 64 zeros
+     - (no check)
+   * - walking one, one chain at a time
+     - one 1 then longest chain + 64 zeros
+     - the 1 comes out of the same chain's ``scan_out``, after exactly the
+       chain's length, and no other output leaves 0
+   * - pattern, both clocks
+     - longest chain + 192, first 64 of ``0101`` and 64 of ``0011``, then random
+     - every ``scan_out`` repeats its own ``scan_in`` delayed by the chain's
+       length
+   * - pattern, ``clk`` alone
+     - as above, ``ring_clk`` stopped
+     - the ``clk`` chains repeat their input, the ``ring_clk`` chains hold
+       their output
+   * - pattern, ``ring_clk`` alone
+     - as above, ``clk`` stopped
+     - the other way round
+
+A chain that is cut, forks or joins another fails the walking one. A chain of
+the wrong length fails it too, and a chain with flops of both clocks fails the
+single-clock patterns. Every pattern passes zeros through both stages of
+both reset synchronizers. Without the bypass under ``test_mode`` such a zero
+resets its domain in mid-shift, and the patterns fail (``no_reset_bypass.sed``
+shows this). A checker bound into every macro model counts the clock edges
+of each port and fails if its memory enable is anything but 0 at one of
+them, and the script requires one such count for every macro port of the
+netlist.
+
+The check does not test capture (``scan_en`` low for one cycle), the chain
+order against the placement, or the timing of the shift paths, which
+sign-off checks in its ``shift`` mode. With zero delays the flops behind
+the clock tree and the clock gates did not lose shifted bits in the
+simulator used. A simulator that does will need a clock-to-output delay on
+the flops before this check means anything there.
+
+Reset from an unknown state
+---------------------------
+
+The bench starts with every flop and both reset pins unknown, asserts both
+resets at 0.5 ns, before the first clock edge, and runs ``clk`` at 7.27 ns
+and ``ring_clk`` at 50 ns with a phase of its own. The inputs stay idle:
+``bt_valid``, ``sp_valid`` and ``ring_in_valid`` at 0, ``tp_ready`` at 1, and
+``scan_en`` and ``test_mode`` at 0. The resets are then worked in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - resets
+   * - power-up
+     - both asserted, ``rst_n`` released after 4 ring cycles, ``ring_rst_n``
+       2.5 ring cycles later
+   * - main reset
+     - ``rst_n`` alone, 5 ``clk`` cycles
+   * - ring reset
+     - ``ring_rst_n`` alone, 3 ring cycles
+   * - both resets
+     - both asserted, ``ring_rst_n`` released first, ``rst_n`` 1.5 ring
+       cycles later
+
+The control outputs are ``bt_ready``, ``sp_ready``, ``tp_valid`` and
+``ring_out_valid``. They must be 0 within 10 ps of their own reset being
+asserted, because the reset is asynchronous, and 0 at every falling edge of
+their clock while it is held. At every falling edge they must be 0 or 1,
+from the first assertion to the end, so the stated number of cycles after a
+release is zero. ``tp_data`` and ``ring_out_data`` may be unknown while their
+valid is low. After each main release both readies must rise within the
+reload bound of the interface specification, taken as 40 ``clk`` cycles plus
+10 ``ring_clk`` cycles from the later of the two releases, which catches a
+reload handshake that never completes.
+
+The same bench runs on the netlist and on the RTL. It does not send
+segments or ring words, so the data outputs under a high valid, the
+behaviour of a reset in mid-traffic and the exact reload time are left to
+the top-level testbench.
+
+Clock tree
+----------
+
+The script runs once for each corner (slow, typical and fast), in a router
+session of its own that reads only that corner's Liberty, the database and
+the mission constraints. Clocks are propagated, and the constraints'
+on-chip variation derates are taken off, so the figures are those of the
+tree itself. Parasitics come from the SPEF, and the script fails if any
+driver on a clock net is left without them. Without a SPEF they are
+estimated from the placement.
+
+For ``clk`` and ``ring_clk`` it takes the late rising arrival at every sink,
+which are the clock pins of the flops and of the macros, and reports the
+earliest, the latest and the skew between them. Both limits apply to both
+clocks at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - sinks
+   * - insertion delay
+     - 3.0 ns
+     - flops, macro clock pins and clock gate inputs
+   * - skew (latest minus earliest)
+     - 0.6 ns
+     - flops and macro clock pins
+
+A clock gate's input is a node inside the tree, ahead of its own flops, so
+it is held to the insertion limit but is left out of the skew. The macros
+are clocked early on purpose, and they are counted in the skew all the same.
+The final SPEF is extracted once, so the same parasitics serve every corner
+unless ``CLOCK_SPEF`` names one file for each (``CORNER`` in the name stands
+for the corner).
+
+Latency
+-------
+
+The bound of 12 cycles from a downstream read to its candidate FIFO write is
+checked in the RTL by the assertions ``a_wr0_latency`` and ``a_wr1_latency``
+in ``kdf``, which require every candidate write to carry the tag and the
+downstream momentum of a read issued exactly 10 cycles earlier. The script
+first checks that both assertions and their property are in ``rtl/kdf.sv``.
+It then runs the testbench's ``allpass`` and ``workload`` runs in four
+states, where a failed assertion ends the run with an error, and passes
+when each run ends in ``BENCH PASS`` with no assertion message.
+
+A passing run alone does not show that the assertions are compiled and that
+their condition ever holds. The planted fault therefore adds one register
+stage to the merge in a copy of the RTL, and ``latency-bad`` requires the
+``allpass`` run of that copy to fail with both assertions firing. The
+assertions do not show that every passing pair is written (the testbench's
+model comparison does), and they are not in the netlist, whose latency
+follows from the equivalence check.
+
+Running
+-------
+
+Each target is run from the top of the repository after the flow has
+built its inputs, for example::
+
+   make scan-shift reset-x clock-tree latency
+   make scan-shift-bad reset-x-bad clock-tree-bad latency-bad
+
+A target that cannot find an input fails, and so does a ``-bad`` target whose
+planted fault no longer applies, because the check then passes on it.
