@@ -1,0 +1,2198 @@
+`timescale 1ns/1ps
+
+module kdf_tb;
+
+  import kdf_pkg::*;
+  import kdf_model_pkg::*;
+  import kdf_stimulus_pkg::*;
+
+  localparam int LANES = 2;
+  localparam int MAX_ERRORS = 10;
+
+  // ring word handling
+  localparam int RING_STRICT = 0;
+  localparam int RING_LENIENT = 1;
+  localparam int RING_LOST = 2;
+  localparam int CHECK_WORD = 0;
+  localparam int CHECK_REGISTER = 1;
+  localparam int CHECK_CONTROL = 2;
+  localparam int CHECK_SNAPSHOT = 3;
+
+  // register map
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_FIRST_CONSTANT = 8'h04;
+  localparam logic [7:0] ADDR_LAST_CONSTANT = 8'h0D;
+  localparam logic [7:0] ADDR_FIRST_STATUS = 8'h10;
+  localparam logic [7:0] ADDR_LAST_STATUS = 8'h15;
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 7.27;
+  real time_limit_ns = 3.0e6;
+  bit trace = 0;
+  int errors = 0;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // ports
+  logic bt_valid = 1'b0;
+  logic bt_ready;
+  logic bt_last = 1'b0;
+  logic [PORT_W-1:0] bt_data = '0;
+  logic sp_valid = 1'b0;
+  logic sp_ready;
+  logic sp_last = 1'b0;
+  logic [PORT_W-1:0] sp_data = '0;
+  logic tp_valid;
+  logic tp_ready = 1'b0;
+  logic [PRIM_W-1:0] tp_data;
+  logic ring_in_valid = 1'b0;
+  logic [31:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  kdf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .bt_valid(bt_valid),
+    .bt_ready(bt_ready),
+    .bt_last(bt_last),
+    .bt_data(bt_data),
+    .sp_valid(sp_valid),
+    .sp_ready(sp_ready),
+    .sp_last(sp_last),
+    .sp_data(sp_data),
+    .tp_valid(tp_valid),
+    .tp_ready(tp_ready),
+    .tp_data(tp_data),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // cycle counts
+  longint cycle = 0;
+  longint ring_negedges = 0;
+  longint ring_posedges = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("ERROR %0.1f ns, cycle %0d, run %s: %s", $realtime, cycle, test_name, message);
+  endfunction
+
+  function automatic string describe(logic [63:0] word);
+    prim_t p;
+    p = word;
+    return $sformatf("%016h (tag %0d z %0d dca %0d theta %0d m2pi %0d m2mu %0d)", word, p.tag, p.z, p.dca, p.theta, p.m2pi,
+      p.m2mu);
+  endfunction
+
+  // constants sets
+
+  function automatic cfg_t set_from_registers(logic [15:0] value[16]);
+    cfg_t cfg;
+    cfg.dca2 = value[4];
+    cfg.zmin = value[5];
+    cfg.zmax = value[6];
+    cfg.th2min = {value[8][11:0], value[7]};
+    cfg.th2max = {value[10][11:0], value[9]};
+    cfg.mk2 = value[11];
+    cfg.mpi2 = value[12];
+    cfg.mmu2 = value[13];
+    return cfg;
+  endfunction
+
+  // stimulus, reference model and scoreboard
+
+  kdf_stimulus stimulus;
+  kdf_model model;
+  int epoch = 0;
+
+  cfg_t set_values[$];
+  real set_issue[$];
+  real set_done[$];
+  bit set_required[$];
+  bit set_allowed[$];
+  real latest_start[int];
+
+  int current_window = 0;
+  int matched = 0;
+  bit window_open = 0;
+  int lowest_set = 0;
+  bit score_broken = 0;
+  int candidate_set[$];
+  int candidate_first[$];
+  int candidate_length[$];
+  bit candidate_alive[$];
+  logic [63:0] candidate_words[$];
+
+  function automatic void reset_scoreboard(cfg_t first);
+    set_values.delete();
+    set_issue.delete();
+    set_done.delete();
+    set_required.delete();
+    set_allowed.delete();
+    latest_start.delete();
+    set_values.push_back(first);
+    set_issue.push_back(0.0);
+    set_done.push_back(0.0);
+    set_required.push_back(1);
+    set_allowed.push_back(1);
+    current_window = 0;
+    matched = 0;
+    window_open = 0;
+    lowest_set = 0;
+  endfunction
+
+  function automatic int add_set(cfg_t cfg, real issue);
+    if (trace)
+      $display("%0.1f ns set %0d applied", $realtime, set_values.size());
+    set_values.push_back(cfg);
+    set_issue.push_back(issue);
+    set_done.push_back(1.0e30);
+    set_required.push_back(1);
+    set_allowed.push_back(1);
+    return set_values.size() - 1;
+  endfunction
+
+  // windows complete after an apply was seen finished must use that set or a later one
+  function automatic int must_use(int index);
+    int low;
+    low = 0;
+    for (int j = 0; j < set_values.size(); j++)
+      if (set_required[j] && set_done[j] < model.paired[index].stamp)
+        low = j;
+    return low;
+  endfunction
+
+  function automatic void open_window(real appear);
+    int low;
+    int must;
+    real started;
+    started = appear;
+    if (latest_start.exists(current_window) && latest_start[current_window] < started)
+      started = latest_start[current_window];
+    must = must_use(current_window);
+    low = (must > lowest_set) ? must : lowest_set;
+    candidate_set.delete();
+    candidate_first.delete();
+    candidate_length.delete();
+    candidate_alive.delete();
+    candidate_words.delete();
+    for (int j = low; j < set_values.size(); j++) begin
+      if (set_allowed[j] && (j == low || set_issue[j] < started)) begin
+        candidate_set.push_back(j);
+        candidate_first.push_back(candidate_words.size());
+        model.window_primitives(current_window, set_values[j], candidate_words);
+        candidate_length.push_back(candidate_words.size() - candidate_first[$]);
+        candidate_alive.push_back(1);
+      end
+    end
+    if (candidate_set.size() == 0) begin
+      fail($sformatf("no constant set can apply to paired window %0d (tag %0d)", current_window, model.paired[current_window].tag));
+      score_broken = 1;
+    end
+    window_open = 1;
+    matched = 0;
+  endfunction
+
+  function automatic bit close_window();
+    int best;
+    best = -1;
+    for (int c = 0; c < candidate_set.size(); c++)
+      if (candidate_alive[c] && candidate_length[c] == matched && (best < 0 || candidate_set[c] < best))
+        best = candidate_set[c];
+    if (best < 0)
+      return 0;
+    if (trace)
+      $display("%0.1f ns window %0d tag %0d (%0d x %0d) closed with set %0d after %0d primitives", $realtime, current_window,
+        model.paired[current_window].tag, model.paired[current_window].up_count, model.paired[current_window].down_count, best, matched);
+    lowest_set = best;
+    current_window++;
+    window_open = 0;
+    return 1;
+  endfunction
+
+  function automatic string expected_text();
+    string text;
+    text = "";
+    for (int c = 0; c < candidate_set.size(); c++)
+      if (candidate_alive[c]) begin
+        if (candidate_length[c] > matched)
+          text = {text, $sformatf(" [set %0d: %s]", candidate_set[c], describe(candidate_words[candidate_first[c] + matched]))};
+        else
+          text = {text, $sformatf(" [set %0d: window ends after %0d]", candidate_set[c], candidate_length[c])};
+      end
+    return text;
+  endfunction
+
+  function automatic void score_primitive(logic [63:0] word, real appear);
+    bit any;
+    if (score_broken)
+      return;
+    for (int guard = 0; guard < 1000000; guard++) begin
+      if (current_window >= model.paired.size()) begin
+        fail($sformatf("primitive %s transferred with no paired window left to match (%0d windows paired)", describe(word),
+          model.paired.size()));
+        score_broken = 1;
+        return;
+      end
+      if (!window_open)
+        open_window(appear);
+      if (score_broken)
+        return;
+      any = 0;
+      for (int c = 0; c < candidate_set.size(); c++)
+        if (candidate_alive[c] && candidate_length[c] > matched && candidate_words[candidate_first[c] + matched] == word)
+          any = 1;
+      if (any) begin
+        for (int c = 0; c < candidate_set.size(); c++)
+          if (!(candidate_length[c] > matched && candidate_words[candidate_first[c] + matched] == word))
+            candidate_alive[c] = 0;
+        matched++;
+        return;
+      end
+      if (!close_window()) begin
+        fail($sformatf("paired window %0d (tag %0d, %0d x %0d), primitive %0d: seen %s, expected%s", current_window,
+          model.paired[current_window].tag, model.paired[current_window].up_count, model.paired[current_window].down_count, matched,
+          describe(word), expected_text()));
+        score_broken = 1;
+        return;
+      end
+    end
+  endfunction
+
+  // every paired window can end with what has been seen
+  function automatic bit windows_complete(bit report);
+    int window;
+    bit found;
+    if (score_broken)
+      return 1;
+    window = current_window;
+    if (window_open) begin
+      found = 0;
+      for (int c = 0; c < candidate_set.size(); c++)
+        if (candidate_alive[c] && candidate_length[c] == matched)
+          found = 1;
+      if (!found) begin
+        if (report)
+          fail($sformatf("paired window %0d (tag %0d) is missing primitives after %0d, expected%s", current_window,
+            model.paired[current_window].tag, matched, expected_text()));
+        return 0;
+      end
+      window++;
+    end
+    for (; window < model.paired.size(); window++) begin
+      logic [63:0] words[$];
+      found = 0;
+      for (int j = lowest_set; j < set_values.size() && !found; j++)
+        if (set_allowed[j] && j >= must_use(window)) begin
+          words.delete();
+          model.window_primitives(window, set_values[j], words);
+          if (words.size() == 0)
+            found = 1;
+        end
+      if (!found) begin
+        if (report) begin
+          words.delete();
+          model.window_primitives(window, set_values[set_values.size() - 1], words);
+          fail($sformatf("paired window %0d (tag %0d, %0d x %0d) sent no primitive, expected %0d, first %s", window,
+            model.paired[window].tag, model.paired[window].up_count, model.paired[window].down_count, words.size(),
+            (words.size() > 0) ? describe(words[0]) : "none"));
+        end
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // every window paired so far has tested its first pair
+  function automatic void started_by(real t);
+    for (int w = 0; w < model.paired.size(); w++)
+      if (!latest_start.exists(w))
+        latest_start[w] = t;
+  endfunction
+
+  // ring register model
+
+  logic [15:0] register_value[16];
+  logic [15:0] register_alternative[16][4];
+  int register_alternatives[16];
+  int register_writes[16];
+  cfg_t holding;
+  logic [15:0] snapshot_value[6];
+  bit snapshot_known[6];
+  int snapshot_low[6];
+  int snapshot_high[6];
+  int snapshot_command_low[6];
+  int counters_floor[6];
+
+  bit apply_pending = 0;
+
+  // apply busy also shows the reload after a main reset, until a read after the readies rose sees it clear
+  bit reload_window = 0;
+  bit reload_ready_seen = 0;
+
+  always @(negedge clk) begin
+    if (reload_window && rst_n === 1'b1 && bt_ready === 1'b1)
+      reload_ready_seen = 1;
+  end
+  int apply_sequence = 0;
+  int apply_cleared = 0;
+  longint apply_command_negedge = -10;
+  int apply_set_index[int];
+  int apply_epoch[int];
+  bit apply_hold_known = 0;
+  bit apply_cancel_certain = 0;
+
+  bit snapshot_pending = 0;
+  int snapshot_sequence = 0;
+  int snapshot_cleared = 0;
+  longint snapshot_command_negedge = -10;
+
+  function automatic bit is_constant(logic [7:0] address);
+    return address >= ADDR_FIRST_CONSTANT && address <= ADDR_LAST_CONSTANT;
+  endfunction
+
+  function automatic bit is_status(logic [7:0] address);
+    return address >= ADDR_FIRST_STATUS && address <= ADDR_LAST_STATUS;
+  endfunction
+
+  function automatic bit in_map(logic [7:0] address);
+    return address == ADDR_ID || address == ADDR_CONTROL || is_constant(address) || is_status(address);
+  endfunction
+
+  function automatic logic [15:0] register_mask(logic [7:0] address);
+    return (address == 8'h08 || address == 8'h0A) ? 16'h0FFF : 16'hFFFF;
+  endfunction
+
+  function automatic void default_registers();
+    register_value[4] = CFG_DEFAULT.dca2;
+    register_value[5] = CFG_DEFAULT.zmin;
+    register_value[6] = CFG_DEFAULT.zmax;
+    register_value[7] = CFG_DEFAULT.th2min[15:0];
+    register_value[8] = 16'(CFG_DEFAULT.th2min[27:16]);
+    register_value[9] = CFG_DEFAULT.th2max[15:0];
+    register_value[10] = 16'(CFG_DEFAULT.th2max[27:16]);
+    register_value[11] = CFG_DEFAULT.mk2;
+    register_value[12] = CFG_DEFAULT.mpi2;
+    register_value[13] = CFG_DEFAULT.mmu2;
+    for (int a = 4; a <= 13; a++) begin
+      register_alternatives[a] = 0;
+      register_writes[a]++;
+    end
+    holding = CFG_DEFAULT;
+    for (int i = 0; i < 6; i++) begin
+      snapshot_value[i] = 16'd0;
+      snapshot_known[i] = 1;
+    end
+  endfunction
+
+  function automatic void counters_now(output int value[6]);
+    status_t status;
+    status = model.status(32'(primitives_sent));
+    value[0] = status.bt_windows_discarded;
+    value[1] = status.sp_windows_discarded;
+    value[2] = status.bt_segments_dropped;
+    value[3] = status.sp_segments_dropped;
+    value[4] = status.windows_paired;
+    value[5] = status.primitives_sent;
+  endfunction
+
+  // counters are final once the block is idle
+  function automatic void mark_quiescent();
+    counters_now(counters_floor);
+  endfunction
+
+  // segment ports
+
+  beat_t beat_queue[2][$];
+  int offer_percent[2] = '{100, 100};
+  bit drive_valid[2] = '{0, 0};
+  beat_t drive_beat[2];
+  bit ready_seen[2] = '{0, 0};
+  bit in_reset_seen = 1;
+  longint beats_accepted[2] = '{0, 0};
+  longint first_accept_cycle = -1;
+  bit accept_forbidden = 0;
+
+  // primitive port
+  int tp_ready_percent = 100;
+  bit tp_ready_low = 0;
+  bit tp_ready_bursts = 0;
+  int tp_burst_left = 0;
+  bit tp_burst_level = 1;
+  bit tp_valid_seen = 0;
+  logic [63:0] tp_data_seen = '0;
+  real tp_appear = 0.0;
+  bit tp_ready_driven = 0;
+  int primitives_sent = 0;
+  longint primitives_total = 0;
+  longint last_transfer_cycle = 0;
+
+  // resets
+  int main_reset_request = 0;
+  int main_reset_hold = 0;
+  bit main_release_allowed = 1;
+  bit main_release_pending = 0;
+  bit main_release_go = 0;
+  bit reload_pending = 0;
+  bit ready_rose[2] = '{0, 0};
+  longint release_cycle = 0;
+  longint release_ring_edges = 0;
+  bit reload_late_reported = 0;
+  int ring_reset_request = 0;
+  int ring_reset_hold = 5;
+  bit ring_release_allowed = 1;
+  longint ring_release_negedge = -100;
+
+  function automatic void start_epoch();
+    epoch++;
+    model = new(LANES);
+    reset_scoreboard(holding);
+    score_broken = 0;
+    primitives_sent = 0;
+    for (int i = 0; i < 6; i++)
+      counters_floor[i] = 0;
+    for (int side = 0; side < 2; side++) begin
+      beat_queue[side].delete();
+      drive_valid[side] = 0;
+    end
+  endfunction
+
+  function automatic void accept_beat(int side, beat_t beat);
+    if (accept_forbidden)
+      fail($sformatf("%s beat accepted while the block should be full and tp_ready low", (side == 0) ? "bt" : "sp"));
+    model.add_beat(side, beat.data, beat.last, $realtime);
+    beats_accepted[side]++;
+    if (first_accept_cycle < 0)
+      first_accept_cycle = cycle;
+  endfunction
+
+  function automatic void accept_primitive(logic [63:0] word, real appear);
+    primitives_sent++;
+    primitives_total++;
+    last_transfer_cycle = cycle;
+    score_primitive(word, appear);
+  endfunction
+
+  function automatic bit next_tp_ready();
+    if (tp_ready_low)
+      return 0;
+    if (tp_ready_bursts) begin
+      if (tp_burst_left == 0) begin
+        tp_burst_level = !tp_burst_level;
+        tp_burst_left = stimulus.random_range(1, tp_burst_level ? 40 : 120);
+      end
+      tp_burst_left--;
+      return tp_burst_level;
+    end
+    return stimulus.chance(tp_ready_percent);
+  endfunction
+
+  // main clock domain, driven and sampled on the falling edge, half a period from the design's edges
+  always @(negedge clk) begin
+    bit transferred;
+    bit held;
+    cycle++;
+
+    for (int side = 0; side < 2; side++)
+      if (drive_valid[side] && ready_seen[side] && !in_reset_seen) begin
+        accept_beat(side, drive_beat[side]);
+        drive_valid[side] = 0;
+      end
+
+    transferred = tp_valid_seen && tp_ready_driven && !in_reset_seen;
+    if (transferred)
+      accept_primitive(tp_data_seen, tp_appear);
+
+    held = tp_valid_seen && !transferred && !in_reset_seen && rst_n;
+    if (held) begin
+      if (tp_valid !== 1'b1)
+        fail("tp_valid fell before its primitive was transferred");
+      else if (tp_data !== tp_data_seen)
+        fail($sformatf("tp_data changed from %016h to %016h while waiting for tp_ready", tp_data_seen, tp_data));
+    end
+    if (tp_valid === 1'b1 && !held)
+      tp_appear = $realtime;
+
+    if (in_reset_seen) begin
+      if (bt_ready !== 1'b0 || sp_ready !== 1'b0)
+        fail("a segment ready is high during the main reset");
+      if (tp_valid !== 1'b0)
+        fail("tp_valid is high during the main reset");
+    end else if ($isunknown({bt_ready, sp_ready, tp_valid})) begin
+      fail("a handshake output is unknown after the main reset");
+    end
+
+    if (reload_pending && !in_reset_seen) begin
+      if ((bt_ready === 1'b1 || sp_ready === 1'b1) && ring_posedges - release_ring_edges < 2)
+        fail("a segment ready rose before the ring could answer the reload");
+      if (bt_ready === 1'b1)
+        ready_rose[0] = 1;
+      if (sp_ready === 1'b1)
+        ready_rose[1] = 1;
+      if (ready_rose[0] && ready_rose[1]) begin
+        reload_pending = 0;
+        if (trace)
+          $display("%0.1f ns readies up %0d clk and %0d ring_clk cycles after the release", $realtime, cycle - release_cycle,
+            ring_posedges - release_ring_edges);
+      end else if (!reload_late_reported && cycle - release_cycle > 46 && ring_posedges - release_ring_edges > 11) begin
+        fail("segment readies still low 40 clk and 10 ring_clk cycles after the main reset");
+        reload_late_reported = 1;
+      end
+    end
+
+    ready_seen[0] = bt_ready;
+    ready_seen[1] = sp_ready;
+    tp_valid_seen = tp_valid;
+    tp_data_seen = tp_data;
+
+    // main reset requests and release
+    if (trace && main_reset_request > 0)
+      $display("%0.1f ns main reset asserted", $realtime);
+    if (trace && main_release_go && main_reset_hold == 0 && !rst_n)
+      $display("%0.1f ns main reset released", $realtime);
+    if (main_reset_request > 0) begin
+      rst_n = 1'b0;
+      main_reset_hold = main_reset_request;
+      main_reset_request = 0;
+      start_epoch();
+    end else if (!rst_n) begin
+      if (main_reset_hold > 0) begin
+        main_reset_hold--;
+      end else if (main_release_allowed) begin
+        if (!main_release_pending) begin
+          main_release_pending = 1;
+        end else if (main_release_go) begin
+          rst_n = 1'b1;
+          main_release_pending = 0;
+          main_release_go = 0;
+          reload_pending = 1;
+          ready_rose[0] = 0;
+          ready_rose[1] = 0;
+          reload_late_reported = 0;
+          release_cycle = cycle;
+          release_ring_edges = ring_posedges;
+        end
+      end
+    end
+    in_reset_seen = !rst_n;
+
+    for (int side = 0; side < 2; side++)
+      if (!drive_valid[side] && beat_queue[side].size() > 0 && stimulus.chance(offer_percent[side])) begin
+        drive_valid[side] = 1;
+        drive_beat[side] = beat_queue[side].pop_front();
+      end
+    bt_valid = drive_valid[0];
+    bt_last = drive_valid[0] ? drive_beat[0].last : stimulus.random_word() % 2;
+    bt_data = drive_valid[0] ? drive_beat[0].data : {stimulus.random_word(), stimulus.random_word(), stimulus.random_word()};
+    sp_valid = drive_valid[1];
+    sp_last = drive_valid[1] ? drive_beat[1].last : stimulus.random_word() % 2;
+    sp_data = drive_valid[1] ? drive_beat[1].data : {stimulus.random_word(), stimulus.random_word(), stimulus.random_word()};
+    tp_ready_driven = next_tp_ready();
+    tp_ready = tp_ready_driven;
+  end
+
+  // ring
+
+  typedef struct {
+    int id;
+    bit valid;
+    logic [31:0] word;
+    int kind;
+    int check;
+    logic [31:0] expected;
+    int address;
+    logic [15:0] alternative[4];
+    int alternatives;
+    int writes_at_drive;
+    bit apply_was_pending;
+    int apply_seen_sequence;
+    bit apply_fresh;
+    bit snapshot_was_pending;
+    int snapshot_seen_sequence;
+    bit snapshot_fresh;
+    bit reload_open;
+    bit reload_closing;
+  } ring_entry_t;
+
+  ring_entry_t ring_pipe[$];
+  logic [31:0] ring_tx_word[$];
+  int ring_tx_id[$];
+  logic [32:0] ring_result[int];
+  int ring_next_id = 0;
+  int ring_checked_id = -1;
+  bit ring_tx_hold = 0;
+  real ring_drift = 0.0;
+
+  function automatic void ring_reset_model();
+    if (apply_pending && apply_epoch[apply_sequence] == epoch) begin
+      set_required[apply_set_index[apply_sequence]] = 0;
+      if (apply_cancel_certain)
+        set_allowed[apply_set_index[apply_sequence]] = 0;
+    end
+    apply_pending = 0;
+    apply_cleared = apply_sequence;
+    apply_hold_known = 0;
+    apply_cancel_certain = 0;
+    snapshot_pending = 0;
+    snapshot_cleared = snapshot_sequence;
+    default_registers();
+  endfunction
+
+  function automatic void control_write(logic [15:0] data);
+    int index;
+    if (data[0]) begin
+      if (!apply_pending) begin
+        holding = set_from_registers(register_value);
+        index = add_set(holding, $realtime);
+        apply_sequence++;
+        apply_set_index[apply_sequence] = index;
+        apply_epoch[apply_sequence] = epoch;
+        apply_pending = 1;
+        apply_command_negedge = ring_negedges;
+      end else if (!(apply_hold_known || ring_negedges - apply_command_negedge == 1)) begin
+        fail("testbench: apply command sent while apply busy is unknown");
+      end
+    end
+    if (data[1]) begin
+      if (!snapshot_pending) begin
+        counters_now(snapshot_command_low);
+        for (int i = 0; i < 5; i++)
+          snapshot_command_low[i] = counters_floor[i];
+        snapshot_sequence++;
+        snapshot_pending = 1;
+        snapshot_command_negedge = ring_negedges;
+      end else if (ring_negedges - snapshot_command_negedge != 1) begin
+        fail("testbench: snapshot command sent while snapshot busy is unknown");
+      end
+    end
+  endfunction
+
+  // effect of a word on the register model, at the edge that samples it
+  function automatic void ring_expect(ref ring_entry_t entry);
+    logic [31:0] word;
+    logic [7:0] address;
+    int a;
+    word = entry.word;
+    address = word[23:16];
+    a = int'(address);
+    entry.expected = word;
+    entry.check = CHECK_WORD;
+    entry.address = a;
+    if (word[29:24] != NODE_ID || word[30] || !in_map(address))
+      return;
+    entry.expected[30] = 1'b1;
+
+    if (word[31]) begin
+      if (is_constant(address)) begin
+        // a write in the first ring cycles after a ring reset may or may not take effect
+        if (entry.kind == RING_LENIENT && register_alternatives[a] < 4) begin
+          register_alternative[a][register_alternatives[a]] = register_value[a];
+          register_alternatives[a]++;
+        end else if (entry.kind != RING_LENIENT) begin
+          register_alternatives[a] = 0;
+        end
+        register_value[a] = word[15:0] & register_mask(address);
+        register_writes[a]++;
+        entry.writes_at_drive = register_writes[a];
+      end else if (address == ADDR_CONTROL) begin
+        if (entry.kind == RING_LENIENT)
+          fail("testbench: command in the first ring cycles after a ring reset");
+        else
+          control_write(word[15:0]);
+      end
+      return;
+    end
+
+    if (address == ADDR_ID) begin
+      entry.expected[15:0] = ID_WORD;
+    end else if (address == ADDR_CONTROL) begin
+      entry.check = CHECK_CONTROL;
+      entry.expected[15:0] = 16'd0;
+      entry.apply_was_pending = apply_pending;
+      entry.reload_open = reload_window;
+      entry.reload_closing = reload_window && reload_ready_seen;
+      entry.apply_seen_sequence = apply_sequence;
+      entry.apply_fresh = apply_pending && ring_negedges - apply_command_negedge == 1;
+      entry.snapshot_was_pending = snapshot_pending;
+      entry.snapshot_seen_sequence = snapshot_sequence;
+      entry.snapshot_fresh = snapshot_pending && ring_negedges - snapshot_command_negedge == 1;
+    end else if (is_constant(address)) begin
+      entry.check = CHECK_REGISTER;
+      entry.expected[15:0] = register_value[a];
+      entry.alternative = register_alternative[a];
+      entry.alternatives = register_alternatives[a];
+      entry.writes_at_drive = register_writes[a];
+    end else begin
+      if (snapshot_pending)
+        fail("testbench: status read while a snapshot is in progress");
+      if (snapshot_known[a - 16]) begin
+        entry.expected[15:0] = snapshot_value[a - 16];
+      end else begin
+        entry.check = CHECK_SNAPSHOT;
+      end
+    end
+  endfunction
+
+  function automatic void ring_check_control(ring_entry_t entry, logic [15:0] data);
+    if (data[15:2] != 0)
+      fail($sformatf("CONTROL read gave unused bits %04h", data));
+
+    if (!entry.apply_was_pending) begin
+      if (data[0] && !entry.reload_open)
+        fail("CONTROL shows apply busy with no apply or reload in progress");
+      if (!data[0] && entry.reload_closing)
+        reload_window = 0;
+    end else begin
+      if (entry.apply_fresh && !data[0])
+        fail("CONTROL does not show apply busy on the word after the command");
+      if (data[0]) begin
+        if (apply_cleared >= entry.apply_seen_sequence)
+          fail("apply busy is set again after it had cleared");
+      end else begin
+        if (apply_hold_known)
+          fail("apply busy cleared while queued candidates still use the idle bank");
+        if (apply_cleared < entry.apply_seen_sequence) begin
+          apply_cleared = entry.apply_seen_sequence;
+          if (apply_epoch[apply_cleared] == epoch)
+            set_done[apply_set_index[apply_cleared]] = $realtime;
+          if (apply_pending && apply_sequence == apply_cleared)
+            apply_pending = 0;
+        end
+      end
+    end
+
+    if (!entry.snapshot_was_pending) begin
+      if (data[1])
+        fail("CONTROL shows snapshot busy with no snapshot in progress");
+    end else begin
+      if (entry.snapshot_fresh && !data[1])
+        fail("CONTROL does not show snapshot busy on the word after the command");
+      if (data[1]) begin
+        if (snapshot_cleared >= entry.snapshot_seen_sequence)
+          fail("snapshot busy is set again after it had cleared");
+      end else if (snapshot_cleared < entry.snapshot_seen_sequence) begin
+        int high[6];
+        snapshot_cleared = entry.snapshot_seen_sequence;
+        counters_now(high);
+        for (int i = 0; i < 6; i++) begin
+          snapshot_known[i] = 0;
+          snapshot_low[i] = snapshot_command_low[i];
+          snapshot_high[i] = high[i];
+        end
+        if (snapshot_pending && snapshot_sequence == snapshot_cleared)
+          snapshot_pending = 0;
+      end
+    end
+  endfunction
+
+  function automatic void ring_check(ring_entry_t entry);
+    bit seen_valid;
+    logic [31:0] seen;
+    int a;
+    int i;
+    seen_valid = ring_out_valid;
+    seen = ring_out_data;
+    a = entry.address;
+    if (trace && (entry.valid || seen_valid))
+      $display("%0.1f ns ring: in %0d %08h kind %0d, out %0d %08h", $realtime, entry.valid, entry.word, entry.kind, seen_valid,
+        seen);
+    if (entry.id >= 0) begin
+      ring_result[entry.id] = {seen_valid, seen};
+      ring_checked_id = entry.id;
+    end
+
+    if (!entry.valid || entry.kind == RING_LOST) begin
+      if (ring_out_valid !== 1'b0)
+        fail($sformatf("ring_out_valid is high for an idle or lost ring cycle (word %08h)", seen));
+      return;
+    end
+
+    if (entry.kind == RING_LENIENT) begin
+      if (seen_valid !== 1'b1)
+        return;
+      if (seen == entry.word)
+        return;
+    end else if (seen_valid !== 1'b1) begin
+      fail($sformatf("ring word %08h was not forwarded", entry.word));
+      return;
+    end
+
+    if (seen[31:16] != entry.expected[31:16]) begin
+      fail($sformatf("ring word %08h came out as %08h, expected %08h", entry.word, seen, entry.expected));
+      return;
+    end
+
+    case (entry.check)
+      CHECK_WORD: begin
+        if (seen != entry.expected)
+          fail($sformatf("ring word %08h came out as %08h, expected %08h", entry.word, seen, entry.expected));
+      end
+      CHECK_REGISTER: begin
+        bit found;
+        string others;
+        found = seen[15:0] == entry.expected[15:0];
+        others = "";
+        for (int k = 0; k < entry.alternatives; k++) begin
+          found = found || seen[15:0] == entry.alternative[k];
+          others = {others, $sformatf(" or %04h", entry.alternative[k])};
+        end
+        if (!found) begin
+          fail($sformatf("register %02h read %04h, expected %04h%s", a, seen[15:0], entry.expected[15:0], others));
+        end else if (entry.alternatives > 0 && register_writes[a] == entry.writes_at_drive) begin
+          register_value[a] = seen[15:0];
+          register_alternatives[a] = 0;
+        end
+      end
+      CHECK_CONTROL: ring_check_control(entry, seen[15:0]);
+      CHECK_SNAPSHOT: begin
+        i = a - 16;
+        if (snapshot_known[i]) begin
+          if (seen[15:0] != snapshot_value[i])
+            fail($sformatf("status register %02h read %0d, earlier read gave %0d", a, seen[15:0], snapshot_value[i]));
+        end else if (int'(seen[15:0]) < snapshot_low[i] || int'(seen[15:0]) > snapshot_high[i]) begin
+          fail($sformatf("status register %02h read %0d, expected %0d to %0d", a, seen[15:0], snapshot_low[i],
+            snapshot_high[i]));
+        end else begin
+          snapshot_value[i] = seen[15:0];
+          snapshot_known[i] = 1;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  always @(posedge ring_clk)
+    ring_posedges++;
+
+  // ring clock domain, falling edge as above
+  always @(negedge ring_clk) begin
+    ring_entry_t entry;
+    ring_negedges++;
+
+    if (ring_pipe.size() >= 2)
+      ring_check(ring_pipe.pop_front());
+
+    if (ring_reset_request > 0) begin
+      ring_rst_n = 1'b0;
+      ring_reset_hold = ring_reset_request;
+      ring_reset_request = 0;
+      ring_reset_model();
+      if (ring_pipe.size() > 0)
+        ring_pipe[0].kind = RING_LOST;
+    end else if (!ring_rst_n) begin
+      if (ring_reset_hold > 0)
+        ring_reset_hold--;
+      if (ring_reset_hold == 0 && ring_release_allowed) begin
+        ring_rst_n = 1'b1;
+        ring_release_negedge = ring_negedges;
+        ring_tx_hold = 0;
+      end
+    end
+
+    if (main_release_pending && !main_release_go) begin
+      main_release_go = 1;
+      ring_tx_hold = 0;
+    end
+
+    entry = '{default: 0};
+    entry.id = -1;
+    if (!ring_rst_n) begin
+      entry.valid = stimulus.chance(70);
+      entry.word = stimulus.garbage_word();
+      entry.kind = RING_LOST;
+    end else if (!ring_tx_hold && ring_tx_word.size() > 0) begin
+      entry.valid = 1;
+      entry.word = ring_tx_word.pop_front();
+      entry.id = ring_tx_id.pop_front();
+      entry.kind = (ring_negedges - ring_release_negedge <= 2) ? RING_LENIENT : RING_STRICT;
+      ring_expect(entry);
+    end else begin
+      entry.valid = 0;
+      entry.word = stimulus.garbage_word();
+      entry.kind = RING_STRICT;
+    end
+    ring_in_valid = entry.valid;
+    ring_in_data = entry.word;
+    ring_pipe.push_back(entry);
+  end
+
+  // ring access from the test sequences
+
+  function automatic logic [31:0] ring_word(bit write, logic [5:0] node, logic [7:0] address, logic [15:0] data);
+    return {write, 1'b0, node, address, data};
+  endfunction
+
+  function automatic int ring_send(logic [31:0] word);
+    ring_tx_word.push_back(word);
+    ring_tx_id.push_back(ring_next_id);
+    ring_next_id++;
+    return ring_next_id - 1;
+  endfunction
+
+  task automatic ring_wait(int id, output logic [32:0] result);
+    int guard;
+    guard = 0;
+    while (!ring_result.exists(id)) begin
+      @(negedge ring_clk);
+      guard++;
+      if (guard > 100000) begin
+        fail("testbench: ring word never came back");
+        result = '0;
+        return;
+      end
+    end
+    result = ring_result[id];
+    ring_result.delete(id);
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [15:0] data);
+    void'(ring_send(ring_word(1'b1, NODE_ID, address, data)));
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [15:0] data);
+    logic [32:0] result;
+    ring_wait(ring_send(ring_word(1'b0, NODE_ID, address, 16'(stimulus.random_word()))), result);
+    data = result[15:0];
+  endtask
+
+  task automatic ring_sync();
+    int last;
+    last = ring_next_id - 1;
+    while (ring_checked_id < last || ring_tx_word.size() > 0)
+      @(negedge ring_clk);
+    ring_result.delete();
+  endtask
+
+  task automatic write_set(cfg_t cfg);
+    ring_write(8'h04, cfg.dca2);
+    ring_write(8'h05, cfg.zmin);
+    ring_write(8'h06, cfg.zmax);
+    ring_write(8'h07, cfg.th2min[15:0]);
+    ring_write(8'h08, {4'(stimulus.random_word()), cfg.th2min[27:16]});
+    ring_write(8'h09, cfg.th2max[15:0]);
+    ring_write(8'h0A, {4'(stimulus.random_word()), cfg.th2max[27:16]});
+    ring_write(8'h0B, cfg.mk2);
+    ring_write(8'h0C, cfg.mpi2);
+    ring_write(8'h0D, cfg.mmu2);
+  endtask
+
+  task automatic wait_apply_clear();
+    logic [15:0] control;
+    for (int guard = 0; guard < 4000; guard++) begin
+      ring_read(ADDR_CONTROL, control);
+      if (!control[0])
+        return;
+    end
+    fail("apply busy never cleared");
+  endtask
+
+  task automatic wait_snapshot_clear();
+    logic [15:0] control;
+    for (int guard = 0; guard < 4000; guard++) begin
+      ring_read(ADDR_CONTROL, control);
+      if (!control[1])
+        return;
+    end
+    fail("snapshot busy never cleared");
+  endtask
+
+  task automatic apply_set(cfg_t cfg, bit wait_done = 1);
+    ring_sync();
+    write_set(cfg);
+    ring_write(ADDR_CONTROL, 16'h0001);
+    if (wait_done)
+      wait_apply_clear();
+  endtask
+
+  // snapshot, then read the six status registers against the model
+  task automatic check_counters();
+    logic [15:0] data;
+    ring_sync();
+    ring_write(ADDR_CONTROL, 16'h0002);
+    wait_snapshot_clear();
+    for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
+      ring_read(8'(a), data);
+    ring_sync();
+  endtask
+
+  // waits
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  task automatic wait_inputs_taken(int limit = 400000);
+    longint start;
+    start = cycle;
+    while (beat_queue[0].size() > 0 || beat_queue[1].size() > 0 || drive_valid[0] || drive_valid[1]) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("segments not taken: %0d bt and %0d sp beats still waiting", beat_queue[0].size(),
+          beat_queue[1].size()));
+        return;
+      end
+    end
+  endtask
+
+  // some more primitives, or fewer once the offered segments run out
+  task automatic wait_primitives(int count);
+    longint target;
+    target = primitives_total + count;
+    while (primitives_total < target) begin
+      @(negedge clk);
+      if (beat_queue[0].size() == 0 && beat_queue[1].size() == 0 && cycle - last_transfer_cycle > 3000)
+        return;
+    end
+  endtask
+
+  // every offered beat taken, every expected primitive sent, nothing more
+  task automatic drain(int quiet = 3000, int limit = 400000);
+    longint start;
+    tp_ready_low = 0;
+    tp_ready_bursts = 0;
+    tp_ready_percent = 100;
+    wait_inputs_taken(limit);
+    start = cycle;
+    forever begin
+      wait_cycles(64);
+      if (cycle - last_transfer_cycle > quiet && windows_complete(0) && tp_valid !== 1'b1)
+        break;
+      if (cycle - start > limit || (cycle - last_transfer_cycle > 40000 && cycle - start > 40000)) begin
+        void'(windows_complete(1));
+        if (windows_complete(0))
+          fail("tp_valid stays high with no primitive left to send");
+        break;
+      end
+    end
+    mark_quiescent();
+  endtask
+
+  // requests for the domain processes
+
+  task automatic main_reset(int hold);
+    reload_window = 1;
+    reload_ready_seen = 0;
+    main_release_allowed = 0;
+    main_reset_request = hold;
+    while (rst_n !== 1'b0)
+      @(negedge clk);
+  endtask
+
+  task automatic main_release(logic [31:0] first_words[$]);
+    ring_sync();
+    ring_tx_hold = 1;
+    foreach (first_words[i])
+      void'(ring_send(first_words[i]));
+    main_release_allowed = 1;
+    while (rst_n !== 1'b1)
+      @(negedge clk);
+  endtask
+
+  task automatic ring_reset(int hold, logic [31:0] first_words[$], bit cancel_certain = 0);
+    ring_sync();
+    ring_tx_hold = 1;
+    apply_cancel_certain = cancel_certain;
+    ring_release_allowed = 0;
+    ring_reset_request = hold;
+    while (ring_rst_n !== 1'b0)
+      @(negedge ring_clk);
+    foreach (first_words[i])
+      void'(ring_send(first_words[i]));
+    ring_release_allowed = 1;
+    while (ring_rst_n !== 1'b1)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic push_window(int side, logic [7:0] tag, seg_t segments[$], int marker_percent);
+    beat_t beats[$];
+    stimulus.window_beats(tag, segments, marker_percent, beats);
+    foreach (beats[i])
+      beat_queue[side].push_back(beats[i]);
+  endtask
+
+  task automatic push_pair(logic [7:0] tag, int style, int up_count, int down_count, int marker_percent = 0);
+    seg_t ups[$];
+    seg_t downs[$];
+    stimulus.make_segments(style, up_count, down_count, ups, downs);
+    if (up_count > 0 || stimulus.chance(50))
+      push_window(0, tag, ups, marker_percent);
+    if (down_count > 0 || stimulus.chance(50))
+      push_window(1, tag, downs, marker_percent);
+  endtask
+
+  // a window whose pairs sit one unit either side of every cut of the set in force
+  task automatic push_boundary(ref logic [7:0] tag, input cfg_t cfg);
+    seg_t ups[$];
+    seg_t downs[$];
+    stimulus.boundary_segments(cfg, ups, downs);
+    tag = tag + 8'd1;
+    push_window(0, tag, ups, 0);
+    push_window(1, tag, downs, 0);
+  endtask
+
+  task automatic apply_and_probe(ref logic [7:0] tag, input cfg_t cfg);
+    apply_set(cfg);
+    push_boundary(tag, cfg);
+  endtask
+
+  // push windows only while the drivers hold few beats, so ports keep offering
+  task automatic wait_queue_below(int beats);
+    while (beat_queue[0].size() > beats || beat_queue[1].size() > beats)
+      @(negedge clk);
+  endtask
+
+  // model self-test on pairs worked by hand
+  task automatic model_self_test();
+    logic [391:0] cases[0:31];
+    cfg_t cfg;
+    seg_t u;
+    seg_t d;
+    logic [63:0] expected;
+    logic [63:0] got;
+    longint c;
+    longint s;
+    longint n;
+    bit pass;
+    int count;
+    logic [63:0] words[$];
+    kdf_model hand;
+    int order[12];
+
+    for (int i = 0; i < 32; i++)
+      cases[i] = '1;
+    $readmemh("tests/cases/kdf_model_cases.hex", cases);
+    count = 0;
+    for (int i = 0; i < 32; i++) begin
+      if (cases[i] === '1 || $isunknown(cases[i]))
+        continue;
+      count++;
+      {cfg, u, d} = cases[i][391:80];
+      expected = cases[i][63:0];
+      pass = kdf_model::pair_passes(u, d, cfg, c, s, n);
+      got = pass ? kdf_model::make_primitive(u, d, cfg, cases[i][79:72]) : 64'd0;
+      if (pass != cases[i][64] || got != expected)
+        fail($sformatf("model case %0d: pass %0d primitive %016h, worked by hand %0d %016h", i, pass, got, cases[i][64],
+          expected));
+    end
+    if (count < 9)
+      fail($sformatf("model cases: %0d read from tests/cases/kdf_model_cases.hex, 9 expected", count));
+
+    // pairing, discards, drops and pass order worked by hand
+    hand = new(2);
+    u = cases[0][239:160];
+    d = cases[0][159:80];
+    hand.add_beat(0, {8'd1, u}, 1, 0.0);
+    hand.add_beat(1, {8'd2, d}, 1, 0.0);
+    hand.add_beat(0, {8'd3, 80'd0}, 0, 0.0);
+    for (int i = 0; i < 3; i++) begin
+      u.p = 16'(1000 * (i + 1));
+      hand.add_beat(0, {8'd9, u}, i == 2, 0.0);
+    end
+    for (int j = 0; j < 2; j++) begin
+      d.p = 16'(500 * (j + 1));
+      hand.add_beat(1, {8'(3 + 7 * j), d}, j == 1, 0.0);
+    end
+    for (int j = 0; j < 258; j++)
+      hand.add_beat(1, {8'd4, d}, j == 257, 0.0);
+    hand.add_beat(0, {8'd4, 80'd0}, 1, 0.0);
+    if (hand.windows_discarded[0] != 1 || hand.windows_discarded[1] != 1 || hand.windows_paired != 2 ||
+        hand.segments_dropped[1] != 2 || hand.paired.size() != 2 || hand.paired[1].down_count != 256)
+      fail("model self-test: pairing counts differ from the hand-worked sequence");
+    hand.window_primitives(0, CFG_DEFAULT, words);
+    order = '{0, 0, 1, 0, 0, 1, 1, 1, 2, 0, 2, 1};
+    if (words.size() != 6) begin
+      fail($sformatf("model self-test: window of 3 x 2 gave %0d primitives, 6 expected", words.size()));
+    end else begin
+      for (int k = 0; k < 6; k++) begin
+        u = cases[0][239:160];
+        d = cases[0][159:80];
+        u.p = 16'(1000 * (order[2 * k] + 1));
+        d.p = 16'(500 * (order[2 * k + 1] + 1));
+        if (words[k] != kdf_model::make_primitive(u, d, CFG_DEFAULT, 8'd3))
+          fail($sformatf("model self-test: primitive %0d of the 3 x 2 window out of order", k));
+      end
+    end
+    words.delete();
+    hand.window_primitives(1, CFG_DEFAULT, words);
+    if (words.size() != 0)
+      fail("model self-test: a window with an empty side gave primitives");
+  endtask
+
+  // runs
+
+  // cycles the window timing allows, both ports offering every cycle
+  function automatic longint window_cycles(int first, int last);
+    longint total;
+    longint passes;
+    longint length;
+    total = 0;
+    for (int w = first; w <= last; w++) begin
+      passes = longint'((model.paired[w].up_count + LANES - 1) / LANES);
+      length = passes * longint'((model.paired[w].down_count > LANES) ? model.paired[w].down_count : LANES);
+      if (model.paired[w].up_count == 0 || model.paired[w].down_count == 0)
+        length = 0;
+      if (length < model.paired[w].up_count + 1)
+        length = model.paired[w].up_count + 1;
+      if (length < model.paired[w].down_count + 1)
+        length = model.paired[w].down_count + 1;
+      total += length;
+    end
+    return total;
+  endfunction
+
+  task automatic run_workload();
+    logic [7:0] tag;
+    int up_count;
+    int down_count;
+    seg_t ups[$];
+    seg_t downs[$];
+    longint pairs;
+    longint cycles;
+    longint ideal;
+    real rate;
+    int windows;
+    windows = 60;
+    tag = 8'(stimulus.random_word());
+    pairs = 0;
+    for (int w = 0; w < windows; w++) begin
+      tag = tag + 8'(stimulus.random_range(1, 3));
+      up_count = stimulus.random_range(32, 64);
+      down_count = stimulus.random_range(32, 64);
+      stimulus.make_segments(STYLE_SPARSE, up_count, down_count, ups, downs);
+      if (w == windows - 1)
+        downs[down_count - 1] = stimulus.default_related(ups[up_count - 1]);
+      push_window(0, tag, ups, 0);
+      push_window(1, tag, downs, 0);
+    end
+    drain();
+    for (int w = 0; w < model.paired.size(); w++)
+      pairs += model.pairs_tested(w);
+    ideal = window_cycles(0, model.paired.size() - 1);
+    cycles = last_transfer_cycle - first_accept_cycle;
+    $display("workload: window timing gives %0d cycles", ideal);
+    if (cycles > ideal + 10 * model.paired.size() + 200)
+      fail($sformatf("workload took %0d cycles, the window timing gives %0d", cycles, ideal));
+    rate = real'(pairs) / (real'(cycles) * period_ns) * 1000.0;
+    $display("workload: %0d windows, %0d pairs, %0d primitives, %0d cycles", model.paired.size(), pairs, primitives_total,
+      cycles);
+    $display("FIGURE mpairs_per_s %0.1f", rate);
+    if (model.paired.size() != windows)
+      fail($sformatf("workload paired %0d windows of %0d", model.paired.size(), windows));
+    check_counters();
+  endtask
+
+  task automatic run_backpressure();
+    logic [7:0] tag;
+    tag = 8'(stimulus.random_word());
+    offer_percent[0] = 75;
+    offer_percent[1] = 75;
+    fork
+      begin
+        for (int w = 0; w < 26; w++) begin
+          wait_queue_below(60);
+          tag = tag + 8'(stimulus.random_range(1, 5));
+          push_pair(tag, stimulus.chance(30) ? STYLE_CLUSTER : STYLE_DENSE, stimulus.random_range(1, 40), stimulus.random_range(1, 40), 5);
+        end
+      end
+      begin
+        for (int phase = 0; phase < 24; phase++) begin
+          tp_ready_low = 0;
+          tp_ready_bursts = 0;
+          case (phase % 6)
+            0: tp_ready_percent = 50;
+            1: tp_ready_percent = 10;
+            2: tp_ready_percent = 90;
+            3: tp_ready_bursts = 1;
+            4: tp_ready_low = 1;
+            default: tp_ready_percent = 30;
+          endcase
+          wait_cycles((phase % 6 == 4) ? 700 : 500);
+        end
+      end
+    join
+    drain();
+    check_counters();
+
+    // dense candidates through a stalling port
+    apply_and_probe(tag, stimulus.wide_set());
+    fork
+      begin
+        for (int w = 0; w < 14; w++) begin
+          wait_queue_below(60);
+          tag = tag + 8'(stimulus.random_range(1, 5));
+          push_pair(tag, STYLE_ALLPASS, stimulus.random_range(1, 16), stimulus.random_range(1, 16), 5);
+        end
+      end
+      begin
+        for (int phase = 0; phase < 12; phase++) begin
+          tp_ready_low = 0;
+          tp_ready_bursts = (phase % 3 == 0);
+          tp_ready_percent = (phase % 3 == 1) ? 85 : 40;
+          wait_cycles(600);
+        end
+      end
+    join
+    drain();
+    check_counters();
+  endtask
+
+  task automatic run_limits();
+    logic [7:0] tag;
+    seg_t ups[$];
+    seg_t downs[$];
+    int sizes[$];
+    int up_count;
+    int down_count;
+    longint ideal;
+
+    // short downstream windows against long upstream ones, timed
+    tag = 8'(stimulus.random_word());
+    offer_percent[0] = 100;
+    offer_percent[1] = 100;
+    tp_ready_percent = 100;
+    for (int w = 0; w < 24; w++) begin
+      tag = tag + 8'd1;
+      up_count = stimulus.random_range(40, 64);
+      down_count = (w % 3) + 1;
+      stimulus.make_segments(STYLE_SPARSE, up_count, down_count, ups, downs);
+      downs[down_count - 1] = stimulus.default_related(ups[up_count - 1]);
+      push_window(0, tag, ups, 0);
+      push_window(1, tag, downs, 0);
+    end
+    drain();
+    ideal = window_cycles(0, model.paired.size() - 1);
+    $display("limits: %0d windows of 1 to 3 downstream segments in %0d cycles, the window timing gives %0d",
+      model.paired.size(), last_transfer_cycle - first_accept_cycle, ideal);
+    if (last_transfer_cycle - first_accept_cycle > ideal + 10 * model.paired.size() + 200)
+      fail($sformatf("windows of 1 to 3 downstream segments took %0d cycles, the window timing gives %0d",
+        last_transfer_cycle - first_accept_cycle, ideal));
+    offer_percent[0] = 90;
+    offer_percent[1] = 90;
+    tp_ready_percent = 70;
+
+    // small windows, tags across the wrap from 255 to 0
+    tag = 8'd248;
+    push_boundary(tag, CFG_DEFAULT);
+    sizes = '{1, 1, 2, 2, 3, 3, 5, 1, 4, 2, 7, 3, 1, 5, 40, 1, 41, 2, 39, 3, 2, 1};
+    for (int k = 0; k < sizes.size(); k += 2) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_CLUSTER, sizes[k], sizes[k + 1], 10);
+    end
+
+    // window limits on each side
+    sizes = '{255, 2, 256, 1, 257, 3, 2, 255, 3, 256, 1, 257};
+    for (int k = 0; k < sizes.size(); k += 2) begin
+      wait_queue_below(100);
+      tag = tag + 8'd1;
+      push_pair(tag, (sizes[k] > 100) ? STYLE_DENSE : STYLE_CLUSTER, sizes[k], sizes[k + 1], 0);
+    end
+
+    // drops past the 256th segment with markers among them
+    tag = tag + 8'd1;
+    stimulus.make_segments(STYLE_CLUSTER, 270, 2, ups, downs);
+    push_window(0, tag, ups, 3);
+    push_window(1, tag, downs, 3);
+
+    // empty sides as markers alone
+    tag = tag + 8'd1;
+    stimulus.make_segments(STYLE_CLUSTER, 0, 5, ups, downs);
+    push_window(0, tag, ups, 0);
+    push_window(1, tag, downs, 0);
+    tag = tag + 8'd1;
+    stimulus.make_segments(STYLE_CLUSTER, 5, 0, ups, downs);
+    push_window(0, tag, ups, 0);
+    push_window(1, tag, downs, 0);
+    tag = tag + 8'd1;
+    stimulus.make_segments(STYLE_CLUSTER, 0, 0, ups, downs);
+    push_window(0, tag, ups, 0);
+    push_window(1, tag, downs, 0);
+
+    // an upstream window without partner, then a downstream one
+    tag = tag + 8'd1;
+    stimulus.make_segments(STYLE_CLUSTER, 3, 3, ups, downs);
+    push_window(0, tag, ups, 0);
+    tag = tag + 8'd2;
+    push_pair(tag, STYLE_CLUSTER, 3, 3);
+    tag = tag + 8'd1;
+    stimulus.make_segments(STYLE_CLUSTER, 4, 4, ups, downs);
+    push_window(1, tag, downs, 0);
+    tag = tag + 8'd3;
+    push_pair(tag, STYLE_CLUSTER, 4, 4);
+
+    // three upstream windows older than the downstream one
+    for (int k = 0; k < 3; k++) begin
+      tag = tag + 8'd1;
+      stimulus.make_segments(STYLE_CLUSTER, 6, 2, ups, downs);
+      push_window(0, tag, ups, 10);
+    end
+    tag = tag + 8'd60;
+    push_pair(tag, STYLE_CLUSTER, 5, 6, 10);
+
+    // tags 64 apart and a downstream side running ahead
+    for (int k = 0; k < 4; k++) begin
+      tag = tag + 8'd64;
+      push_pair(tag, STYLE_DENSE, stimulus.random_range(1, 9), stimulus.random_range(1, 9), 20);
+    end
+    for (int k = 0; k < 2; k++) begin
+      tag = tag + 8'd1;
+      stimulus.make_segments(STYLE_CLUSTER, 2, 2, ups, downs);
+      push_window(1, tag, downs, 0);
+    end
+    tag = tag + 8'd1;
+    stimulus.make_segments(STYLE_CLUSTER, 3, 4, ups, downs);
+    push_window(0, tag, ups, 0);
+    push_window(1, tag, downs, 0);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic run_allpass();
+    logic [7:0] tag;
+    longint accepted;
+    longint start;
+    cfg_t cfg;
+    cfg = stimulus.wide_set();
+    apply_set(cfg);
+    tag = 8'(stimulus.random_word());
+
+    for (int w = 0; w < 3; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_ALLPASS, stimulus.random_range(8, 16), stimulus.random_range(8, 16));
+    end
+    wait_primitives(100);
+
+    // held output, then the inputs must stop
+    tp_ready_low = 1;
+    for (int w = 0; w < 12; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_ALLPASS, 12, 12);
+    end
+    wait_cycles(6000);
+    accept_forbidden = 1;
+    accepted = beats_accepted[0] + beats_accepted[1];
+    wait_cycles(3000);
+    accept_forbidden = 0;
+    if (beat_queue[0].size() == 0 && beat_queue[1].size() == 0)
+      fail("all-pass stress: every segment was taken while tp_ready was low");
+    tp_ready_low = 0;
+    tp_ready_percent = 100;
+    start = cycle;
+    wait_primitives(1000);
+    $display("allpass: 1000 queued primitives sent in %0d cycles", cycle - start);
+    if (cycle - start > 16 * 1000 + 100)
+      fail($sformatf("1000 queued candidates took %0d cycles through the kinematics, 16 a candidate allowed", cycle - start));
+
+    // many passes, short downstream windows, random ready
+    tp_ready_percent = 60;
+    for (int w = 0; w < 10; w++) begin
+      wait_queue_below(80);
+      tag = tag + 8'd1;
+      case (w % 5)
+        0: push_pair(tag, STYLE_ALLPASS, 60, 3);
+        1: push_pair(tag, STYLE_ALLPASS, 33, 1);
+        2: push_pair(tag, STYLE_ALLPASS, 9, 2);
+        3: push_pair(tag, STYLE_ALLPASS, 1, 30);
+        default: push_pair(tag, STYLE_ALLPASS, stimulus.random_range(1, 20), stimulus.random_range(1, 20));
+      endcase
+    end
+    drain();
+    check_counters();
+  endtask
+
+  task automatic run_main_reset();
+    logic [7:0] tag;
+    logic [15:0] data;
+    cfg_t applied;
+    cfg_t edited;
+    logic [31:0] words[$];
+
+    // apply a set, traffic, counters
+    applied = stimulus.random_set();
+    tag = 8'(stimulus.random_word());
+    apply_and_probe(tag, applied);
+    tp_ready_percent = 60;
+    for (int w = 0; w < 6; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_DENSE, stimulus.random_range(4, 24), stimulus.random_range(4, 24), 5);
+    end
+    drain();
+    check_counters();
+
+    // edited set never applied, then a reset in the middle of traffic
+    edited = stimulus.random_set();
+    write_set(edited);
+    tp_ready_percent = 50;
+    for (int w = 0; w < 8; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_CLUSTER, stimulus.random_range(4, 24), stimulus.random_range(4, 24), 5);
+    end
+    wait_primitives(25);
+    void'(ring_send(ring_word(1'b0, NODE_ID, 8'h04, 16'h0)));
+    main_reset(60);
+    ring_read(8'h14, data);
+    ring_read(ADDR_CONTROL, data);
+    ring_read(8'h05, data);
+    ring_write(8'h0B, 16'(stimulus.random_word()));
+    tag = 8'(stimulus.random_word());
+    push_boundary(tag, applied);
+    for (int w = 0; w < 6; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_DENSE, stimulus.random_range(4, 24), stimulus.random_range(4, 24), 5);
+    end
+    words = '{ring_word(1'b0, NODE_ID, 8'h15, 16'h0), ring_word(1'b0, NODE_ID, 8'h04, 16'h0),
+              ring_word(1'b0, NODE_ID, 8'h00, 16'h0)};
+    main_release(words);
+    ring_write(ADDR_CONTROL, 16'h0002);
+    wait_snapshot_clear();
+    for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
+      ring_read(8'(a), data);
+    drain();
+    check_counters();
+
+    // reset while a primitive waits at the port, apply on the first ring word after it
+    tp_ready_low = 1;
+    for (int w = 0; w < 3; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_CLUSTER, stimulus.random_range(4, 12), stimulus.random_range(4, 12));
+    end
+    while (tp_valid !== 1'b1)
+      @(negedge clk);
+    wait_cycles(200);
+    main_reset(20);
+    tp_ready_low = 0;
+    tp_ready_percent = 70;
+    tag = 8'(stimulus.random_word());
+    for (int w = 0; w < 5; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_DENSE, stimulus.random_range(4, 24), stimulus.random_range(4, 24), 5);
+    end
+    write_set(edited);
+    ring_sync();
+    words = '{ring_word(1'b1, NODE_ID, ADDR_CONTROL, 16'h0001)};
+    main_release(words);
+    wait_apply_clear();
+    for (int w = 0; w < 4; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_DENSE, stimulus.random_range(4, 24), stimulus.random_range(4, 24), 5);
+    end
+    drain();
+    check_counters();
+
+    // reads while the reload is sent, then an apply once busy clears
+    // An apply command while the reload holds apply busy has no effect, and the
+    // ring cycle in which the reload sets busy is not known here, so the command
+    // waits for busy to clear.
+    main_reset(10);
+    edited = stimulus.random_set();
+    write_set(edited);
+    words = '{ring_word(1'b0, NODE_ID, 8'h04, 16'h0), ring_word(1'b0, NODE_ID, 8'h05, 16'h0),
+              ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)};
+    main_release(words);
+    while (bt_ready !== 1'b1)
+      @(negedge clk);
+    wait_apply_clear();
+    ring_write(ADDR_CONTROL, 16'h0001);
+    wait_apply_clear();
+    tag = 8'(stimulus.random_word());
+    for (int w = 0; w < 4; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_DENSE, stimulus.random_range(4, 24), stimulus.random_range(4, 24), 5);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // resets of either domain at random points of random traffic
+  task automatic run_resets();
+    logic [7:0] tag;
+    logic [15:0] data;
+    logic [31:0] words[$];
+    int styles[4];
+    styles = '{STYLE_DENSE, STYLE_CLUSTER, STYLE_WIDE, STYLE_SPARSE};
+    tag = 8'(stimulus.random_word());
+    for (int round = 0; round < 10; round++) begin
+      if (round % 3 == 0)
+        apply_and_probe(tag, (round % 2 == 0) ? stimulus.random_set() : stimulus.wide_set());
+      tp_ready_percent = stimulus.random_range(30, 100);
+      offer_percent[0] = stimulus.random_range(50, 100);
+      offer_percent[1] = stimulus.random_range(50, 100);
+      for (int w = stimulus.random_range(3, 8); w > 0; w--) begin
+        tag = tag + 8'(stimulus.random_range(1, 3));
+        push_pair(tag, styles[stimulus.random_range(0, 3)], stimulus.random_range(1, 30), stimulus.random_range(1, 30), 5);
+      end
+      wait_cycles(stimulus.random_range(100, 2500));
+      words.delete();
+      for (int k = stimulus.random_range(1, 4); k > 0; k--)
+        words.push_back(ring_word(stimulus.chance(30), NODE_ID, 8'(stimulus.random_range(4, 13)), 16'(stimulus.random_word())));
+      if (round % 2 == 0) begin
+        main_reset(stimulus.random_range(1, 40));
+        tag = 8'(stimulus.random_word());
+        for (int w = stimulus.random_range(1, 3); w > 0; w--) begin
+          tag = tag + 8'd1;
+          push_pair(tag, styles[stimulus.random_range(0, 3)], stimulus.random_range(1, 20), stimulus.random_range(1, 20), 5);
+        end
+        main_release(words);
+      end else begin
+        ring_reset(stimulus.random_range(1, 5), words);
+        for (int a = 4; a <= 13; a++)
+          ring_read(8'(a), data);
+      end
+    end
+    tag = tag + 8'd1;
+    push_pair(tag, STYLE_CLUSTER, 4, 4);
+    drain();
+    check_counters();
+  endtask
+
+  // a set waits while candidates of the idle bank are queued behind a held port
+  task automatic hold_idle_bank(ref logic [7:0] tag, input cfg_t second, input cfg_t third);
+    logic [15:0] data;
+    tp_ready_low = 1;
+    tag = tag + 8'd1;
+    push_pair(tag, STYLE_ALLPASS, 19, 19);
+    wait_inputs_taken();
+    apply_set(second);
+    tag = tag + 8'd1;
+    push_pair(tag, STYLE_ALLPASS, 2, 4);
+    wait_inputs_taken();
+    wait_cycles(4000);
+    started_by($realtime);
+    apply_set(third, 0);
+    apply_hold_known = 1;
+    for (int k = 0; k < 20; k++) begin
+      ring_read(ADDR_CONTROL, data);
+      wait_cycles(100);
+    end
+  endtask
+
+  task automatic run_ring_reset();
+    logic [7:0] tag;
+    logic [15:0] data;
+    logic [31:0] words[$];
+    cfg_t sets[4];
+
+    for (int k = 0; k < 4; k++)
+      sets[k] = stimulus.wide_set();
+    sets[0].mk2 = CFG_DEFAULT.mk2;
+
+    // ring reset alone in mid-traffic, words in its first cycles
+    tag = 8'(stimulus.random_word());
+    apply_set(sets[0]);
+    tp_ready_percent = 60;
+    for (int w = 0; w < 8; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_WIDE, stimulus.random_range(4, 24), stimulus.random_range(4, 24), 5);
+    end
+    wait_primitives(20);
+    words = '{ring_word(1'b1, NODE_ID, 8'h04, 16'h1234), ring_word(1'b0, NODE_ID, 8'h04, 16'h0),
+              ring_word(1'b0, NODE_ID, 8'h00, 16'h0), ring_word(1'b0, NODE_ID, 8'h04, 16'h0),
+              ring_word(1'b0, NODE_ID, 8'h05, 16'h0), ring_word(1'b0, NODE_ID, 8'h14, 16'h0),
+              ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0), ring_word(1'b0, 6'h2A, 8'h04, 16'h5555)};
+    ring_reset(3, words);
+    for (int a = 0; a < 22; a++)
+      ring_read(8'(a), data);
+    drain();
+
+    // ring reset cancels an apply that waits for the idle bank
+    hold_idle_bank(tag, sets[1], sets[2]);
+    words = '{ring_word(1'b0, NODE_ID, 8'h00, 16'h0), ring_word(1'b0, NODE_ID, 8'h0B, 16'h0),
+              ring_word(1'b0, NODE_ID, 8'h0B, 16'h0), ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)};
+    ring_reset(4, words, 1);
+    tp_ready_low = 0;
+    tp_ready_percent = 80;
+    wait_inputs_taken();
+    wait_cycles(3000);
+    for (int w = 0; w < 3; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_ALLPASS, stimulus.random_range(2, 6), stimulus.random_range(2, 6));
+    end
+    drain();
+
+    // ring reset shortly after an apply command
+    apply_set(sets[3], 0);
+    for (int w = 0; w < 4; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_ALLPASS, stimulus.random_range(2, 8), stimulus.random_range(2, 8));
+    end
+    wait_ring_cycles(stimulus.random_range(0, 5));
+    words = '{ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)};
+    ring_reset(2, words);
+    for (int w = 0; w < 3; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_ALLPASS, stimulus.random_range(2, 8), stimulus.random_range(2, 8));
+    end
+    drain();
+    check_counters();
+
+    // ring reset during a snapshot leaves the status registers at their defaults
+    for (int k = 0; k < 8; k++) begin
+      ring_write(ADDR_CONTROL, 16'h0002);
+      wait_ring_cycles(k);
+      words = '{ring_word(1'b0, NODE_ID, 8'h00, 16'h0)};
+      ring_reset(stimulus.random_range(1, 3), words);
+      wait_ring_cycles(3);
+      for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
+        ring_read(8'(a), data);
+      ring_read(ADDR_CONTROL, data);
+      wait_ring_cycles(20);
+      for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
+        ring_read(8'(a), data);
+    end
+    check_counters();
+
+    // a main reset now reloads the defaults
+    main_reset(30);
+    tag = 8'(stimulus.random_word());
+    push_boundary(tag, CFG_DEFAULT);
+    for (int w = 0; w < 6; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_CLUSTER, stimulus.random_range(2, 12), stimulus.random_range(2, 12), 5);
+    end
+    words = '{ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)};
+    main_release(words);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic run_ring();
+    logic [15:0] data;
+    logic [31:0] word;
+    logic [7:0] tag;
+    logic [7:0] unused[$];
+    logic [5:0] node;
+
+    // reset values of the whole map
+    for (int a = 0; a < 22; a++)
+      ring_read(8'(a), data);
+
+    // every constant written and read back, back to back
+    for (int round = 0; round < 4; round++) begin
+      for (int a = 4; a <= 13; a++)
+        ring_write(8'(a), 16'(stimulus.random_word()));
+      for (int a = 4; a <= 13; a++)
+        ring_read(8'(a), data);
+    end
+    for (int a = 4; a <= 13; a++) begin
+      ring_write(8'(a), 16'hFFFF);
+      ring_read(8'(a), data);
+      ring_write(8'(a), 16'h0000);
+      ring_read(8'(a), data);
+    end
+
+    // read-only registers take no write
+    ring_write(ADDR_ID, 16'(stimulus.random_word()));
+    for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
+      ring_write(8'(a), 16'(stimulus.random_word()));
+    for (int a = 0; a < 22; a++)
+      ring_read(8'(a), data);
+
+    // unknown addresses, other nodes and words already done pass unchanged
+    unused = '{8'h02, 8'h03, 8'h0E, 8'h0F, 8'h16, 8'h17, 8'h1F, 8'h20, 8'h24, 8'h40, 8'h81, 8'hC4, 8'hFF};
+    foreach (unused[i]) begin
+      void'(ring_send(ring_word(1'b1, NODE_ID, unused[i], 16'(stimulus.random_word()))));
+      void'(ring_send(ring_word(1'b0, NODE_ID, unused[i], 16'(stimulus.random_word()))));
+    end
+    for (int k = 0; k < 40; k++) begin
+      node = 6'(stimulus.random_word());
+      if (node == NODE_ID)
+        node = node ^ 6'(1 << stimulus.random_range(0, 5));
+      void'(ring_send(ring_word(stimulus.random_word() % 2, node, 8'(stimulus.random_range(0, 21)), 16'(stimulus.random_word()))));
+    end
+    for (int k = 0; k < 6; k++)
+      void'(ring_send(ring_word(1'b1, NODE_ID ^ 6'(1 << k), 8'h04, 16'(stimulus.random_word()))));
+    for (int k = 0; k < 20; k++) begin
+      word = ring_word(stimulus.random_word() % 2, NODE_ID, 8'(stimulus.random_range(0, 21)), 16'(stimulus.random_word()));
+      word[30] = 1'b1;
+      void'(ring_send(word));
+    end
+    for (int a = 0; a < 22; a++)
+      ring_read(8'(a), data);
+
+    // random words, gaps between some
+    for (int k = 0; k < 300; k++) begin
+      word = stimulus.random_word();
+      if (stimulus.chance(70)) begin
+        word[30] = stimulus.chance(10);
+        word[29:24] = stimulus.chance(85) ? NODE_ID : 6'(stimulus.random_word());
+        word[23:16] = 8'(stimulus.random_range(0, 23));
+      end
+      if (word[31] && word[29:24] == NODE_ID && word[23:16] == ADDR_CONTROL)
+        word[31] = 1'b0;
+      void'(ring_send(word));
+      if (stimulus.chance(20))
+        wait_ring_cycles(stimulus.random_range(1, 3));
+    end
+    ring_sync();
+
+    // commands with unused bits, a snapshot of an idle block
+    ring_write(ADDR_CONTROL, 16'hFFFC);
+    ring_read(ADDR_CONTROL, data);
+    check_counters();
+
+    // snapshots during traffic
+    apply_set(stimulus.random_set());
+    tag = 8'(stimulus.random_word());
+    tp_ready_percent = 70;
+    for (int w = 0; w < 10; w++) begin
+      tag = tag + 8'(stimulus.random_range(1, 2));
+      push_pair(tag, STYLE_DENSE, stimulus.random_range(2, 20), stimulus.random_range(2, 20), 10);
+    end
+    for (int k = 0; k < 3; k++) begin
+      wait_primitives(10);
+      ring_sync();
+      ring_write(ADDR_CONTROL, 16'h0002);
+      ring_write(ADDR_CONTROL, 16'h0002);
+      wait_snapshot_clear();
+      for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
+        ring_read(8'(a), data);
+      for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
+        ring_read(8'(a), data);
+    end
+    drain();
+
+    // apply and snapshot in one write
+    write_set(stimulus.random_set());
+    ring_write(ADDR_CONTROL, 16'h0003);
+    ring_read(ADDR_CONTROL, data);
+    wait_snapshot_clear();
+    wait_apply_clear();
+    for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
+      ring_read(8'(a), data);
+    for (int w = 0; w < 4; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_DENSE, stimulus.random_range(2, 20), stimulus.random_range(2, 20), 10);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  task automatic run_apply();
+    logic [7:0] tag;
+    logic [15:0] data;
+    cfg_t sets[4];
+    cfg_t late;
+
+    // applies at random points of continuous traffic
+    tag = 8'(stimulus.random_word());
+    tp_ready_percent = 80;
+    fork
+      begin
+        for (int w = 0; w < 40; w++) begin
+          wait_queue_below(40);
+          tag = tag + 8'(stimulus.random_range(1, 2));
+          push_pair(tag, stimulus.chance(50) ? STYLE_CLUSTER : STYLE_DENSE, stimulus.random_range(4, 30), stimulus.random_range(4, 30), 5);
+        end
+      end
+      begin
+        for (int k = 0; k < 7; k++) begin
+          wait_cycles(stimulus.random_range(200, 1500));
+          apply_and_probe(tag, stimulus.random_set());
+        end
+      end
+    join
+    drain();
+    check_counters();
+
+    // applies back to back while small windows stream through
+    tp_ready_percent = 100;
+    fork
+      begin
+        for (int w = 0; w < 60; w++) begin
+          wait_queue_below(20);
+          tag = tag + 8'd1;
+          push_pair(tag, STYLE_CLUSTER, stimulus.random_range(2, 8), stimulus.random_range(2, 8));
+        end
+      end
+      begin
+        for (int k = 0; k < 24; k++)
+          apply_set(stimulus.chance(50) ? stimulus.random_set() : stimulus.wide_set());
+      end
+    join
+    drain();
+
+    // next set written while busy, its command on the first word after busy clears
+    fork
+      begin
+        for (int w = 0; w < 50; w++) begin
+          seg_t ups[$];
+          seg_t downs[$];
+          int up_count;
+          int down_count;
+          wait_queue_below(20);
+          tag = tag + 8'd1;
+          up_count = stimulus.random_range(6, 10);
+          down_count = stimulus.random_range(8, 16);
+          stimulus.make_segments(STYLE_SPARSE, up_count, down_count, ups, downs);
+          downs[down_count - 1] = stimulus.related_segment(ups[up_count - 1], 3000, 1000, 20000, 1000000, 3, 0);
+          downs[down_count - 2] = stimulus.related_segment(ups[up_count - 2], 3000, 1000, 20000, 1000000, 3, 0);
+          push_window(0, tag, ups, 0);
+          push_window(1, tag, downs, 0);
+        end
+      end
+      begin
+        apply_set(stimulus.random_set(), 0);
+        for (int k = 0; k < 30; k++) begin
+          write_set(stimulus.random_set());
+          wait_apply_clear();
+          wait_ring_cycles(stimulus.random_range(0, 2));
+          ring_write(ADDR_CONTROL, 16'h0001);
+        end
+        wait_apply_clear();
+      end
+    join
+    drain();
+
+    // a second apply waits for the queued candidates of the idle bank
+    for (int k = 0; k < 4; k++)
+      sets[k] = stimulus.wide_set();
+    apply_set(sets[0]);
+    hold_idle_bank(tag, sets[1], sets[2]);
+    write_set(sets[3]);
+    ring_write(ADDR_CONTROL, 16'h0001);
+    ring_read(ADDR_CONTROL, data);
+    for (int k = 0; k < 10; k++) begin
+      wait_cycles(100);
+      ring_read(ADDR_CONTROL, data);
+    end
+    apply_hold_known = 0;
+    tp_ready_low = 0;
+    tp_ready_percent = 100;
+    wait_apply_clear();
+    for (int w = 0; w < 3; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_ALLPASS, stimulus.random_range(2, 6), stimulus.random_range(2, 6));
+    end
+    drain();
+    for (int a = 4; a <= 13; a++)
+      ring_read(8'(a), data);
+
+    // the values written while busy take effect with their own apply
+    ring_write(ADDR_CONTROL, 16'h0001);
+    wait_apply_clear();
+    for (int w = 0; w < 3; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_ALLPASS, stimulus.random_range(2, 6), stimulus.random_range(2, 6));
+    end
+    drain();
+    check_counters();
+  endtask
+
+  task automatic run_random();
+    logic [7:0] tag;
+    int up_count;
+    int down_count;
+    int style;
+    seg_t ups[$];
+    seg_t downs[$];
+    tag = 8'(stimulus.random_word());
+    offer_percent[0] = stimulus.random_range(40, 100);
+    offer_percent[1] = stimulus.random_range(40, 100);
+    fork
+      begin
+        for (int w = 0; w < 60; w++) begin
+          wait_queue_below(50);
+          tag = tag + 8'(stimulus.random_range(1, 8));
+          style = stimulus.random_range(0, 4);
+          up_count = stimulus.chance(5) ? 0 : stimulus.random_range(1, 30);
+          down_count = stimulus.chance(5) ? 0 : stimulus.random_range(1, 30);
+          if (stimulus.chance(3))
+            up_count = stimulus.random_range(250, 262);
+          else if (stimulus.chance(3))
+            down_count = stimulus.random_range(250, 262);
+          stimulus.make_segments(style, up_count, down_count, ups, downs);
+          if (!stimulus.chance(8))
+            push_window(0, tag, ups, stimulus.random_range(0, 15));
+          if (!stimulus.chance(8))
+            push_window(1, tag, downs, stimulus.random_range(0, 15));
+        end
+        tag = tag + 8'd1;
+        stimulus.make_segments(STYLE_CLUSTER, 3, 3, ups, downs);
+        push_window(0, tag, ups, 0);
+        push_window(1, tag, downs, 0);
+      end
+      begin
+        for (int k = 0; k < 30; k++) begin
+          tp_ready_low = stimulus.chance(10);
+          tp_ready_bursts = stimulus.chance(30);
+          tp_ready_percent = stimulus.random_range(10, 100);
+          wait_cycles(stimulus.random_range(100, 800));
+        end
+        tp_ready_low = 0;
+      end
+      begin
+        for (int k = 0; k < 6; k++) begin
+          wait_cycles(stimulus.random_range(500, 3000));
+          case (stimulus.random_range(0, 2))
+            0: apply_and_probe(tag, stimulus.chance(50) ? stimulus.wide_set() : stimulus.random_set());
+            1: begin
+              logic [15:0] data;
+              ring_sync();
+              ring_write(ADDR_CONTROL, 16'h0002);
+              wait_snapshot_clear();
+              for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
+                ring_read(8'(a), data);
+            end
+            default: write_set(stimulus.random_set());
+          endcase
+        end
+      end
+    join
+    drain();
+    check_counters();
+  endtask
+
+  // the four discard and drop counters stop at 0xFFFF
+  task automatic run_counters();
+    logic [7:0] tag;
+    seg_t ups[$];
+    seg_t downs[$];
+    tag = 8'(stimulus.random_word());
+    push_boundary(tag, CFG_DEFAULT);
+
+    // two long windows without partner, so nothing is tested
+    for (int i = 0; i < 65800; i++) begin
+      ups.push_back(stimulus.random_segment(20000, 3000, 3000, 9000));
+      downs.push_back(stimulus.random_segment(20000, 3000, 500, 8000));
+    end
+    push_window(0, tag + 8'd1, ups, 0);
+    push_window(1, tag + 8'd2, downs, 0);
+    tag = tag + 8'd2;
+    drain();
+    check_counters();
+
+    // tags interleaved one apart, so that every window is discarded
+    for (int k = 0; k < 65540; k++) begin
+      beat_queue[0].push_back(stimulus.marker_beat(tag + 8'd1, 1'b1));
+      beat_queue[1].push_back(stimulus.marker_beat(tag + 8'd2, 1'b1));
+      tag = tag + 8'd2;
+    end
+    tag = tag + 8'd3;
+    push_pair(tag, STYLE_CLUSTER, 4, 4);
+    drain();
+    check_counters();
+  endtask
+
+  // start-up and dispatch
+
+  task automatic start_up();
+    logic [31:0] words[$];
+    while (ring_rst_n !== 1'b1)
+      @(negedge ring_clk);
+    wait_ring_cycles(3);
+    words = '{ring_word(1'b0, NODE_ID, ADDR_ID, 16'h0)};
+    main_release(words);
+    wait_cycles(50);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
+    if (test_name == "counters")
+      time_limit_ns = 8.0e6;
+    stimulus = new(seed);
+    for (int a = 0; a < 16; a++) begin
+      register_value[a] = 16'd0;
+      register_alternatives[a] = 0;
+      register_writes[a] = 0;
+    end
+    default_registers();
+    main_release_allowed = 0;
+    main_reset_hold = 20;
+    start_epoch();
+
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+      // ring clock near 50 ns, its phase drifting against clk
+      begin
+        #3.1416;
+        forever begin
+          ring_drift = ring_drift + 0.6180339887;
+          if (ring_drift >= 1.0)
+            ring_drift = ring_drift - 1.0;
+          #(24.85 + 0.3 * ring_drift);
+          ring_clk = ~ring_clk;
+        end
+      end
+      begin
+        #(time_limit_ns);
+        fail($sformatf("watchdog: the run did not finish in time, %0d bt and %0d sp beats waiting", beat_queue[0].size(),
+          beat_queue[1].size()));
+        $display("beats taken %0d bt and %0d sp, bt_ready %0d sp_ready %0d tp_valid %0d", beats_accepted[0],
+          beats_accepted[1], bt_ready, sp_ready, tp_valid);
+        $display("%0d primitives, %0d windows paired, window %0d matched to primitive %0d", primitives_total,
+          model.paired.size(), current_window, matched);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      begin
+        forever begin
+          @(negedge clk);
+          if (errors >= MAX_ERRORS) begin
+            $display("BENCH FAIL: stopped after %0d errors", errors);
+            $finish;
+          end
+        end
+      end
+    join_none
+
+    model_self_test();
+    start_up();
+
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "limits": run_limits();
+      "allpass": run_allpass();
+      "main_reset": run_main_reset();
+      "ring_reset": run_ring_reset();
+      "ring": run_ring();
+      "apply": run_apply();
+      "random": run_random();
+      "resets": run_resets();
+      "counters": run_counters();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    void'(windows_complete(1));
+    ring_sync();
+    wait_cycles(20);
+    $display("run %s seed %0d: %0d primitives, %0d windows paired, %0d ring words", test_name, seed, primitives_total,
+      model.paired.size(), ring_next_id);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
