@@ -24,7 +24,7 @@ testbench (``+test=NAME``) unless they name a check.
        when ready falls.
      - ``tp_ready`` drives the load enable of a two-entry output stage
        through one mux, and the outputs still come from flip-flops.
-     - ``ready_random``
+     - ``backpressure``
    * - DR-2
      - serious
      - Constants copied from the live ring registers tear a value written on
@@ -33,14 +33,14 @@ testbench (``+test=NAME``) unless they name a check.
      - A ring-side holding set frozen from request to acknowledge, an apply
        busy bit, a four-phase handshake for apply and reload, and a ring
        reset that cancels a pending apply.
-     - ``ring_access``, ``ring_reset``, ``main_reset``, crossings check
+     - ``ring``, ``ring_reset``, ``main_reset``, ``apply``, crossings check
    * - DR-3
      - serious
      - An apply at a window boundary splits a window whose last words are
        still in the pipeline and whose candidates are still queued.
      - Two main-domain banks, with a bank bit carried by every issued word
        and every candidate.
-     - ``apply_traffic``
+     - ``apply``
    * - DR-4
      - serious
      - A scan shift through a reset synchronizer clears its whole domain in
@@ -82,7 +82,7 @@ testbench (``+test=NAME``) unless they name a check.
        candidate macros take two, so the 12-cycle bound fails after a
        burst.
      - ``LANES`` is 1 or 2.
-     - ``all_pass`` with the latency assertion in ``kdf``
+     - ``allpass`` with the latency assertion in ``kdf``
    * - DR-10
      - minor
      - With fewer downstream segments than lanes, the next-segment
@@ -90,14 +90,14 @@ testbench (``+test=NAME``) unless they name a check.
        stale segments.
      - A pass starts only when every next-segment register is loaded, and
        lasts max(D, L) cycles.
-     - ``window_limits``
+     - ``limits``
    * - DR-11
      - minor
      - A downstream half released after the first pass is overwritten while
        later passes still read it.
      - The downstream half is released after the last read of the last
        pass, the upstream half after its last load.
-     - ``all_pass``, ``workload``
+     - ``allpass``, ``workload``
    * - DR-12
      - minor
      - A ring word arriving just after the ring reset ends is lost without
@@ -124,7 +124,7 @@ testbench (``+test=NAME``) unless they name a check.
      - A bank is in use while an issued word or a queued candidate carries
        it, and the copy and its acknowledge wait until the idle bank is
        free.
-     - ``apply_queue``
+     - ``apply``
    * - DR-16
      - serious
      - After a long silence of one side, modulo-256 tags pair windows 256
@@ -132,14 +132,14 @@ testbench (``+test=NAME``) unless they name a check.
      - Each side sends at least one beat every 64 events (a marker beat when
        it has no segment), and windows are ordered by the signed difference
        of their tags.
-     - ``window_limits`` (tag wrap and markers)
+     - ``limits`` (tag wrap, markers, tags 64 apart)
    * - DR-17
      - serious
      - The acknowledge waits for the next window's first read, so after a
        main reset, or between spills, nothing ever acknowledges.
      - The acknowledge follows the copy. The switch stays pending until the
        next window, and a reloaded bank is active at once.
-     - ``main_reset``, ``ring_access``
+     - ``main_reset``, ``apply``
    * - DR-18
      - serious
      - A ring reset during the copy clears the holding set while the main
