@@ -161,3 +161,163 @@ $(B)/placed.png: $(B)/placed.def flow/picture.tcl
 
 clean-flow:
 	rm -rf $(B)
+
+# clock tree, routing and the final layout, one database each
+STAGE_VARS_cts := LIB_FAST CTS_CLUSTER_SIZE CTS_MAX_SKEW MACRO_CLOCK_ADVANCE
+STAGE_VARS_cts_repair := HOLD_MARGIN
+STAGE_VARS_route_global := ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER \
+  ROUTE_MIN_SETUP_SLACK ANTENNA_DIODE ANTENNA_MARGIN
+STAGE_VARS_route_detail := TOP_ROUTING_LAYER
+STAGE_VARS_final := FILL_CELLS RCX_RULES
+STAGE_VARS_gds := KLAYOUT_TECH LAYER_MAP GDS_FILES GDS_PIN_DATATYPE GDS_DRAWING_DATATYPE
+
+.PHONY: cts cts-repair route-global route-detail final gds
+
+STAGE_TCL := flow/common.tcl flow/corners.tcl flow/clock_report.tcl
+
+# a stage that reads the constraints again must find everything they name
+define check_stage_log
+	@if grep -E '$(PNR_NO_MATCH)' $(1); then echo "a constraint matches nothing"; exit 1; fi
+endef
+
+cts: $(B)/8_cts.odb
+$(B)/8_cts.odb: $(B)/placed.def flow/cts.tcl $(STAGE_TCL) $(wildcard $(PNR_HOOKS)/cts.tcl) \
+  $(LAYOUT_SDC) $(B)/cts.vars
+	$(PNR_RUN) -log $(B)/8_cts.log flow/cts.tcl
+
+cts-repair: $(B)/9_cts_repair.odb
+$(B)/9_cts_repair.odb: $(B)/8_cts.odb flow/cts_repair.tcl $(STAGE_TCL) $(LAYOUT_SDC) \
+  $(B)/cts_repair.vars
+	$(PNR_RUN) -log $(B)/9_cts_repair.log flow/cts_repair.tcl
+	$(call check_stage_log,$(B)/9_cts_repair.log)
+
+route-global: $(B)/10_route_global.odb
+$(B)/10_route_global.odb: $(B)/9_cts_repair.odb flow/route_global.tcl $(STAGE_TCL) \
+  $(LAYOUT_SDC) $(B)/route_global.vars
+	$(PNR_RUN) -log $(B)/10_route_global.log flow/route_global.tcl
+	python3 scripts/congestion_map.py $(B)/reports/route_congestion.rpt $(B)/placed.def \
+	  $(CELL_LEF) $(MACRO_LEF) --png $(B)/route_congestion.png
+
+route-detail: $(B)/11_route_detail.odb
+$(B)/11_route_detail.odb: $(B)/10_route_global.odb flow/route_detail.tcl $(STAGE_TCL) \
+  $(LAYOUT_SDC) $(B)/route_detail.vars
+	$(PNR_RUN) -log $(B)/11_route_detail.log flow/route_detail.tcl
+
+# filled database, DEF and netlist, then the checks and timing of the
+# routed design
+final: $(B)/final.def
+$(B)/final.def: $(B)/11_route_detail.odb flow/finish.tcl $(STAGE_TCL) \
+  $(wildcard $(PNR_HOOKS)/finish.tcl) $(LAYOUT_SDC) $(B)/final.vars
+	$(PNR_RUN) -log $(B)/12_final.log flow/finish.tcl
+	$(call check_stage_log,$(B)/12_final.log)
+
+gds: $(B)/final.gds
+$(B)/final.gds: $(B)/final.def flow/gds.py $(B)/gds.vars
+	python3 flow/gds.py $(B)/final.def $@ --tech $(KLAYOUT_TECH) --map $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(GDS_FILES) --top $(TOP) \
+	  --pin-datatype $(GDS_PIN_DATATYPE) --drawing-datatype $(GDS_DRAWING_DATATYPE)
+
+# own checks of the final netlist and layout: scan shift, reset from
+# unknown, clock tree and latency, each with a planted fault that must fail
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad clock-tree clock-tree-bad latency latency-bad
+
+CHECKS_DIR ?= $(B)/checks
+CHECK_NETLIST ?= $(if $(wildcard $(B)/final.v),$(B)/final.v,$(B)/placed.v)
+SIM_MODELS := $(CELLS)/verilog/sg13g2_stdcell.v $(CELLS)/verilog/sg13g2_udp.v \
+  $(foreach m,$(MACROS),$(SRAM)/verilog/$(m).v) \
+  $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_FILES := tb/kdf_model.sv tb/kdf_stimulus.sv tb/kdf_tb.sv
+
+$(CHECKS_DIR):
+	mkdir -p $@
+
+# scan shift through every chain, against the stitching's chain list
+scan-shift scan-shift-bad: SIM_TOP := kdf_scan_tb
+SCAN_SHIFT = python3 scripts/scan_shift.py \
+  --simulator '$(SIM_RUN) rtl/kdf_pkg.sv tb/scan/kdf_macro_idle.sv tb/scan/kdf_scan_tb.sv $(SIM_MODELS)' \
+  --chain-list $(B)/6_scan.log --chains $(SCAN_CHAINS) --ring-chains $(SCAN_RING_CHAINS)
+
+scan-shift: | $(CHECKS_DIR)
+	$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --log $(CHECKS_DIR)/scan_shift.log
+
+# Chains 3 and 15 take each other's scan input in one copy, and in another
+# test_mode is held low inside, so that shifting resets both domains.
+scan-shift-bad: tests/cases/bad_scan.sed tests/cases/no_reset_bypass.sed | $(CHECKS_DIR)
+	sed -f tests/cases/bad_scan.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/bad_scan.v
+	if $(SCAN_SHIFT) --netlist $(CHECKS_DIR)/bad_scan.v --log $(CHECKS_DIR)/bad_scan.log; then \
+	  echo "the swapped chains passed"; exit 1; fi
+	grep -q 'FAIL chain 3: its one came out of scan_out\[15\]' $(CHECKS_DIR)/bad_scan.log
+	grep -q 'FAIL chain 15: its one came out of scan_out\[3\]' $(CHECKS_DIR)/bad_scan.log
+	sed -f tests/cases/no_reset_bypass.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/no_reset_bypass.v
+	if $(SCAN_SHIFT) --netlist $(CHECKS_DIR)/no_reset_bypass.v --log $(CHECKS_DIR)/no_reset_bypass.log; then \
+	  echo "the missing reset bypass passed"; exit 1; fi
+	grep -q 'FAIL chain 15: its one never came out' $(CHECKS_DIR)/no_reset_bypass.log
+	@echo "the swapped chains and the missing reset bypass failed as they should"
+
+# both resets from an unknown start, on the netlist and on the rtl
+reset-x reset-x-bad: SIM_TOP := kdf_reset_tb
+RESET_X = python3 scripts/reset_x.py --simulator '$(SIM_RUN) tb/reset/kdf_reset_tb.sv $(SIM_MODELS)'
+
+reset-x: | $(CHECKS_DIR)
+	$(RESET_X) --name $(CHECK_NETLIST) --log $(CHECKS_DIR)/reset_x_netlist.log \
+	  rtl/kdf_pkg.sv $(CHECK_NETLIST)
+	$(RESET_X) --name rtl --log $(CHECKS_DIR)/reset_x_rtl.log $(RTL_FILES)
+
+# the flop behind bt_ready loses its reset
+reset-x-bad: tests/cases/bad_reset.sed | $(CHECKS_DIR)
+	sed -f tests/cases/bad_reset.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/bad_reset.v
+	if $(RESET_X) --name $(CHECKS_DIR)/bad_reset.v --log $(CHECKS_DIR)/bad_reset.log \
+	  rtl/kdf_pkg.sv $(CHECKS_DIR)/bad_reset.v; then \
+	  echo "the cut reset passed"; exit 1; fi
+	grep -q 'bt_ready x, .* as the main reset is asserted' $(CHECKS_DIR)/bad_reset.log
+	@echo "the cut reset failed as it should"
+
+# insertion delay and skew at each corner, one corner a session
+CLOCK_CORNERS := slow typ fast
+LIB_TYP := $(CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_typ_1p20V_25C.lib)
+CLOCK_LIBS_slow = $(LIB_SLOW)
+CLOCK_LIBS_typ = $(LIB_TYP)
+CLOCK_LIBS_fast = $(LIB_FAST)
+export CLOCK_MAX_INSERTION ?= 3.0
+export CLOCK_MAX_SKEW ?= 0.6
+export CLOCK_DATABASE ?= $(B)/12_final.odb
+export CLOCK_SPEF ?= $(B)/final.spef
+
+.PHONY: $(CLOCK_CORNERS:%=clock-tree-%)
+clock-tree: $(CLOCK_CORNERS:%=clock-tree-%)
+
+$(CLOCK_CORNERS:%=clock-tree-%): clock-tree-%: | $(CHECKS_DIR)
+	CLOCK_CORNER=$* CLOCK_LIBS='$(CLOCK_LIBS_$*)' \
+	  $(PNR_RUN) -log $(CHECKS_DIR)/clock_tree_$*.log scripts/clock_tree.tcl
+
+# One clk flop is moved to the core corner farthest from its clock leaf.
+# Its parasitics are estimated, because the SPEF knows the old place only.
+clock-tree-bad: tests/cases/long_clock_leaf.tcl | $(CHECKS_DIR)
+	CLOCK_BAD_DATABASE=$(CHECKS_DIR)/long_clock_leaf.odb \
+	  $(PNR_RUN) -log $(CHECKS_DIR)/long_clock_leaf.log tests/cases/long_clock_leaf.tcl
+	if CLOCK_CORNER=slow CLOCK_LIBS='$(LIB_SLOW)' CLOCK_DATABASE=$(CHECKS_DIR)/long_clock_leaf.odb \
+	  CLOCK_SPEF= $(PNR_RUN) -log $(CHECKS_DIR)/clock_tree_bad.log scripts/clock_tree.tcl; then \
+	  echo "the long clock leaf passed"; exit 1; fi
+	grep -q 'latest u_rst_sync_main.released' $(CHECKS_DIR)/clock_tree_bad.log
+	@echo "the long clock leaf failed as it should"
+
+# the testbench with the latency assertions in force
+latency latency-bad: SIM_TOP := kdf_tb
+LATENCY = python3 scripts/latency.py --simulator '$(SIM_RUN)'
+
+latency: | $(CHECKS_DIR)
+	$(LATENCY) --assertions rtl/kdf.sv --log $(CHECKS_DIR)/latency_allpass.log \
+	  $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) +test=allpass +seed=4
+	$(LATENCY) --assertions rtl/kdf.sv --log $(CHECKS_DIR)/latency_workload.log \
+	  $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) +test=workload +seed=1
+
+# a copy of the rtl whose merge takes one stage too many
+latency-bad: tests/cases/late_write.patch | $(CHECKS_DIR)
+	rm -rf $(CHECKS_DIR)/late
+	mkdir -p $(CHECKS_DIR)/late
+	cp -r rtl $(CHECKS_DIR)/late/
+	patch -s -d $(CHECKS_DIR)/late -p1 < tests/cases/late_write.patch
+	$(LATENCY) --late --assertions $(CHECKS_DIR)/late/rtl/kdf.sv --log $(CHECKS_DIR)/latency_late.log \
+	  $(addprefix $(CHECKS_DIR)/late/,$(RTL_FILES)) $(BENCH_FILES) $(SIM_MODELS) +test=allpass +seed=4

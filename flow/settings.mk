@@ -14,7 +14,10 @@ CELLS := $(KIT)/sg13g2_stdcell
 SRAM := $(KIT)/sg13g2_sram
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
   RM_IHPSG13_2P_256x32_c2_bm_bist
-export TECH_LEF := $(CELLS)/lef/sg13g2_tech.lef
+# Sign-off reads the layout with the flow platform's copy of the technology
+# LEF, which names the via rules above Metal5 otherwise than the kit's
+# (viagen56 for viaTop1Array), so the layout is made with that copy.
+export TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 export CELL_LEF := $(CELLS)/lef/sg13g2_stdcell.lef
 export MACRO_LEF := $(foreach m,$(MACROS),$(SRAM)/lef/$(m).lef)
 export LIB_SLOW := $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -80,3 +83,38 @@ export PLACE_SEED := 1
 export ROUTE_ADJUST_METAL2 := 0.65
 export ROUTE_ADJUST_METAL3 := 0.5
 export ROUTE_ADJUST_UPPER := 0.15
+
+# clock tree
+# Liberty's fanout limit of 8 binds the leaves of the tree too. The skew
+# limit covers the macros' clocks, which come early on purpose.
+export CTS_CLUSTER_SIZE := 8
+export CTS_MAX_SKEW := 0.6
+export MACRO_CLOCK_ADVANCE := 0.35
+export CLOCK_MAX_INSERTION := 3.0
+export CLOCK_MAX_SKEW := 0.6
+
+# repair after the tree
+# Hold is padded 0.1 ns beyond its check, so that routing and extraction
+# leave it met at both corners.
+export HOLD_MARGIN := 0.1
+
+# global route
+# Detailed routing starts from a global route that misses setup by less
+# than this (ns), because repair on detailed routes gains little.
+export ROUTE_MIN_SETUP_SLACK := -0.05
+export ANTENNA_DIODE := sg13g2_antennanp
+export ANTENNA_MARGIN := 20
+
+# fill and the final database
+export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# GDS
+# The kit's pins are datatype 2 and its drawn metal datatype 0. The block's
+# own pin shapes are drawn on both, so that the chip's wires that end on them
+# meet metal.
+export GDS_PIN_DATATYPE := 2
+export GDS_DRAWING_DATATYPE := 0
+export KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+export LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+export GDS_FILES := $(CELLS)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(SRAM)/gds/$(m).gds)
