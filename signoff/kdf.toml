@@ -1,4 +1,5 @@
 include = "signoff/kdf.limits.toml"
+patience = 2
 design = "design.json"
 
 [files]
@@ -22,10 +23,6 @@ sdc = ["constraints/kdf_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/kdf_shift.sdc"]
-
-# the layout is built on the kit's own technology LEF, whose via rules differ from the flow platform's copy
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 # scan ports, and the functional ports while the chains shift
 [[timing.port]]
