@@ -71,3 +71,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first global placement and shift only with scan_en high, which mission mode holds at 0"
+
+# decks as a release runs them at this size, where the extra rules run on one core for hours
+[decks]
+extra_rules = false
