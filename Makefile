@@ -18,8 +18,9 @@ EQUIV_HINTS = $(realpath $(B))/stages
 
 all: placed
 
-# each stage's settings, rewritten only when they change, so that make
-# restarts the flow from the stage whose settings moved
+# each stage's settings and the checksums of its inputs, rewritten only
+# when they change, so that make restarts the flow from the stage whose
+# settings or input contents moved, whatever the files' dates
 STAGE_VARS_synth := TOP RTL_FILES DONT_USE LIB_SLOW TECH_LEF SYNTH_PARAMETERS
 STAGE_VARS_floorplan := SITE CORE_WIDTH CORE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y ROUTING_LAYERS \
   SCAN_PAIRS TIE_LOW TIE_HIGH
@@ -36,14 +37,16 @@ STAGE_VARS_placed :=
 $(B)/%.vars: FORCE
 	@mkdir -p $(B)
 	@printf '%s\n' $(foreach v,$(STAGE_VARS_$*),'$(v)=$($(v))') > $@.new
+	@sha256sum $(filter-out FORCE,$^) >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
 
 # synthesis
 synth: $(B)/synth.v
-$(B)/synth.v: $(RTL_FILES) $(SDC_FUNC) constraints/kdf_common.sdc \
-  constraints/kdf_scan_ports.sdc tools/synth.tcl $(B)/synth.vars
+$(B)/synth.vars: $(RTL_FILES) $(SDC_FUNC) constraints/kdf_common.sdc constraints/kdf_scan_ports.sdc \
+  tools/synth.tcl
+$(B)/synth.v: $(B)/synth.vars
 	$(SYNTH_RUN) 2>&1 | tee $(B)/synth.log
 	@if grep -E '$(SYNTH_NO_MATCH)' $(B)/synth.log; then \
 	  echo "synthesis could not apply a constraint"; rm $@; exit 1; fi
@@ -57,32 +60,39 @@ counts: $(B)/synth.v
 LAYOUT_SDC := $(SDC_FUNC) constraints/kdf_common.sdc constraints/kdf_scan_ports.sdc
 
 floorplan: $(B)/1_floorplan.odb
-$(B)/1_floorplan.odb: $(B)/synth.v flow/floorplan.tcl flow/scan_replace.tcl \
-  flow/common.tcl $(LAYOUT_SDC) $(B)/floorplan.vars
+$(B)/floorplan.vars: $(B)/synth.v flow/floorplan.tcl flow/scan_replace.tcl flow/common.tcl \
+  $(LAYOUT_SDC)
+$(B)/1_floorplan.odb: $(B)/floorplan.vars
 	$(PNR_RUN) -log $(B)/1_floorplan.log flow/floorplan.tcl
 
 macros: $(B)/2_macros.odb
-$(B)/2_macros.odb: $(B)/1_floorplan.odb flow/macros.tcl $(B)/macros.vars
+$(B)/macros.vars: $(B)/1_floorplan.odb flow/macros.tcl flow/common.tcl
+$(B)/2_macros.odb: $(B)/macros.vars
 	$(PNR_RUN) -log $(B)/2_macros.log flow/macros.tcl
 
 pins: $(B)/3_pins.odb
-$(B)/3_pins.odb: $(B)/2_macros.odb flow/pins.tcl $(B)/pins.vars
+$(B)/pins.vars: $(B)/2_macros.odb flow/pins.tcl flow/common.tcl
+$(B)/3_pins.odb: $(B)/pins.vars
 	$(PNR_RUN) -log $(B)/3_pins.log flow/pins.tcl
 
 grid: $(B)/4_grid.odb
-$(B)/4_grid.odb: $(B)/3_pins.odb flow/grid.tcl $(B)/grid.vars
+$(B)/grid.vars: $(B)/3_pins.odb flow/grid.tcl flow/common.tcl
+$(B)/4_grid.odb: $(B)/grid.vars
 	$(PNR_RUN) -log $(B)/4_grid.log flow/grid.tcl
 
 global: $(B)/5_global.odb
-$(B)/5_global.odb: $(B)/4_grid.odb flow/global.tcl $(B)/global.vars
+$(B)/global.vars: $(B)/4_grid.odb flow/global.tcl flow/common.tcl
+$(B)/5_global.odb: $(B)/global.vars
 	$(PNR_RUN) -log $(B)/5_global.log flow/global.tcl
 
 scan: $(B)/6_scan.odb
-$(B)/6_scan.odb: $(B)/5_global.odb flow/scan_stitch.tcl $(B)/scan.vars
+$(B)/scan.vars: $(B)/5_global.odb flow/scan_stitch.tcl flow/common.tcl
+$(B)/6_scan.odb: $(B)/scan.vars
 	$(PNR_RUN) -log $(B)/6_scan.log flow/scan_stitch.tcl
 
 placed: $(B)/placed.def
-$(B)/placed.def: $(B)/6_scan.odb flow/placed.tcl $(LAYOUT_SDC) $(B)/placed.vars
+$(B)/placed.vars: $(B)/6_scan.odb flow/placed.tcl $(LAYOUT_SDC) flow/common.tcl
+$(B)/placed.def: $(B)/placed.vars
 	$(PNR_RUN) -log $(B)/7_placed.log flow/placed.tcl
 
 # layout checks of the placed design
@@ -181,38 +191,42 @@ define check_stage_log
 endef
 
 cts: $(B)/8_cts.odb
-$(B)/8_cts.odb: $(B)/placed.def flow/cts.tcl $(STAGE_TCL) $(wildcard $(PNR_HOOKS)/cts.tcl) \
-  $(LAYOUT_SDC) $(B)/cts.vars
+$(B)/cts.vars: $(B)/placed.def flow/cts.tcl $(STAGE_TCL) $(wildcard $(PNR_HOOKS)/cts.tcl) \
+  $(LAYOUT_SDC)
+$(B)/8_cts.odb: $(B)/cts.vars
 	$(PNR_RUN) -log $(B)/8_cts.log flow/cts.tcl
 
 cts-repair: $(B)/9_cts_repair.odb
-$(B)/9_cts_repair.odb: $(B)/8_cts.odb flow/cts_repair.tcl $(STAGE_TCL) $(LAYOUT_SDC) \
-  $(B)/cts_repair.vars
+$(B)/cts_repair.vars: $(B)/8_cts.odb flow/cts_repair.tcl $(STAGE_TCL) $(LAYOUT_SDC)
+$(B)/9_cts_repair.odb: $(B)/cts_repair.vars
 	$(PNR_RUN) -log $(B)/9_cts_repair.log flow/cts_repair.tcl
 	$(call check_stage_log,$(B)/9_cts_repair.log)
 
 route-global: $(B)/10_route_global.odb
-$(B)/10_route_global.odb: $(B)/9_cts_repair.odb flow/route_global.tcl $(STAGE_TCL) \
-  $(LAYOUT_SDC) $(B)/route_global.vars
+$(B)/route_global.vars: $(B)/9_cts_repair.odb flow/route_global.tcl $(STAGE_TCL) $(LAYOUT_SDC) \
+  scripts/congestion_map.py
+$(B)/10_route_global.odb: $(B)/route_global.vars
 	$(PNR_RUN) -log $(B)/10_route_global.log flow/route_global.tcl
 	python3 scripts/congestion_map.py $(B)/reports/route_congestion.rpt $(B)/placed.def \
 	  $(CELL_LEF) $(MACRO_LEF) --png $(B)/route_congestion.png
 
 route-detail: $(B)/11_route_detail.odb
-$(B)/11_route_detail.odb: $(B)/10_route_global.odb flow/route_detail.tcl $(STAGE_TCL) \
-  $(LAYOUT_SDC) $(B)/route_detail.vars
+$(B)/route_detail.vars: $(B)/10_route_global.odb flow/route_detail.tcl $(STAGE_TCL) $(LAYOUT_SDC)
+$(B)/11_route_detail.odb: $(B)/route_detail.vars
 	$(PNR_RUN) -log $(B)/11_route_detail.log flow/route_detail.tcl
 
 # filled database, DEF and netlist, then the checks and timing of the
 # routed design
 final: $(B)/final.def
-$(B)/final.def: $(B)/11_route_detail.odb flow/finish.tcl $(STAGE_TCL) \
-  $(wildcard $(PNR_HOOKS)/finish.tcl) $(LAYOUT_SDC) $(B)/final.vars
+$(B)/final.vars: $(B)/11_route_detail.odb flow/finish.tcl $(STAGE_TCL) $(wildcard $(PNR_HOOKS)/finish.tcl) \
+  $(LAYOUT_SDC)
+$(B)/final.def: $(B)/final.vars
 	$(PNR_RUN) -log $(B)/12_final.log flow/finish.tcl
 	$(call check_stage_log,$(B)/12_final.log)
 
 gds: $(B)/final.gds
-$(B)/final.gds: $(B)/final.def flow/gds.py $(B)/gds.vars
+$(B)/gds.vars: $(B)/final.def flow/gds.py
+$(B)/final.gds: $(B)/gds.vars
 	python3 flow/gds.py $(B)/final.def $@ --tech $(KLAYOUT_TECH) --map $(LAYER_MAP) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(GDS_FILES) --top $(TOP) \
 	  --pin-datatype $(GDS_PIN_DATATYPE) --drawing-datatype $(GDS_DRAWING_DATATYPE)
@@ -321,3 +335,30 @@ latency-bad: tests/cases/late_write.patch | $(CHECKS_DIR)
 	patch -s -d $(CHECKS_DIR)/late -p1 < tests/cases/late_write.patch
 	$(LATENCY) --late --assertions $(CHECKS_DIR)/late/rtl/kdf.sv --log $(CHECKS_DIR)/latency_late.log \
 	  $(addprefix $(CHECKS_DIR)/late/,$(RTL_FILES)) $(BENCH_FILES) $(SIM_MODELS) +test=allpass +seed=4
+
+# unit testbenches of the lane and the kinematics, against the formulas
+.PHONY: unit unit-lane unit-kin
+unit: unit-lane unit-kin
+
+unit-lane: SIM_TOP := kdf_lane_tb
+unit-lane:
+	$(SIM_RUN) rtl/kdf_pkg.sv rtl/kdf_lane.sv tb/unit/kdf_lane_tb.sv +seed=1
+
+unit-kin: SIM_TOP := kdf_kin_tb
+unit-kin:
+	$(SIM_RUN) rtl/kdf_pkg.sv rtl/kdf_kin.sv tb/unit/kdf_kin_tb.sv +seed=1
+
+# function checks of the sign-off: lock, design, bench, coverage and mutants
+.PHONY: function
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/function
+
+# the whole design from a clean build to GDS, the sign-off and the own checks
+.PHONY: signoff own-checks
+own-checks: check-floorplan check-floorplan-bad flow-check check-layout-bad equiv \
+  scan-shift scan-shift-bad reset-x reset-x-bad clock-tree clock-tree-bad latency latency-bad unit
+
+signoff: gds
+	$(MAKE) own-checks
+	signoff run signoff/$(TOP).toml -j $(THREADS)
