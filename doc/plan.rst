@@ -173,3 +173,69 @@ flip-flops, and no chain ends on a synchronizer's first stage. ``scan_out``
 is tied low in the RTL until stitching. Clock gates are ``sg13g2_slgcp_1``
 with the test enable on ``scan_en``. Under ``scan_en`` every macro is
 disabled.
+
+Floorplan
+---------
+
+The outline, macro rows, channels, pins, power grid and scan chains are
+derived in the floorplan description (doc/floorplan.rst). The outline was
+fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - core
+     - 1,514.88 µm × 2,422.98 µm (aspect 1.60)
+   * - die
+     - 1,535.04 µm × 2,445.66 µm, 3,754,174 µm²
+   * - utilization at the floorplan (cells and macros of the scan-inserted
+       netlist over the core)
+     - 51.7%
+   * - utilization of the routed layout (cells, fill aside, and macros)
+     - 53.5%
+
+Clock tree
+----------
+
+The ``clk`` tree is built by the tree builder from the pin at the southwest
+corner, with at most eight sinks a leaf because the kit's fanout limit of 8
+binds clock nets too. Its top levels run north along the west corridor and
+split into a southern branch for the lane band and a northern branch for the
+candidate, upstream and output groups. Every macro clock pin is given a
+latency of −0.35 ns, which the builder realizes as early branches within its
+skew bound of 0.6 ns, so that the macro reads (data about 5.3 ns after the
+clock at the slow corner) gain that much against their capture registers.
+``ring_clk`` has a small tree of its own. The constraints are read again
+after the tree, so that the port budgets count from the built tree's mean
+arrival, and setup and hold are then repaired at the slow and fast corners,
+hold with a margin of 0.1 ns.
+
+.. list-table:: Insertion delay and skew of ``clk`` over every sink, routed and extracted
+   :header-rows: 1
+
+   * - corner
+     - insertion delay (ns)
+     - skew (ns)
+   * - slow
+     - 1.845 to 2.338
+     - 0.493
+   * - typical
+     - 1.194 to 1.512
+     - 0.318
+   * - fast
+     - 0.814 to 1.047
+     - 0.234
+
+The earliest sinks are the macro clock pins, so most of the skew is the
+planned advance of the macros. Among the registers alone the skew is
+0.166 ns at the slow corner.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 419d736, with ``LANES`` = 2. The outline above
+was measured on that RTL (runs R05 and R13 in runs/). Later RTL changes
+need a reason from a report, a review or a failing test, and the interface
+revision changes no RTL.

@@ -1,0 +1,14 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record,note
+R01,5479f7b,synthesis,,,,,,707516,lane_count.rst,LANES = 2: 46578 logic cells (buffers and ties aside) and 48802 in all
+R02,5479f7b,synthesis,,,,,,501634,lane_count.rst,trial at LANES = 1: 30927 logic cells and 32276 in all
+R03,fd1550a,global route,,,,7355,,,channels.rst,first outline 1428 x 2291 um with 60 um channels; overflow at the channel mouths
+R04,fd1550a,placement,-3.369,,,,,,lane_region.rst,lanes left free; placer pulls them into the corridor
+R05,fd1550a,placement,-0.269,-2.53,,0,,868595,lane_region.rst,lane band held by a placement region; -0.54 ns before setup repair
+R06,419d736,placement,-0.16,-0.16,,0,,,lane_region.rst,cut constants registered inside each lane
+R07,419d736,clock tree,-0.35,-0.52,-2.43,,,,clock_tree.rst,x1: stock tree with the lane region kept; skew 1.39 ns
+R08,419d736,clock tree,-0.04,-0.04,-0.38,,,,clock_tree.rst,x2: region dropped before the tree; skew 0.26 ns
+R09,419d736,clock tree,-0.12,-0.12,-0.17,,,,clock_tree.rst,x3: useful skew by the tree builder; skew 0.45 ns; rejected
+R10,419d736,clock tree,,,,,,,clock_tree.rst,t1: hand-built corridor trunk with taps; skew 1.85 ns; rejected
+R11,419d736,clock tree,0.06,0,-0.28,,,,clock_tree.rst,x4: macro clocks 0.35 ns early as built skew; adopted (before repair)
+R12,32a8ff4,final,0.24,0,0.08,0,0,899843,routed.rst,extracted; hold at the fast corner; 58818 instances; utilization 53.5%
+R13,32a8ff4,sign-off (timing and layout),0.257,0,0.093,,0,899843,routed.rst,slack electrical clocks placement macros grid routing antenna pass
