@@ -62,7 +62,7 @@ reason = "each reset pin enters its own reset synchronizer, and the main domain'
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["rst_n", "ring_rst_n", "u_rst_sync_main.released"]
+from = ["rst_n", "ring_rst_n"]
 reason = "under test_mode every reset synchronizer passes its pin through, and both reset pins are held inactive while the chains shift"
 
 # scan chains are stitched after the first global placement
