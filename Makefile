@@ -163,7 +163,12 @@ $(B)/congestion.png: $(B)/placed.def flow/congestion.tcl scripts/congestion_map.
 	python3 scripts/congestion_map.py $(B)/reports/congestion.rpt $(B)/placed.def \
 	  $(CELL_LEF) $(MACRO_LEF) --png $@
 
-# layout picture
+# layout pictures, the small one for the readme
+.PHONY: readme-picture
+readme-picture: $(B)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final.def PICTURE=doc/kdf_layout.png PICTURE_WIDTH=420 \
+	  $(PICTURE_RUN) flow/picture.tcl
+
 picture: $(B)/placed.png
 $(B)/placed.png: $(B)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/placed.def PICTURE=$@ \
@@ -362,3 +367,85 @@ own-checks: check-floorplan check-floorplan-bad flow-check check-layout-bad equi
 signoff: gds
 	$(MAKE) own-checks
 	signoff run signoff/$(TOP).toml -j $(THREADS)
+
+# hand-off views for the chip top, from the final layout
+.PHONY: views
+
+VIEWS_DIR ?= $(B)/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEW_CORNERS := slow typ fast
+VIEW_LIBS_slow = $(LIB_SLOW)
+VIEW_LIBS_typ = $(LIB_TYP)
+VIEW_LIBS_fast = $(LIB_FAST)
+VIEW_MODES := func shift
+VIEW_SDC_func = $(SDC_FUNC)
+VIEW_SDC_shift = $(SDC_SHIFT)
+
+# The views are made from the final layout as it stands and never start the
+# layout again. They name its files by their absolute paths, which the rules
+# above do not make, so a missing file stops make with no rule to make it.
+FINAL_ODB := $(abspath $(B)/12_final.odb)
+FINAL_DEF := $(abspath $(B)/final.def)
+FINAL_NETLIST := $(abspath $(B)/final.v)
+FINAL_SPEF := $(abspath $(B)/final.spef)
+FINAL_GDS := $(abspath $(B)/final.gds)
+
+VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) \
+  $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef \
+  $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)_pins.txt
+
+views: $(VIEWS)
+
+$(VIEWS_WORK):
+	mkdir -p $@
+
+VIEW_RUN = VIEW_DATABASE=$(FINAL_ODB) VIEW_SPEF=$(FINAL_SPEF) $(PNR_RUN)
+
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl $(LAYOUT_SDC) | $(VIEWS_WORK)
+	VIEW=abstract VIEW_OUT=$@ VIEW_SDC=$(SDC_FUNC) VIEW_CORNERS=slow VIEW_LIBS_slow='$(LIB_SLOW)' \
+	  $(VIEW_RUN) -log $(VIEWS_WORK)/abstract.log flow/views.tcl
+
+# Each timing model is written in a session of its own corner, from a copy of
+# the mission-mode constraints without the input drivers, because the model
+# would count the clock port's driver into every arc.
+MODEL_SDC := $(patsubst constraints/%,$(VIEWS_WORK)/constraints/%,$(wildcard constraints/*.sdc))
+
+$(VIEWS_WORK)/constraints/%.sdc: constraints/%.sdc | $(VIEWS_WORK)
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@if grep -n set_driving_cell $@; then echo "$@ still sets a driver"; rm $@; exit 1; fi
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl $(MODEL_SDC) | $(VIEWS_WORK)
+	VIEW=model VIEW_OUT=$@ VIEW_SDC=$(VIEWS_WORK)/constraints/$(notdir $(SDC_FUNC)) \
+	  VIEW_CORNERS=$* VIEW_LIBS_$*='$(VIEW_LIBS_$*)' \
+	  $(VIEW_RUN) -log $(VIEWS_WORK)/model_$*.log flow/views.tcl
+	$(call check_stage_log,$(VIEWS_WORK)/model_$*.log)
+
+# The constraints of each mode are written as the router read them, with every
+# name resolved on the final netlist and the port budgets tied to one register
+# of this layout near the mean clock arrival at every corner. The input driver
+# loses the library that the router names, so that the file reads at any
+# corner, as the committed constraints do.
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl $(LAYOUT_SDC) $(SDC_SHIFT) \
+  | $(VIEWS_WORK)
+	VIEW=constraints VIEW_OUT=$@ VIEW_SDC=$(VIEW_SDC_$*) VIEW_CORNERS='$(VIEW_CORNERS)' \
+	  $(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)='$(VIEW_LIBS_$(corner))') \
+	  $(VIEW_RUN) -log $(VIEWS_WORK)/constraints_$*.log flow/views.tcl
+	$(call check_stage_log,$(VIEWS_WORK)/constraints_$*.log)
+	sed -i 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $@
+
+# The final netlist is already written without fill cells, which have no
+# logic and no pins but their supplies.
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST) | $(VIEWS_WORK)
+	cp $< $@
+
+# The extraction rules hold one nominal model, so one set of parasitics
+# serves every corner.
+$(VIEWS_DIR)/$(TOP).spef: $(FINAL_SPEF) | $(VIEWS_WORK)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS) | $(VIEWS_WORK)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_pins.txt: $(FINAL_DEF) scripts/pin_order.py | $(VIEWS_WORK)
+	python3 scripts/pin_order.py $< $@

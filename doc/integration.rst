@@ -3,8 +3,17 @@ Integration notes
 
 The block is delivered as a hard macro for the chip top, with its GDS,
 netlist, LEF abstract, Liberty timing views at the slow, typical and fast
-corners, extracted parasitics and the constraints of each mode. ``make
-views`` builds them from the routed database.
+corners, extracted parasitics, the constraints of each mode and the pin
+order of every edge. ``make views`` builds them from the routed database
+into ``build/kdf/views``.
+
+The LEF blocks Metal1 to Metal5 and TopMetal1 over the whole block, so the
+chip routes only TopMetal2 across it. Each timing view was written with only
+its own corner loaded. The views carry the block's derates in their input
+checks only, so the chip top must derate the block's arcs by 5% early and
+late, as it does for standard cells. The extraction rules hold one nominal
+model, so the views rest on nominal RC. The views cover mission mode, and
+shift timing at the chip top needs the netlist with the shift constraints.
 
 Clock and reset
 ---------------
