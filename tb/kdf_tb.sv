@@ -1603,6 +1603,22 @@ module kdf_tb;
     drain();
     check_counters();
 
+    // a second main reset at points of the first one's reload handshake
+    words = '{ring_word(1'b0, NODE_ID, ADDR_ID, 16'h0)};
+    for (int offset = 1; offset <= 41; offset += 4) begin
+      main_reset(4);
+      main_release(words);
+      wait_cycles(offset);
+      main_reset(2 + offset % 7);
+      main_release(words);
+      while (bt_ready !== 1'b1)
+        @(negedge clk);
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_DENSE, 6, 6, 5);
+    end
+    drain();
+    check_counters();
+
     // reads while the reload is sent, then an apply once busy clears
     // An apply command while the reload holds apply busy has no effect, and the
     // ring cycle in which the reload sets busy is not known here, so the command
