@@ -12,3 +12,5 @@ R10,419d736,clock tree,,,,,,,clock_tree.rst,t1: hand-built corridor trunk with t
 R11,419d736,clock tree,0.06,0,-0.28,,,,clock_tree.rst,x4: macro clocks 0.35 ns early as built skew; adopted (before repair)
 R12,32a8ff4,final,0.24,0,0.08,0,0,899843,routed.rst,extracted; hold at the fast corner; 58818 instances; utilization 53.5%
 R13,32a8ff4,sign-off (timing and layout),0.257,0,0.093,,0,899843,routed.rst,slack electrical clocks placement macros grid routing antenna pass
+R14,3f415a8,sign-off (whole),0.257,0,0.093,,0,899843,signoff.rst,28 checks pass; crossings fail on a shift-mode entry that names nothing; no record yet
+R15,3f415a8,sign-off (whole),0.257,0,0.093,,0,899843,signoff.rst,SIGNOFF PASS with 29 checks; figures recorded in runs/signoff.csv
