@@ -5,12 +5,8 @@ With the lane band free (R04), the placer pulled the lanes north into the
 west corridor beside the candidate group, towards the constants and the
 candidate FIFO. The downstream word then crossed up to 1 mm of corridor
 from the capture registers at the macro pins to the lanes. The worst path
-after repair ran from a downstream macro to its capture register:
-
-::
-
-  The worst path runs from u_ingest_sp.u_half1_mom.g_macro.u_macro/A_CLK
-  to u_bcast.capture_h1[77]$_DFF_P_/D, with slack -3.369.
+after repair ran from the clock pin of ``u_ingest_sp.u_half1_mom`` to the
+capture register ``u_bcast.capture_h1[77]``, with a slack of −3.369 ns.
 
 The downstream side, the broadcast, the lanes and the merge were then held in
 a placement region from the south edge of the core to the north edge of D1,

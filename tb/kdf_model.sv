@@ -50,7 +50,7 @@ package kdf_model_pkg;
       windows_paired = 0;
     endfunction
 
-    // arithmetic helpers
+    // arithmetic functions
     static function longint floor_div(longint a, longint b);
       longint q;
       q = a / b;
