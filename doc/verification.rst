@@ -82,13 +82,16 @@ Results
    * - branches covered
      - 99.5%
    * - mutants caught, all modules
-     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
    * - mutants caught, control logic
      - 17 of 20 (85%)
    * - throughput on the workload
      - 270.7 million pairs per second
 
-These figures are from the sign-off run recorded in ``runs/signoff.csv``.
+These figures are from the sign-off's function checks at commit 32609c5
+(R16). The whole run R15 had one survivor more, a main reset that no longer
+cleared the ring side of the reload handshake. The second main reset during
+the first one's reload, added to ``main_reset`` since, catches it.
 
 Known misses
 ------------

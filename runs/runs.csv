@@ -14,3 +14,4 @@ R12,32a8ff4,final,0.24,0,0.08,0,0,899843,routed.rst,extracted; hold at the fast 
 R13,32a8ff4,sign-off (timing and layout),0.257,0,0.093,,0,899843,routed.rst,slack electrical clocks placement macros grid routing antenna pass
 R14,3f415a8,sign-off (whole),0.257,0,0.093,,0,899843,signoff.rst,28 checks pass; crossings fail on a shift-mode entry that names nothing; no record yet
 R15,3f415a8,sign-off (whole),0.257,0,0.093,,0,899843,signoff.rst,SIGNOFF PASS with 29 checks; figures recorded in runs/signoff.csv
+R16,32609c5,sign-off (function),,,,,,,signoff.rst,lock design bench coverage mutants pass; mutants 27 of 30 and 17 of 20 after the second main reset test

@@ -65,3 +65,17 @@ pin shapes as the chip grid would feed them. The chip grid's own drop adds to
 it within the 3% limit. The ``rtl`` check rests on random cycles for 750 of
 its compare points, inside the lanes' squares. The mutants check passed with
 seven survivors, listed with their reasons in the verification document.
+
+The mutants check of R15 left a main reset that no longer cleared the ring
+side of the reload handshake among its survivors. A second main reset at
+eleven points of the first one's reload was added to the ``main_reset`` run,
+and the function checks were run again (R16):
+
+::
+
+  PASS  bench        16 of 16 items passed, 35 s
+  PASS  coverage     3 of 3 items passed, 39 s
+  PASS  mutants      2 of 2 items passed, 144 s
+  SIGNOFF PARTIAL kdf (not signed off): 5 passed
+
+The figure went from 26 to 27 of 30 mutants caught over all modules.

@@ -48,8 +48,8 @@ started.
 | coverage of lines and branches | ≥ 90% | 100%, 99.5% | R15 |
 
 The sign-off ran the kit's main DRC rules and not its extra and density
-rules, as a release does at this size. Seven mutants survive the testbench
-within the bars; [doc/verification.rst](doc/verification.rst) lists them
+rules, as a release does at this size. Six mutants survive the testbench
+within the bars (R16); [doc/verification.rst](doc/verification.rst) lists them
 with their reasons. No item is pending.
 
 ## Tools
