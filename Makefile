@@ -449,3 +449,48 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS) | $(VIEWS_WORK)
 
 $(VIEWS_DIR)/$(TOP)_pins.txt: $(FINAL_DEF) scripts/pin_order.py | $(VIEWS_WORK)
 	python3 scripts/pin_order.py $< $@
+
+# ECO on a routed database: repair with the clock tree held, then legalize
+# and route again only what changed
+.PHONY: eco-fix eco-fix-planted eco-fix-bad
+
+ECO_DATABASE ?= $(B)/12_final.odb
+ECO_SPEF ?= $(B)/final.spef
+ECO_DIR ?= $(B)/eco
+ECO_EDITS ?=
+# Setup is repaired 50 ps past its check, for what the new routes add. Hold
+# is repaired only where it misses, to 30 ps past its check, so that ends
+# that meet it get no new cells.
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.03
+export ECO_DATABASE ECO_SPEF ECO_DIR ECO_EDITS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
+eco-fix:
+	mkdir -p $(ECO_DIR)
+	$(PNR_RUN) -log $(ECO_DIR)/eco_fix.log flow/eco_fix.tcl
+	$(call check_stage_log,$(ECO_DIR)/eco_fix.log)
+	cat $(ECO_DIR)/eco_fix.txt
+
+# A copy of the layout with weakened cells on the worst setup paths and fast
+# buffers in place of delay cells on hold paths must come out of the ECO met.
+ECO_TEST_DIR ?= $(B)/eco_test
+
+eco-fix-planted: tests/cases/eco_plant.tcl
+	mkdir -p $(ECO_TEST_DIR)
+	ECO_PLANTED=$(ECO_TEST_DIR)/planted $(PNR_RUN) -log $(ECO_TEST_DIR)/plant.log tests/cases/eco_plant.tcl
+	$(MAKE) eco-fix ECO_DATABASE=$(ECO_TEST_DIR)/planted.odb ECO_SPEF=$(ECO_TEST_DIR)/planted.spef \
+	  ECO_DIR=$(ECO_TEST_DIR)/fixed ECO_EDITS=
+	grep -Eq '^setup WNS, slow \(ns\) +-' $(ECO_TEST_DIR)/fixed/eco_fix.txt
+	grep -Eq '^hold WNS, fast \(ns\) +-' $(ECO_TEST_DIR)/fixed/eco_fix.txt
+	grep -q 'clock tree: unchanged' $(ECO_TEST_DIR)/fixed/eco_fix.txt
+	grep -q 'router markers: 0' $(ECO_TEST_DIR)/fixed/eco_fix.txt
+	@echo "the planted violations were repaired"
+
+# edits that resize a clock buffer and bound a lane path far below its delay
+eco-fix-bad: tests/cases/eco_bad_edit.tcl
+	mkdir -p $(ECO_TEST_DIR)
+	if $(MAKE) eco-fix ECO_DIR=$(ECO_TEST_DIR)/bad ECO_EDITS=tests/cases/eco_bad_edit.tcl; then \
+	  echo "the bad edits passed"; exit 1; fi
+	grep -q 'the clock tree changed' $(ECO_TEST_DIR)/bad/eco_fix.log
+	grep -Eq 'setup WNS, slow \(ns\) -' $(ECO_TEST_DIR)/bad/eco_fix.log
+	@echo "the bad edits failed as they should"

@@ -1,0 +1,344 @@
+source flow/common.tcl
+source flow/corners.tcl
+source flow/clock_report.tcl
+set out $::env(ECO_DIR)
+file mkdir $out
+
+read_corner_libraries
+read_db $::env(ECO_DATABASE)
+read_constraints_after_tree
+source $::env(RC_FILE)
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
+set block [ord::get_db_block]
+
+# The extraction rules hold one nominal model, so one file serves both
+# corners.
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_value {command} {
+  with_output_to_variable text {{*}$command -digits 3}
+  lindex $text end
+}
+
+proc timing_figures {} {
+  dict create \
+    "setup WNS, slow (ns)" [format %.3f [worst_slack_at max slow]] \
+    "setup TNS (ns)" [report_value report_tns] \
+    "hold WNS, slow (ns)" [format %.3f [worst_slack_at min slow]] \
+    "hold WNS, fast (ns)" [format %.3f [worst_slack_at min fast]] \
+    "hold TNS (ns)" [report_value {report_tns -min}] \
+    "slew violations" [sta::max_slew_violation_count] \
+    "capacitance violations" [sta::max_capacitance_violation_count] \
+    "fanout violations" [sta::max_fanout_violation_count]
+}
+
+proc violations {figures} {
+  set found {}
+  dict for {name value} $figures {
+    if {([string match *WNS* $name] && $value < 0) || ([string match *violations $name] && $value > 0)} {
+      lappend found "$name $value"
+    }
+  }
+  return $found
+}
+
+# each clock net with its pins, and each cell that drives one
+proc clock_tree {} {
+  set lines {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        lappend lines [list cell [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+          [$inst getOrient]]
+      }
+    }
+    lappend lines [list net [$net getName] {*}[lsort $pins]]
+  }
+  lsort $lines
+}
+
+proc cells {} {
+  set fill $::env(FILL_CELLS)
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ni $fill} {
+      dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+  return $cells
+}
+
+proc nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+# Every placed cell but the named ones is locked, so that the legalizer moves
+# only those. Returns the locked cells, which are placed again afterwards.
+proc lock_cells_except {names} {
+  set free [dict create {*}[concat {*}[lmap name $names {list $name 1}]]]
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock_cells {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc write_layout {} {
+  write_def $::out/final.def
+  write_verilog -remove_cells $::env(FILL_CELLS) $::out/final.v
+}
+
+proc write_report {before after changes} {
+  set channel [open $::out/eco_fix.txt w]
+  puts $channel [format "%-26s %10s %10s" figure before after]
+  dict for {name value} $before {
+    puts $channel [format "%-26s %10s %10s" $name $value [dict get $after $name]]
+  }
+  puts $channel ""
+  foreach line $changes {
+    puts $channel $line
+  }
+  close $channel
+}
+
+if {$::env(ECO_SPEF) ne ""} {
+  read_parasitics $::env(ECO_SPEF)
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/input.spef
+  read_parasitics $out/input.spef
+}
+set before [timing_figures]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $out/before_setup_ends.txt
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
+    -format end > $out/before_hold_$corner.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/before_limits.txt
+
+# nothing to repair
+if {![llength [violations $before]] && $::env(ECO_EDITS) eq ""} {
+  puts "no violations: the layout is written unchanged"
+  file copy -force $::env(ECO_DATABASE) $out/12_final.odb
+  write_layout
+  if {$::env(ECO_SPEF) ne ""} {
+    file copy -force $::env(ECO_SPEF) $out/final.spef
+  } else {
+    file rename -force $out/input.spef $out/final.spef
+  }
+  write_report $before $before [list "no violations, nothing changed"]
+  exit
+}
+
+# The clock nets and the cells that drive them are held, so that repair
+# changes no buffer, gate or connection of the frozen tree.
+set tree_before [clock_tree]
+if {![llength $tree_before]} {
+  error "no clock net in $::env(ECO_DATABASE)"
+}
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    lappend held $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+        lappend held [$iterm getInst]
+      }
+    }
+  }
+}
+foreach object $held {
+  $object setDoNotTouch 1
+}
+
+set cells_before [cells]
+set nets_before [nets]
+remove_fillers
+global_route -start_incremental
+if {$::env(ECO_EDITS) ne ""} {
+  source $::env(ECO_EDITS)
+  set before [timing_figures]
+}
+
+# repair on the parasitics of the routed input
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# legalize the new, resized and moved cells alone
+set changed {}
+dict for {name cell} [cells] {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+    lappend changed $name
+  }
+}
+set locked [lock_cells_except $changed]
+detailed_placement
+unlock_cells $locked
+check_placement
+
+# nets of the changed cells and nets with new pins lose their wires
+set cells_after [cells]
+set added {}
+set resized {}
+set moved {}
+set removed {}
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    lappend added $name
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
+    lappend resized $name
+  } elseif {[dict get $cells_before $name] ne $cell} {
+    lappend moved $name
+  }
+}
+dict for {name cell} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    lappend removed $name
+  }
+}
+set rerouted {}
+dict for {name pins} [nets] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set rerouted $name 1
+  }
+}
+foreach name [concat $added $resized $moved] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $rerouted] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+detailed_route -output_drc $out/route_drc.rpt -top_routing_layer $::env(TOP_ROUTING_LAYER)
+
+# Diodes go where the new routes break the antenna rules. Every other cell
+# is locked, so that only the diodes can move.
+set antennas [check_antennas -report_file $out/antennas.txt]
+if {$antennas > 0} {
+  set locked [lock_cells_except {}]
+  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_placement
+  unlock_cells $locked
+  check_placement
+  global_connect
+  detailed_route -output_drc $out/route_drc.rpt -top_routing_layer $::env(TOP_ROUTING_LAYER)
+  set antennas [check_antennas -report_file $out/antennas.txt]
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches. The router's own checks, in the hook, add to the faults.
+write_db $out/12_final.odb
+write_layout
+set faults {}
+if {$antennas > 0} {
+  lappend faults "$antennas antenna violations"
+}
+set channel [open $out/checks.txt w]
+puts $channel "antenna violations: $antennas"
+close $channel
+run_hook eco_fix
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/final.spef
+read_parasitics $out/final.spef
+set after [timing_figures]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $out/after_setup_ends.txt
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
+    -format end > $out/after_hold_$corner.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/after_limits.txt
+lappend faults {*}[violations $after] {*}[report_clock_sinks $out/clock.txt]
+
+# the tree as built against the tree after the ECO, line by line
+set tree_after [clock_tree]
+set tree_changes {}
+foreach {label lines others} [list before $tree_before $tree_after after $tree_after $tree_before] {
+  set known [dict create {*}[concat {*}[lmap line $others {list $line 1}]]]
+  foreach line $lines {
+    if {![dict exists $known $line]} {
+      lappend tree_changes "clock $label: $line"
+    }
+  }
+}
+if {[llength $tree_changes]} {
+  lappend faults "the clock tree changed in [llength $tree_changes] lines"
+}
+
+set channel [open $out/changes.txt w]
+foreach {label names} [list added $added resized $resized moved $moved removed $removed \
+  rerouted [dict keys $rerouted]] {
+  foreach name [lsort $names] {
+    puts $channel "$label $name"
+  }
+}
+puts $channel [join $tree_changes \n]
+close $channel
+set channel [open $out/checks.txt]
+set checks [split [string trim [read $channel]] \n]
+close $channel
+set changes [list \
+  "cells added: [llength $added]" \
+  "cells resized: [llength $resized]" \
+  "cells moved: [llength $moved]" \
+  "cells removed: [llength $removed]" \
+  "nets rerouted: [dict size $rerouted]" \
+  "clock tree: [expr {[llength $tree_changes] ? "changed" : "unchanged"}]" \
+  {*}$checks]
+write_report $before $after $changes
+
+if {[llength $faults]} {
+  error "the layout still fails after the ECO: [join $faults {; }]"
+}
+puts "ECO done: [join $changes {, }]"

@@ -71,6 +71,8 @@ values) are read where they are installed.
 | `make function` | the sign-off's function checks (lock, design, bench, coverage, mutants) |
 | `make unit` | the unit testbenches of the lane and the kinematics |
 | `make own-checks` | floorplan, layout, equivalence, scan shift, reset, clock tree and latency checks |
+| `make views` | hand-off views for the chip top in `build/kdf/views` |
+| `make eco-fix` | repairs the last violations on the routed database with the clock tree held (`eco-fix-planted` shows it on a planted copy, `eco-fix-bad` shows it failing) |
 | `bash .ci/run` | what CI runs: function checks, unit testbenches, the flow through placement with its checks, the proof against the RTL and the early sign-off |
 
 A stage is rebuilt when the content of one of its inputs or settings
