@@ -15,4 +15,4 @@ R13,32a8ff4,sign-off (timing and layout),0.257,0,0.093,,0,899843,routed.rst,slac
 R14,3f415a8,sign-off (whole),0.257,0,0.093,,0,899843,signoff.rst,28 checks pass; crossings fail on a shift-mode entry that names nothing; no record yet
 R15,3f415a8,sign-off (whole),0.257,0,0.093,,0,899843,signoff.rst,SIGNOFF PASS with 29 checks; figures recorded in runs/signoff.csv
 R16,32609c5,sign-off (function),,,,,,,signoff.rst,lock design bench coverage mutants pass; mutants 27 of 30 and 17 of 20 after the second main reset test
-R17,HEAD,ECO on a planted copy,0.072,0,0.075,,0,,eco_fix.rst,planted -0.180 setup and -0.100 hold fixed by resizing 12 cells; clock tree unchanged
+R17,0656b57,ECO on a planted copy,0.072,0,0.075,,0,,eco_fix.rst,planted -0.180 setup and -0.100 hold fixed by resizing 12 cells; clock tree unchanged
