@@ -16,3 +16,4 @@ R14,3f415a8,sign-off (whole),0.257,0,0.093,,0,899843,signoff.rst,28 checks pass;
 R15,3f415a8,sign-off (whole),0.257,0,0.093,,0,899843,signoff.rst,SIGNOFF PASS with 29 checks; figures recorded in runs/signoff.csv
 R16,32609c5,sign-off (function),,,,,,,signoff.rst,lock design bench coverage mutants pass; mutants 27 of 30 and 17 of 20 after the second main reset test
 R17,0656b57,ECO on a planted copy,0.072,0,0.075,,0,,eco_fix.rst,planted -0.180 setup and -0.100 hold fixed by resizing 12 cells; clock tree unchanged
+R18,c45f47d,make signoff from a clean clone,0.257,0,0.093,,0,899843,signoff.rst,rebuild to GDS and own checks pass; SIGNOFF PASS with 30 checks including record; 31 min on 6 threads

@@ -24,10 +24,11 @@ writes from a passing run.
 
 ## Status
 
-The base revision is signed off: one whole run of the sign-off on the
-routed GDS gave `SIGNOFF PASS` (run R15, on the layout that commit 3f415a8
-rebuilds byte for byte from a clean checkout), and the project's own checks
-pass on the same layout. The RTL is frozen at commit 419d736. The interface
+The base revision is signed off. `make signoff` in a clean clone of commit
+c45f47d rebuilt the design from the RTL to GDS, passed the project's own
+checks and gave `SIGNOFF PASS` with 30 checks (run R18). The figures below
+come from run R15 on the same layout, which the flow rebuilds byte for byte
+from a clean checkout. The RTL is frozen at commit 419d736. The interface
 revision (the output port on the north edge, with tighter budgets) is not
 started.
 
