@@ -164,7 +164,7 @@ A discarded window frees its buffer, and the comparison is repeated with that
 side's next window. Paired windows in which either side is empty produce no
 primitives.
 
-With L lanes (``LANES``, 2 in this block), a paired window of U upstream and D
+With L lanes (``LANES``, 1 in this block), a paired window of U upstream and D
 downstream segments is tested in ceil(U/L) passes. Pass k tests upstream
 segments kL to kL + L − 1 against downstream segments 0 to D − 1. Primitives
 leave the block in this order: windows in pairing order, passes in order,
@@ -302,7 +302,7 @@ Timing
    * - figure
      - value
    * - pairs tested per cycle
-     - L (2), 275 million per second at 137.5 MHz
+     - L (1), 137.5 million per second at 137.5 MHz
    * - cycles of a paired window
      - ceil(U/L) passes of max(D, L) cycles
    * - downstream read to candidate FIFO write

@@ -1,7 +1,7 @@
 module kdf_merge
   import kdf_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -24,19 +24,19 @@ module kdf_merge
 
   if (LANES == 1) begin : one_lane
     always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+      if (!rst_n)
         packed0_valid <= 1'b0;
-        packed1_valid <= 1'b0;
-      end else begin
+      else
         packed0_valid <= pass[0];
-        packed1_valid <= 1'b0;
-      end
     end
 
     always_ff @(posedge clk) begin
       packed0_cand <= pass[0] ? cand[0] : '0;
-      packed1_cand <= '0;
     end
+
+    // one lane never fills the second write
+    assign packed1_valid = 1'b0;
+    assign packed1_cand = '0;
   end else if (LANES == 2) begin : two_lanes
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -60,18 +60,30 @@ module kdf_merge
 
   // edge 9: corridor registers
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       wr0_valid <= 1'b0;
-      wr1_valid <= 1'b0;
-    end else begin
+    else
       wr0_valid <= packed0_valid;
-      wr1_valid <= packed1_valid;
-    end
   end
 
   always_ff @(posedge clk) begin
     wr0_cand <= packed0_cand;
-    wr1_cand <= packed1_cand;
+  end
+
+  if (LANES == 1) begin : one_write
+    assign wr1_valid = 1'b0;
+    assign wr1_cand = '0;
+  end else begin : two_writes
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        wr1_valid <= 1'b0;
+      else
+        wr1_valid <= packed1_valid;
+    end
+
+    always_ff @(posedge clk) begin
+      wr1_cand <= packed1_cand;
+    end
   end
 
 endmodule

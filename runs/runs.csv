@@ -17,3 +17,5 @@ R15,3f415a8,sign-off (whole),0.257,0,0.093,,0,899843,signoff.rst,SIGNOFF PASS wi
 R16,32609c5,sign-off (function),,,,,,,signoff.rst,lock design bench coverage mutants pass; mutants 27 of 30 and 17 of 20 after the second main reset test
 R17,0656b57,ECO on a planted copy,0.072,0,0.075,,0,,eco_fix.rst,planted -0.180 setup and -0.100 hold fixed by resizing 12 cells; clock tree unchanged
 R18,c45f47d,make signoff from a clean clone,0.257,0,0.093,,0,899843,signoff.rst,rebuild to GDS and own checks pass; SIGNOFF PASS with 30 checks including record; 31 min on 6 threads
+R19,d5d1bb0+,synthesis,,,,,,505229,lane_count.rst,LANES = 1: 30961 logic cells and 32265 in all; bench workload 137.3 Mpairs/s with main_reset run failing
+R20,d5d1bb0+,synthesis,,,,,,491835,lane_count.rst,second candidate write removed at one lane: 30629 logic cells and 31981 in all; 4929 flops

@@ -74,7 +74,15 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# Throughput at two lanes: 2 x 137.5 = 275 Mpairs/s peak, 95% of it on the workload.
+# Throughput at one lane, the lane count that comes nearest the planned size of about
+# 32,000 cells: one pair a cycle, 137.5 Mpairs/s peak, 95% of it on the workload.
 [[goal]]
 figure = "bench_mpairs_per_s"
-min = 260.0
+min = 130.0
+
+# Outline: 52% starting utilization of cells and macros at about 1.6:1. This bound
+# holds a one-lane netlist of up to about 650,000 um2 of scan-inserted cells; it is
+# replaced by the frozen outline's own area when the one-lane RTL is frozen.
+[[goal]]
+figure = "die_area_um2"
+max = 3400000.0

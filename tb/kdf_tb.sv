@@ -6,7 +6,7 @@ module kdf_tb;
   import kdf_model_pkg::*;
   import kdf_stimulus_pkg::*;
 
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int MAX_ERRORS = 10;
 
   // ring word handling
