@@ -24,23 +24,23 @@ sites (0.48 µm) and the height to whole rows (3.78 µm).
 
    * - quantity
      - value
-   * - standard cells of the scan-inserted netlist (53,961, tie cells included)
-     - 835,606 µm²
+   * - standard cells of the scan-inserted one-lane netlist (35,827, tie
+       cells included)
+     - 591,293 µm²
    * - macros (4 × 256x64, 4 × 256x16, 6 × 2P 256x32)
      - 1,062,830 µm²
    * - total
-     - 1,898,436 µm²
+     - 1,654,123 µm²
    * - core at 52%
-     - 3,650,838 µm²
+     - 3,181,006 µm²
    * - width and height at 1.6:1
-     - 1,510.6 µm × 2,416.9 µm
-   * - outline, set from the first netlist with every unit written
-       (846,198 µm² of cells), in 3,156 sites and 641 rows
-     - 1,514.88 µm × 2,422.98 µm
+     - 1,410.0 µm × 2,256.0 µm
+   * - outline, in 2,938 sites and 597 rows
+     - 1,410.24 µm × 2,256.66 µm
    * - utilization and aspect of the outline
-     - 51.7%, 1.60
+     - 52.0%, 1.60
    * - die, with 10.08 µm east and west and 11.34 µm north and south
-     - 1,535.04 µm × 2,445.66 µm
+     - 1,430.40 µm × 2,279.34 µm = 3,260,368 µm²
 
 The margins keep the core on the site and track grid. The layout check
 holds the utilization of the floorplan stage to 52% within 2 points, so a
@@ -51,8 +51,8 @@ Macro rows
 ----------
 
 A 256x64 and a 256x16 macro of one half share a row, 1,021.28 µm wide with
-their gap, which leaves a corridor of 485 µm. A two-port macro is 702.83 µm
-wide and fills a row alone, which leaves 812 µm. No two of the wider macros
+their gap, which leaves a corridor of 381 µm. A two-port macro is 702.83 µm
+wide and fills a row alone, which leaves 707 µm. No two of the wider macros
 fit side by side. Every macro is placed R0 (pins south) or MX (pins north),
 never turned, because its supply pins are vertical Metal4 stripes that only
 horizontal Metal5 straps can cross. Each row faces its pins into the
@@ -71,45 +71,51 @@ placed 7.56 µm apart, which leaves room for the strap vias only.
      - MX
      - 11.34 to 130.12
    * - lane band
-     - capture and broadcast registers, lanes, merge at the west end
+     - capture and broadcast registers, the lane, merge at the west end
      -
-     - 130.12 to 638.82
+     - 130.12 to 548.10
    * - D1
      - ``u_ingest_sp.u_half1_*``
      - R0
-     - 638.82 to 757.60
+     - 548.10 to 666.88
    * - candidate group
      - ``u_cand_fifo.u_ram0`` to ``u_ram3``, two facing pairs
      - MX, R0, MX, R0
-     - 767.34 to 1,596.05
+     - 676.62 to 1,467.53
    * - upstream group
      - ``u_ingest_bt.u_half0_*``, ``u_ingest_bt.u_half1_*``
      - MX, R0
-     - 1,606.50 to 2,046.58
+     - 1,477.98 to 1,880.26
    * - output group
      - ``u_out_fifo.u_ram0``, ``u_out_fifo.u_ram1``
      - MX, R0
-     - 2,056.32 to 2,431.43
+     - 1,890.00 to 2,265.11
 
 The output group is built down from the north edge, so that its channel,
 which holds the two-entry output stage, touches the east edge and lies
-about 190 µm from the north edge. The lane band is given the height that
+151 to 252 µm from the north edge. The lane band is given the height that
 the rows and the other channels leave, so the upstream and output groups
 stand back to back. The ring node sits at the north edge, west of the output
 group.
 
-The channel widths come from the global-route congestion map of the first
-placements. On the first outline (1,428 µm by 2,291 µm) with 60 µm channels,
-the mouths of the upstream channel and of both candidate channels took
-7,355 tracks more than they had, because the upstream loads, the candidate
-writes and the beam-tracker port all turn there between the channel and the
-corridor. On the present outline, with the widths below and the placement
-region of the next section, no gcell edge is over its capacity. The router
-still counts 3,107 edges over the capacity that it derates for detailed
-routing (3,707 tracks), mostly in the corridor beside D1 and in the west
-part of the lane band, where the constants, the upstream loads and the
-candidate writes cross the north edge of the region, and at the west mouths
-of the candidate channels.
+The channel widths come from the data flow and the global-route congestion
+map of the one-lane placement (runs/outline.rst). With one lane the lane
+band holds half the products, while each candidate channel takes one
+128-bit write a cycle instead of two, and the upstream channel feeds the
+load bus of one lane instead of two. With the channel widths of the earlier
+two-lane layout, the lane band took the 352 µm that the other regions left,
+and the router counted 2,514 gcell edges over the capacity that it derates
+for detailed routing (3,881 tracks). Most of them lay in the west half of
+the lane band and in the corridor beside D0 and D1, where the spectrometer
+port, the write buses of both halves, the broadcast and the merge output
+meet, and at the west mouth of the northern candidate channel, where the
+kinematics is placed. The upstream channel and the southern candidate
+channel were nearly free. Ten rows (37.8 µm) were taken from the upstream
+channel and five (18.9 µm) from each candidate channel and given to the lane
+band, which lowered the count to 1,574 edges (2,655 tracks). The spot at
+the kinematics stayed as it was, because it follows from the kinematics'
+own cell density. On the frozen netlist and outline the count is 815 edges
+(1,033 tracks), and no gcell edge is over its real capacity.
 
 .. list-table::
    :header-rows: 1
@@ -117,11 +123,11 @@ of the candidate channels.
    * - channel
      - width
    * - lane band
-     - 506.52 µm
+     - 415.80 µm
    * - each candidate channel
-     - 132.30 µm
+     - 113.40 µm
    * - upstream channel
-     - 200.34 µm
+     - 162.54 µm
    * - output channel
      - 98.28 µm
    * - halo around every macro, free of rows
@@ -135,14 +141,15 @@ Placement region
 ----------------
 
 The downstream side (``u_ingest_sp``), the broadcast (``u_bcast``), the
-lanes (``g_lane[*].u_lane``) and the merge (``u_merge``) are held in a
+lane (``g_lane[0].u_lane``) and the merge (``u_merge``) are held in a
 region that spans the core from its south edge to the north edge of D1, and
 every other cell is kept out of it. Left free, the placer pulled the lanes
 north into the corridor beside the candidate group, towards the constants
 and the candidate FIFO, so the word read every cycle crossed up to 1 mm of
 corridor to reach them and the broadcast-to-difference paths missed by up
-to 1.4 ns. The region holds 510,000 µm² of cells in 880,000 µm² of rows
-(58%). Buffers that repair adds inside the region join it before each
+to 1.4 ns. On the earlier two-lane layout the region held 510,000 µm² of cells in
+880,000 µm² of rows (58%). At one lane it holds 302,000 µm² in 659,000 µm²
+(46%) after placement. Buffers that repair adds inside the region join it before each
 legalization, and timing-driven global placement adds none.
 
 Pins
@@ -208,7 +215,7 @@ its own, so the last flop's functional loads stay on their net.
      - flops each
    * - 0 to 14
      - ``clk``
-     - 384 or 385
+     - 296 or 297
    * - 15
      - ``ring_clk``
      - 482

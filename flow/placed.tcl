@@ -3,6 +3,7 @@ load_stage 6_scan
 
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 run_hook placed
+set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
@@ -23,6 +24,36 @@ report_checks -path_delay max -path_group clk -group_path_count 10 -endpoint_pat
 # setup repair
 free_test_inputs
 repair_timing -setup
+
+# The chip top routes to the block from an abstract without antenna data, so
+# every input port gets a diode at its first load: the port buffer, or for
+# the clock the pin itself, where the root of the tree will stand.
+set diode_master [[ord::get_db] findMaster $::env(PORT_DIODE)]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    lassign [[lindex $loads 0] getInst] load
+    lassign [$load getLocation] x y
+  } else {
+    lassign [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] box
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  # brackets in a new name would read as a bus index
+  set name port_diode_[string map {[ _ ] _} [$bterm getName]]
+  set diode [odb::dbInst_create $block $diode_master $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm $::env(PORT_DIODE_PIN)] connect $net
+  incr diodes
+}
+puts "port diodes: $diodes"
+
 join_regions
 detailed_placement
 check_placement

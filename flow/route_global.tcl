@@ -19,7 +19,7 @@ report_stage_timing $reports/route_design_timing.txt
 
 # repair on the global routes, which are then updated where cells changed
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -35,8 +35,8 @@ export TIE_LOW := sg13g2_tielo/L_LO
 
 # floorplan
 export SITE := CoreSite
-export CORE_WIDTH := 1514.88
-export CORE_HEIGHT := 2422.98
+export CORE_WIDTH := 1410.24
+export CORE_HEIGHT := 2256.66
 # margins keep the core on the site and track grid (0.48 by 3.78)
 export CORE_MARGIN_X := 10.08
 export CORE_MARGIN_Y := 11.34
@@ -59,9 +59,9 @@ export SCAN_PAIRS := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdf
 # each other keep the channel that the pins need.
 export MACRO_BACK_GAP := 7.56
 export MACRO_HALO := 5.0
-export LANE_BAND := 506.52
-export CANDIDATE_CHANNEL := 132.3
-export UPSTREAM_CHANNEL := 200.34
+export LANE_BAND := 415.80
+export CANDIDATE_CHANNEL := 113.40
+export UPSTREAM_CHANNEL := 162.54
 export OUTPUT_CHANNEL := 98.28
 
 # pins
@@ -78,6 +78,8 @@ export MACRO_STRAP_PITCH := 12.0
 # placement
 export PLACE_DENSITY := 0.62
 export PLACE_SEED := 1
+export PORT_DIODE := sg13g2_antennanp
+export PORT_DIODE_PIN := A
 
 # global route, for the congestion map
 export ROUTE_ADJUST_METAL2 := 0.65
@@ -99,6 +101,10 @@ export CLOCK_MAX_SKEW := 0.6
 export HOLD_MARGIN := 0.1
 
 # global route
+# Capacitance is repaired 10% below Liberty's limit, because the extraction
+# of the detailed routes read up to 4.3% more than the global route's
+# estimate on one repair buffer (313 fF against 300).
+export CAP_MARGIN := 10
 # Detailed routing starts from a global route that misses setup by less
 # than this (ns), because repair on detailed routes gains little.
 export ROUTE_MIN_SETUP_SLACK := -0.05

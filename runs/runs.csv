@@ -19,3 +19,7 @@ R17,0656b57,ECO on a planted copy,0.072,0,0.075,,0,,eco_fix.rst,planted -0.180 s
 R18,c45f47d,make signoff from a clean clone,0.257,0,0.093,,0,899843,signoff.rst,rebuild to GDS and own checks pass; SIGNOFF PASS with 30 checks including record; 31 min on 6 threads
 R19,d5d1bb0+,synthesis,,,,,,505229,lane_count.rst,LANES = 1: 30961 logic cells and 32265 in all; bench workload 137.3 Mpairs/s with main_reset run failing
 R20,d5d1bb0+,synthesis,,,,,,491835,lane_count.rst,second candidate write removed at one lane: 30629 logic cells and 31981 in all; 4929 flops
+R21,dcfd530,global route,,,,2514,,,outline.rst,one-lane outline with the two-lane channel widths; 3881 tracks over the derated capacity
+R21b,dcfd530,global route,,,,2065,,,outline.rst,upstream channel 162.54 um; 3190 tracks over
+R21c,dcfd530,global route,,,,1574,,,outline.rst,and candidate channels 113.40 um; 2655 tracks over; adopted
+R22,dcfd530,sign-off (whole),,,,,,,outline.rst,R19 netlist routed; parasitics fail on 224 port-diode nets (bracketed names) and capacitance 312.9 fF over 300
