@@ -164,15 +164,18 @@ $(B)/congestion.png: $(B)/placed.def flow/congestion.tcl scripts/congestion_map.
 	  $(CELL_LEF) $(MACRO_LEF) --png $@
 
 # layout pictures, the small one for the readme
+PYTHON_EXE ?= python3
+PICTURE = $(PYTHON_EXE) scripts/picture.py --lef $(CELL_LEF) $(MACRO_LEF)
+
+README_PICTURE ?= doc/kdf_layout.png
+
 .PHONY: readme-picture
-readme-picture: $(B)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final.def PICTURE=doc/kdf_layout.png PICTURE_WIDTH=420 \
-	  $(PICTURE_RUN) flow/picture.tcl
+readme-picture: $(B)/final.def scripts/picture.py
+	$(PICTURE) --routed --run $< $< $(README_PICTURE)
 
 picture: $(B)/placed.png
-$(B)/placed.png: $(B)/placed.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/placed.def PICTURE=$@ \
-	  $(PICTURE_RUN) flow/picture.tcl
+$(B)/placed.png: $(B)/placed.def scripts/picture.py
+	$(PICTURE) --width 1200 --run $< $< $@
 
 clean-flow:
 	rm -rf $(B)
