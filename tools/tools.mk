@@ -14,9 +14,6 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 PNR_HOOKS := tools/hooks
 export PNR_HOOKS
 
-# pictures, from a DEF
-PICTURE_RUN = openroad -no_init -no_splash -exit
-
 # equivalence of the placed netlist against the rtl
 # The checker refuses paths through the build link and inputs in its own
 # folder, so it runs in the resolved folder with its inputs one level down.
