@@ -371,87 +371,173 @@ signoff: gds
 	$(MAKE) own-checks
 	signoff run signoff/$(TOP).toml -j $(THREADS)
 
-# hand-off views for the chip top, from the final layout
-.PHONY: views
+# hand-off views for the chip top, one set for each revision, from its final
+# layout
+REVISIONS := base north
+.PHONY: views $(REVISIONS:%=views-%) views-bad
 
 VIEWS_DIR ?= $(B)/views
-VIEWS_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS := slow typ fast
 VIEW_LIBS_slow = $(LIB_SLOW)
 VIEW_LIBS_typ = $(LIB_TYP)
 VIEW_LIBS_fast = $(LIB_FAST)
-VIEW_MODES := func shift
-VIEW_SDC_func = $(SDC_FUNC)
-VIEW_SDC_shift = $(SDC_SHIFT)
+
+# the base, and the interface revision that the ECO builds from it
+VIEW_SOURCE_base ?= $(B)
+VIEW_SOURCE_north ?= build/kdf_north
+VIEW_DATABASE_base ?= $(VIEW_SOURCE_base)/12_final.odb
+VIEW_DATABASE_north ?= $(VIEW_SOURCE_north)/12_final.odb
+VIEW_MISSION_base := func
+VIEW_MISSION_north := func_north
+VIEW_SDC_base ?= $(SDC_FUNC)
+VIEW_SDC_north ?= constraints/kdf_func_north.sdc
+VIEW_MODE_SDC_shift = $(SDC_SHIFT)
+
+# The flow's extraction rules hold one model, so each corner's parasitics
+# are extracted with that model.
+VIEW_RC_RULES = $(RCX_RULES)
+VIEW_RC_MODEL := 0
+
+VIEW_CHECK = python3 scripts/views_check.py --top $(TOP)
+
+# libraries and parasitics of every corner, for a session of one revision
+view_corners = VIEW_CORNERS='$(VIEW_CORNERS)' $(foreach corner,$(VIEW_CORNERS), \
+  VIEW_LIBS_$(corner)='$(VIEW_LIBS_$(corner))' VIEW_SPEF_$(corner)=$(VIEWS_DIR)/$(1)/$(TOP)_$(corner).spef)
+
+views: $(REVISIONS:%=views-%)
 
 # The views are made from the final layout as it stands and never start the
 # layout again. They name its files by their absolute paths, which the rules
 # above do not make, so a missing file stops make with no rule to make it.
-FINAL_ODB := $(abspath $(B)/12_final.odb)
-FINAL_DEF := $(abspath $(B)/final.def)
-FINAL_NETLIST := $(abspath $(B)/final.v)
-FINAL_SPEF := $(abspath $(B)/final.spef)
-FINAL_GDS := $(abspath $(B)/final.gds)
+define view_rules
+VIEW_MODE_SDC_$(VIEW_MISSION_$(1)) = $(VIEW_SDC_$(1))
 
-VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) \
-  $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef \
-  $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)_pins.txt
+views-$(1): $(addprefix $(VIEWS_DIR)/$(1)/$(TOP),.gds .v _pg.v .lef $(VIEW_CORNERS:%=_%.spef) \
+  $(VIEW_CORNERS:%=_%.lib) _$(VIEW_MISSION_$(1)).sdc _shift.sdc _pins.txt)
 
-views: $(VIEWS)
+$(VIEWS_DIR)/$(1)/work:
+	mkdir -p $$@
 
-$(VIEWS_WORK):
-	mkdir -p $@
+# Every session reads copies of the constraints, so that a mission mode kept
+# outside constraints/ still finds the files that it sources. The timing
+# models read copies without the input drivers, because a model would count
+# the clock port's driver into every arc.
+$(VIEWS_DIR)/$(1)/work/constraints.done: $(sort $(wildcard constraints/*.sdc) $(VIEW_SDC_$(1))) \
+  | $(VIEWS_DIR)/$(1)/work
+	rm -rf $$(@D)/mode $$(@D)/model
+	mkdir -p $$(@D)/mode $$(@D)/model
+	cp $$^ $$(@D)/mode/
+	cp $$^ $$(@D)/model/
+	sed -i '/^[[:space:]]*set_driving_cell/d' $$(@D)/model/*.sdc
+	@if grep -n set_driving_cell $$(@D)/model/*.sdc; then echo "a model's constraints still set a driver"; exit 1; fi
+	touch $$@
 
-VIEW_RUN = VIEW_DATABASE=$(FINAL_ODB) VIEW_SPEF=$(FINAL_SPEF) $(PNR_RUN)
+$(VIEWS_DIR)/$(1)/$(TOP).lef: $(abspath $(VIEW_DATABASE_$(1))) flow/views.tcl scripts/views_check.py \
+  | $(VIEWS_DIR)/$(1)/work
+	VIEW=abstract VIEW_OUT=$$@ VIEW_CORNERS= VIEW_DATABASE=$$< \
+	  $(PNR_RUN) -log $(VIEWS_DIR)/$(1)/work/abstract.log flow/views.tcl
+	$(VIEW_CHECK) $$@
 
-$(VIEWS_DIR)/$(TOP).lef: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl $(LAYOUT_SDC) | $(VIEWS_WORK)
-	VIEW=abstract VIEW_OUT=$@ VIEW_SDC=$(SDC_FUNC) VIEW_CORNERS=slow VIEW_LIBS_slow='$(LIB_SLOW)' \
-	  $(VIEW_RUN) -log $(VIEWS_WORK)/abstract.log flow/views.tcl
+$(VIEWS_DIR)/$(1)/$(TOP)_pg.v: $(abspath $(VIEW_DATABASE_$(1))) flow/views.tcl scripts/views_check.py \
+  | $(VIEWS_DIR)/$(1)/work
+	VIEW=netlist VIEW_OUT=$$@ VIEW_CORNERS= VIEW_DATABASE=$$< \
+	  $(PNR_RUN) -log $(VIEWS_DIR)/$(1)/work/netlist.log flow/views.tcl
+	$(VIEW_CHECK) $$@ --supplies VDD VSS
 
-# Each timing model is written in a session of its own corner, from a copy of
-# the mission-mode constraints without the input drivers, because the model
-# would count the clock port's driver into every arc.
-MODEL_SDC := $(patsubst constraints/%,$(VIEWS_WORK)/constraints/%,$(wildcard constraints/*.sdc))
+# parasitics, one corner a session
+$(VIEW_CORNERS:%=$(VIEWS_DIR)/$(1)/$(TOP)_%.spef): $(VIEWS_DIR)/$(1)/$(TOP)_%.spef: \
+  $(abspath $(VIEW_DATABASE_$(1))) flow/views.tcl scripts/views_check.py | $(VIEWS_DIR)/$(1)/work
+	VIEW=parasitics VIEW_OUT=$$@ VIEW_CORNERS=$$* VIEW_LIBS_$$*='$$(VIEW_LIBS_$$*)' VIEW_DATABASE=$$< \
+	  VIEW_RC_RULES=$(VIEW_RC_RULES) VIEW_RC_MODEL=$(VIEW_RC_MODEL) \
+	  $(PNR_RUN) -log $(VIEWS_DIR)/$(1)/work/parasitics_$$*.log flow/views.tcl
+	$(VIEW_CHECK) $$@
 
-$(VIEWS_WORK)/constraints/%.sdc: constraints/%.sdc | $(VIEWS_WORK)
-	mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	@if grep -n set_driving_cell $@; then echo "$@ still sets a driver"; rm $@; exit 1; fi
+# timing models, one corner a session on that corner's parasitics
+$(VIEW_CORNERS:%=$(VIEWS_DIR)/$(1)/$(TOP)_%.lib): $(VIEWS_DIR)/$(1)/$(TOP)_%.lib: \
+  $(abspath $(VIEW_DATABASE_$(1))) $(VIEWS_DIR)/$(1)/$(TOP)_%.spef $(VIEWS_DIR)/$(1)/work/constraints.done \
+  flow/views.tcl scripts/views_check.py
+	VIEW=model VIEW_OUT=$$@ VIEW_SDC=$(VIEWS_DIR)/$(1)/work/model/$(notdir $(VIEW_SDC_$(1))) \
+	  VIEW_CORNERS=$$* VIEW_LIBS_$$*='$$(VIEW_LIBS_$$*)' VIEW_SPEF_$$*=$(VIEWS_DIR)/$(1)/$(TOP)_$$*.spef \
+	  VIEW_DATABASE=$$< $(PNR_RUN) -log $(VIEWS_DIR)/$(1)/work/model_$$*.log flow/views.tcl
+	$$(call check_stage_log,$(VIEWS_DIR)/$(1)/work/model_$$*.log)
+	$(VIEW_CHECK) $$@ --corner $$* --corner-lib $$(firstword $$(VIEW_LIBS_$$*))
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl $(MODEL_SDC) | $(VIEWS_WORK)
-	VIEW=model VIEW_OUT=$@ VIEW_SDC=$(VIEWS_WORK)/constraints/$(notdir $(SDC_FUNC)) \
-	  VIEW_CORNERS=$* VIEW_LIBS_$*='$(VIEW_LIBS_$*)' \
-	  $(VIEW_RUN) -log $(VIEWS_WORK)/model_$*.log flow/views.tcl
-	$(call check_stage_log,$(VIEWS_WORK)/model_$*.log)
+# The constraints of each mode are written as the router read them, with
+# every name resolved on the final netlist and the port budgets tied to one
+# register of this layout near the mean clock arrival at every corner. The
+# writer's comments name the Liberty files, and its input driver names the
+# slow library, so both are taken out and the file reads at any corner. The
+# file is then read back on the delivered netlist and parasitics alone.
+$(addprefix $(VIEWS_DIR)/$(1)/$(TOP)_,$(VIEW_MISSION_$(1)).sdc shift.sdc): $(VIEWS_DIR)/$(1)/$(TOP)_%.sdc: \
+  $(abspath $(VIEW_DATABASE_$(1))) $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(1)/$(TOP)_%.spef) \
+  $(VIEWS_DIR)/$(1)/$(TOP).v $(VIEWS_DIR)/$(1)/work/constraints.done flow/views.tcl scripts/views_check.py
+	VIEW=constraints VIEW_OUT=$$@ VIEW_SDC=$(VIEWS_DIR)/$(1)/work/mode/$$(notdir $$(VIEW_MODE_SDC_$$*)) \
+	  $(call view_corners,$(1)) VIEW_DATABASE=$$< \
+	  $(PNR_RUN) -log $(VIEWS_DIR)/$(1)/work/constraints_$$*.log flow/views.tcl
+	$$(call check_stage_log,$(VIEWS_DIR)/$(1)/work/constraints_$$*.log)
+	sed -i -e '/^#/d' -e 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $$@
+	sed -i '1i # $(TOP) in mode $$*, revision $(1), with the names of its routed layout' $$@
+	$(VIEW_CHECK) $$@ --kit-libs $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST)
+	VIEW=reread VIEW_OUT=$(VIEWS_DIR)/$(1)/work/reread_$$*.txt VIEW_SDC=$$@ VIEW_NETLIST=$(VIEWS_DIR)/$(1)/$(TOP).v \
+	  $(call view_corners,$(1)) $(PNR_RUN) -log $(VIEWS_DIR)/$(1)/work/reread_$$*.log flow/views.tcl
+	$$(call check_stage_log,$(VIEWS_DIR)/$(1)/work/reread_$$*.log)
 
-# The constraints of each mode are written as the router read them, with every
-# name resolved on the final netlist and the port budgets tied to one register
-# of this layout near the mean clock arrival at every corner. The input driver
-# loses the library that the router names, so that the file reads at any
-# corner, as the committed constraints do.
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl $(LAYOUT_SDC) $(SDC_SHIFT) \
-  | $(VIEWS_WORK)
-	VIEW=constraints VIEW_OUT=$@ VIEW_SDC=$(VIEW_SDC_$*) VIEW_CORNERS='$(VIEW_CORNERS)' \
-	  $(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)='$(VIEW_LIBS_$(corner))') \
-	  $(VIEW_RUN) -log $(VIEWS_WORK)/constraints_$*.log flow/views.tcl
-	$(call check_stage_log,$(VIEWS_WORK)/constraints_$*.log)
-	sed -i 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $@
+# The final netlist is already written without fill cells.
+$(VIEWS_DIR)/$(1)/$(TOP).v: $(abspath $(VIEW_SOURCE_$(1))/final.v) scripts/views_check.py | $(VIEWS_DIR)/$(1)/work
+	cp $$< $$@
+	$(VIEW_CHECK) $$@
 
-# The final netlist is already written without fill cells, which have no
-# logic and no pins but their supplies.
-$(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST) | $(VIEWS_WORK)
-	cp $< $@
+$(VIEWS_DIR)/$(1)/$(TOP).gds: $(abspath $(VIEW_SOURCE_$(1))/final.gds) scripts/views_check.py | $(VIEWS_DIR)/$(1)/work
+	cp $$< $$@
+	$(VIEW_CHECK) $$@
 
-# The extraction rules hold one nominal model, so one set of parasitics
-# serves every corner.
-$(VIEWS_DIR)/$(TOP).spef: $(FINAL_SPEF) | $(VIEWS_WORK)
-	cp $< $@
+$(VIEWS_DIR)/$(1)/$(TOP)_pins.txt: $(abspath $(VIEW_SOURCE_$(1))/final.def) scripts/pin_order.py \
+  scripts/views_check.py | $(VIEWS_DIR)/$(1)/work
+	python3 scripts/pin_order.py --revision $(1) $$< $$@
+	$(VIEW_CHECK) $$@
+endef
 
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS) | $(VIEWS_WORK)
-	cp $< $@
+$(foreach revision,$(REVISIONS),$(eval $(call view_rules,$(revision))))
 
-$(VIEWS_DIR)/$(TOP)_pins.txt: $(FINAL_DEF) scripts/pin_order.py | $(VIEWS_WORK)
-	python3 scripts/pin_order.py $< $@
+# The checks of the views on copies of the base's: constraints that source a
+# file by its path and name a library, constraints that name a missing pin, a
+# slow timing model given as the fast one, a netlist with one cell off VSS
+# and an empty netlist must each fail.
+VIEWS_BAD = $(VIEWS_DIR)/base/work/bad
+VIEWS_BAD_LIBRARY = $(basename $(notdir $(firstword $(LIB_SLOW))))
+
+views-bad: views-base
+	mkdir -p $(VIEWS_BAD)
+	sed -e '1a source /opt/signoff/sdc.tcl' \
+	  -e 's/^set_driving_cell /&-library $(VIEWS_BAD_LIBRARY) /' \
+	  $(VIEWS_DIR)/base/$(TOP)_$(VIEW_MISSION_base).sdc > $(VIEWS_BAD)/$(TOP)_$(VIEW_MISSION_base).sdc
+	sed '0,/get_pins {/s//&missing_/' $(VIEWS_DIR)/base/$(TOP)_$(VIEW_MISSION_base).sdc > $(VIEWS_BAD)/missing_pin.sdc
+	if VIEW=reread VIEW_OUT=$(VIEWS_BAD)/reread.txt VIEW_SDC=$(VIEWS_BAD)/missing_pin.sdc \
+	  VIEW_NETLIST=$(VIEWS_DIR)/base/$(TOP).v $(call view_corners,base) \
+	  $(PNR_RUN) -log $(VIEWS_BAD)/reread.log flow/views.tcl > /dev/null; then \
+	  echo "the missing pin passed"; exit 1; fi
+	cp $(VIEWS_DIR)/base/$(TOP)_slow.lib $(VIEWS_BAD)/$(TOP)_fast.lib
+	sed '0,/\.VSS(VSS)/s//.VSS()/' $(VIEWS_DIR)/base/$(TOP)_pg.v > $(VIEWS_BAD)/$(TOP)_pg.v
+	: > $(VIEWS_BAD)/$(TOP).v
+	if $(VIEW_CHECK) $(VIEWS_BAD)/$(TOP)_$(VIEW_MISSION_base).sdc --kit-libs $(LIB_SLOW) \
+	  > $(VIEWS_BAD)/sdc.log; then echo "the bad constraints passed"; exit 1; fi
+	if $(VIEW_CHECK) $(VIEWS_BAD)/$(TOP)_fast.lib --corner fast --corner-lib $(firstword $(LIB_FAST)) \
+	  > $(VIEWS_BAD)/lib.log; then echo "the slow model passed as the fast one"; exit 1; fi
+	if $(VIEW_CHECK) $(VIEWS_BAD)/$(TOP)_pg.v --supplies VDD VSS > $(VIEWS_BAD)/pg.log; then \
+	  echo "the cell off VSS passed"; exit 1; fi
+	if $(VIEW_CHECK) $(VIEWS_BAD)/$(TOP).v > $(VIEWS_BAD)/empty.log; then \
+	  echo "the empty netlist passed"; exit 1; fi
+	cat $(VIEWS_BAD)/sdc.log $(VIEWS_BAD)/lib.log $(VIEWS_BAD)/pg.log $(VIEWS_BAD)/empty.log
+	grep -q 'line 2 runs source' $(VIEWS_BAD)/sdc.log
+	grep -q 'names the path /opt/signoff/sdc.tcl' $(VIEWS_BAD)/sdc.log
+	grep -q 'names a library by -library' $(VIEWS_BAD)/sdc.log
+	grep -q 'names the library $(VIEWS_BAD_LIBRARY)' $(VIEWS_BAD)/sdc.log
+	grep -q 'library $(TOP)_slow is not $(TOP)_fast' $(VIEWS_BAD)/lib.log
+	grep -q "nom_temperature 125.0 is not the fast corner's -40" $(VIEWS_BAD)/lib.log
+	grep -q 'is off VSS' $(VIEWS_BAD)/pg.log
+	grep -q 'is empty' $(VIEWS_BAD)/empty.log
+	grep -E '$(PNR_NO_MATCH)' $(VIEWS_BAD)/reread.log
+	@echo "the bad views failed as they should"
 
 # ECO on a routed database: repair with the clock tree held, then legalize
 # and route again only what changed

@@ -1,19 +1,134 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro for the chip top, with its GDS,
-netlist, LEF abstract, Liberty timing views at the slow, typical and fast
-corners, extracted parasitics, the constraints of each mode and the pin
-order of every edge. ``make views`` builds them from the routed database
-into ``build/kdf/views``.
+The block is delivered to the chip top as a hard macro in two revisions with
+the same RTL and the same clock tree. In the base, the trigger primitive port
+(``tp_valid``, ``tp_ready`` and ``tp_data[63:0]``) is on the east edge and the
+mission mode is ``func``. In the interface revision (``north``), the ECO moves
+that port to the east half of the north edge, and the mission mode is
+``func_north`` with its own port budgets. Both revisions name their cell
+``kdf``, so the chip top takes one set of views whole.
 
 The LEF blocks Metal1 to Metal5 and TopMetal1 over the whole block, so the
-chip routes only TopMetal2 across it. Each timing view was written with only
-its own corner loaded. The views carry the block's derates in their input
-checks only, so the chip top must derate the block's arcs by 5% early and
-late, as it does for standard cells. The extraction rules hold one nominal
-model, so the views rest on nominal RC. The views cover mission mode, and
-shift timing at the chip top needs the netlist with the shift constraints.
+chip routes only TopMetal2 across it. The views carry the block's derates in
+their input checks only, so the chip top must derate the block's arcs by 5%
+early and late, as it does for standard cells. The timing models cover
+mission mode, and shift timing at the chip top needs the netlist with the
+shift constraints.
+
+Views
+-----
+
+``make views`` builds the views of both revisions from their routed
+databases, and ``make views-base`` or ``make views-north`` builds one set.
+None of them is committed. The rules never start the layout again, and a
+missing input file stops make.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - mission mode
+     - ``tp_*`` edge
+     - layout
+     - mission constraints
+     - views
+   * - base
+     - ``func``
+     - east
+     - ``build/kdf``
+     - ``constraints/kdf_func.sdc``
+     - ``build/kdf/views/base``
+   * - north
+     - ``func_north``
+     - north, east half
+     - ``build/kdf_north``
+     - ``constraints/kdf_func_north.sdc``
+     - ``build/kdf/views/north``
+
+The layout folders are set by ``VIEW_SOURCE_base`` and ``VIEW_SOURCE_north``,
+and the databases by ``VIEW_DATABASE_base`` and ``VIEW_DATABASE_north``
+(``12_final.odb`` in the layout folder unless set). ``VIEWS_DIR`` moves the
+views. Each revision's folder holds the files below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - written from
+   * - ``kdf.gds``
+     - layout with the kit's cells and SRAMs merged
+     - copy of the layout's ``final.gds``
+   * - ``kdf.v``
+     - netlist without supply pins
+     - copy of the layout's ``final.v``
+   * - ``kdf_pg.v``
+     - netlist with ``VDD`` and ``VSS`` on the block and every instance
+     - the database, in a router session
+   * - ``kdf.lef``
+     - abstract, with the supply straps as pins
+     - the database, in a router session
+   * - ``kdf_slow.lib``, ``kdf_typ.lib``, ``kdf_fast.lib``
+     - timing models, libraries ``kdf_slow``, ``kdf_typ`` and ``kdf_fast``
+     - the database, the corner's parasitics and the mission constraints, one
+       router session a corner
+   * - ``kdf_slow.spef``, ``kdf_typ.spef``, ``kdf_fast.spef``
+     - parasitics
+     - extraction of the database, one session a corner
+   * - ``kdf_func.sdc`` or ``kdf_func_north.sdc``, and ``kdf_shift.sdc``
+     - constraints of each mode, written out whole
+     - the committed constraints read on the database at all three corners
+   * - ``kdf_pins.txt``
+     - pin order of every edge, and the supply straps
+     - ``scripts/pin_order.py`` on the layout's ``final.def``
+
+Fill cells are left out of both netlists, because the kit's fill cells hold
+no devices. Antenna diodes stay in, with their supply pins in ``kdf_pg.v``.
+
+Each timing model is written in a session with only its own corner's
+Liberty files and parasitics loaded, because a session with several corners
+gives the fast model the slow clock-to-output. Its constraints are a copy of
+the mission mode's without ``set_driving_cell``, because the model would
+count the clock port's driver into every arc. The models carry the cells'
+conditions of their corner: 1.08 V and 125 C (slow), 1.20 V and 25 C
+(typical), 1.32 V and -40 C (fast).
+
+The flow's extraction rules (the platform's ``IHP_rcx_patterns.rules``) hold
+one nominal model, and the flow sets no scaling for any corner. Each
+corner's parasitics are extracted in a session of their own, with that
+corner's Liberty files loaded and that model, so the three files are nearly
+equal. On an earlier routed layout of the block, 42 of the 3,366,348 lines
+differed between them, all coupling capacitances and none by more than
+0.06%. The extraction repeated exactly from run to run, and these
+differences came with the Liberty files loaded. The block's sign-off
+parasitics carry wire capacitance 12% above nominal at the slow corner and
+12% below at the fast one, with resistance unchanged. The delivered
+parasitics and the timing models written on them do not, so the chip top
+must scale the block's wire capacitance in the same way to time it as
+sign-off did.
+
+The constraints of each mode are read on the routed database, with the
+clock tree built and all three corners loaded, and written out again. Every
+name is resolved on the final netlist, and each port budget is tied by
+``-reference_pin`` to one register near the mean clock arrival at every
+corner, in place of the helper that the committed constraints source. The
+writer's comments, which list the Liberty files, are taken out, as is the
+library that it names on ``set_driving_cell``. The rule fails if the file
+then runs ``source`` or a read command, names a path, a file or a library,
+or reads a variable. The file is read back on the delivered ``kdf.v`` and
+parasitics alone, and the rule also fails if a name in it matches nothing.
+On the earlier layout, the written mission constraints on ``kdf.v`` gave the
+same slow-corner slack as the committed constraints on the database for
+internal paths, and the slack of every port within 5 ps.
+
+Every rule fails on an empty file. A timing model must name its own corner's
+library and carry the conditions of the kit's Liberty file for that corner,
+and ``kdf_pg.v`` must connect ``VDD`` and ``VSS`` to every instance.
+``make views-bad`` gives these checks constraints that source a file and
+name a library, constraints with a missing pin, a slow model in place of the
+fast one, a netlist with one cell off ``VSS`` and an empty netlist, and
+passes only if each of them fails.
 
 Clock and reset
 ---------------

@@ -133,6 +133,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("output")
+    parser.add_argument("--revision", help="name of the layout's revision, for the title")
     arguments = parser.parse_args()
 
     design, units, die, pins = read_pins(arguments.def_file)
@@ -156,8 +157,9 @@ def main():
     source = os.path.relpath(arguments.def_file)
     if source.startswith(".."):
         source = arguments.def_file
+    revision = f", revision {arguments.revision}" if arguments.revision else ""
     lines = [
-        f"{design} pin order, written by scripts/pin_order.py from {source}",
+        f"{design} pin order{revision}, written by scripts/pin_order.py from {source}",
         f"die {width:.3f} um by {height:.3f} um, with x and y in um from the southwest corner "
         "to the centre of each pin shape",
     ]
