@@ -25,7 +25,7 @@ STAGE_VARS_synth := TOP RTL_FILES DONT_USE LIB_SLOW TECH_LEF SYNTH_PARAMETERS
 STAGE_VARS_floorplan := SITE CORE_WIDTH CORE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y ROUTING_LAYERS \
   SCAN_PAIRS TIE_LOW TIE_HIGH
 STAGE_VARS_macros := MACRO_BACK_GAP MACRO_HALO LANE_BAND CANDIDATE_CHANNEL \
-  UPSTREAM_CHANNEL OUTPUT_CHANNEL
+  UPSTREAM_CHANNEL OUTPUT_CHANNEL OUTPUT_POCKET
 STAGE_VARS_pins := PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL
 STAGE_VARS_grid := RAIL_WIDTH SUPPLY_STRAP_WIDTH SUPPLY_STRAP_PITCH \
   MACRO_STRAP_WIDTH MACRO_STRAP_PITCH SUPPLY_LAYER
@@ -107,7 +107,8 @@ $(B)/check.pass: $(B)/placed.def flow/check.tcl
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(CELL_LEF) $(MACRO_LEF) \
   --utilization $(UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE) --halo $(MACRO_HALO) \
   --chains $(SCAN_CHAINS) --max-length $(SCAN_MAX_LENGTH) --ring-chains $(SCAN_RING_CHAINS) \
-  --routing-layers $(ROUTING_LAYERS) --top-routing-layer $(TOP_ROUTING_LAYER)
+  --routing-layers $(ROUTING_LAYERS) --top-routing-layer $(TOP_ROUTING_LAYER) \
+  --output-pocket $(OUTPUT_POCKET)
 
 check-floorplan: $(B)/placed.def
 	$(FLOORPLAN_CHECK) --floorplan-def $(B)/floorplan.def --placed-def $(B)/placed.def

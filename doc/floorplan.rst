@@ -44,8 +44,8 @@ sites (0.48 µm) and the height to whole rows (3.78 µm).
 
 The margins keep the core on the site and track grid. The layout check
 holds the utilization of the floorplan stage to 52% within 2 points, so a
-netlist whose cells grow or shrink by more than about 73,000 µm² (9%) calls
-for a new outline until the RTL is frozen.
+netlist whose cells grow or shrink by more than about 63,600 µm² (11%)
+calls for a new outline.
 
 Macro rows
 ----------
@@ -91,12 +91,18 @@ placed 7.56 µm apart, which leaves room for the strap vias only.
      - MX, R0
      - 1,890.00 to 2,265.11
 
-The output group is built down from the north edge, so that its channel,
-which holds the two-entry output stage, touches the east edge and lies
-151 to 252 µm from the north edge. The lane band is given the height that
-the rows and the other channels leave, so the upstream and output groups
-stand back to back. The ring node sits at the north edge, west of the output
-group.
+The output group is built down from the north edge. Its channel holds the
+two-entry output stage and touches the east edge. The northern output macro
+stands 201.6 µm back from the east edge (x 515.52 to 1,218.35 µm), which
+leaves a pocket of 202 µm by 140 µm at the northeast corner, open to the
+channel, the east edge and the north edge. A macro row closes Metal1 to
+Metal4 and its Metal5 carries straps, so no signal crosses the macro to the
+north edge. The pocket lets the interface revision reach the east half of
+the north edge from the output stage with routes of under 200 µm, without
+moving the stage's flip-flops. The lane band is given the height that the
+rows and the other channels leave, so the upstream and output groups stand
+back to back. The ring node sits at the north edge, west of the northern
+output macro.
 
 The channel widths come from the data flow and the global-route congestion
 map of the one-lane placement (runs/outline.rst). With one lane the lane
@@ -169,10 +175,11 @@ Pins
      - within the corridor, west of D0
    * - ``tp_*``
      - east
-     - the output group
+     - from the output channel to the north end of the pocket
+       (2,026.97 to 2,259.34 µm)
    * - ``ring_*``
      - north
-     - west half
+     - west of the northern output macro (40 to 495.52 µm)
    * - ``clk``
      - south
      - 20.16 µm from the southwest corner

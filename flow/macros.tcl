@@ -33,12 +33,17 @@ proc macro_height {pattern} {
 
 # A row is flush with the east edge, the narrowest macro east, so that the
 # west corridor stays free for the north-south buses. R0 faces the pins
-# south and MX north.
-proc place_row {pattern bottom orientation} {
+# south and MX north. A row given an east edge of its own leaves the strip
+# east of it open.
+proc place_row {pattern bottom orientation {east_edge ""}} {
   set x $::core_right
+  set east $::die_right
+  if {$east_edge ne ""} {
+    set x $east_edge
+    set east $east_edge
+  }
   set macros [lsort -command compare_widths [row_macros $pattern]]
   set top [expr {$bottom + [macro_height $pattern]}]
-  set east $::die_right
   foreach inst $macros {
     set width [microns [[$inst getMaster] getWidth]]
     set x [expr {floor(($x - $width - $::core_left) / $::site_width) * $::site_width + $::core_left}]
@@ -93,11 +98,14 @@ set y [row_above [expr {$y + $::env(UPSTREAM_CHANNEL)}]]
 set upstream_top [place_row u_ingest_bt.u_half1_* $y R0]
 
 # The output group is built down from the north edge, and whatever height is
-# left stays between it and the upstream group.
+# left stays between it and the upstream group. The northern output macro
+# stands back from the east edge, so that the output channel opens into a
+# pocket at the northeast corner that reaches both the east and the north
+# edge, where the interface revision puts the output port.
 set output_height [macro_height u_out_fifo.u_ram1.*]
 set y [expr {$core_top - $output_height}]
 set y [expr {floor(($y - $core_bottom) / $row_height) * $row_height + $core_bottom}]
-place_row u_out_fifo.u_ram1.* $y R0
+place_row u_out_fifo.u_ram1.* $y R0 [expr {$core_right - $::env(OUTPUT_POCKET)}]
 set y [expr {$y - $::env(OUTPUT_CHANNEL) - $output_height}]
 set y [expr {floor(($y - $core_bottom) / $row_height) * $row_height + $core_bottom}]
 place_row u_out_fifo.u_ram0.* $y MX

@@ -47,12 +47,14 @@ set_io_pin_constraint -pin_names [ports {bt_*}] -region left:$bottom-$top
 set corridor [macro_west_edge u_ingest_sp.u_half0_*]
 set_io_pin_constraint -pin_names [ports {sp_*}] -region bottom:40-[expr {$corridor - 20}]
 
-# trigger primitive port, east edge, beside the output group
-lassign [group_span u_out_fifo.u_ram0.* u_out_fifo.u_ram1.*] bottom top
-set_io_pin_constraint -pin_names [ports {tp_*}] -region right:$bottom-$top
+# trigger primitive port, east edge, from the output channel to the north
+# end of the pocket, since beside a macro the edge is closed below Metal5
+lassign [group_span u_out_fifo.u_ram0.* u_out_fifo.u_ram0.*] bottom channel_bottom
+set_io_pin_constraint -pin_names [ports {tp_*}] -region right:$channel_bottom-[expr {$die_height - 20}]
 
-# register ring, north edge, west half
-set_io_pin_constraint -pin_names [ports {ring_*}] -region top:40-[expr {$die_width / 2}]
+# register ring, north edge, west of the northern output macro
+set output_west [macro_west_edge u_out_fifo.u_ram1.*]
+set_io_pin_constraint -pin_names [ports {ring_*}] -region top:40-[expr {$output_west - 20}]
 
 # reset and scan, west edge, south end
 set_io_pin_constraint -pin_names [ports {rst_n scan_en test_mode scan_in* scan_out*}] \

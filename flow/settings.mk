@@ -63,6 +63,8 @@ export LANE_BAND := 415.80
 export CANDIDATE_CHANNEL := 113.40
 export UPSTREAM_CHANNEL := 162.54
 export OUTPUT_CHANNEL := 98.28
+# room for the output port on the north edge in the interface revision
+export OUTPUT_POCKET := 201.60
 
 # pins
 export PIN_LAYER_VERTICAL := Metal2

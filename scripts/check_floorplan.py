@@ -85,6 +85,8 @@ def main():
     parser.add_argument("--ring-chains", type=int, required=True)
     parser.add_argument("--routing-layers", required=True)
     parser.add_argument("--top-routing-layer", required=True)
+    parser.add_argument("--output-pocket", type=float, required=True)
+    parser.add_argument("--tp-edge", choices=["east", "north"], default="east")
     args = parser.parse_args()
 
     masters = lef_macros(args.lef)
@@ -149,11 +151,14 @@ def main():
         fail(f"{len(macros)} macros, not 14")
     rows = {}
     for name, box in macros:
-        rows.setdefault(round(box[1], 2), []).append(box)
-    for bottom, boxes in sorted(rows.items()):
-        east = max(box[2] for box in boxes)
-        if core[2] - east > 2.0:
-            fail(f"macro row at y {bottom} ends {core[2] - east:.2f} um short of the east core edge")
+        rows.setdefault(round(box[1], 2), []).append((name, box))
+    for bottom, members in sorted(rows.items()):
+        east = max(box[2] for _, box in members)
+        # the northern output macro leaves the pocket east of it open
+        short = args.output_pocket if any(name.startswith("u_out_fifo.u_ram1.") for name, _ in members) else 0.0
+        if abs(core[2] - east - short) > 2.0:
+            fail(f"macro row at y {bottom} ends {core[2] - east:.2f} um short of the east core edge, "
+                 f"not {short:.2f}")
     for index, (name, box) in enumerate(macros):
         for other, other_box in macros[index + 1:]:
             if overlap(grow(box, args.halo - 0.01), other_box):
@@ -177,11 +182,16 @@ def main():
         return "inside"
 
     corridor = min(box[0] for name, box in macros if name.startswith("u_ingest_sp.u_half0_"))
+    output_box = [box for name, box in macros if name.startswith("u_out_fifo.u_ram1.")][0]
+    if args.tp_edge == "east":
+        output_rule = (r"tp_", "east", lambda x, y: y > output_box[1] - 150)
+    else:
+        output_rule = (r"tp_", "north", lambda x, y: x > max(die_width / 2, output_box[2]))
     rules = [
         (r"bt_", "west", lambda x, y: True),
         (r"sp_", "south", lambda x, y: x < corridor),
-        (r"tp_", "east", lambda x, y: y > die_height / 2),
-        (r"ring_", "north", lambda x, y: x < die_width / 2),
+        output_rule,
+        (r"ring_", "north", lambda x, y: x < output_box[0]),
         (r"(rst_n|scan_en|test_mode|scan_in|scan_out)", "west", lambda x, y: y < die_height / 4),
     ]
     for pin, (layers, position) in placed.pins.items():
