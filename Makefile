@@ -328,7 +328,8 @@ clock-tree-bad: tests/cases/long_clock_leaf.tcl | $(CHECKS_DIR)
 
 # the testbench with the latency assertions in force
 latency latency-bad: SIM_TOP := kdf_tb
-LATENCY = python3 scripts/latency.py --simulator '$(SIM_RUN)'
+# one lane writes through the first port alone
+LATENCY = python3 scripts/latency.py --simulator '$(SIM_RUN)' --writes 1
 
 latency: | $(CHECKS_DIR)
 	$(LATENCY) --assertions rtl/kdf.sv --log $(CHECKS_DIR)/latency_allpass.log \

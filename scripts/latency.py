@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--assertions", required=True, help="the rtl file that holds the assertions")
     parser.add_argument("--log", required=True)
     parser.add_argument("--late", action="store_true", help="the design writes late and must fail")
+    parser.add_argument("--writes", type=int, choices=(1, 2), required=True,
+                        help="write ports in use, one a lane")
     parser.add_argument("files", nargs="+", help="design and bench files, then plusargs")
     args = parser.parse_args()
 
@@ -38,7 +40,7 @@ def main():
              for port in PORTS}
 
     if args.late:
-        if status == 0 or not all(fired.values()):
+        if status == 0 or not all(fired[port] for port in PORTS[:args.writes]):
             sys.exit(f"the late design passed the bench (status {status}, assertions fired {fired}), see {args.log}")
         print(f"the late design failed the bench, assertions fired {fired[0]} and {fired[1]} times")
         return
