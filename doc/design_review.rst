@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below is a case that was worked
 through the plan and failed, with the fix that the plan and the
 specification took and the test or run that covers it. Rows DR-15 to DR-19
-come from a second review of the plan. Test names are runs of the top-level
+come from a second review of the plan, DR-20 from a review of the signed-off
+two-lane block, and DR-21 onwards from a review of the one-lane plan. Test names are runs of the top-level
 testbench (``+test=NAME``) unless they name a check.
 
 .. list-table::
@@ -154,3 +155,47 @@ testbench (``+test=NAME``) unless they name a check.
      - A reload sends the holding set, which is the last applied set or the
        defaults. Only an apply copies the editable set.
      - ``main_reset``
+   * - DR-20
+     - serious
+     - The first synthesis gave 32,276 cells at one lane and 48,802 at two,
+       against about 32,000 planned, yet two lanes were kept for a
+       throughput goal that was the two-lane figure. The signed-off block
+       was one and a half times its planned size.
+     - ``LANES`` = 1, with a throughput goal of 130 million pairs per second
+       (95% of one lane's peak), and an outline derived again for one lane.
+     - runs R19 and R20 (synthesis), sign-off ``bench`` (workload figure),
+       the clean-clone sign-off
+   * - DR-21
+     - serious
+     - The northern output macro, flush with the east edge, covered the
+       whole east half of the north edge. Every route from the output stage
+       to a pin there had to go round the macro's west end, about 850 µm to
+       the nearest pin and 1.5 mm to the farthest, with the stage's
+       flip-flops held in place by the frozen clock tree.
+     - The macro stands 201.6 µm back from the east edge, and the output
+       channel opens into a pocket at the northeast corner that touches the
+       east and the north edge.
+     - floorplan check (``tp_*`` side and the pocket), the interface
+       revision's pin-side check and its sign-off
+   * - DR-22
+     - serious
+     - The plan still gave the two-lane freeze as the one on which the
+       outline was measured, while the outline was derived from the
+       one-lane netlist. At 46% in the two-lane core the one-lane netlist
+       would fail the 52 ± 2% check.
+     - The RTL is frozen again at the one-lane commit, and the outline,
+       congestion and clock figures cite one-lane runs.
+     - floorplan check (utilization), runs/outline.rst
+   * - DR-23
+     - minor
+     - The stated tolerance of the outline (73,000 µm², 9%) was two points
+       of the two-lane core. Two points of the one-lane core are 63,600 µm².
+     - Stated as 63,600 µm² (11%).
+     - floorplan check (utilization)
+   * - DR-24
+     - minor
+     - The ``tp_*`` span covered the edge beside both output macros, where
+       Metal1 to Metal4 are closed and an east-edge pin on Metal3 cannot be
+       reached.
+     - The span runs from the output channel to the north end of the pocket.
+     - floorplan check (``tp_*`` side), sign-off ``routing``

@@ -173,3 +173,29 @@ Scan
 ``scan_en`` and ``test_mode`` high. Each chain holds flip-flops of one clock
 domain only, and the chain list is written by the scan stitching step into
 the build folder.
+
+Antenna protection
+------------------
+
+The chip top routes to the block from the LEF abstract, which carries no
+antenna data for the block's pins. Every input port therefore has an
+antenna diode (``sg13g2_antennanp``) at its first load inside the block,
+236 in all, placed and connected before global routing: at the port's input
+buffer, and for ``clk`` at the pin, beside the root of the tree. A long
+chip-level wire into an input pin thus ends on a diode and needs no diode
+at the top. Each output port is driven by an output buffer of the block.
+
+Fill and density
+----------------
+
+The block's GDS holds no metal or active fill, and the kit's density rules
+were not run on it. Density is met by the chip's fill, which the chip top
+draws over the block's area after the merge, on every layer that the block
+uses: Activ and GatPoly, Metal1 to Metal5 and TopMetal1. The kit's rules
+ask for 35% to 55% of Activ over the chip and 25% to 65% in every
+800 µm by 800 µm window, at least 15% of GatPoly, 35% to 60% of each of
+Metal1 to Metal5 over the chip and 25% to 75% in every window, and 25% to
+70% of TopMetal1. The fill inside the block must be drawn from the block's
+GDS, not from the abstract, which closes every layer over the whole area,
+and must keep the kit's spacing to the block's shapes. The SRAM macros
+carry their own fill.

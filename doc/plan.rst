@@ -3,7 +3,7 @@ Design plan
 
 The block ``kdf`` is hardened flat as one level in IHP SG13G2. It is built
 around one stream: a downstream segment leaves a buffer macro every cycle,
-is sent to every geometry lane, meets the upstream segment that each lane
+is sent to the geometry lane, meets the upstream segment that the lane
 holds, and the pairs that pass are packed into the candidate FIFO. The
 kinematics unit drains that FIFO at a lower rate and fills the output FIFO.
 The ports, registers and arithmetic are given in the interface specification.
@@ -27,10 +27,12 @@ Units
    * - ``kdf_bcast``
      - capture flip-flops at both downstream halves' pins and one registered
        copy of the word for each lane
-   * - ``kdf_lane`` (``LANES`` instances)
+   * - ``kdf_lane`` (``LANES`` instances, one in this block)
      - current and next upstream segment, differences, products and cuts
    * - ``kdf_merge``
-     - packs the passing pairs of one cycle into at most two candidate writes
+     - registers the passing pair of each cycle as a candidate write
+       (``wr0``); the second write port serves a second lane and is tied
+       off at one lane
    * - ``kdf_cand_fifo``
      - four two-port macros, pointers, port sharing between writes and the
        kinematics read
@@ -46,6 +48,12 @@ Units
    * - wrappers
      - ``kdf_sram_1p``, ``kdf_sram_2p``, ``kdf_clock_gate``, ``kdf_sync``,
        ``kdf_reset_sync``
+
+The lane count is 1. The first synthesis gave 32,276 cells at one lane and
+48,802 at two, against a planned size of about 32,000, and one lane tests
+137.5 million pairs per second at most, of which the workload reaches 95% or
+more (runs/lane_count.rst). Three lanes are excluded by the candidate FIFO's
+write bandwidth.
 
 Internal timing
 ---------------
@@ -187,14 +195,12 @@ fixed at RTL freeze.
    * - quantity
      - value
    * - core
-     - 1,514.88 µm × 2,422.98 µm (aspect 1.60)
+     - 1,410.24 µm × 2,256.66 µm (aspect 1.60)
    * - die
-     - 1,535.04 µm × 2,445.66 µm, 3,754,174 µm²
+     - 1,430.40 µm × 2,279.34 µm, 3,260,368 µm²
    * - utilization at the floorplan (cells and macros of the scan-inserted
        netlist over the core)
-     - 51.7%
-   * - utilization of the routed layout (cells, fill aside, and macros)
-     - 53.5%
+     - 52.0%
 
 Clock tree
 ----------
@@ -219,23 +225,24 @@ hold with a margin of 0.1 ns.
      - insertion delay (ns)
      - skew (ns)
    * - slow
-     - 1.845 to 2.338
-     - 0.493
+     - 2.092 to 2.598
+     - 0.506
    * - typical
-     - 1.194 to 1.512
-     - 0.318
+     - 1.353 to 1.674
+     - 0.321
    * - fast
-     - 0.814 to 1.047
-     - 0.234
+     - 0.940 to 1.154
+     - 0.213
 
-The earliest sinks are the macro clock pins, so most of the skew is the
-planned advance of the macros. Among the registers alone the skew is
-0.166 ns at the slow corner.
+These figures are from the project's clock-tree check on the routed and
+extracted one-lane layout (run R23 in runs/). The earliest sinks are the
+macro clock pins, so most of the skew is the planned advance of the macros.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 419d736, with ``LANES`` = 2. The outline above
-was measured on that RTL (runs R05 and R13 in runs/). Later RTL changes
-need a reason from a report, a review or a failing test, and the interface
-revision changes no RTL.
+The RTL is frozen at commit dcfd530, with ``LANES`` = 1. The outline above
+was derived on that RTL (runs/outline.rst). The earlier freeze at two lanes
+(commit 419d736) was lifted by the review of the block's size, which moved
+the lane count to one. Later RTL changes need a reason from a report, a
+review or a failing test, and the interface revision changes no RTL.
