@@ -12,7 +12,51 @@ proc load_stage {name} {
   read_db $::build/$name.odb
   read_mission_constraints
   free_test_inputs
-  source $::env(RC_FILE)
+  read_wire_rc
+}
+
+# Sign-off times the slow corner with the extracted capacitance raised by
+# RC_SCALE_SLOW and the fast one with it lowered by RC_SCALE_FAST, because
+# the extraction rules hold one nominal model. The estimates of every stage
+# take the same scale, or repair leaves weak drivers on long nets that only
+# sign-off sees as slow.
+proc read_wire_rc {{corners {}}} {
+  set channel [open $::env(RC_FILE)]
+  set lines [split [read $channel] \n]
+  close $channel
+  if {![llength $corners]} {
+    set scales [list {} $::env(RC_SCALE_SLOW)]
+  } else {
+    set scales {}
+    foreach corner $corners {
+      lappend scales $corner $::env(RC_SCALE_[string toupper $corner])
+    }
+  }
+  set commands 0
+  foreach line $lines {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} {
+      continue
+    }
+    foreach {corner scale} $scales {
+      set scaled {}
+      set next {}
+      foreach word $arguments {
+        if {$next eq "-capacitance"} {
+          set word [expr {$word * $scale}]
+        }
+        lappend scaled $word
+        set next $word
+      }
+      if {$corner ne ""} {
+        lappend scaled -corner $corner
+      }
+      $command {*}$scaled
+    }
+    incr commands
+  }
+  if {!$commands} {
+    error "no wire parasitics in $::env(RC_FILE)"
+  }
 }
 
 proc read_mission_constraints {} {

@@ -16,7 +16,7 @@ proc load_stage_corners {name} {
   read_db $::build/$name.odb
   read_mission_constraints
   free_test_inputs
-  source $::env(RC_FILE)
+  read_wire_rc {slow fast}
 }
 
 # The port budgets count from the mean clock arrival at the registers, so

@@ -7,7 +7,7 @@ file mkdir $out
 read_corner_libraries
 read_db $::env(ECO_DATABASE)
 read_constraints_after_tree
-source $::env(RC_FILE)
+read_wire_rc {slow fast}
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)

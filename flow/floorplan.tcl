@@ -38,7 +38,7 @@ source flow/scan_replace.tcl
 
 # the constraints name the flops as rebuilt
 read_sdc $::env(SDC_FUNC)
-source $::env(RC_FILE)
+read_wire_rc
 
 report_design_area
 save_stage 1_floorplan

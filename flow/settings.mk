@@ -25,6 +25,10 @@ export LIB_SLOW := $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export LIB_FAST := $(CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
 export RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# sign-off's capacitance at the slow and fast corners against the nominal
+# extraction model
+export RC_SCALE_SLOW := 1.12
+export RC_SCALE_FAST := 0.88
 
 # synthesis
 # Clock gates come only from the rtl wrapper, with their test enable, and no

@@ -23,3 +23,5 @@ R21,dcfd530,global route,,,,2514,,,outline.rst,one-lane outline with the two-lan
 R21b,dcfd530,global route,,,,2065,,,outline.rst,upstream channel 162.54 um; 3190 tracks over
 R21c,dcfd530,global route,,,,1574,,,outline.rst,and candidate channels 113.40 um; 2655 tracks over; adopted
 R22,dcfd530,sign-off (whole),,,,,,,outline.rst,R19 netlist routed; parasitics fail on 224 port-diode nets (bracketed names) and capacitance 312.9 fF over 300
+R23,478bc71,sign-off (layout decks timing),0.069,0,0.079,0,0,654140,rc_scale.rst,pocket layout; 22 checks pass; worst path a weak upstream-load driver that the flow saw at 0.47 ns
+R24,478bc71+,sign-off (slack electrical),0.340,0,0.087,,,,rc_scale.rst,estimates with the slow and fast corners' capacitance scale
