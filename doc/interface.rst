@@ -307,8 +307,8 @@ Timing
      - ceil(U/L) passes of max(D, L) cycles
    * - downstream read to candidate FIFO write
      - 10 cycles, 12 at most for every pair
-   * - candidate to primitive
-     - at most 16 cycles a candidate while the output FIFO has room
+   * - candidates taken by the kinematics
+     - one every 10 cycles while candidates are queued and the output FIFO has room
    * - buffered candidates and primitives
      - 256 each
 
@@ -465,7 +465,8 @@ active at the first pair of the next paired window that tests pairs. Until
 then the previous constants stay in use, and a second apply before that
 point overwrites the idle bank again, so the last one wins. Apply busy can
 stay set for as long as queued candidates keep the idle bank in use, for
-example while ``tp_ready`` is low.
+example while ``tp_ready`` is low. When the idle bank is not in use, apply
+busy clears within 24 ``ring_clk`` cycles of the command.
 
 Snapshot
 --------
@@ -497,7 +498,19 @@ waits for ready. Apply busy is set while the reload is sent, and an apply
 command in that time is carried out as a write with no command. An apply in
 progress when the main reset comes completes as the reload, and a snapshot
 in progress is repeated, so it returns the counters as they are after the
-reset.
+reset. An apply or a snapshot is in progress if its busy bit is still set
+when ``rst_n`` falls, and for an apply in progress, apply busy stays set
+until the reload completes.
+
+The main reset also resets the ring side of the apply and snapshot
+handshakes. With ``test_mode`` low, that side is released exactly two
+``ring_clk`` cycles after the main domain's release, so that an acknowledge
+from before the reset has left the synchronizers before the handshake
+starts again. This holds for a main reset of any length. The reload's
+request therefore leaves the ring side at the third rising edge of
+``ring_clk`` after the main domain's release or later, and ``bt_ready`` and
+``sp_ready`` are still low at that edge. If no apply or reload was in
+progress when the main reset came, apply busy is set at that edge or later.
 
 A ring reset alone (``ring_rst_n`` low while the main domain runs) returns the
 editable set, the holding set and the snapshot registers to their defaults,

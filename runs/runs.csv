@@ -25,3 +25,4 @@ R21c,dcfd530,global route,,,,1574,,,outline.rst,and candidate channels 113.40 um
 R22,dcfd530,sign-off (whole),,,,,,,outline.rst,R19 netlist routed; parasitics fail on 224 port-diode nets (bracketed names) and capacitance 312.9 fF over 300
 R23,478bc71,sign-off (layout decks timing),0.069,0,0.079,0,0,654140,rc_scale.rst,pocket layout; 22 checks pass; worst path a weak upstream-load driver that the flow saw at 0.47 ns
 R24,478bc71+,sign-off (slack electrical),0.340,0,0.087,,,,rc_scale.rst,estimates with the slow and fast corners' capacitance scale
+R25,7e257be+,sign-off (function),,,,,,,,lock design bench coverage mutants pass at one lane; 137.3 Mpairs/s; coverage 100% and 99.7%; mutants 29 of 30 and 18 of 20

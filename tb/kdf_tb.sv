@@ -8,6 +8,7 @@ module kdf_tb;
 
   localparam int LANES = 1;
   localparam int MAX_ERRORS = 10;
+  localparam int KIN_INTERVAL = 10;
 
   // ring word handling
   localparam int RING_STRICT = 0;
@@ -37,8 +38,15 @@ module kdf_tb;
   // clocks and resets
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  // both resets fall just after time zero, so that they act at once on a random start
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
 
   // ports
   logic bt_valid = 1'b0;
@@ -351,10 +359,30 @@ module kdf_tb;
   bit reload_window = 0;
   bit reload_ready_seen = 0;
 
-  always @(negedge clk) begin
-    if (reload_window && rst_n === 1'b1 && bt_ready === 1'b1)
-      reload_ready_seen = 1;
-  end
+  // after a release, apply busy rises at most once and falls at most once until the next command
+  localparam int RELOAD_BUSY_OFF = -1;
+  localparam int RELOAD_BUSY_NONE = 0;
+  localparam int RELOAD_BUSY_SET = 1;
+  localparam int RELOAD_BUSY_CLEAR = 2;
+  int release_count = 0;
+  int release_apply_sequence = 0;
+  int reload_busy = RELOAD_BUSY_OFF;
+
+  // A CONTROL read sampled at the last ring_clk edge before a main reset shows whether a
+  // command was still in progress when the reset came. Busy cannot change from the reset on
+  // until the ring side of the handshake is released.
+  localparam int AT_RESET_UNKNOWN = 0;
+  localparam int AT_RESET_BUSY = 1;
+  localparam int AT_RESET_CLEAR = 2;
+  longint main_reset_edge = -1;
+  longint apply_cleared_edge = -1;
+  int apply_at_reset = AT_RESET_UNKNOWN;
+  int reset_apply_sequence = 0;
+  bit reload_clean = 0;
+  longint snapshot_reset_edge = -1;
+  int snapshot_at_reset = AT_RESET_UNKNOWN;
+  int snapshot_reset_high[6];
+
   int apply_sequence = 0;
   int apply_cleared = 0;
   longint apply_command_negedge = -10;
@@ -458,13 +486,44 @@ module kdf_tb;
   bit ready_rose[2] = '{0, 0};
   longint release_cycle = 0;
   longint release_ring_edges = 0;
+  int release_posedges_left = 0;
+  longint domain_release_edge = 0;
   bit reload_late_reported = 0;
   int ring_reset_request = 0;
   int ring_reset_hold = 5;
   bit ring_release_allowed = 1;
   longint ring_release_negedge = -100;
 
+  // ring_clk edges so far at the main domain's own release, two clk edges after rst_n rises
+  always @(posedge clk) begin
+    if (release_posedges_left > 0) begin
+      release_posedges_left--;
+      if (release_posedges_left == 0)
+        domain_release_edge = ring_posedges;
+    end
+  end
+
+  // A reset requested in this edge has not lowered rst_n yet, so the readies of
+  // the traffic before it are not taken for those of the reload.
+  always @(negedge clk) begin
+    if (reload_window && main_reset_request == 0 && rst_n === 1'b1 && bt_ready === 1'b1)
+      reload_ready_seen = 1;
+  end
+
   function automatic void start_epoch();
+    int now[6];
+    main_reset_edge = ring_posedges;
+    apply_at_reset = AT_RESET_UNKNOWN;
+    reset_apply_sequence = apply_sequence;
+    reload_clean = !reload_pending;
+    if (snapshot_pending) begin
+      counters_now(now);
+      for (int i = 0; i < 6; i++)
+        if (snapshot_reset_edge < 0 || now[i] > snapshot_reset_high[i])
+          snapshot_reset_high[i] = now[i];
+      snapshot_reset_edge = ring_posedges;
+      snapshot_at_reset = AT_RESET_UNKNOWN;
+    end
     epoch++;
     model = new(LANES);
     reset_scoreboard(holding);
@@ -487,10 +546,16 @@ module kdf_tb;
       first_accept_cycle = cycle;
   endfunction
 
+  // cycles of transfers at tp_*, while a run measures them
+  bit record_transfers = 0;
+  longint transfer_cycles[$];
+
   function automatic void accept_primitive(logic [63:0] word, real appear);
     primitives_sent++;
     primitives_total++;
     last_transfer_cycle = cycle;
+    if (record_transfers)
+      transfer_cycles.push_back(cycle);
     score_primitive(word, appear);
   endfunction
 
@@ -544,8 +609,10 @@ module kdf_tb;
     end
 
     if (reload_pending && !in_reset_seen) begin
-      if ((bt_ready === 1'b1 || sp_ready === 1'b1) && ring_posedges - release_ring_edges < 2)
-        fail("a segment ready rose before the ring could answer the reload");
+      // the ring side of the handshake leaves the reset two ring_clk cycles after the main side
+      if ((bt_ready === 1'b1 || sp_ready === 1'b1) && (release_posedges_left > 0 || ring_posedges - domain_release_edge < 3))
+        fail($sformatf("a segment ready rose %0d ring_clk edges after the main domain's release, before the ring could answer the reload",
+          ring_posedges - domain_release_edge));
       if (bt_ready === 1'b1)
         ready_rose[0] = 1;
       if (sp_ready === 1'b1)
@@ -587,11 +654,15 @@ module kdf_tb;
           main_release_pending = 0;
           main_release_go = 0;
           reload_pending = 1;
+          release_count++;
+          release_apply_sequence = apply_sequence;
+          reload_busy = RELOAD_BUSY_NONE;
           ready_rose[0] = 0;
           ready_rose[1] = 0;
           reload_late_reported = 0;
           release_cycle = cycle;
           release_ring_edges = ring_posedges;
+          release_posedges_left = 2;
         end
       end
     end
@@ -633,6 +704,8 @@ module kdf_tb;
     bit snapshot_fresh;
     bit reload_open;
     bit reload_closing;
+    int release_seen;
+    longint sample_edge;
   } ring_entry_t;
 
   ring_entry_t ring_pipe[$];
@@ -645,6 +718,7 @@ module kdf_tb;
   real ring_drift = 0.0;
 
   function automatic void ring_reset_model();
+    reload_busy = RELOAD_BUSY_OFF;
     if (apply_pending && apply_epoch[apply_sequence] == epoch) begin
       set_required[apply_set_index[apply_sequence]] = 0;
       if (apply_cancel_certain)
@@ -732,6 +806,8 @@ module kdf_tb;
       entry.apply_was_pending = apply_pending;
       entry.reload_open = reload_window;
       entry.reload_closing = reload_window && reload_ready_seen;
+      entry.release_seen = release_count;
+      entry.sample_edge = ring_posedges + 1;
       entry.apply_seen_sequence = apply_sequence;
       entry.apply_fresh = apply_pending && ring_negedges - apply_command_negedge == 1;
       entry.snapshot_was_pending = snapshot_pending;
@@ -758,6 +834,23 @@ module kdf_tb;
     if (data[15:2] != 0)
       fail($sformatf("CONTROL read gave unused bits %04h", data));
 
+    if (entry.sample_edge == main_reset_edge)
+      apply_at_reset = data[0] ? AT_RESET_BUSY : AT_RESET_CLEAR;
+
+    // an apply in progress at a main reset completes as the reload, without a gap in apply busy
+    if (reload_busy != RELOAD_BUSY_OFF && entry.release_seen == release_count && entry.apply_seen_sequence == release_apply_sequence) begin
+      if (data[0] && reload_busy == RELOAD_BUSY_NONE && reload_clean && apply_at_reset == AT_RESET_CLEAR &&
+          reset_apply_sequence == release_apply_sequence && entry.sample_edge - domain_release_edge < 3)
+        fail($sformatf("apply busy set for the reload %0d ring_clk edges after the main domain's release, before the ring side left its reset",
+          entry.sample_edge - domain_release_edge));
+      if (data[0] && reload_busy == RELOAD_BUSY_CLEAR)
+        fail("apply busy set again after the main reset's reload had cleared it");
+      else if (data[0])
+        reload_busy = RELOAD_BUSY_SET;
+      else if (reload_busy == RELOAD_BUSY_SET)
+        reload_busy = RELOAD_BUSY_CLEAR;
+    end
+
     if (!entry.apply_was_pending) begin
       if (data[0] && !entry.reload_open)
         fail("CONTROL shows apply busy with no apply or reload in progress");
@@ -766,14 +859,16 @@ module kdf_tb;
     end else begin
       if (entry.apply_fresh && !data[0])
         fail("CONTROL does not show apply busy on the word after the command");
+      // an apply that cleared before a main reset may be followed by the reload
       if (data[0]) begin
-        if (apply_cleared >= entry.apply_seen_sequence)
+        if (apply_cleared >= entry.apply_seen_sequence && !(apply_cleared_edge <= main_reset_edge && entry.sample_edge > main_reset_edge))
           fail("apply busy is set again after it had cleared");
       end else begin
         if (apply_hold_known)
           fail("apply busy cleared while queued candidates still use the idle bank");
         if (apply_cleared < entry.apply_seen_sequence) begin
           apply_cleared = entry.apply_seen_sequence;
+          apply_cleared_edge = entry.sample_edge;
           if (apply_epoch[apply_cleared] == epoch)
             set_done[apply_set_index[apply_cleared]] = $realtime;
           if (apply_pending && apply_sequence == apply_cleared)
@@ -781,6 +876,9 @@ module kdf_tb;
         end
       end
     end
+
+    if (snapshot_reset_edge >= 0 && entry.sample_edge == snapshot_reset_edge)
+      snapshot_at_reset = data[1] ? AT_RESET_BUSY : AT_RESET_CLEAR;
 
     if (!entry.snapshot_was_pending) begin
       if (data[1])
@@ -799,6 +897,22 @@ module kdf_tb;
           snapshot_known[i] = 0;
           snapshot_low[i] = snapshot_command_low[i];
           snapshot_high[i] = high[i];
+        end
+
+        // across a main reset: done before it, repeated after it, or either when no read shows which
+        if (snapshot_reset_edge >= 0) begin
+          for (int i = 0; i < 6; i++) begin
+            if (entry.sample_edge <= snapshot_reset_edge || snapshot_at_reset == AT_RESET_CLEAR) begin
+              snapshot_high[i] = snapshot_reset_high[i];
+            end else if (snapshot_at_reset == AT_RESET_BUSY) begin
+              snapshot_low[i] = 0;
+            end else begin
+              snapshot_low[i] = 0;
+              if (snapshot_reset_high[i] > high[i])
+                snapshot_high[i] = snapshot_reset_high[i];
+            end
+          end
+          snapshot_reset_edge = -1;
         end
         if (snapshot_pending && snapshot_sequence == snapshot_cleared)
           snapshot_pending = 0;
@@ -1109,6 +1223,19 @@ module kdf_tb;
     foreach (first_words[i])
       void'(ring_send(first_words[i]));
     main_release_allowed = 1;
+    while (rst_n !== 1'b1)
+      @(negedge clk);
+  endtask
+
+  // rst_n low for three cycles, released at any phase of ring_clk, while ring words go on
+  task automatic main_pulse();
+    reload_window = 1;
+    reload_ready_seen = 0;
+    main_release_allowed = 1;
+    main_release_go = 1;
+    main_reset_request = 1;
+    while (rst_n !== 1'b0)
+      @(negedge clk);
     while (rst_n !== 1'b1)
       @(negedge clk);
   endtask
@@ -1471,6 +1598,37 @@ module kdf_tb;
     check_counters();
   endtask
 
+  // The output FIFO empties first, three primitives in four cycles. A longer gap shows it ran
+  // empty, and from there on, with candidates still queued, each primitive follows the one
+  // before by exactly the kinematics' interval.
+  function automatic void check_kinematics_rate();
+    int first;
+    int checked;
+    longint gap;
+    first = -1;
+    for (int i = 1; i < transfer_cycles.size() && first < 0; i++)
+      if (transfer_cycles[i] - transfer_cycles[i - 1] > 2)
+        first = i + 1;
+    if (first < 0) begin
+      fail("all-pass stress: the output FIFO never ran empty, so the kinematics' rate was not measured");
+      return;
+    end
+    checked = 0;
+    for (int i = first; i < transfer_cycles.size(); i++) begin
+      gap = transfer_cycles[i] - transfer_cycles[i - 1];
+      if (gap != KIN_INTERVAL) begin
+        fail($sformatf("primitive %0d after tp_ready rose came %0d cycles after the one before, %0d expected while candidates are queued",
+          i, gap, KIN_INTERVAL));
+        return;
+      end
+      checked++;
+    end
+    $display("allpass: %0d primitives at the kinematics' rate, one every %0d cycles, after %0d from the output FIFO", checked,
+      KIN_INTERVAL, first);
+    if (checked < 400)
+      fail($sformatf("all-pass stress: only %0d primitives measured at the kinematics' rate", checked));
+  endfunction
+
   task automatic run_allpass();
     logic [7:0] tag;
     longint accepted;
@@ -1502,10 +1660,12 @@ module kdf_tb;
     tp_ready_low = 0;
     tp_ready_percent = 100;
     start = cycle;
+    transfer_cycles.delete();
+    record_transfers = 1;
     wait_primitives(1000);
+    record_transfers = 0;
     $display("allpass: 1000 queued primitives sent in %0d cycles", cycle - start);
-    if (cycle - start > 16 * 1000 + 100)
-      fail($sformatf("1000 queued candidates took %0d cycles through the kinematics, 16 a candidate allowed", cycle - start));
+    check_kinematics_rate();
 
     // many passes, short downstream windows, random ready
     tp_ready_percent = 60;
@@ -1639,6 +1799,34 @@ module kdf_tb;
       tag = tag + 8'd1;
       push_pair(tag, STYLE_DENSE, stimulus.random_range(4, 24), stimulus.random_range(4, 24), 5);
     end
+    drain();
+    check_counters();
+
+    // the shortest main reset at every point of an apply and a snapshot
+    // The ring side of both handshakes leaves the main reset two ring_clk cycles after the main
+    // side, so that an acknowledge from before the reset is never taken for the new request. An
+    // apply in progress must complete as the reload, and a snapshot in progress must return the
+    // counters as they are after the reset.
+    tag = 8'(stimulus.random_word());
+    for (int offset = 0; offset < 64; offset++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_CLUSTER, 3, 3);
+      drain(300);
+      write_set(stimulus.random_set());
+      ring_sync();
+      ring_write(ADDR_CONTROL, (offset % 2 == 0) ? 16'h0003 : 16'h0002);
+      for (int k = 0; k < 40; k++)
+        void'(ring_send(ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)));
+      wait_cycles(offset);
+      main_pulse();
+      ring_sync();
+      wait_snapshot_clear();
+      wait_apply_clear();
+      for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
+        ring_read(8'(a), data);
+    end
+    tag = tag + 8'd1;
+    push_pair(tag, STYLE_CLUSTER, 4, 4);
     drain();
     check_counters();
   endtask
@@ -2016,6 +2204,78 @@ module kdf_tb;
     end
     drain();
     check_counters();
+
+    // an apply copied at each point of the end of a window, on both banks
+    for (int offset = -30; offset < 18; offset++)
+      apply_at_window_end(tag, offset, offset % 2 != 0);
+    drain();
+    check_counters();
+  endtask
+
+  // Set A cuts window one and set B, applied while it runs, starts with window two. Set C is
+  // applied at a point near the end of window one that the offset moves. It goes to the bank
+  // of A, which must wait until the last pairs of window one are cut and finished with A.
+  // The sets share their cuts and differ in masses, so every pair passes or fails alike and
+  // a primitive shows the set that finished it.
+  task automatic apply_at_window_end(ref logic [7:0] tag, input int offset, input bit swap_banks);
+    cfg_t sets[3];
+    seg_t ups[$];
+    seg_t downs[$];
+    longint target;
+    longint taken;
+    for (int k = 0; k < 3; k++) begin
+      sets[k] = CFG_DEFAULT;
+      sets[k].mk2 = 16'(stimulus.random_range(1000, 40000));
+      sets[k].mpi2 = 16'(stimulus.random_range(100, 4000));
+      sets[k].mmu2 = 16'(stimulus.random_range(100, 4000));
+    end
+    apply_set(sets[0]);
+    write_set(sets[1]);
+
+    // one upstream segment against 192 downstream ones, every 48th a daughter at a small angle,
+    // so that each candidate is finished before the next and only the last is on its way at the end
+    ups.delete();
+    downs.delete();
+    ups.push_back(stimulus.random_segment(20000, 3000, 3000, 9000));
+    for (int j = 0; j < 192; j++)
+      if (j % 48 == 47)
+        downs.push_back(stimulus.related_segment(ups[0], 3000, 200, 12000, 60000, 4, 0));
+      else
+        downs.push_back(stimulus.random_segment(20000, 3000, 500, 8000));
+    tag = tag + 8'd1;
+    push_window(0, tag, ups, 0);
+    push_window(1, tag, downs, 0);
+    target = beats_accepted[1] + 192;
+    downs.delete();
+    for (int j = 0; j < 12; j++)
+      downs.push_back(stimulus.related_segment(ups[0], 3000, 200, 12000, 60000, 4, 0));
+    tag = tag + 8'd1;
+    push_window(0, tag, ups, 0);
+    push_window(1, tag, downs, 0);
+
+    while (beats_accepted[1] < target)
+      @(negedge clk);
+    taken = cycle;
+    ring_write(ADDR_CONTROL, 16'h0001);
+    write_set(sets[2]);
+    wait_apply_clear();
+    if (trace)
+      $display("%0.1f ns set B applied in %0d cycles", $realtime, cycle - taken);
+    // the idle bank is free, so the copy must not wait for the pairs of window one
+    if (cycle > taken + 192 + offset)
+      fail($sformatf("set B was still being applied %0d cycles after its command, with no pair or candidate on the idle bank",
+        cycle - taken));
+    while (cycle < taken + 192 + offset)
+      @(negedge clk);
+    ring_write(ADDR_CONTROL, 16'h0001);
+    wait_apply_clear();
+
+    // a window that takes up C, so that the next round uses the other bank for A
+    if (swap_banks) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_CLUSTER, 2, 3);
+    end
+    drain(300);
   endtask
 
   task automatic run_random();
