@@ -84,7 +84,7 @@ module kdf_kin
   assign done = prim_valid && prim_ready;
 
   always_ff @(posedge clk) begin
-    if (cand_valid) begin
+    if (rst_n && cand_valid) begin
       a_cand_taken : assert (!phase1_valid || phase1_handoff);
     end
   end
