@@ -364,14 +364,27 @@ function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out build/signoff/function
 
-# the whole design from a clean build to GDS, the sign-off and the own checks
+# both revisions from a clean build to GDS, their sign-off and their own
+# checks
 .PHONY: signoff own-checks
 own-checks: check-floorplan check-floorplan-bad flow-check check-layout-bad equiv \
   scan-shift scan-shift-bad reset-x reset-x-bad clock-tree clock-tree-bad latency latency-bad unit
 
+# Every check and both sign-off runs go on past a failure, so that a miss of
+# the base still leaves the revision built and judged, and make fails at the
+# end if anything failed. The two sign-off runs go one after the other,
+# because each takes about half the machine's memory.
 signoff: gds
-	$(MAKE) own-checks
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	failed=""; \
+	$(MAKE) -k own-checks || failed="$$failed own-checks"; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || failed="$$failed $(TOP)"; \
+	if $(MAKE) north; then \
+	  $(MAKE) -k north-checks || failed="$$failed north-checks"; \
+	  signoff run signoff/$(TOP)_eco.toml -j $(THREADS) || failed="$$failed $(TOP)_eco"; \
+	else \
+	  failed="$$failed north"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # hand-off views for the chip top, one set for each revision, from its final
 # layout
@@ -585,3 +598,88 @@ eco-fix-bad: tests/cases/eco_bad_edit.tcl
 	grep -q 'the clock tree changed' $(ECO_TEST_DIR)/bad/eco_fix.log
 	grep -Eq 'setup WNS, slow \(ns\) -' $(ECO_TEST_DIR)/bad/eco_fix.log
 	@echo "the bad edits failed as they should"
+
+# interface revision
+# The ECO stage works on copies of the base's routed files, which make builds
+# first when their inputs change. NORTH_BASE points the revision at another
+# base folder, whose files are then taken as they stand.
+.PHONY: north north-checks north-pins north-pins-bad north-clock-tree-bad north-netlist-checks \
+  north-stage-bad
+
+NORTH_BASE ?= $(B)
+NORTH_DIR ?= build/kdf_north
+NORTH_START := $(NORTH_DIR)/start
+NORTH_SDC := constraints/kdf_func_north.sdc
+export NORTH_MAX_CHANGES := 1500
+
+north: $(NORTH_DIR)/final.gds
+
+$(NORTH_START)/12_final.odb $(NORTH_START)/final.spef &: $(NORTH_BASE)/final.def
+	mkdir -p $(NORTH_START)
+	cp $(NORTH_BASE)/12_final.odb $(NORTH_BASE)/final.spef $(NORTH_START)/
+
+$(NORTH_DIR)/final.def: $(NORTH_START)/12_final.odb $(NORTH_START)/final.spef flow/eco_north.tcl \
+  $(NORTH_SDC) $(LAYOUT_SDC) $(STAGE_TCL) $(wildcard $(PNR_HOOKS)/eco_fix.tcl)
+	NORTH_DATABASE=$(NORTH_START)/12_final.odb NORTH_SPEF=$(NORTH_START)/final.spef \
+	  NORTH_DIR=$(NORTH_DIR) SDC_FUNC=$(NORTH_SDC) \
+	  $(PNR_RUN) -log $(NORTH_DIR)/eco_north.log flow/eco_north.tcl
+	$(call check_stage_log,$(NORTH_DIR)/eco_north.log)
+	cat $(NORTH_DIR)/eco_north.txt
+
+$(NORTH_DIR)/final.gds: $(NORTH_DIR)/final.def flow/gds.py
+	python3 flow/gds.py $< $@ --tech $(KLAYOUT_TECH) --map $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(GDS_FILES) --top $(TOP) \
+	  --pin-datatype $(GDS_PIN_DATATYPE) --drawing-datatype $(GDS_DRAWING_DATATYPE)
+
+# The checks of the final netlist and layout are the base's, run on the
+# revision's files with the base's chain list, each with its planted fault.
+NORTH_CHECKS := $(NORTH_DIR)/checks
+NORTH_ON := BUILD_DIR=$(NORTH_BASE) CHECKS_DIR=$(NORTH_CHECKS) CHECK_NETLIST=$(NORTH_DIR)/final.v \
+  CLOCK_DATABASE=$(NORTH_DIR)/12_final.odb CLOCK_SPEF=$(NORTH_DIR)/final.spef SDC_FUNC=$(NORTH_SDC)
+
+north-checks: north-pins north-pins-bad north-netlist-checks north-clock-tree-bad north-stage-bad
+
+north-netlist-checks: $(NORTH_DIR)/final.def
+	$(MAKE) scan-shift scan-shift-bad reset-x reset-x-bad clock-tree $(NORTH_ON)
+
+# pin sides of the revision, with the trigger primitive port on the north edge
+north-pins: $(NORTH_DIR)/final.def
+	$(FLOORPLAN_CHECK) --tp-edge north --floorplan-def $(NORTH_BASE)/floorplan.def --placed-def $<
+
+north-pins-bad: $(NORTH_DIR)/final.def tests/cases/north_pin_east.sed
+	mkdir -p $(NORTH_CHECKS)
+	sed -f tests/cases/north_pin_east.sed $< > $(NORTH_CHECKS)/north_pin_east.def
+	if $(FLOORPLAN_CHECK) --tp-edge north --floorplan-def $(NORTH_BASE)/floorplan.def \
+	  --placed-def $(NORTH_CHECKS)/north_pin_east.def > $(NORTH_CHECKS)/north_pin_east.log; then \
+	  echo "the pin on the east edge passed"; exit 1; fi
+	cat $(NORTH_CHECKS)/north_pin_east.log
+	grep -q 'pin tp_data\[7\] .* is off its place (north edge)' $(NORTH_CHECKS)/north_pin_east.log
+	@echo "the pin on the east edge failed as it should"
+
+# The latest clk flop of a copy of the revision is moved to the core corner
+# farthest from its clock leaf, its nets are routed again and the copy is
+# extracted, so that the check reads the long leaf from its parasitics.
+north-clock-tree-bad: $(NORTH_DIR)/final.def tests/cases/north_long_clock_leaf.tcl
+	mkdir -p $(NORTH_CHECKS)
+	CLOCK_DATABASE=$(NORTH_DIR)/12_final.odb CLOCK_SPEF=$(NORTH_DIR)/final.spef SDC_FUNC=$(NORTH_SDC) \
+	  CLOCK_BAD_DATABASE=$(NORTH_CHECKS)/long_clock_leaf.odb CLOCK_BAD_SPEF=$(NORTH_CHECKS)/long_clock_leaf.spef \
+	  $(PNR_RUN) -log $(NORTH_CHECKS)/long_clock_leaf.log tests/cases/north_long_clock_leaf.tcl
+	if CLOCK_CORNER=slow CLOCK_LIBS='$(LIB_SLOW)' CLOCK_DATABASE=$(NORTH_CHECKS)/long_clock_leaf.odb \
+	  CLOCK_SPEF=$(NORTH_CHECKS)/long_clock_leaf.spef SDC_FUNC=$(NORTH_SDC) \
+	  $(PNR_RUN) -log $(NORTH_CHECKS)/clock_tree_bad.log scripts/clock_tree.tcl; then \
+	  echo "the long clock leaf passed"; exit 1; fi
+	grep -q 'FAIL clk skew .* is over' $(NORTH_CHECKS)/clock_tree_bad.log
+	@echo "the long clock leaf failed as it should"
+
+# The stage on the same base with a budget that its layout misses must run
+# its repair round, and then fail on a bound of 20 changed instances.
+north-stage-bad: $(NORTH_START)/12_final.odb $(NORTH_START)/final.spef tests/cases/north_tight_budget.sdc
+	mkdir -p $(NORTH_CHECKS)/stage_bad
+	if NORTH_DATABASE=$(NORTH_START)/12_final.odb NORTH_SPEF=$(NORTH_START)/final.spef \
+	  NORTH_DIR=$(NORTH_CHECKS)/stage_bad SDC_FUNC=tests/cases/north_tight_budget.sdc NORTH_MAX_CHANGES=20 \
+	  $(PNR_RUN) -log $(NORTH_CHECKS)/stage_bad/eco_north.log flow/eco_north.tcl; then \
+	  echo "the stage passed over its bound"; exit 1; fi
+	cat $(NORTH_CHECKS)/stage_bad/eco_north.txt
+	grep -q 'repair round: run' $(NORTH_CHECKS)/stage_bad/eco_north.txt
+	grep -q 'FAIL .* instances added, resized or moved, over 20' $(NORTH_CHECKS)/stage_bad/eco_north.txt
+	@echo "the stage failed on its bound as it should"

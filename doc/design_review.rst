@@ -6,7 +6,9 @@ requirements and the plan. Each finding below is a case that was worked
 through the plan and failed, with the fix that the plan and the
 specification took and the test or run that covers it. Rows DR-15 to DR-19
 come from a second review of the plan, DR-20 from a review of the signed-off
-two-lane block, and DR-21 onwards from a review of the one-lane plan. Test names are runs of the top-level
+two-lane block, DR-21 to DR-28 from a review of the one-lane plan, and
+DR-29 to DR-41 from a review of the interface revision's plan
+(doc/revision.rst). Test names are runs of the top-level
 testbench (``+test=NAME``) unless they name a check.
 
 .. list-table::
@@ -199,3 +201,133 @@ testbench (``+test=NAME``) unless they name a check.
        reached.
      - The span runs from the output channel to the north end of the pocket.
      - floorplan check (``tp_*`` side), sign-off ``routing``
+
+   * - DR-29
+     - serious
+     - The plan took out every fill cell and inserted fill again, and its
+       bound left fill out. Every cell placed or moved by a repair splits or
+       leaves a gap that is refilled with one to three fill cells a side, so
+       at the plan's own fallback (329 placed cells and 65 vacated places)
+       the refill alone could carry the count past 1,500.
+     - The stage leaves every fill cell in place. Only a repair round takes
+       fill out, within 10 µm of each changed cell in its row and the rows
+       beside it, and fills those gaps alone. Fill counts as instances in
+       the stage's count and in sign-off's ``base_layers`` item.
+     - revision stage (R31: 0 instances changed, fill included),
+       ``make north-stage-bad`` (repair round, 27 of 33 changes fill),
+       sign-off ``frozen`` of ``kdf_eco``
+   * - DR-30
+     - serious
+     - Repair ran on the base's SPEF after the pins moved, so the 66 port
+       nets were still timed with their east-edge wires of 12 to 80 µm. A
+       revision that truly missed by 0.10 ns would have looked met to
+       repair and failed only after extraction.
+     - The moved nets are routed in detail and extracted first, and the
+       revision is timed on that extraction at both corners. Only a miss
+       there starts a repair round on the same extraction, which is routed
+       and extracted again. The base's SPEF serves only the report's base
+       column.
+     - revision stage (R31, timed on its own extraction),
+       ``make north-stage-bad`` (a miss repaired on the extraction),
+       sign-off ``slack`` of ``kdf_eco``
+   * - DR-31
+     - minor
+     - The bound counted two repair cells, one hold cell and one diode for
+       each ``tp`` port net, and nothing for the ``sp`` input paths, the
+       nets of changed cells, the router's neighbours or fill.
+     - The stage counts every instance that is added, resized or moved,
+       fill and diodes included, and fails above 1,500. The goal
+       ``eco_cells_changed`` of ``kdf_eco`` checks the same sum.
+     - ``make north-stage-bad`` (fails on a bound of 20), sign-off
+       ``goals`` of ``kdf_eco``
+   * - DR-32
+     - minor
+     - Don't-touch does not keep the router off clock metal (a leaf net was
+       rewired in the dry run), and a diode on a rewired leaf would have
+       been a new pin on a clock net with no way forward.
+     - No clock cell, gate or connection may change, and the stage fails if
+       a clock net gains or loses a pin or a clock cell changes cell, place
+       or orientation. The stage inserts no diode. Rewired clock metal is
+       allowed only because the revision's insertion delay and skew are
+       measured on its own extraction at every corner.
+     - revision stage (clock tree comparison), insertion and skew check of
+       the revision at three corners, sign-off ``frozen`` (``clock_tree``)
+   * - DR-33
+     - minor
+     - The planted fault for the revision's insertion and skew check moved
+       a flop in the database alone, while the check read the old SPEF, in
+       which the leaf net still had its short wire, so the check could not
+       fail.
+     - On a copy of the revision the latest ``clk`` flop is moved as far
+       from its leaf buffer as the core allows, legalized, its nets are
+       routed again and the copy is extracted, so that the database and the
+       SPEF that the check reads both carry the long leaf. A flop moved so
+       on real wires arrived only 0.23 to 0.48 ns later, so the latest one
+       is taken (skew 0.942 ns on R31).
+     - ``make north-clock-tree-bad``
+   * - DR-34
+     - minor
+     - The time inside the block for an input was defined as less the
+       register's setup time, but the table did not subtract it.
+     - The figure is stated before the capturing register's setup time.
+     - doc/revision.rst
+   * - DR-35
+     - minor
+     - The stated clock offset of the port registers at the fast corner
+       (0.019 ns) was smaller than the listed hold path showed once its 5%
+       derate was taken off (0.023 ns).
+     - The offsets are restated from the revision's own layout, with the
+       derates cancelled.
+     - runs/revision.rst, sign-off ``clocks`` of ``kdf_eco``
+   * - DR-36
+     - minor
+     - The bound allowed antenna diodes, while the ``[frozen]`` table kept
+       ``netlist``, ``placement`` and ``base_layers`` strict, so a single
+       diode would have failed sign-off on a result within the
+       specification.
+     - The stage inserts no diode and fails on any antenna violation, and
+       it fails on any changed instance when no repair round ran, so that
+       the table keeps every item strict and a cell that the router adds
+       fails the stage with that reason.
+     - revision stage (R31: 0 antenna violations, 0 instances changed),
+       sign-off ``frozen`` of ``kdf_eco``
+   * - DR-37
+     - minor
+     - The plan gave the RTL freeze with two lanes while the outline, the
+       clock figures and the revision rested on the one-lane netlist.
+     - The freeze is given at the one-lane commit, and the revision names
+       it.
+     - doc/plan.rst, doc/revision.rst
+   * - DR-38
+     - minor
+     - The floorplan promised routes of under 200 µm from the output stage
+       to the north pins, while the registers sit down to 240 µm below the
+       north edge.
+     - The floorplan gives the measured lengths of 126 to 311 µm.
+     - revision stage (R31, port net lengths)
+   * - DR-39
+     - minor
+     - The revision's build was said never to start the base's layout and
+       also to follow the base's files, so either the base was rebuilt or
+       the revision came from a stale base that the frozen check, reading
+       the same stale build, would have passed.
+     - The revision depends on the base's ``final.def`` through its real
+       rules, so make rebuilds the base first when its inputs change.
+     - ``make north``
+   * - DR-40
+     - minor
+     - ``make signoff`` ran in series and stopped at the first failure, so a
+       miss in the base's sign-off left the revision neither built nor
+       signed off.
+     - ``make signoff`` runs both revisions' own checks and both sign-offs,
+       each past an earlier failure, and fails at the end if any failed.
+     - ``make signoff``
+   * - DR-41
+     - minor
+     - The revision's own checks repeated the scan shift but no four-state
+       reset simulation, although a repair round could change the netlist
+       that is delivered.
+     - The reset-from-unknown check runs on the revision's final netlist,
+       with its planted fault, as do the scan shift, the insertion and skew
+       check and the pin-side check.
+     - ``make north-checks``

@@ -98,10 +98,10 @@ leaves a pocket of 202 µm by 140 µm at the northeast corner, open to the
 channel, the east edge and the north edge. A macro row closes Metal1 to
 Metal4 and its Metal5 carries straps, so no signal crosses the macro to the
 north edge. The pocket lets the interface revision reach the east half of
-the north edge from the output stage with routes of under 200 µm, without
-moving the stage's flip-flops. The lane band is given the height that the
-rows and the other channels leave, so the upstream and output groups stand
-back to back. The ring node sits at the north edge, west of the northern
+the north edge from the output stage with routes of 126 to 311 µm
+(doc/revision.rst), without moving the stage's flip-flops. The lane band is
+given the height that the rows and the other channels leave, so the
+upstream and output groups stand back to back. The ring node sits at the north edge, west of the northern
 output macro.
 
 The channel widths come from the data flow and the global-route congestion

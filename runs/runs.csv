@@ -26,3 +26,8 @@ R22,dcfd530,sign-off (whole),,,,,,,outline.rst,R19 netlist routed; parasitics fa
 R23,478bc71,sign-off (layout decks timing),0.069,0,0.079,0,0,654140,rc_scale.rst,pocket layout; 22 checks pass; worst path a weak upstream-load driver that the flow saw at 0.47 ns
 R24,478bc71+,sign-off (slack electrical),0.340,0,0.087,,,,rc_scale.rst,estimates with the slow and fast corners' capacitance scale
 R25,7e257be+,sign-off (function),,,,,,,,lock design bench coverage mutants pass at one lane; 137.3 Mpairs/s; coverage 100% and 99.7%; mutants 29 of 30 and 18 of 20
+R30,478bc71+,ECO stage (revision),0.356,0,0.066,,0,,revision.rst,tp_* to the north edge on the pre-scale base: 0 instances changed; 68 nets rerouted incl. one clock leaf; tp setup 2.086 ns
+R31,7e257be+,ECO stage (revision),0.377,0,0.079,6,0,655501,revision.rst,same on the base of 7e257be: 0 instances changed; 66 nets rerouted; tp setup 1.857 ns; clock tree equal to the ps
+R32,7e257be+,sign-off (whole),0.340,0,0.087,,0,655501,revision.rst,kdf_eco: 29 passed; fail sdc (locked func port entries bind no mode) and record (no kdf_eco row)
+R33,7e257be+,own checks (revision),,,,,,,revision.rst,north-checks pass; every planted fault fails (pin on east edge; swapped chains; cut reset; long clock leaf skew 0.942 ns)
+R34,7e257be+,ECO stage (planted budget),0.062,0,0.079,,0,,revision.rst,tp outputs at 80%: repair round meets setup with 33 instances changed (27 fill); fails on a bound of 20 as it must
