@@ -374,13 +374,16 @@ own-checks: check-floorplan check-floorplan-bad flow-check check-layout-bad equi
 # the base still leaves the revision built and judged, and make fails at the
 # end if anything failed. The two sign-off runs go one after the other,
 # because each takes about half the machine's memory.
+# SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	failed=""; \
 	$(MAKE) -k own-checks || failed="$$failed own-checks"; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || failed="$$failed $(TOP)"; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $(TOP)"; \
 	if $(MAKE) north; then \
 	  $(MAKE) -k north-checks || failed="$$failed north-checks"; \
-	  signoff run signoff/$(TOP)_eco.toml -j $(THREADS) || failed="$$failed $(TOP)_eco"; \
+	  signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $(TOP)_eco"; \
 	else \
 	  failed="$$failed north"; \
 	fi; \
