@@ -39,6 +39,16 @@ repeated here.
      - RTL and the top-level testbench
      - the merge takes one stage too many (``late_write.patch``)
 
+The interface revision runs the same checks on its own files
+(``make north-checks``): scan shift through every chain, reset from an
+unknown state and the clock tree at every corner on its final netlist and
+layout, and the pin sides with the output port on the north edge, each with
+its planted fault. There the clock check's fault moves the latest ``clk``
+flop and routes and extracts the copy again (``north_long_clock_leaf.tcl``),
+and the pin check's fault puts one ``tp_*`` pin back on the east edge
+(``north_pin_east.sed``). The latency check reads only the RTL, which both
+revisions share.
+
 The netlist is ``CHECK_NETLIST``, by default ``final.v`` of the build folder
 or, before routing, ``placed.v``. The database is ``CLOCK_DATABASE`` (a
 database or a DEF), by default the final one, and its parasitics are
