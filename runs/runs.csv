@@ -31,3 +31,5 @@ R31,7e257be+,ECO stage (revision),0.377,0,0.079,6,0,655501,revision.rst,same on 
 R32,7e257be+,sign-off (whole),0.340,0,0.087,,0,655501,revision.rst,kdf_eco: 29 passed; fail sdc (locked func port entries bind no mode) and record (no kdf_eco row)
 R33,7e257be+,own checks (revision),,,,,,,revision.rst,north-checks pass; every planted fault fails (pin on east edge; swapped chains; cut reset; long clock leaf skew 0.942 ns)
 R34,7e257be+,ECO stage (planted budget),0.062,0,0.079,,0,,revision.rst,tp outputs at 80%: repair round meets setup with 33 instances changed (27 fill); fails on a bound of 20 as it must
+R27,cb6d7f4,DRC extra rules,,,,,0,,extra_rules.rst,one-lane layout before the pocket; no marker; 6041 s
+R28,7e257be+,DRC extra rules,,,,,0,,extra_rules.rst,the signed-off base GDS; no marker; 5516 s

@@ -1,0 +1,38 @@
+Extra DRC rules
+===============
+
+The main sign-off configuration leaves the kit's extra DRC rules out, as a
+release does above 10,000 cells, because they run flat on one core for
+over an hour. They were run on their own, with the configuration
+``signoff/kdf_extra_rules.toml`` (``decks.extra_rules = true``), through the
+sign-off's ``drc`` check, which also runs the main rules again. Density was
+not checked in these runs (the block has no fill; see the integration
+notes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - result
+     - time
+   * - R27
+     - one-lane layout before the pocket (commit cb6d7f4)
+     - ``PASS drc 3 of 3 items``, no marker
+     - 6,041 s
+   * - R28
+     - the base as signed off (flow of commit 7e257be, GDS equal byte for
+       byte to the one that commit 0a1750b builds)
+     - ``PASS drc 3 of 3 items``, no marker
+     - 5,516 s
+
+.. code-block:: text
+
+   signoff 1.6d: kdf-extra-rules (block, ihp-sg13g2)
+   PASS  drc          3 of 3 items passed, 5516 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist,
+                 RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Nothing needed fixing. The macros are the kit's and are checked at their
+pins and edges only.
