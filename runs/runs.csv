@@ -33,3 +33,5 @@ R33,7e257be+,own checks (revision),,,,,,,revision.rst,north-checks pass; every p
 R34,7e257be+,ECO stage (planted budget),0.062,0,0.079,,0,,revision.rst,tp outputs at 80%: repair round meets setup with 33 instances changed (27 fill); fails on a bound of 20 as it must
 R27,cb6d7f4,DRC extra rules,,,,,0,,extra_rules.rst,one-lane layout before the pocket; no marker; 6041 s
 R28,7e257be+,DRC extra rules,,,,,0,,extra_rules.rst,the signed-off base GDS; no marker; 5516 s
+R35,0a1750b,make signoff from a clean clone (--record),0.340,0,0.087,0,0,655501,signoff.rst,both revisions: SIGNOFF PASS kdf (29 checks) and kdf_eco (30 checks); own checks and their planted faults pass; 47 min on 6 threads; wrote runs/signoff.csv
+R36,0a1750b,CI from a clean clone,,,,,,,,8 passed 0 failed in 7 min 10 s on 4 threads
