@@ -201,6 +201,8 @@ fixed at RTL freeze.
    * - utilization at the floorplan (cells and macros of the scan-inserted
        netlist over the core)
      - 52.0%
+   * - utilization of the routed layout (cells, fill aside, and macros)
+     - 54.0%
 
 Clock tree
 ----------
@@ -225,18 +227,20 @@ hold with a margin of 0.1 ns.
      - insertion delay (ns)
      - skew (ns)
    * - slow
-     - 2.092 to 2.598
-     - 0.506
+     - 1.713 to 2.179
+     - 0.467
    * - typical
-     - 1.353 to 1.674
-     - 0.321
+     - 1.126 to 1.411
+     - 0.285
    * - fast
-     - 0.940 to 1.154
-     - 0.213
+     - 0.774 to 0.990
+     - 0.216
 
 These figures are from the project's clock-tree check on the routed and
-extracted one-lane layout (run R23 in runs/). The earliest sinks are the
-macro clock pins, so most of the skew is the planned advance of the macros.
+extracted one-lane layout (run R35 in runs/), and the interface revision
+gives the same figures to the picosecond. The earliest sinks are the macro
+clock pins, so most of the skew is the planned advance of the macros.
+Among the registers the skew is 0.204 ns at the slow corner (sign-off).
 
 RTL freeze
 ----------
