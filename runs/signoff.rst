@@ -1,5 +1,8 @@
-Sign-off of the base revision
-=============================
+Sign-off
+========
+
+Two-lane base
+-------------
 
 The whole sign-off was run on the routed layout of R12, rebuilt byte for
 byte from a clean checkout of commit 3f415a8 (the DEF, GDS and netlist have
@@ -91,3 +94,57 @@ whose record check compared the figures with ``runs/signoff.csv``:
   SIGNOFF PASS kdf: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The whole target took 31 minutes.
+
+One lane, both revisions (R35)
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 0a1750b
+rebuilt the base from the RTL, ran the base's own checks and its sign-off,
+built the interface revision by the ECO stage, ran the revision's own
+checks and its sign-off, in 47 minutes on 6 threads. Both runs wrote their
+figures into ``runs/signoff.csv``.
+
+::
+
+  SIGNOFF PASS kdf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  PASS  frozen       10 of 10 items passed, 608 s
+          note: pins: frozen.except allows 66 changes
+          note: pin_order: frozen.except allows 66 changes
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  rtl          7 of 7 items passed, 1330 s
+          note: not a full proof: 430 of 18208 compare points rest on 20000 random cycles
+  SIGNOFF PASS kdf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``kdf``
+     - ``kdf_eco``
+   * - setup slack, mission mode, slow corner
+     - +0.340 ns
+     - +0.340 ns (``func_north`` and ``func``)
+   * - hold slack, fast corner (slow corner)
+     - +0.087 ns (+0.265 ns)
+     - +0.087 ns (+0.265 ns)
+   * - setup slack, ``shift``, slow corner
+     - +1.132 ns
+     - +1.132 ns
+   * - clock latency, mean at slow; skew among registers; port skew
+     - 2.235 ns; 0.204 ns; 0.109 ns
+     - 2.235 ns; 0.204 ns; 0.109 ns
+   * - power on the workload; IR drop
+     - 49.12 mW; 0.087%
+     - 49.13 mW; 0.087%
+   * - utilization; placed cells
+     - 54.0%; 41,507
+     - 54.0%; 41,507
+   * - instances added, resized, moved; nets rerouted
+     -
+     - 0, 0, 0; 66
+
+The own checks of the base and of the revision passed, and each planted
+fault failed as it should. Clock insertion and skew over every sink were
+the same on both revisions: 1.713 to 2.179 ns and 0.467 ns at the slow
+corner, 0.285 ns typical and 0.216 ns fast.
+
