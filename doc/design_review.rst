@@ -202,6 +202,49 @@ testbench (``+test=NAME``) unless they name a check.
      - The span runs from the output channel to the north end of the pocket.
      - floorplan check (``tp_*`` side), sign-off ``routing``
 
+   * - DR-25
+     - minor
+     - With ``tp_ready`` held low and every pair passing, the candidate
+       FIFO fills to 255 of its 256 entries while the inputs go on offering
+       segments. A write that found it full would lose or overwrite a
+       candidate.
+     - None needed. The issue credit stops the downstream reads with one
+       entry free, and the inputs stall behind the full windows.
+     - ``allpass`` (the inputs stall with 517 primitives held, 255 of them
+       in the candidate FIFO, counted at the ports), the FIFO's overflow
+       assertion in every run
+   * - DR-26
+     - minor
+     - A ring reset less than about three ``clk`` cycles before an apply's
+       acknowledge has not yet reached the main side through the request's
+       synchronizer, so the apply completes, where the specification said
+       that it is cancelled.
+     - The specification states that such a ring reset may either cancel
+       the apply or let it complete, with every window cut and finished
+       with one whole set, the old one or the applied one.
+     - ``ring_reset`` (a ring reset at 24 points across the acknowledge,
+       both outcomes seen)
+   * - DR-27
+     - minor
+     - A window that starts while a copy into the bank waiting to be
+       switched in is staged is safe by one cycle only.
+     - None needed. The copy is dropped when a window takes its bank, and a
+       copy cannot start in the cycle a window starts, because the window's
+       first word marks that bank in use.
+     - ``apply`` (the copy of set C due at each cycle from eight cycles
+       before window two starts to the cycle it starts)
+   * - DR-28
+     - minor
+     - A ring reset during the reload after a main reset cancels the
+       reload, so the readies rise later than the stated 40 ``clk`` and 10
+       ``ring_clk`` cycles after the release (12 ``ring_clk`` cycles were
+       seen).
+     - The specification bounds the readies only while ``ring_rst_n`` is
+       high. After such a ring reset the reload is sent again with the
+       defaults, and the readies rise within 8 ``ring_clk`` cycles after
+       ``ring_rst_n`` rises, or within 5 ``clk`` cycles of a ring reset less
+       than three cycles before the acknowledge, with the set being sent.
+     - ``ring_reset`` (a ring reset at 16 points of the reload)
    * - DR-29
      - serious
      - The plan took out every fill cell and inserted fill again, and its

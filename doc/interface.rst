@@ -493,14 +493,14 @@ which is the set of the last apply, or the defaults if no apply has completed
 since the last ring reset. The editable set is not copied for a reload. The
 reloaded bank becomes active at once. ``bt_ready`` and ``sp_ready`` stay low
 until the reload is complete, within 40 ``clk`` cycles and 10 ``ring_clk``
-cycles of the release. A beat offered in the first cycle after the release
-waits for ready. Apply busy is set while the reload is sent, and an apply
-command in that time is carried out as a write with no command. An apply in
-progress when the main reset comes completes as the reload, and a snapshot
-in progress is repeated, so it returns the counters as they are after the
-reset. An apply or a snapshot is in progress if its busy bit is still set
-when ``rst_n`` falls, and for an apply in progress, apply busy stays set
-until the reload completes.
+cycles of the release while ``ring_rst_n`` stays high. A beat offered in the
+first cycle after the release waits for ready. Apply busy is set while the
+reload is sent, and an apply command in that time is carried out as a write
+with no command. An apply in progress when the main reset comes completes as
+the reload, and a snapshot in progress is repeated, so it returns the counters
+as they are after the reset. An apply or a snapshot is in progress if its busy
+bit is still set when ``rst_n`` falls, and for an apply in progress, apply
+busy stays set until the reload completes.
 
 The main reset also resets the ring side of the apply and snapshot
 handshakes. With ``test_mode`` low, that side is released exactly two
@@ -517,10 +517,21 @@ editable set, the holding set and the snapshot registers to their defaults,
 clears both busy bits and holds ``ring_out_valid`` low. Words arriving during
 the reset are lost. The main domain keeps both banks and goes on processing.
 An apply in progress is cancelled unless the main domain has already
-acknowledged it, and a cancelled apply leaves the active and idle constants as
-they were. A word arriving in the first three ``ring_clk`` cycles after
-``ring_rst_n`` rises is not guaranteed to be carried out or forwarded. From
-the fourth cycle on, every word is.
+acknowledged it. A ring reset that comes less than three ``clk`` cycles before
+the acknowledge may either cancel the apply or let it complete. Either way
+every window is cut and finished with one whole set, the one in use before the
+apply or the applied one, and a cancelled apply leaves the active and idle
+constants as they were. A word arriving in the first three ``ring_clk`` cycles
+after ``ring_rst_n`` rises is not guaranteed to be carried out or forwarded.
+From the fourth cycle on, every word is.
+
+A ring reset during the reload that follows a main reset cancels the reload in
+the same way. The reload is sent again once the ring reset ends, now with the
+defaults, and ``bt_ready`` and ``sp_ready`` rise within 8 ``ring_clk`` cycles
+after ``ring_rst_n`` rises. A ring reset less than three ``clk`` cycles before
+the reload's acknowledge may instead let the reload complete with the set that
+was being sent, and the readies then rise within 5 ``clk`` cycles after
+``ring_rst_n`` falls. Until one of the two has happened the readies stay low.
 
 Test mode
 ---------

@@ -32,7 +32,8 @@ Runs
        mismatch, tags 64 apart and the wrap from 255 to 0
    * - ``allpass``
      - cuts that pass every pair, ``tp_ready`` low for 9,000 cycles while
-       the inputs must be held off, then the rate of the kinematics once
+       the inputs must be held off, with the candidate FIFO's fill counted
+       at the ports where they stall, then the rate of the kinematics once
        ``tp_ready`` is high again, windows of many passes
    * - ``main_reset``
      - main reset in mid-traffic with ring reads during it, reload of the
@@ -46,7 +47,9 @@ Runs
    * - ``ring_reset``
      - ring reset in mid-traffic, during a held apply, just after an apply
        command and during a snapshot, with words in the three cycles after
-       the release and strict checks from the fourth
+       the release and strict checks from the fourth, then at 24 points
+       across an apply's acknowledge and at 16 points of the reload after a
+       main reset
    * - ``ring``
      - every register read and written, unused bits, read-only registers,
        other addresses and nodes, words already done, random words,
@@ -54,8 +57,8 @@ Runs
    * - ``apply``
      - applies at random points of traffic and back to back, writes and
        commands while busy, a second apply that must wait while candidates
-       of the idle bank are queued behind a held port, and an apply at 48
-       points around the end of a window, on both banks
+       of the idle bank are queued behind a held port, and an apply at 56
+       points around the start of the next window, on both banks
    * - ``random``
      - all of the above mixed
    * - ``resets`` (two seeds)
@@ -70,7 +73,7 @@ of its own (``+verilator+rand+reset+2`` and ``+verilator+seed+N`` in
 asynchronous resets act before the first clock edge, and no output is
 judged before the first falling edge of ``clk``.
 
-The twelve runs take 4.9 s together in Verilator. The 10-cycle latency from
+The twelve runs take 5.2 s together in Verilator. The 10-cycle latency from
 a downstream read to its candidate write is checked by an assertion in
 ``kdf`` in every run, and the project's latency check shows that assertion
 failing on a copy of the RTL with one merge stage too many.
@@ -91,17 +94,61 @@ empty. From there on every primitive must follow the one before by exactly
 10 cycles, the interval at which the kinematics take candidates. The run
 measures 699 such gaps.
 
-Copies at the end of a window. In ``apply`` one round applies set A,
-which cuts window one (one upstream segment against 192 downstream
+Candidate FIFO fill. In ``allpass``, with ``tp_ready`` low, windows of
+144 pairs and one window of a single upstream segment bring the pairs
+offered to 60 short of the expected stall, and windows of one pair follow.
+The downstream side of each of these takes three beats, markers first, so
+that the beats that the port takes beyond its two buffered windows never
+complete a window. Once the inputs have stalled, the two newest complete
+downstream windows are untested and every pair before them has been
+written as a candidate. The run counts 617 candidates written and 100
+primitives sent, so 517 are held in the block. The bench takes the output
+side to hold 262 of them (the output FIFO's 256, three in the output stage
+and three in the kinematics), which leaves 255 in the candidate FIFO, and
+the check fails below 255. The overflow assertion of the candidate FIFO
+watches every write in every run.
+
+Copies around the start of a window. In ``apply`` one round applies set
+A, which cuts window one (one upstream segment against 192 downstream
 segments, a passing pair every 48th), and set B while window one runs, so
-that window two starts with B. Set C is then applied at a point that moves
-in steps of one cycle over 48 cycles around the end of window one. C goes
-to the bank of A, while the last pair of window one may still be in the
-pipeline. The three sets share their cuts and differ in their masses, so a
-primitive shows which set finished it. Every primitive of window one must
-be finished with A. Set B must also be copied while window one still runs,
-because no pair or candidate uses its bank. Rounds with an odd offset add a
-window that takes up C, so that A falls on the other bank in the next round.
+that window two starts with B. The command of set C goes out at a
+``ring_clk`` edge that moves by one edge every eight rounds, and the
+windows start one cycle earlier for each round within the eight. Over 56
+rounds the copy of C therefore moves against the start of window two in
+steps of about one cycle. Before window two starts, C goes to the bank of
+B, which waits to be switched in, and the copy is dropped if window two
+starts while it is staged. After that C goes to the bank of A, while the
+last pair of window one may still be in the pipeline. The three sets share
+their cuts and differ in their masses, so a primitive shows which set
+finished it. Every primitive of window one must be finished with A, and
+window two with B or C. Set B must also be copied while window one still
+runs, because no pair or candidate uses its bank. Rounds of odd number add
+a window that takes up C, so that A falls on the other bank in the next
+round. A copy of the run that also printed internal signals, made outside
+the repository, showed the copy of C starting at every cycle from eight
+cycles to one cycle before window two starts, so that window two starts in
+each of the four cycles of the staging. In one round the copy was due in
+the very cycle in which window two starts, where the window's first word
+marks the bank in use and holds the copy back until the bank of A is free.
+
+Ring reset across an apply. In ``ring_reset`` an apply command is followed
+by a ring reset 60 to 145 ns after the ``ring_clk`` edge that sent it, in
+24 steps of 3.7 ns, which moves the reset across the main side's copy and
+acknowledge. The old and the new set share the default cuts and differ in
+their masses, and the window after the reset must be cut and finished with
+exactly one of them. Both outcomes must occur in the sweep. The copy of the
+run that printed internal signals showed every reset 2.2 ``clk`` cycles or
+more before the acknowledge cancelling the apply and every reset 1.7 cycles
+or less before it completing the apply.
+
+Ring reset during the reload. The same run applies a set, resets the main
+domain and lowers ``ring_rst_n`` at 16 points from 0 to 150 ns after the
+first ``ring_clk`` edge that follows the release, for two to four
+``ring_clk`` cycles. Where the readies rise while ``ring_rst_n`` is low,
+they must do so within 5 ``clk`` cycles of its fall, and the windows after
+it must use the applied set. Where they rise after it, they must do so
+within 8 ``ring_clk`` cycles of its rise, and the windows must use the
+defaults. More than half of the points must fall in the reload.
 
 Main reset against the handshakes. A ``CONTROL`` read sampled at the last
 ``ring_clk`` edge before ``rst_n`` falls shows whether an apply or a
@@ -141,6 +188,31 @@ made outside the repository for the purpose:
        (``u_rst_sync_main``)
      - ``main_reset``
      - the reload's apply busy 2 ``ring_clk`` edges after the release
+   * - issue credit one read stricter (``flight_count`` + 3)
+     - ``allpass``
+     - the inputs stalled with 254 candidates queued
+   * - issue credit without its margin (``flight_count`` + 0)
+     - ``allpass``
+     - the candidate FIFO's overflow assertion at 3.9 µs
+   * - main side's copy held eight cycles longer before its bank load
+     - ``ring_reset``
+     - none of the 24 applies completed across the ring reset
+   * - staging set loaded in every cycle of the staging
+     - ``ring_reset``
+     - a window after a ring reset cut with neither the old nor the new set
+   * - bank load without the check of the request
+     - ``ring_reset``
+     - a window after a ring reset cut with neither the old nor the new set
+   * - holding set kept through a ring reset
+     - ``ring_reset``
+     - the windows after an interrupted reload cut with the applied set
+       instead of the defaults
+   * - reload request four ``ring_clk`` cycles late
+     - ``ring_reset``
+     - readies still low 8 ``ring_clk`` cycles after the ring reset ended
+   * - reload loaded without the check of the request
+     - ``ring_reset``
+     - the reload completed 8 ``clk`` cycles into a ring reset
 
 Results
 -------
@@ -161,10 +233,17 @@ Results
    * - throughput on the workload
      - 137.3 million pairs per second
    * - time of the twelve runs
-     - 4.9 s
+     - 5.2 s
+   * - candidates queued where the inputs stall (``allpass``)
+     - 255 of 256
+   * - applies completed across a ring reset (``ring_reset``)
+     - 10 of 24
+   * - reloads after a ring reset (``ring_reset``)
+     - 11 sent again with the defaults, the last 6 ``ring_clk`` edges
+       after the ring reset ended, and 3 completed during it
 
 These figures are from the sign-off's lock, design, bench, coverage and
-mutant checks at one lane (run R25 in runs/).
+mutant checks at one lane (run R26).
 The gate-level runs and every later check were not part of that run. The
 one branch not covered is the ``test_mode`` arm of the reset synchronizer,
 which the bench never selects.
@@ -187,6 +266,16 @@ None of them was answered by a change to the design.
        because of the synchronizers, so the flip-flop holds its reset value
        from the first edge inside the reset on. The random starts of four
        runs do not show them either.
+
+Two copies with a fault that were made for the checks above pass every
+run. With the margin of one read taken out of the issue credit
+(``flight_count`` + 1), the candidate FIFO fills to all 256 entries where
+the inputs stall, and no write finds it full. With the window start taken
+out of the abort of a staged copy (``stage_abort``), a window that starts
+in the cycle of a bank load into the waiting bank runs whole on the set
+just loaded, and the next window start puts ``active`` right again. The
+bench accepts that set because its command came before the window started,
+and no run showed a difference at the ports.
 
 From some random starts the kinematics' assertion ``a_cand_taken`` failed
 at the first ``clk`` edge, before the reset had acted (5 of 40 seeds

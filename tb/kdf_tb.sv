@@ -10,6 +10,25 @@ module kdf_tb;
   localparam int MAX_ERRORS = 10;
   localparam int KIN_INTERVAL = 10;
 
+  // primitives held beyond the candidate FIFO while tp_ready is low: the output FIFO's
+  // 256, the three output registers and the three steps of the kinematics
+  localparam int OUTPUT_SIDE = 262;
+
+  // reload cut short by a ring reset: readies after the ring reset ends, in ring_clk
+  // cycles, and readies during it, in clk cycles after it came
+  localparam int RELOAD_AFTER_RING_RESET = 8;
+  localparam int RELOAD_LATE_READY = 5;
+  localparam real RING_PERIOD_NS = 50.0;
+
+  // sweeps of a ring reset across an apply's acknowledge and across the reload
+  localparam int APPLY_RESET_STEPS = 24;
+  localparam real APPLY_RESET_FIRST_NS = 60.0;
+  localparam real APPLY_RESET_STEP_NS = 3.7;
+  localparam int WINDOW_END_EDGE = 56;
+  localparam int WINDOW_END_STEPS = 56;
+  localparam int RELOAD_RESET_STEPS = 16;
+  localparam real RELOAD_RESET_STEP_NS = 10.0;
+
   // ring word handling
   localparam int RING_STRICT = 0;
   localparam int RING_LENIENT = 1;
@@ -358,6 +377,9 @@ module kdf_tb;
   // apply busy also shows the reload after a main reset, until a read after the readies rose sees it clear
   bit reload_window = 0;
   bit reload_ready_seen = 0;
+  int reloads_completed = 0;
+  int reloads_defaulted = 0;
+  longint reload_latest = 0;
 
   // after a release, apply busy rises at most once and falls at most once until the next command
   localparam int RELOAD_BUSY_OFF = -1;
@@ -494,6 +516,17 @@ module kdf_tb;
   bit ring_release_allowed = 1;
   longint ring_release_negedge = -100;
 
+  // a ring reset may fall a set time after the ring_clk falling edge that takes its request
+  longint ring_reset_edge = -1;
+  real ring_reset_delay_ns = 0.0;
+  bit ring_reset_armed = 0;
+  longint ring_reset_cycle = -1;
+
+  // a ring reset during the reload after a main reset
+  bit reload_interrupted = 0;
+  int reload_default_set = 0;
+  longint reload_ring_release = -1;
+
   // ring_clk edges so far at the main domain's own release, two clk edges after rst_n rises
   always @(posedge clk) begin
     if (release_posedges_left > 0) begin
@@ -622,6 +655,14 @@ module kdf_tb;
         if (trace)
           $display("%0.1f ns readies up %0d clk and %0d ring_clk cycles after the release", $realtime, cycle - release_cycle,
             ring_posedges - release_ring_edges);
+        if (reload_interrupted)
+          settle_reload();
+      end else if (reload_interrupted) begin
+        if (!reload_late_reported && reload_ring_release >= 0 && ring_posedges - reload_ring_release > RELOAD_AFTER_RING_RESET) begin
+          fail($sformatf("segment readies still low %0d ring_clk cycles after a ring reset during the reload ended",
+            RELOAD_AFTER_RING_RESET));
+          reload_late_reported = 1;
+        end
       end else if (!reload_late_reported && cycle - release_cycle > 46 && ring_posedges - release_ring_edges > 11) begin
         fail("segment readies still low 40 clk and 10 ring_clk cycles after the main reset");
         reload_late_reported = 1;
@@ -654,6 +695,7 @@ module kdf_tb;
           main_release_pending = 0;
           main_release_go = 0;
           reload_pending = 1;
+          reload_interrupted = 0;
           release_count++;
           release_apply_sequence = apply_sequence;
           reload_busy = RELOAD_BUSY_NONE;
@@ -709,6 +751,8 @@ module kdf_tb;
   } ring_entry_t;
 
   ring_entry_t ring_pipe[$];
+  int ring_sent_id = -1;
+  longint ring_sent_edge = 0;
   logic [31:0] ring_tx_word[$];
   int ring_tx_id[$];
   logic [32:0] ring_result[int];
@@ -731,6 +775,50 @@ module kdf_tb;
     snapshot_pending = 0;
     snapshot_cleared = snapshot_sequence;
     default_registers();
+  endfunction
+
+  // Words already sampled are lost as with an immediate reset, and the word of the
+  // falling edge that takes the request is left idle.
+  always @(posedge ring_reset_armed) begin
+    #(ring_reset_delay_ns);
+    ring_rst_n = 1'b0;
+    ring_reset_armed = 0;
+    ring_reset_asserted();
+  end
+
+  function automatic void ring_reset_asserted();
+    ring_reset_cycle = cycle;
+    reload_ring_release = -1;
+    if (reload_pending && !reload_interrupted) begin
+      reload_interrupted = 1;
+      reload_default_set = add_set(CFG_DEFAULT, $realtime);
+      set_required[reload_default_set] = 0;
+      if (trace)
+        $display("%0.1f ns ring reset during the reload", $realtime);
+    end
+  endfunction
+
+  // Readies that rise while the ring reset is still low show that the set being sent was
+  // acknowledged, which may happen only for a reset less than three cycles before the
+  // acknowledge. Readies after the ring reset show the defaults sent again. Every ring
+  // reset here lasts at least a ring_clk cycle, so the two cannot be confused.
+  function automatic void settle_reload();
+    if (reload_ring_release < 0) begin
+      if (cycle - ring_reset_cycle > RELOAD_LATE_READY)
+        fail($sformatf("the reload completed %0d clk cycles into a ring reset, which came too early to let it complete",
+          cycle - ring_reset_cycle));
+      set_allowed[reload_default_set] = 0;
+      reloads_completed++;
+    end else begin
+      set_allowed[0] = 0;
+      reloads_defaulted++;
+      if (ring_posedges - reload_ring_release > reload_latest)
+        reload_latest = ring_posedges - reload_ring_release;
+    end
+    if (trace)
+      $display("%0.1f ns interrupted reload done %0d clk cycles after the ring reset, %0d ring_clk edges after its release",
+        $realtime, cycle - ring_reset_cycle, (reload_ring_release < 0) ? -1 : ring_posedges - reload_ring_release);
+    reload_interrupted = 0;
   endfunction
 
   function automatic void control_write(logic [15:0] data);
@@ -1007,19 +1095,26 @@ module kdf_tb;
     if (ring_pipe.size() >= 2)
       ring_check(ring_pipe.pop_front());
 
-    if (ring_reset_request > 0) begin
-      ring_rst_n = 1'b0;
+    if (ring_reset_request > 0 && ring_negedges >= ring_reset_edge) begin
       ring_reset_hold = ring_reset_request;
       ring_reset_request = 0;
       ring_reset_model();
       if (ring_pipe.size() > 0)
         ring_pipe[0].kind = RING_LOST;
+      if (ring_reset_delay_ns > 0.0) begin
+        ring_reset_armed = 1;
+      end else begin
+        ring_rst_n = 1'b0;
+        ring_reset_asserted();
+      end
     end else if (!ring_rst_n) begin
       if (ring_reset_hold > 0)
         ring_reset_hold--;
       if (ring_reset_hold == 0 && ring_release_allowed) begin
         ring_rst_n = 1'b1;
         ring_release_negedge = ring_negedges;
+        if (reload_interrupted)
+          reload_ring_release = ring_posedges;
         ring_tx_hold = 0;
       end
     end
@@ -1031,14 +1126,16 @@ module kdf_tb;
 
     entry = '{default: 0};
     entry.id = -1;
-    if (!ring_rst_n) begin
-      entry.valid = stimulus.chance(70);
+    if (!ring_rst_n || ring_reset_armed) begin
+      entry.valid = ring_rst_n ? 1'b0 : stimulus.chance(70);
       entry.word = stimulus.garbage_word();
       entry.kind = RING_LOST;
     end else if (!ring_tx_hold && ring_tx_word.size() > 0) begin
       entry.valid = 1;
       entry.word = ring_tx_word.pop_front();
       entry.id = ring_tx_id.pop_front();
+      ring_sent_id = entry.id;
+      ring_sent_edge = ring_negedges;
       entry.kind = (ring_negedges - ring_release_negedge <= 2) ? RING_LENIENT : RING_STRICT;
       ring_expect(entry);
     end else begin
@@ -1255,6 +1352,30 @@ module kdf_tb;
       @(negedge ring_clk);
   endtask
 
+  // ring reset delay_ns after falling edge number ring_edge of ring_clk, no words sent until it ends
+  task automatic ring_reset_at(longint ring_edge, real delay_ns, int hold);
+    ring_tx_hold = 1;
+    apply_cancel_certain = 0;
+    ring_release_allowed = 0;
+    ring_reset_edge = ring_edge;
+    ring_reset_delay_ns = delay_ns;
+    ring_reset_request = hold;
+    while (ring_rst_n !== 1'b0)
+      @(negedge clk);
+    ring_reset_edge = -1;
+    ring_reset_delay_ns = 0.0;
+    ring_release_allowed = 1;
+    while (ring_rst_n !== 1'b1)
+      @(negedge ring_clk);
+  endtask
+
+  // the same at a time after a falling edge of ring_clk, which may be several ring cycles
+  task automatic ring_reset_after(longint ring_edge, real after_ns, int hold);
+    longint whole;
+    whole = longint'($floor(after_ns / RING_PERIOD_NS));
+    ring_reset_at(ring_edge + whole, after_ns - real'(whole) * RING_PERIOD_NS, hold);
+  endtask
+
   task automatic push_window(int side, logic [7:0] tag, seg_t segments[$], int marker_percent);
     beat_t beats[$];
     stimulus.window_beats(tag, segments, marker_percent, beats);
@@ -1371,6 +1492,29 @@ module kdf_tb;
   endtask
 
   // runs
+
+  // the default cuts with other masses, so that a window's primitives show its set
+  function automatic cfg_t masses_set();
+    cfg_t cfg;
+    cfg = CFG_DEFAULT;
+    cfg.mk2 = 16'(stimulus.random_range(1000, 40000));
+    cfg.mpi2 = 16'(stimulus.random_range(100, 4000));
+    cfg.mmu2 = 16'(stimulus.random_range(100, 4000));
+    return cfg;
+  endfunction
+
+  // daughters at small angles, whose masses stay within the primitive's range
+  task automatic masses_window(ref logic [7:0] tag);
+    seg_t ups[$];
+    seg_t downs[$];
+    ups.push_back(stimulus.random_segment(20000, 3000, 3000, 9000));
+    for (int j = 0; j < 4; j++)
+      downs.push_back(stimulus.related_segment(ups[0], 3000, 200, 12000, 60000, 4, 0));
+    tag = tag + 8'd1;
+    push_window(0, tag, ups, 0);
+    push_window(1, tag, downs, 0);
+    drain(300);
+  endtask
 
   // cycles the window timing allows, both ports offering every cycle
   function automatic longint window_cycles(int first, int last);
@@ -1629,28 +1773,92 @@ module kdf_tb;
       fail($sformatf("all-pass stress: only %0d primitives measured at the kinematics' rate", checked));
   endfunction
 
+  // With tp_ready low and the inputs stalled, every pair tested has passed and waits in
+  // the block. The downstream side then holds its two newest complete windows untested, and
+  // where these are windows of one pair, the pairs tested are exactly those of the windows
+  // before them.
+  function automatic void check_candidate_fill(cfg_t cfg);
+    int windows;
+    longint written;
+    longint buffered;
+    logic [63:0] words[$];
+    windows = model.paired.size();
+    if (windows < 3 || model.complete[1].size() != 0 || !drive_valid[1] || model.pairs_tested(windows - 1) != 1 ||
+        model.pairs_tested(windows - 2) != 1) begin
+      fail($sformatf("all-pass stress: the inputs did not stall among the windows of one pair (%0d windows paired)", windows));
+      return;
+    end
+    for (int w = 0; w < windows - 2; w++)
+      model.window_primitives(w, cfg, words);
+    written = words.size();
+    buffered = written - primitives_total;
+    $display("allpass: stalled with %0d candidates written and %0d primitives buffered, %0d of them in the candidate FIFO",
+      written, buffered, buffered - OUTPUT_SIDE);
+    if (buffered - OUTPUT_SIDE < 255)
+      fail($sformatf("all-pass stress: the inputs stalled with %0d candidates queued, 255 expected", buffered - OUTPUT_SIDE));
+  endfunction
+
+  // A window of one pair whose downstream side takes three beats, markers first, so that the
+  // beats that the port takes beyond its two windows never complete a window.
+  task automatic push_single_pair(logic [7:0] tag);
+    seg_t ups[$];
+    seg_t downs[$];
+    beat_t beat;
+    stimulus.make_segments(STYLE_ALLPASS, 1, 1, ups, downs);
+    push_window(0, tag, ups, 0);
+    beat_queue[1].push_back(stimulus.marker_beat(tag, 1'b0));
+    beat_queue[1].push_back(stimulus.marker_beat(8'(stimulus.random_word()), 1'b0));
+    beat.last = 1'b1;
+    beat.data = {8'(stimulus.random_word()), downs[0]};
+    beat_queue[1].push_back(beat);
+  endtask
+
   task automatic run_allpass();
     logic [7:0] tag;
     longint accepted;
     longint start;
+    longint pairs;
+    int up_count;
+    int down_count;
     cfg_t cfg;
     cfg = stimulus.wide_set();
     apply_set(cfg);
     tag = 8'(stimulus.random_word());
 
+    pairs = 0;
     for (int w = 0; w < 3; w++) begin
       tag = tag + 8'd1;
-      push_pair(tag, STYLE_ALLPASS, stimulus.random_range(8, 16), stimulus.random_range(8, 16));
+      up_count = stimulus.random_range(8, 16);
+      down_count = stimulus.random_range(8, 16);
+      push_pair(tag, STYLE_ALLPASS, up_count, down_count);
+      pairs += up_count * down_count;
     end
     wait_primitives(100);
 
     // held output, then the inputs must stop
+    // Windows of 144 pairs and one of one upstream segment come to 60 pairs short of the
+    // expected stall, and windows of one pair follow, so that the stall falls among them.
     tp_ready_low = 1;
-    for (int w = 0; w < 12; w++) begin
+    while (pairs + 144 - primitives_total <= OUTPUT_SIDE + 255 - 60) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_ALLPASS, 12, 12);
+      pairs += 144;
+    end
+    down_count = int'(OUTPUT_SIDE + 255 - 60 - (pairs - primitives_total));
+    if (down_count > 0) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_ALLPASS, 1, down_count);
+    end
+    for (int w = 0; w < 120; w++) begin
+      tag = tag + 8'd1;
+      push_single_pair(tag);
+    end
+    for (int w = 0; w < 6; w++) begin
       tag = tag + 8'd1;
       push_pair(tag, STYLE_ALLPASS, 12, 12);
     end
     wait_cycles(6000);
+    check_candidate_fill(cfg);
     accept_forbidden = 1;
     accepted = beats_accepted[0] + beats_accepted[1];
     wait_cycles(3000);
@@ -1894,6 +2102,88 @@ module kdf_tb;
     end
   endtask
 
+  // the one set that the open window can have used, -1 if there are several
+  function automatic int window_set();
+    int found;
+    found = -1;
+    for (int c = 0; c < candidate_set.size(); c++)
+      if (window_open && candidate_alive[c] && candidate_length[c] == matched) begin
+        if (found >= 0)
+          return -1;
+        found = candidate_set[c];
+      end
+    return found;
+  endfunction
+
+  // A ring reset at points across the acknowledge of an apply. Close before the acknowledge
+  // the apply may be cancelled or complete, so the window after it may use the old set or the
+  // new one, but one whole set. The sweep must see both.
+  task automatic ring_reset_across_apply(ref logic [7:0] tag);
+    int id;
+    int applied;
+    int used;
+    int completed;
+    real after_ns;
+    completed = 0;
+    for (int step = 0; step < APPLY_RESET_STEPS; step++) begin
+      apply_set(masses_set());
+      masses_window(tag);
+      write_set(masses_set());
+      ring_sync();
+      id = ring_send(ring_word(1'b1, NODE_ID, ADDR_CONTROL, 16'h0001));
+      while (ring_sent_id != id)
+        @(negedge clk);
+      applied = apply_set_index[apply_sequence];
+      after_ns = APPLY_RESET_FIRST_NS + real'(step) * APPLY_RESET_STEP_NS;
+      ring_reset_after(ring_sent_edge, after_ns, 2);
+      wait_ring_cycles(4);
+      masses_window(tag);
+      used = window_set();
+      if (used < 0)
+        fail("the window after a ring reset across an apply matches both sets");
+      if (used == applied)
+        completed++;
+      if (trace)
+        $display("%0.1f ns ring reset %0.1f ns after the apply command: apply %s", $realtime, after_ns,
+          (used == applied) ? "completed" : "cancelled");
+    end
+    $display("ring_reset: %0d of %0d applies completed across a ring reset", completed, APPLY_RESET_STEPS);
+    if (completed == 0 || completed == APPLY_RESET_STEPS)
+      fail($sformatf("ring resets from %0.1f to %0.1f ns after an apply command did not cross its acknowledge (%0d of %0d completed)",
+        APPLY_RESET_FIRST_NS, APPLY_RESET_FIRST_NS + real'(APPLY_RESET_STEPS - 1) * APPLY_RESET_STEP_NS, completed,
+        APPLY_RESET_STEPS));
+  endtask
+
+  // A ring reset at points of the reload after a main reset, with a set other than the
+  // defaults applied before. The readies stay low until the reload completes, and the
+  // windows after it are cut with the defaults, or with the old set where the readies rose
+  // during the ring reset.
+  task automatic ring_reset_in_reload(ref logic [7:0] tag);
+    logic [31:0] words[$];
+    real after_ns;
+    int completed_before;
+    int defaulted_before;
+    completed_before = reloads_completed;
+    defaulted_before = reloads_defaulted;
+    reload_latest = 0;
+    for (int step = 0; step < RELOAD_RESET_STEPS; step++) begin
+      apply_set(masses_set());
+      masses_window(tag);
+      main_reset(10);
+      main_release(words);
+      after_ns = real'(step) * RELOAD_RESET_STEP_NS;
+      ring_reset_after(ring_negedges + 1, after_ns, 2 + step % 3);
+      tag = tag + 8'd1;
+      push_boundary(tag, CFG_DEFAULT);
+      masses_window(tag);
+    end
+    $display("ring_reset: %0d reloads sent again with the defaults after a ring reset, the last %0d ring_clk edges after it ended, %0d completed during it",
+      reloads_defaulted - defaulted_before, reload_latest, reloads_completed - completed_before);
+    if (reloads_defaulted - defaulted_before < RELOAD_RESET_STEPS / 2)
+      fail($sformatf("only %0d of %0d ring resets fell in the reload after a main reset", reloads_defaulted - defaulted_before,
+        RELOAD_RESET_STEPS));
+  endtask
+
   task automatic run_ring_reset();
     logic [7:0] tag;
     logic [15:0] data;
@@ -1967,6 +2257,11 @@ module kdf_tb;
       for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
         ring_read(8'(a), data);
     end
+    check_counters();
+
+    ring_reset_across_apply(tag);
+    ring_reset_in_reload(tag);
+    drain();
     check_counters();
 
     // a main reset now reloads the defaults
@@ -2206,31 +2501,39 @@ module kdf_tb;
     check_counters();
 
     // an apply copied at each point of the end of a window, on both banks
-    for (int offset = -30; offset < 18; offset++)
-      apply_at_window_end(tag, offset, offset % 2 != 0);
+    for (int step = 0; step < WINDOW_END_STEPS; step++)
+      apply_at_window_end(tag, step, step % 2 != 0);
     drain();
     check_counters();
   endtask
 
   // Set A cuts window one and set B, applied while it runs, starts with window two. Set C is
-  // applied at a point near the end of window one that the offset moves. It goes to the bank
+  // applied at a point near the end of window one that the step moves. Before window two
+  // starts it goes to the bank of B, which waits to be switched in, and after that to the bank
   // of A, which must wait until the last pairs of window one are cut and finished with A.
   // The sets share their cuts and differ in masses, so every pair passes or fails alike and
   // a primitive shows the set that finished it.
-  task automatic apply_at_window_end(ref logic [7:0] tag, input int offset, input bit swap_banks);
+  task automatic apply_at_window_end(ref logic [7:0] tag, input int step, input bit swap_banks);
     cfg_t sets[3];
     seg_t ups[$];
     seg_t downs[$];
     longint target;
     longint taken;
-    for (int k = 0; k < 3; k++) begin
-      sets[k] = CFG_DEFAULT;
-      sets[k].mk2 = 16'(stimulus.random_range(1000, 40000));
-      sets[k].mpi2 = 16'(stimulus.random_range(100, 4000));
-      sets[k].mmu2 = 16'(stimulus.random_range(100, 4000));
-    end
+    longint start_edge;
+    longint command_edge;
+    for (int k = 0; k < 3; k++)
+      sets[k] = masses_set();
     apply_set(sets[0]);
     write_set(sets[1]);
+
+    // The command of C goes out on a falling edge of ring_clk, one edge later for every eight
+    // steps, and the windows start one cycle earlier for each step within the eight. Eight
+    // cycles span a little more than a ring_clk cycle (6.9 clk cycles), so C moves against the
+    // start of window two in steps of about one cycle.
+    ring_sync();
+    start_edge = ring_negedges;
+    command_edge = start_edge + WINDOW_END_EDGE + step / 8;
+    wait_cycles(7 - step % 8);
 
     // one upstream segment against 192 downstream ones, every 48th a daughter at a small angle,
     // so that each candidate is finished before the next and only the last is on its way at the end
@@ -2262,12 +2565,16 @@ module kdf_tb;
     if (trace)
       $display("%0.1f ns set B applied in %0d cycles", $realtime, cycle - taken);
     // the idle bank is free, so the copy must not wait for the pairs of window one
-    if (cycle > taken + 192 + offset)
+    if (ring_negedges >= command_edge - 1)
       fail($sformatf("set B was still being applied %0d cycles after its command, with no pair or candidate on the idle bank",
         cycle - taken));
-    while (cycle < taken + 192 + offset)
+    while (ring_negedges < command_edge - 1)
       @(negedge clk);
+    wait_cycles(1);
     ring_write(ADDR_CONTROL, 16'h0001);
+    if (trace)
+      $display("%0.1f ns set C commanded at ring_clk edge %0d after the round began, windows %0d cycles late", $realtime,
+        command_edge - start_edge, 7 - step % 8);
     wait_apply_clear();
 
     // a window that takes up C, so that the next round uses the other bank for A
