@@ -56,8 +56,8 @@ assertion, and the synthesized netlist is the same byte for byte.
 | power on the workload | | 49.1 mW | 49.1 mW | R35 |
 | DRC (main rules), LVS, antennas, router markers | none | 0, clean, 0, 0 | 0, clean, 0, 0 | R35 |
 | DRC, the kit's extra rules | none | 0 | not run | R28 |
-| coverage of lines and branches | ≥ 90% | 100%, 99.7% | same bench | R25 |
-| mutants caught, all modules and control | ≥ 26 of 30, ≥ 14 of 20 | 29 of 30, 18 of 20 | same bench | R25 |
+| coverage of lines and branches | ≥ 90% | 100%, 99.7% | same bench | R26 |
+| mutants caught, all modules and control | ≥ 26 of 30, ≥ 14 of 20 | 29 of 30, 18 of 20 | same bench | R26 |
 
 The size check's ceiling is 1.5 times the 64,000 cells that the limits file
 names; the specification estimates about 32,000 cells, and the block
