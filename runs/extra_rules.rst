@@ -25,6 +25,11 @@ notes).
        byte to the one that commit 0a1750b builds)
      - ``PASS drc 3 of 3 items``, no marker
      - 5,516 s
+   * - R38
+     - the interface revision as signed off (the ECO stage of commit
+       0a1750b on that base)
+     - ``PASS drc 3 of 3 items``, no marker
+     - 5,961 s
 
 .. code-block:: text
 

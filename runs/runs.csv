@@ -36,3 +36,6 @@ R28,7e257be+,DRC extra rules,,,,,0,,extra_rules.rst,the signed-off base GDS; no 
 R35,0a1750b,make signoff from a clean clone (--record),0.340,0,0.087,0,0,655501,signoff.rst,both revisions: SIGNOFF PASS kdf (29 checks) and kdf_eco (30 checks); own checks and their planted faults pass; 47 min on 6 threads; wrote runs/signoff.csv
 R36,0a1750b,CI from a clean clone,,,,,,,,8 passed 0 failed in 7 min 10 s on 4 threads
 R26,c853620+,sign-off (function),,,,,,,,lock design bench coverage mutants pass after the review cases; coverage 100% and 99.7%; mutants 29 of 30 and 18 of 20; 137.3 Mpairs/s; twelve runs 5.2 s
+R37,5eed885,CI from a clean clone,,,,,,,,8 passed 0 failed in 8 min 48 s on 4 threads
+R38,0a1750b,DRC extra rules (revision),,,,,0,,extra_rules.rst,the interface revision's GDS; no marker; 5961 s
+R39,5eed885,release: make signoff --release from a clean clone,0.340,0,0.087,0,0,655501,signoff.rst,SIGNOFF PASS kdf (30 checks incl. record) and kdf_eco (31 checks); own checks and planted faults pass; 51 min on 6 threads; tagged v1.0

@@ -30,12 +30,16 @@ run, and `signoff.csv`, which the sign-off's `--record` option writes.
 
 ## Status
 
-Both revisions are signed off. `make signoff` in a clean clone of commit
-0a1750b rebuilt both from the RTL to GDS, passed the project's own checks
-with their planted faults, and gave `SIGNOFF PASS` for `kdf` (29 checks)
-and `kdf_eco` (30 checks), run R35. The RTL is frozen at commit dcfd530
-with `LANES` = 1; a later commit changed only the reset condition of one
-assertion, and the synthesized netlist is the same byte for byte.
+Both revisions are signed off and released as 1.0 (tag `v1.0`, commit
+5eed885). `make signoff SIGNOFF_FLAGS=--release` in a clean clone of that
+commit rebuilt both from the RTL to GDS, passed the project's own checks
+with their planted faults, and gave `SIGNOFF PASS` on a release run for
+`kdf` (30 checks) and `kdf_eco` (31 checks), run R39. The figures below are
+from the record run R35 on a clean clone of commit 0a1750b, which builds the
+same layouts byte for byte, and R39 matched them (`record`). The RTL is
+frozen at commit dcfd530 with `LANES` = 1; a later commit changed only the
+reset condition of one assertion, and the synthesized netlist is the same
+byte for byte.
 
 | target | specification | base (`kdf`) | interface revision (`kdf_eco`) | run |
 |---|---|---|---|---|
@@ -55,7 +59,7 @@ assertion, and the synthesized netlist is the same byte for byte.
 | static IR drop per rail, block share | ≤ 3% with the chip's | 0.087% | 0.087% | R35 |
 | power on the workload | | 49.1 mW | 49.1 mW | R35 |
 | DRC (main rules), LVS, antennas, router markers | none | 0, clean, 0, 0 | 0, clean, 0, 0 | R35 |
-| DRC, the kit's extra rules | none | 0 | not run | R28 |
+| DRC, the kit's extra rules | none | 0 | 0 | R28, R38 |
 | coverage of lines and branches | ≥ 90% | 100%, 99.7% | same bench | R26 |
 | mutants caught, all modules and control | ≥ 26 of 30, ≥ 14 of 20 | 29 of 30, 18 of 20 | same bench | R26 |
 
@@ -63,12 +67,12 @@ The size check's ceiling is 1.5 times the 64,000 cells that the limits file
 names; the specification estimates about 32,000 cells, and the block
 synthesizes to 31,981. The revision's sign-off also times the base's mission
 mode, because the limits file states the base's spectrometer and trigger
-primitive budgets for mode `func` alone.
+primitive budgets for mode `func` alone. The kit's extra DRC rules ran
+once on each revision's GDS (R28, R38), outside the sign-off runs, which
+leave them out as a release does at this size.
 
 Open, with their reasons:
 
-- The kit's extra DRC rules ran on the base's GDS only (R28); the
-  revision's GDS differs from it in the 66 rerouted port nets.
 - The block's GDS has no fill and its density rules were not run; the
   chip's fill meets density (doc/integration.rst).
 - IR drop is the block's own share, fed at its TopMetal1 pins.
