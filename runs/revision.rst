@@ -5,7 +5,7 @@ The interface revision was made by its ECO stage (``make north``) on two
 bases. R30 used the base built at commit 478bc71, before the flow's
 estimates took sign-off's capacitance scale, and repeats the plan's dry run.
 R31 used the base that the flow builds since commit 7e257be, which is the one
-that was signed off (R32) and checked (R33). Both bases were built at six threads in
+that was judged by sign-off (R32) and checked (R33). Both bases were built at six threads in
 build folders of their own (the R31 base from files equal to those of commit
 7e257be), and the revision was built with ``NORTH_BASE`` pointing at them.
 The stage ran on four threads in 25 to 30 s.
@@ -104,8 +104,12 @@ of the configuration, not of the layout:
 
 The locked limits give the base's ``sp_*`` and ``tp_*`` budgets for mode
 ``func`` without ``optional = true``, so they bind nothing in the
-revision, which has no such mode. Both entries need ``optional = true`` in
-the locked file. The record needs a first run with ``--record``.
+revision, which has no such mode. The limits file is the specification's
+and stays as it is, so the revision's configuration now also times the
+base's mission mode with the base's constraints, which binds both entries
+and relaxes nothing. The record needs a first run with ``--record``. With
+both changes the revision passed every check in the clean-clone runs R35
+(30 checks, with ``--record``) and R39 (31 checks, a release run).
 
 .. list-table::
    :header-rows: 1
