@@ -286,13 +286,17 @@ Sign-off configuration
 
 ``signoff/kdf_eco.toml`` includes the same locked limits
 (``signoff/kdf.limits.toml``) and has the modes ``func_north``
-(``constraints/kdf_func_north.sdc``) and ``shift``
-(``constraints/kdf_shift.sdc``). Its files are the base's synthesized
+(``constraints/kdf_func_north.sdc``), ``shift``
+(``constraints/kdf_shift.sdc``) and ``func`` (``constraints/kdf_func.sdc``).
+The revision is timed in the base's mission mode too, because the limits
+file states the base's ``sp_*`` and ``tp_*`` budgets for mode ``func``
+without leaving them optional, and the revision meets those budgets as
+well. Its files are the base's synthesized
 netlist, since the RTL is the same, and the revision's ``final.def`` and
 ``final.gds``. The folders of the base and the revision are its variables
 ``base`` and ``revision``. It repeats the macros, crossings, inserted scan
-and decks of ``signoff/kdf.toml``, with ``func`` replaced by ``func_north``
-in the modes of the reset crossing. The locked limits state the clocks and
+and decks of ``signoff/kdf.toml``, with ``func_north`` added to the modes
+of the reset crossing and of the scan port budgets. The locked limits state the clocks and
 the ``bt_*`` and ``ring_*`` budgets for ``func_north``, and leave the
 ``sp_*`` and ``tp_*`` budgets to the revision, which states them.
 
