@@ -130,6 +130,86 @@ name a library, constraints with a missing pin, a slow model in place of the
 fast one, a netlist with one cell off ``VSS`` and an empty netlist, and
 passes only if each of them fails.
 
+Ports and budgets
+-----------------
+
+The budgets are the outside delays that the chip top must keep, as shares
+of the clock period, counted from the mean arrival of the block's clock at
+its registers. Minimum delays are 0 throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - base: edge
+     - base: budget
+     - interface revision: edge
+     - interface revision: budget
+   * - ``bt_*``
+     - west
+     - 45%
+     - west
+     - 45%
+   * - ``sp_valid``, ``sp_last``, ``sp_data``
+     - south
+     - 40% in
+     - south
+     - 50% in
+   * - ``sp_ready``
+     - south
+     - 40% out
+     - south
+     - 40% out
+   * - ``tp_valid``, ``tp_data``
+     - east, 2,040 to 2,158 µm from the south edge
+     - 40% out
+     - north, 1,348 to 1,410 µm from the west edge
+     - 52% out
+   * - ``tp_ready``
+     - east
+     - 40% in
+     - north
+     - 40% in
+   * - ``ring_*``
+     - north, west of 496 µm
+     - 45% of 50 ns
+     - north, west of 496 µm
+     - 45% of 50 ns
+   * - ``clk``
+     - south, 20.16 µm from the southwest corner
+     -
+     - the same
+     -
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_*``
+     - west, south eighth
+     - scan 20% of 40 ns in shift
+     - the same
+     - the same
+
+Everything else is equal in the two revisions: the netlist, every cell and
+its place, the clock tree, the outline and every other pin. Only the 66
+``tp_*`` pins and their wires differ. The pin order of every edge is in
+``kdf_pins.txt`` of each revision's views.
+
+.. list-table:: Mean arrival of the block's clocks at its registers, signed-off layout (R35)
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 2.235 ns
+     - 1.446 ns
+     - 0.995 ns
+   * - ``ring_clk``
+     - 1.473 ns
+     - 0.927 ns
+     - 0.615 ns
+
+The chip's clock tree must allow for these latencies at the block's clock
+pins. They are the same in both revisions.
+
 Clock and reset
 ---------------
 
