@@ -39,3 +39,4 @@ R26,c853620+,sign-off (function),,,,,,,,lock design bench coverage mutants pass 
 R37,5eed885,CI from a clean clone,,,,,,,,8 passed 0 failed in 8 min 48 s on 4 threads
 R38,0a1750b,DRC extra rules (revision),,,,,0,,extra_rules.rst,the interface revision's GDS; no marker; 5961 s
 R39,5eed885,release: make signoff --release from a clean clone,0.340,0,0.087,0,0,655501,signoff.rst,SIGNOFF PASS kdf (30 checks incl. record) and kdf_eco (31 checks); own checks and planted faults pass; 51 min on 6 threads; tagged v1.0
+R40,87a2b36,CI from a clean clone,,,,,,,,8 passed 0 failed in 5 min 4 s on 6 threads
