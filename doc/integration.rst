@@ -112,7 +112,7 @@ The constraints of each mode are read on the routed database, with the
 clock tree built and all three corners loaded, and written out again. Every
 name is resolved on the final netlist, and each port budget is tied by
 ``-reference_pin`` to one register near the mean clock arrival at every
-corner, in place of the helper that the committed constraints source. The
+corner, in place of the procedure that the committed constraints source. The
 writer's comments, which list the Liberty files, are taken out, as is the
 library that it names on ``set_driving_cell``. The rule fails if the file
 then runs ``source`` or a read command, names a path, a file or a library,
