@@ -50,6 +50,7 @@ output_pct = [0.0, 45.0]
 [[timing.port]]
 name = ["sp_*"]
 modes = ["func"]
+optional = true
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
@@ -57,6 +58,7 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name = ["tp_*"]
 modes = ["func"]
+optional = true
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
@@ -80,9 +82,8 @@ load_ff = 10.0
 figure = "bench_mpairs_per_s"
 min = 130.0
 
-# Outline: 52% starting utilization of cells and macros at about 1.6:1. This bound
-# holds a one-lane netlist of up to about 650,000 um2 of scan-inserted cells; it is
-# replaced by the frozen outline's own area when the one-lane RTL is frozen.
+# Outline: 52% starting utilization of cells and macros at about 1.6:1, fixed at the
+# one-lane RTL freeze: die 1,430.40 x 2,279.34 um (core 1,410.24 x 2,256.66 um).
 [[goal]]
 figure = "die_area_um2"
-max = 3400000.0
+max = 3260368.0

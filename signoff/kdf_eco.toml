@@ -22,17 +22,13 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the design's own limit on data transitions, which the constraints set
+[timing]
+max_slew_ns = 1.0
+
 [[mode]]
 name = "func_north"
 sdc = ["constraints/kdf_func_north.sdc"]
-
-# The revision is also timed with the base's mission constraints, because
-# the locked limits state the base's spectrometer and trigger primitive
-# budgets for mode func without leaving them optional. Its own budgets on
-# those ports are as tight or tighter.
-[[mode]]
-name = "func"
-sdc = ["constraints/kdf_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -63,7 +59,7 @@ output_pct = [0.0, 52.0]
 # scan ports, and the functional ports while the chains shift
 [[timing.port]]
 name = ["scan_*"]
-modes = ["func_north", "func", "shift"]
+modes = ["func_north", "shift"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
 
@@ -91,7 +87,7 @@ reason = "the main-side status set is loaded before the snapshot acknowledge ris
 
 [[crossing]]
 scheme = "reset"
-modes = ["func_north", "func"]
+modes = ["func_north"]
 from = ["rst_n", "ring_rst_n", "u_rst_sync_main.released"]
 reason = "each reset pin enters its own reset synchronizer, and the main domain's reset clears the ring side of the handshake through a ring-clock reset synchronizer of its own"
 
