@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/clock_report.tcl
+source flow/eco_report.tcl
 set out $::env(ECO_DIR)
 file mkdir $out
 
@@ -14,19 +15,6 @@ set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 set block [ord::get_db_block]
 
-# The extraction rules hold one nominal model, so one file serves both
-# corners.
-proc read_parasitics {spef} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc report_value {command} {
-  with_output_to_variable text {{*}$command -digits 3}
-  lindex $text end
-}
-
 proc timing_figures {} {
   dict create \
     "setup WNS, slow (ns)" [format %.3f [worst_slack_at max slow]] \
@@ -37,37 +25,6 @@ proc timing_figures {} {
     "slew violations" [sta::max_slew_violation_count] \
     "capacitance violations" [sta::max_capacitance_violation_count] \
     "fanout violations" [sta::max_fanout_violation_count]
-}
-
-proc violations {figures} {
-  set found {}
-  dict for {name value} $figures {
-    if {([string match *WNS* $name] && $value < 0) || ([string match *violations $name] && $value > 0)} {
-      lappend found "$name $value"
-    }
-  }
-  return $found
-}
-
-# each clock net with its pins, and each cell that drives one
-proc clock_tree {} {
-  set lines {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-      if {[$iterm isOutputSignal]} {
-        lappend lines [list cell [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
-          [$inst getOrient]]
-      }
-    }
-    lappend lines [list net [$net getName] {*}[lsort $pins]]
-  }
-  lsort $lines
 }
 
 proc cells {} {
@@ -94,26 +51,6 @@ proc nets {} {
     dict set nets [$net getName] [lsort $pins]
   }
   return $nets
-}
-
-# Every placed cell but the named ones is locked, so that the legalizer moves
-# only those. Returns the locked cells, which are placed again afterwards.
-proc lock_cells_except {names} {
-  set free [dict create {*}[concat {*}[lmap name $names {list $name 1}]]]
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
-
-proc unlock_cells {locked} {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
 }
 
 proc write_layout {} {
@@ -170,20 +107,7 @@ set tree_before [clock_tree]
 if {![llength $tree_before]} {
   error "no clock net in $::env(ECO_DATABASE)"
 }
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
-    lappend held $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
-        lappend held [$iterm getInst]
-      }
-    }
-  }
-}
-foreach object $held {
-  $object setDoNotTouch 1
-}
+set held [hold_clock_tree]
 
 set cells_before [cells]
 set nets_before [nets]
@@ -198,9 +122,7 @@ if {$::env(ECO_EDITS) ne ""} {
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
-foreach object $held {
-  $object setDoNotTouch 0
-}
+release_clock_tree $held
 
 # legalize the new, resized and moved cells alone
 set changed {}
@@ -216,23 +138,9 @@ check_placement
 
 # nets of the changed cells and nets with new pins lose their wires
 set cells_after [cells]
-set added {}
-set resized {}
-set moved {}
-set removed {}
-dict for {name cell} $cells_after {
-  if {![dict exists $cells_before $name]} {
-    lappend added $name
-  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
-    lappend resized $name
-  } elseif {[dict get $cells_before $name] ne $cell} {
-    lappend moved $name
-  }
-}
-dict for {name cell} $cells_before {
-  if {![dict exists $cells_after $name]} {
-    lappend removed $name
-  }
+set changes [cell_changes $cells_before $cells_after]
+foreach label {added resized moved removed} {
+  set $label [dict get $changes $label]
 }
 set rerouted {}
 dict for {name pins} [nets] {
@@ -303,17 +211,13 @@ lappend faults {*}[violations $after] {*}[report_clock_sinks $out/clock.txt]
 
 # the tree as built against the tree after the ECO, line by line
 set tree_after [clock_tree]
-set tree_changes {}
-foreach {label lines others} [list before $tree_before $tree_after after $tree_after $tree_before] {
-  set known [dict create {*}[concat {*}[lmap line $others {list $line 1}]]]
-  foreach line $lines {
-    if {![dict exists $known $line]} {
-      lappend tree_changes "clock $label: $line"
-    }
-  }
-}
+set tree_changes [clock_tree_changes before $tree_before after $tree_after]
 if {[llength $tree_changes]} {
   lappend faults "the clock tree changed in [llength $tree_changes] lines"
+}
+set spares_touched [spare_changes $changes]
+if {[llength $spares_touched]} {
+  lappend faults "[llength $spares_touched] spare cells changed: [join $spares_touched {, }]"
 }
 
 set channel [open $out/changes.txt w]
@@ -328,7 +232,7 @@ close $channel
 set channel [open $out/checks.txt]
 set checks [split [string trim [read $channel]] \n]
 close $channel
-set changes [list \
+set summary [list \
   "cells added: [llength $added]" \
   "cells resized: [llength $resized]" \
   "cells moved: [llength $moved]" \
@@ -336,9 +240,9 @@ set changes [list \
   "nets rerouted: [dict size $rerouted]" \
   "clock tree: [expr {[llength $tree_changes] ? "changed" : "unchanged"}]" \
   {*}$checks]
-write_report $before $after $changes
+write_report $before $after $summary
 
 if {[llength $faults]} {
   error "the layout still fails after the ECO: [join $faults {; }]"
 }
-puts "ECO done: [join $changes {, }]"
+puts "ECO done: [join $summary {, }]"

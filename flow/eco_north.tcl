@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/clock_report.tcl
+source flow/eco_report.tcl
 set out $::env(NORTH_DIR)
 file mkdir $out
 
@@ -14,19 +15,6 @@ set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 set block [ord::get_db_block]
 set fill $::env(FILL_CELLS)
-
-# The extraction rules hold one nominal model, so one file serves both
-# corners.
-proc read_parasitics {spef} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc report_value {command} {
-  with_output_to_variable text {{*}$command -digits 3}
-  lindex $text end
-}
 
 proc port_slack {side corner direction ports} {
   with_output_to_variable text {
@@ -64,37 +52,6 @@ proc timing_figures {} {
     }
   }
   return $figures
-}
-
-proc violations {figures} {
-  set found {}
-  dict for {name value} $figures {
-    if {([string match *WNS* $name] && $value < 0) || ([string match *violations $name] && $value > 0)} {
-      lappend found "$name $value"
-    }
-  }
-  return $found
-}
-
-# each clock net with its pins, and each cell that drives one
-proc clock_tree {} {
-  set lines {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-      if {[$iterm isOutputSignal]} {
-        lappend lines [list cell [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
-          [$inst getOrient]]
-      }
-    }
-    lappend lines [list net [$net getName] {*}[lsort $pins]]
-  }
-  lsort $lines
 }
 
 # every instance, fill included
@@ -168,20 +125,6 @@ proc changed_keys {before after} {
     }
   }
   lsort -unique $changed
-}
-
-# Every placed cell but the named ones is locked, so that the legalizer moves
-# only those. Returns the locked cells, which are placed again afterwards.
-proc lock_cells_except {names} {
-  set free [dict create {*}[concat {*}[lmap name $names {list $name 1}]]]
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
 }
 
 # Routes what lost its wires, checks the layout, writes it and times it on
@@ -258,28 +201,13 @@ set after [route_and_time]
 set repaired 0
 if {[llength [violations $after]]} {
   set repaired 1
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
-      lappend held $net
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
-          lappend held [$iterm getInst]
-        }
-      }
-    }
-  }
-  foreach object $held {
-    $object setDoNotTouch 1
-  }
+  set held [hold_clock_tree]
   set instances_routed [instances]
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
-  foreach object $held {
-    $object setDoNotTouch 0
-  }
+  release_clock_tree $held
 
   set changed {}
   foreach name [changed_keys $instances_routed [instances]] {
@@ -320,9 +248,7 @@ if {[llength [violations $after]]} {
   join_regions
   set locked [lock_cells_except $changed]
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  unlock_cells $locked
   filler_placement $fill
   global_connect
   check_placement
@@ -358,32 +284,17 @@ foreach name [changed_keys $pins_before [pin_shapes]] {
 
 # the tree as the base built it against the tree now, line by line
 set tree_after [clock_tree]
-set tree_changes {}
-foreach {label lines others} [list base $tree_before $tree_after revision $tree_after $tree_before] {
-  set known [dict create {*}[concat {*}[lmap line $others {list $line 1}]]]
-  foreach line $lines {
-    if {![dict exists $known $line]} {
-      lappend tree_changes "clock $label: $line"
-    }
-  }
-}
+set tree_changes [clock_tree_changes base $tree_before revision $tree_after]
 if {[llength $tree_changes]} {
   lappend faults "the clock tree changed in [llength $tree_changes] lines"
 }
 
 # instances and wires against the base, fill included
 set instances_after [instances]
-set counts [dict create added {} resized {} moved {} removed {}]
-foreach name [changed_keys $instances_before $instances_after] {
-  if {![dict exists $instances_after $name]} {
-    dict lappend counts removed $name
-  } elseif {![dict exists $instances_before $name]} {
-    dict lappend counts added $name
-  } elseif {[lindex [dict get $instances_before $name] 0] ne [lindex [dict get $instances_after $name] 0]} {
-    dict lappend counts resized $name
-  } else {
-    dict lappend counts moved $name
-  }
+set counts [cell_changes $instances_before $instances_after]
+set spares_touched [spare_changes $counts]
+if {[llength $spares_touched]} {
+  lappend faults "[llength $spares_touched] spare cells changed: [join $spares_touched {, }]"
 }
 set fill_changes 0
 dict for {label list} $counts {
