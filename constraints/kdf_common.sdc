@@ -12,6 +12,13 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# data transitions
+# Every net is held to 1.0 ns, which binds the data nets alone, since clock
+# nets stay far below it. The slow tables step from 1.263 ns straight to
+# 2.507 ns, so a longer slew is read from one coarse interval, and 1.0 ns
+# leaves 20% to that point and is about one seventh of the main period.
+set_max_transition 1.0 [current_design]
+
 # asynchronous resets
 # Both reset pins are asserted at any time and released into their own
 # two-flop synchronizer (and, under test_mode, straight to the flops), so they

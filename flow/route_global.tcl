@@ -19,12 +19,30 @@ report_stage_timing $reports/route_design_timing.txt
 
 # repair on the global routes, which are then updated where cells changed
 global_route -start_incremental
-repair_design -cap_margin $::env(CAP_MARGIN)
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+
+# A buffer that repair adds is judged on a straight estimate of its new net
+# until that net is routed, which misses the detour round a macro row, so
+# repair runs again on the new routes while they break a limit.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  puts "electrical violations on the global routes, round $round: $limits"
+  if {!$limits} {
+    break
+  }
+  global_route -start_incremental
+  repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+  detailed_placement
+  check_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+}
 
 # diodes where the routes break the antenna rules
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)

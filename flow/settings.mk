@@ -111,6 +111,10 @@ export HOLD_MARGIN := 0.1
 # of the detailed routes read up to 4.3% more than the global route's
 # estimate on one repair buffer (313 fF against 300).
 export CAP_MARGIN := 10
+# Slew is repaired 20% below the design's limit, because the extraction of
+# the detailed routes read up to 15% more than the global route's estimate
+# (1.149 ns on one scheduler input against the 1.0 ns limit).
+export SLEW_MARGIN := 20
 # Detailed routing starts from a global route that misses setup by less
 # than this (ns), because repair on detailed routes gains little.
 export ROUTE_MIN_SETUP_SLACK := -0.05

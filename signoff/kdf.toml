@@ -2,10 +2,14 @@ include = "signoff/kdf.limits.toml"
 patience = 2
 design = "design.json"
 
+# the build folder, which a trial layout may replace (-D build=...)
+[vars]
+build = "build/kdf"
+
 [files]
-synth = "build/kdf/synth.v"
-def = "build/kdf/final.def"
-gds = "build/kdf/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -15,6 +19,10 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# the design's own limit on data transitions, which the constraints set
+[timing]
+max_slew_ns = 1.0
 
 [[mode]]
 name = "func"
