@@ -13,7 +13,7 @@ export SYNTH_DIR := $(BUILD_DIR)
 B := $(BUILD_DIR)
 EQUIV_HINTS = $(realpath $(B))/stages
 
-.PHONY: all synth counts floorplan macros pins grid global scan placed flow-check congestion \
+.PHONY: all synth counts floorplan macros pins grid global scan spares placed flow-check congestion \
   check-floorplan check-floorplan-bad check-layout-bad equiv early picture clean-flow
 
 all: placed
@@ -32,6 +32,8 @@ STAGE_VARS_grid := RAIL_WIDTH SUPPLY_STRAP_WIDTH SUPPLY_STRAP_PITCH \
 STAGE_VARS_global := PLACE_DENSITY PLACE_SEED ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 \
   ROUTE_ADJUST_UPPER
 STAGE_VARS_scan := SCAN_CHAINS SCAN_MAX_LENGTH SCAN_RING_CHAINS SCAN_BAND
+STAGE_VARS_spares := SPARE_MIX SPARE_FLOP SPARE_DIODE SPARE_TARGETS SPARE_PLAN_REACH SPARE_FILL_REACH \
+  SPARE_CLEARANCE SPARE_GRID
 STAGE_VARS_placed := PORT_DIODE PORT_DIODE_PIN
 
 $(B)/%.vars: FORCE
@@ -90,8 +92,13 @@ $(B)/scan.vars: $(B)/5_global.odb flow/scan_stitch.tcl flow/common.tcl
 $(B)/6_scan.odb: $(B)/scan.vars
 	$(PNR_RUN) -log $(B)/6_scan.log flow/scan_stitch.tcl
 
+spares: $(B)/6_spares.odb
+$(B)/spares.vars: $(B)/6_scan.odb flow/spares.tcl flow/common.tcl
+$(B)/6_spares.odb: $(B)/spares.vars
+	$(PNR_RUN) -log $(B)/6_spares.log flow/spares.tcl
+
 placed: $(B)/placed.def
-$(B)/placed.vars: $(B)/6_scan.odb flow/placed.tcl $(LAYOUT_SDC) flow/common.tcl
+$(B)/placed.vars: $(B)/6_spares.odb flow/placed.tcl $(LAYOUT_SDC) flow/common.tcl
 $(B)/placed.def: $(B)/placed.vars
 	$(PNR_RUN) -log $(B)/7_placed.log flow/placed.tcl
 
@@ -126,6 +133,34 @@ check-floorplan-bad: $(B)/placed.def tests/cases/bad_floorplan.sed
 	grep -q 'does not run from scan_in' $(B)/bad_floorplan.log
 	grep -q 'the settings ask for 16 chains of at most 700' $(B)/bad_floorplan.log
 	@echo "the bad floorplan failed as it should"
+
+# spare cells: tied, present and unchanged, and spread as planned
+.PHONY: spares-placed spares-check spares-bad
+SPARES_CHECK = python3 scripts/spares_check.py --lef $(CELL_LEF) --mix $(SPARE_MIX) --flop $(SPARE_FLOP) \
+  --diode $(SPARE_DIODE) --targets $(foreach target,$(SPARE_TARGETS),'$(target)') --reach $(SPARE_REACH)
+
+spares-placed: $(B)/placed.def
+	$(SPARES_CHECK) --plan $(B)/spares.txt --def $(B)/placed.def
+
+# the routed layout, where every spare stands as it was placed; make writes
+# the list of groups and cells for the chip top here
+spares-check: $(B)/final.def
+	$(SPARES_CHECK) --plan $(B)/spares.txt --def $(B)/final.def --same-as $(B)/placed.def \
+	  --list $(B)/spares_list.txt
+
+# One copy has a spare input cut from its tie, and another lacks the group
+# without which the most listed registers are out of reach.
+spares-bad: $(B)/placed.def tests/cases/spare_faults.py
+	python3 tests/cases/spare_faults.py --def $(B)/placed.def --plan $(B)/spares.txt --lef $(CELL_LEF) \
+	  --targets $(foreach target,$(SPARE_TARGETS),'$(target)') --reach $(SPARE_REACH) --out $(B)/spares_bad
+	if $(SPARES_CHECK) --plan $(B)/spares.txt --def $(B)/spares_bad/open_input.def \
+	  > $(B)/spares_bad/open_input.log; then echo "the open spare input passed"; exit 1; fi
+	if $(SPARES_CHECK) --plan $(B)/spares_bad/no_group_plan.txt --def $(B)/spares_bad/no_group.def \
+	  > $(B)/spares_bad/no_group.log; then echo "the missing group passed"; exit 1; fi
+	cat $(B)/spares_bad/open_input.log $(B)/spares_bad/no_group.log
+	grep -q 'FAIL input spare_g01_nand2_0/A is open' $(B)/spares_bad/open_input.log
+	grep -q 'FAIL register .* has no complete group of its clock within $(SPARE_REACH) um' $(B)/spares_bad/no_group.log
+	@echo "the open input and the missing group failed as they should"
 
 # equivalence of the last netlist of the flow with the rtl, scan outputs
 # taken off both
@@ -367,7 +402,7 @@ function:
 # both revisions from a clean build to GDS, their sign-off and their own
 # checks
 .PHONY: signoff own-checks
-own-checks: check-floorplan check-floorplan-bad flow-check check-layout-bad equiv \
+own-checks: check-floorplan check-floorplan-bad flow-check check-layout-bad equiv spares-check spares-bad \
   scan-shift scan-shift-bad reset-x reset-x-bad clock-tree clock-tree-bad latency latency-bad unit
 
 # Every check and both sign-off runs go on past a failure, so that a miss of
@@ -606,7 +641,7 @@ eco-fix-bad: tests/cases/eco_bad_edit.tcl
 # The ECO stage works on copies of the base's routed files, which make builds
 # first when their inputs change. NORTH_BASE points the revision at another
 # base folder, whose files are then taken as they stand.
-.PHONY: north north-checks north-pins north-pins-bad north-clock-tree-bad north-netlist-checks \
+.PHONY: north north-checks north-pins north-pins-bad north-spares north-clock-tree-bad north-netlist-checks \
   north-stage-bad
 
 NORTH_BASE ?= $(B)
@@ -621,7 +656,7 @@ $(NORTH_START)/12_final.odb $(NORTH_START)/final.spef &: $(NORTH_BASE)/final.def
 	mkdir -p $(NORTH_START)
 	cp $(NORTH_BASE)/12_final.odb $(NORTH_BASE)/final.spef $(NORTH_START)/
 
-$(NORTH_DIR)/final.def: $(NORTH_START)/12_final.odb $(NORTH_START)/final.spef flow/eco_north.tcl \
+$(NORTH_DIR)/final.def: $(NORTH_START)/12_final.odb $(NORTH_START)/final.spef flow/eco_north.tcl flow/eco_report.tcl \
   $(NORTH_SDC) $(LAYOUT_SDC) $(STAGE_TCL) $(wildcard $(PNR_HOOKS)/eco_fix.tcl)
 	NORTH_DATABASE=$(NORTH_START)/12_final.odb NORTH_SPEF=$(NORTH_START)/final.spef \
 	  NORTH_DIR=$(NORTH_DIR) SDC_FUNC=$(NORTH_SDC) \
@@ -640,7 +675,12 @@ NORTH_CHECKS := $(NORTH_DIR)/checks
 NORTH_ON := BUILD_DIR=$(NORTH_BASE) CHECKS_DIR=$(NORTH_CHECKS) CHECK_NETLIST=$(NORTH_DIR)/final.v \
   CLOCK_DATABASE=$(NORTH_DIR)/12_final.odb CLOCK_SPEF=$(NORTH_DIR)/final.spef SDC_FUNC=$(NORTH_SDC)
 
-north-checks: north-pins north-pins-bad north-netlist-checks north-clock-tree-bad north-stage-bad
+north-checks: north-pins north-pins-bad north-spares north-netlist-checks north-clock-tree-bad north-stage-bad
+
+# every spare of the revision where the base placed it
+north-spares: $(NORTH_DIR)/final.def
+	$(SPARES_CHECK) --plan $(NORTH_BASE)/spares.txt --def $< --same-as $(NORTH_BASE)/final.def \
+	  --same-as $(NORTH_BASE)/placed.def
 
 north-netlist-checks: $(NORTH_DIR)/final.def
 	$(MAKE) scan-shift scan-shift-bad reset-x reset-x-bad clock-tree $(NORTH_ON)

@@ -8,7 +8,8 @@ specification took and the test or run that covers it. Rows DR-15 to DR-19
 come from a second review of the plan, DR-20 from a review of the signed-off
 two-lane block, DR-21 to DR-28 from a review of the one-lane plan, and
 DR-29 to DR-41 from a review of the interface revision's plan
-(doc/revision.rst). Test names are runs of the top-level
+(doc/revision.rst), and DR-42 to DR-49 from a review of the spare cell plan
+(doc/floorplan.rst) before its stage was written. Test names are runs of the top-level
 testbench (``+test=NAME``) unless they name a check.
 
 .. list-table::
@@ -374,3 +375,72 @@ testbench (``+test=NAME``) unless they name a check.
        with its planted fault, as do the scan shift, the insertion and skew
        check and the pin-side check.
      - ``make north-checks``
+   * - DR-42
+     - serious
+     - Every spare flop was on ``clk``, while 480 listed registers are on
+       ``ring_clk`` (all 314 of the ring node and 166 on the ring side of the
+       configuration crossing). A 13th bit of a 12-bit ring register, or a
+       sticky status bit, made from a ``clk`` spare would be a new
+       unsynchronized crossing, and moving its clock pin would change both
+       trees.
+     - A group holds a ``ring_clk`` flop where a listed ``ring_clk`` register
+       lies within reach, beside a ``clk`` flop where a ``clk`` register
+       does, and the reach rule asks for a flop of the register's own clock.
+     - ``spares-placed``, ``spares-check`` (16 of 69 flops on ``ring_clk``)
+   * - DR-43
+     - serious
+     - The kinematics' control was selected by names that end in
+       ``valid``, ``count``, ``bank`` or ``digits``, which no flop has after
+       synthesis (``u_kin.phase1_valid$_DFFE_PP0P_``), so the list came out
+       empty and the check passed on it.
+     - The registers are listed by their RTL names with the synthesis suffix
+       left open, and both the stage and the check fail when a name matches
+       no register.
+     - ``spares-placed``, ``spares-check``
+   * - DR-44
+     - serious
+     - dont_touch does not hold a place: the legalizer moved dont_touch
+       spares by up to 7.7 µm in a trial, and the flow legalizes six times
+       after the spares are inserted, while the worst listed register stood
+       97.9 µm from its group.
+     - The spares are legalized once with every other cell held and are
+       FIRM from then on. The check holds every spare of the final layout
+       to its place in the placed layout.
+     - ``spares-check`` (``--same-as`` the placed DEF)
+   * - DR-45
+     - minor
+     - The sites were chosen on the global placement, where six listed
+       scheduler registers stood on macros and moved 57 to 128 µm when
+       legalized, so three groups were spent on places that do not exist.
+     - The stage legalizes the placement before it chooses the sites, and
+       the reach rule is checked on the placed layout in CI.
+     - ``spares-placed`` in CI
+   * - DR-46
+     - minor
+     - The plan put the lane band's groups on its south edge and at its west
+       end, where no listed register lies, and left out the lane's pass
+       term, whose flop stood 267 µm from any group.
+     - The band's reasoning is restated from the placement, and the pass
+       term (``pass``, ``valid_6``, ``theta_ok_6``, ``current_valid``,
+       ``next_valid``) joins the list.
+     - ``spares-check``
+   * - DR-47
+     - minor
+     - A metal-only change cannot add a diode, and a NAND2 input allows
+       about 240 µm of new Metal2 under the antenna rule, against reroutes of
+       up to 350 µm that the second rule allows.
+     - Every group holds two ``sg13g2_antennanp``, left open.
+     - ``spares-check`` (group mix)
+   * - DR-48
+     - minor
+     - The plan said the floorplan's utilization rises by the spares' share,
+       but that figure counts the netlist before the spares are inserted.
+     - The floorplan's 52.0% stands, and the spares' 0.37 points are stated
+       on the later figures.
+     - ``check-floorplan``, run record of the release
+   * - DR-49
+     - minor
+     - The name example ``spare_g07_nand2_1`` read as either a drive or an
+       index.
+     - Names drop the kit cell's drive and end in an index.
+     - ``spares-check``

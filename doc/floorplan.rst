@@ -226,3 +226,145 @@ its own, so the last flop's functional loads stay on their net.
    * - 15
      - ``ring_clk``
      - 482
+
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a late change of function can be
+made on the metal and via layers alone. The mix follows the changes that
+this block is likely to need after its base masks are made: a decode or
+read-data term in the register ring, the reset value of a constant register,
+an enable or compare term in the scheduler, the merge, the kinematics'
+control or the lane's pass term, and a few flops. Every group holds the same
+logic and one flop for each clock of the registers that it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - serves
+   * - ``sg13g2_inv_2``
+     - 2
+     - an inverter pair around a register, which changes its reset value
+   * - ``sg13g2_nand2_1``
+     - 2
+     - decode and enable terms
+   * - ``sg13g2_nor2_1``
+     - 2
+     - decode and enable terms
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - an AND-OR term, such as a condition added to an enable
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - an OR-AND term
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - one bit of a compare
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a read-data select, or a register that holds its value
+   * - ``sg13g2_buf_4``
+     - 1
+     - a driver for a longer rerouted net
+   * - ``sg13g2_antennanp``
+     - 2
+     - a diode for a rerouted net that breaks the antenna rule
+   * - ``sg13g2_dfrbpq_1``
+     - 1 or 2
+     - a flop with an asynchronous reset on ``clk``, on ``ring_clk``, or one
+       of each
+   * - ``sg13g2_tielo``
+     - 3
+     - the low inputs, at most 8 on each
+   * - ``sg13g2_tiehi``
+     - 1
+     - the flops' ``RESET_B``
+
+A group with one flop takes 197.8 µm² (168.8 µm² of spare logic and 29.0 µm²
+of tie cells). Every input is tied, the flops' data low and their resets
+inactive, and every output and both diodes are left open. A flop's clock pin
+is on the net of its clock port, ahead of every clock gate, so the tree
+reaches it from its build on. A group holds a ``clk`` flop where a listed
+``clk`` register lies within reach of its site, and a ``ring_clk`` flop where a
+listed ``ring_clk`` register does (the ring node and the ring side of the
+configuration crossing), so a new register of either domain needs no new
+crossing. Groups placed by the second rule below hold a ``clk`` flop. The
+spare flops are plain flops and on no scan chain, because a change that uses
+one is made after the chains are fixed. The layout check counts them apart
+from the scan flops and fails on any other plain flop.
+
+Each name says what the cell is. Spare logic is named
+``spare_g<group>_<kind>_<index>``, where the kind is the kit cell's name
+without its prefix and drive (``spare_g07_nand2_1`` is the second NAND2 of
+group 7). The flops are ``spare_g<group>_flop_clk`` and
+``spare_g<group>_flop_ring_clk``, the ties ``spare_g<group>_tie_low_<index>``
+and ``spare_g<group>_tie_high``, and their nets ``spare_g<group>_low_<index>``
+and ``spare_g<group>_high``. Groups are numbered in the order in which their
+sites are chosen.
+
+Spread
+~~~~~~
+
+The spares are placed after the scan chains are stitched on the first
+global placement. The stage legalizes that placement first, because global
+placement leaves some registers on top of macros, up to 130 µm from where
+they end. The sites are then chosen on the legal register places by two
+rules.
+
+#. Every listed register has a complete group with a flop of its clock
+   within 100 µm of its center, measured to the group's center. The list
+   holds every register of the register ring (``u_ring``), of the
+   configuration banks and handshakes (``u_cfg_cdc``), of the scheduler
+   (``u_sched``) and of the merge (``u_merge``), the kinematics' control
+   registers (``phase1_valid``, ``phase2_valid``, ``prim_valid``,
+   ``phase1_count``, ``phase2_count``, ``phase1_bank``, ``phase2_bank``,
+   ``done_bank`` and ``root_digits``) and the lane's pass term (``pass``,
+   ``valid_6``, ``theta_ok_6``, ``current_valid`` and ``next_valid``).
+   The sites are chosen greedily on a 10 µm grid of the rows, each time the
+   site that reaches the most registers not yet reached within 90 µm, so
+   that 10 µm are left for later moves.
+#. Outside the lane band, every other point of the rows lies within 250 µm
+   of a group, so the ingest, the candidate FIFO control and the output
+   stage also have spares within reach.
+
+A site is at least 15 µm from every macro and from the core edge, so a
+group stands on rows and never in a halo. The lane band gets the groups of
+the first rule alone. They stand along its north part, where the merge
+(east of the corridor), the lane's valid chain and the scheduler's
+downstream read registers lie, and beside the pass term. The rest of the
+band holds the lane's differences, products, sums and compare flags. A
+change there would change the cut arithmetic, which no metal-only change
+can make, and the band is the most congested region of the block, so spares
+there would cost routing tracks. The macro channels get groups by the same
+two rules: the northern candidate channel and the corridor beside it, where
+the kinematics and the configuration banks stand, by the first, and the
+upstream, southern candidate and output channels by the second.
+
+The stage chose 57 groups (43 by the first rule and 14 by the second) on
+the one-lane netlist, with 69 flops, 16 of them on ``ring_clk``: 1,038 cells
+and 11,860.7 µm², 1.97% of the standard-cell area at placement. The outline
+is unchanged. The floorplan's utilization, which counts the scan-inserted
+netlist before the spares, stays at 52.0%, and the spares add 0.37 points to
+every later figure, the routed utilization among them.
+
+Held through the flow
+~~~~~~~~~~~~~~~~~~~~~
+
+Every spare and tie cell is dont_touch from its insertion, so no repair
+resizes, buffers or removes it, and its tie nets are dont_touch too. The
+legalizer moves dont_touch cells all the same, so the spares are legalized
+once, with every other cell held, and are FIRM from then on. The tree
+builder stops on a dont_touch flop, so the spare flops are released for the
+clock tree build alone and set dont_touch again right after it. The fill
+goes around them, and both ECO stages fail if a spare is added, removed,
+resized or moved. The interface revision keeps them in place, because its
+frozen comparison holds every cell and placement of the base.
+
+The spare check reads the placed and final layouts of each revision and
+fails when a planned spare is missing, changed or moved, an input is not on
+a tie of its group, an output is connected, a flop is clocked from another
+port than its name says, a listed register name matches nothing, or a
+listed register has no complete group with a flop of its clock within
+100 µm. It runs on the placed layout in CI.

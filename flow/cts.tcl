@@ -43,7 +43,21 @@ set_clock_latency -$::env(MACRO_CLOCK_ADVANCE) [get_pins $macro_pins]
 estimate_parasitics -placement
 set cts_options {}
 run_hook cts
+
+# The tree builder stops on a dont_touch flop, so the spare flops are
+# released for the build alone.
+set spare_flops [lmap inst [instances_matching spare_g*] {
+  if {![[$inst getMaster] isSequential]} continue
+  set inst
+}]
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$cts_options
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
+puts "spare flops on the tree: [llength $spare_flops]"
 set_propagated_clock [all_clocks]
 
 detailed_placement

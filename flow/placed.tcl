@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage 6_scan
+load_stage 6_spares
 
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 run_hook placed

@@ -58,6 +58,28 @@ export SCAN_BAND := 60
 export SCAN_PAIRS := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
   sg13g2_dfrbp_1:sg13g2_sdfrbp_1
 
+# spare cells
+# One group of each mix stands within SPARE_REACH of every listed register.
+# Sites are chosen at SPARE_PLAN_REACH, so that the legalizer and later
+# moves have 10 um, and every other point of the rows outside the lane band
+# lies within SPARE_FILL_REACH of a group.
+# A group holds one flop for each clock of the registers that it serves.
+export SPARE_MIX := sg13g2_inv_2:2 sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_a21oi_1:1 \
+  sg13g2_o21ai_1:1 sg13g2_xnor2_1:1 sg13g2_mux2_1:1 sg13g2_buf_4:1 sg13g2_antennanp:2 \
+  sg13g2_tielo:3 sg13g2_tiehi:1
+export SPARE_FLOP := sg13g2_dfrbpq_1
+export SPARE_DIODE := sg13g2_antennanp
+export SPARE_TARGETS := u_ring.* u_cfg_cdc.* u_sched.* u_merge.* \
+  u_kin.phase?_valid* u_kin.prim_valid* u_kin.phase?_count* u_kin.phase?_bank* \
+  u_kin.done_bank* u_kin.root_digits* \
+  g_lane*.u_lane.pass* g_lane*.u_lane.valid_6* g_lane*.u_lane.theta_ok_6* \
+  g_lane*.u_lane.current_valid* g_lane*.u_lane.next_valid*
+export SPARE_REACH := 100
+export SPARE_PLAN_REACH := 90
+export SPARE_FILL_REACH := 250
+export SPARE_CLEARANCE := 15
+export SPARE_GRID := 10
+
 # macros
 # Back-to-back rows keep a gap for the strap vias only, and rows that face
 # each other keep the channel that the pins need.

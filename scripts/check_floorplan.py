@@ -251,7 +251,17 @@ def main():
     stitched = sum(len(members) for members in chains.values())
     if stitched != flops:
         fail(f"the chains hold {stitched} of {flops} scan flops")
-    print(f"chains: clk {lengths['clk']}, ring_clk {lengths['ring_clk']}")
+
+    # Spare flops are plain flops and on no chain. Any other plain flop has
+    # escaped scan replacement.
+    plain = sorted(name for name, (master, _, _, _) in placed.components.items()
+                   if re.match(r"sg13g2_df", master))
+    spare_flops = [name for name in plain if name.startswith("spare_g")]
+    if len(plain) != len(spare_flops):
+        fail(f"{len(plain) - len(spare_flops)} flops are not scan flops, such as "
+             f"{sorted(set(plain) - set(spare_flops))[0]}")
+    print(f"chains: clk {lengths['clk']}, ring_clk {lengths['ring_clk']}, "
+          f"{len(spare_flops)} spare flops on no chain")
 
     # scan_en reaches every shift enable through a tree of buffers
     enables, tree = enable_tree(placed, "scan_en")

@@ -22,6 +22,8 @@ UNITS = [
     ("u_cfg_cdc", r"u_cfg_cdc", 0x26a69a),
 ]
 OTHER_LABEL = "clock tree, repair, other"
+SPARE_LABEL = "spare cell groups"
+SPARE_COLOR = 0xd32f2f
 OTHER_COLOR = 0xd0d0d0
 
 MACRO_GROUPS = [
@@ -262,6 +264,7 @@ def main():
     # macros and cells by unit
     blocks = []
     cells = []
+    spares = {}
     unit_patterns = [re.compile(pattern + r"$") for _, pattern, _ in UNITS]
     for name, (master, x, y, orient) in components.items():
         if master not in macros:
@@ -271,6 +274,10 @@ def main():
         if kind.startswith("BLOCK"):
             blocks.append((name, cell_box(macros, master, x, y, orient)))
         elif "SPACER" not in kind:
+            spare = re.match(r"spare_g(\d+)_", name)
+            if spare:
+                spares.setdefault(spare.group(1), []).append(cell_box(macros, master, x, y, orient))
+                continue
             unit = len(UNITS)
             if "." in name:
                 prefix = name.split(".")[0]
@@ -325,6 +332,8 @@ def main():
     # legend, whose width sets the scale
     legend = [(label, color, "box") for label, _, color in UNITS]
     legend.append((OTHER_LABEL, OTHER_COLOR, "box"))
+    if spares:
+        legend.append((SPARE_LABEL, SPARE_COLOR, "box"))
     legend.append(None)
     for letter, _, unit in MACRO_GROUPS:
         labels = [label for label, _ in macro_labels if label.startswith(letter)]
@@ -375,6 +384,13 @@ def main():
     for region, color in zip(regions, [color for _, _, color in UNITS] + [OTHER_COLOR]):
         region = region.sized(closing).sized(-closing)
         layer(color).insert(region.with_area(3 * closing * closing, None, False))
+
+    # spare groups on top, each as the box round its cells
+    for boxes in spares.values():
+        group = boxes[0]
+        for box in boxes[1:]:
+            group = group + box
+        layer(SPARE_COLOR).insert(group)
 
     layer(DIE_COLOR, fill=False).insert(die)
 

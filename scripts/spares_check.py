@@ -1,0 +1,253 @@
+#!/usr/bin/env python3
+
+import argparse
+import fnmatch
+import math
+import re
+import sys
+from collections import Counter, defaultdict
+
+from check_floorplan import Def
+
+SPARE_NAME = re.compile(r"^spare_g(\d+)_")
+SPARE_FLOP = re.compile(r"^spare_g\d+_flop_(\w+)$")
+FLOP_MASTER = re.compile(r"^sg13g2_s?df")
+TIE_PINS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+CLOCK_CELLS = {"sg13g2_slgcp_1": "CLK"}
+
+
+def lef_cells(path):
+    cells = {}
+    text = open(path).read()
+    for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+        pins = {}
+        for pin, pin_body in re.findall(r"^\s+PIN (\S+)(.*?)^\s+END \1", body, re.S | re.M):
+            use = re.search(r"USE (\w+)", pin_body)
+            if use and use.group(1) in ("POWER", "GROUND"):
+                continue
+            direction = re.search(r"DIRECTION (\w+)", pin_body).group(1)
+            pins[pin] = (direction, use.group(1) if use else "SIGNAL")
+        cells[name] = (float(size.group(1)), float(size.group(2)), pins)
+    return cells
+
+
+def read_plan(path):
+    plan = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0] == "group":
+            continue
+        if len(words) != 5:
+            sys.exit(f"{path}:{number}: unparsed line: {line.strip()}")
+        group, name, master = words[0], words[1], words[2]
+        plan[name] = (int(group), master)
+    if not plan:
+        sys.exit(f"{path} plans no spare cell")
+    return plan
+
+
+def read_mix(words):
+    mix = Counter()
+    for word in words:
+        master, count = word.split(":")
+        mix[master] = int(count)
+    return mix
+
+
+def clock_port(design, cells, drivers, net):
+    for _ in range(100):
+        if net is None or net not in drivers:
+            return None
+        inst, pin = drivers[net]
+        if inst == "PIN":
+            return pin
+        master = design.components[inst][0]
+        if master in CLOCK_CELLS:
+            net = design.net_of.get((inst, CLOCK_CELLS[master]))
+        elif re.match(r"sg13g2_(buf|inv)_", master):
+            net = design.net_of.get((inst, "A"))
+        else:
+            return None
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="design", required=True)
+    parser.add_argument("--plan", required=True, help="the list that the spare stage writes")
+    parser.add_argument("--lef", required=True, help="the standard cells' LEF")
+    parser.add_argument("--mix", nargs="+", required=True, help="MASTER:COUNT of one group, flops aside")
+    parser.add_argument("--flop", required=True, help="the spare flop, one for each clock that a group serves")
+    parser.add_argument("--diode", required=True, help="the spare diode, whose pin stays open")
+    parser.add_argument("--targets", nargs="+", required=True, help="registers that need a group near")
+    parser.add_argument("--reach", type=float, required=True, help="um from a register to a group's center")
+    parser.add_argument("--same-as", action="append", default=[],
+                        help="a DEF of an earlier stage or of the base, where every spare stands as here")
+    parser.add_argument("--list", help="writes the groups and their cells for the chip team")
+    args = parser.parse_args()
+
+    cells = lef_cells(args.lef)
+    plan = read_plan(args.plan)
+    mix = read_mix(args.mix)
+    design = Def(args.design)
+    failures = []
+
+    def fail(message):
+        failures.append(message)
+        print(f"FAIL {message}")
+
+    # presence against the plan, and against the base
+    groups = defaultdict(list)
+    for name, (group, master) in sorted(plan.items()):
+        component = design.components.get(name)
+        if component is None:
+            fail(f"{name} ({master}) is missing")
+            continue
+        if component[0] != master:
+            fail(f"{name} is {component[0]}, not {master}")
+            continue
+        if component[1] is None:
+            fail(f"{name} is not placed")
+            continue
+        groups[group].append(name)
+    for name in design.components:
+        if SPARE_NAME.match(name) and name not in plan:
+            fail(f"{name} stands in the layout but not in the plan")
+    for path in args.same_as:
+        earlier = Def(path)
+        for name in plan:
+            if name in design.components and design.components[name] != earlier.components.get(name):
+                fail(f"{name} stands at {design.components[name][1:]} here and at "
+                     f"{earlier.components.get(name, (None,))[1:]} in {path}")
+
+    # ties, open outputs and the flops' clocks
+    net_of = {}
+    drivers = {}
+    for net, pins in design.nets.items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                net_of[(inst, pin)] = net
+            elif inst in design.components:
+                net_of[(inst, pin)] = net
+                if cells.get(design.components[inst][0], (0, 0, {}))[2].get(pin, ("",))[0] == "OUTPUT":
+                    drivers[net] = (inst, pin)
+    design.net_of = net_of
+    for port in [pin for inst, pin in net_of if inst == "PIN"]:
+        drivers.setdefault(net_of[("PIN", port)], ("PIN", port))
+    for name, (group, master) in sorted(plan.items()):
+        if name not in design.components or design.components[name][0] != master:
+            continue
+        for pin, (direction, use) in cells[master][2].items():
+            net = net_of.get((name, pin))
+            members = [(inst, other) for inst, other in design.nets.get(net, [])
+                       if inst in design.components or inst == "PIN"]
+            if master == args.diode:
+                if len(members) > 1:
+                    fail(f"diode {name}/{pin} is connected to {net}")
+                continue
+            if direction == "OUTPUT":
+                if master in TIE_PINS:
+                    loads = [inst for inst, _ in members if inst != name]
+                    strangers = [inst for inst in loads if plan.get(inst, (None,))[0] != group]
+                    if strangers:
+                        fail(f"{name} drives {strangers[0]} outside its group")
+                    if len(loads) > 8:
+                        fail(f"{name} drives {len(loads)} inputs, over 8")
+                elif len(members) > 1:
+                    fail(f"output {name}/{pin} is connected to {net}")
+                continue
+            if net is None:
+                fail(f"input {name}/{pin} is open")
+                continue
+            if pin == "CLK":
+                wanted = SPARE_FLOP.match(name)
+                clock = clock_port(design, cells, drivers, net)
+                if wanted is None or clock != wanted.group(1):
+                    fail(f"clock {name}/{pin} is on {net}, which comes from {clock}")
+                continue
+            wanted = "sg13g2_tiehi" if pin == "RESET_B" else "sg13g2_tielo"
+            ties = [inst for inst, other in members
+                    if plan.get(inst, (None, None))[1] == wanted and other == TIE_PINS[wanted]]
+            if not ties:
+                fail(f"input {name}/{pin} is on {net}, not on a {wanted} of its group")
+
+    # complete groups, their clocks and their centers
+    centers = {}
+    clocks = {}
+    area = 0.0
+    for group, names in sorted(groups.items()):
+        found = Counter(design.components[name][0] for name in names if not SPARE_FLOP.match(name))
+        flops = [SPARE_FLOP.match(name).group(1) for name in names if SPARE_FLOP.match(name)]
+        if found != mix or not flops:
+            missing = mix - found
+            fail(f"group {group} is incomplete: {dict(missing) or dict(found - mix) or 'no flop'}")
+            continue
+        points = []
+        for name in names:
+            master, x, y, _ = design.components[name]
+            width, height, _ = cells[master]
+            area += width * height
+            points.append((x + width / 2, y + height / 2))
+        centers[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        clocks[group] = set(flops)
+    if not centers:
+        fail("no complete group")
+
+    # every listed register within reach of a complete group with a flop of
+    # its clock
+    targets = []
+    matched = Counter()
+    for name, (master, x, y, _) in design.components.items():
+        if not FLOP_MASTER.match(master) or SPARE_NAME.match(name) or x is None:
+            continue
+        pattern = next((pattern for pattern in args.targets if fnmatch.fnmatchcase(name, pattern)), None)
+        if pattern is None:
+            continue
+        matched[pattern] += 1
+        width, height, _ = cells[master]
+        clock = clock_port(design, cells, drivers, net_of.get((name, "CLK")))
+        if clock is None:
+            fail(f"register {name} has no clock port behind it")
+            continue
+        targets.append((name, clock, x + width / 2, y + height / 2))
+    for pattern in args.targets:
+        if not matched[pattern]:
+            fail(f"no register matches {pattern}")
+    worst = (0.0, None)
+    far = []
+    for name, clock, x, y in targets:
+        distance = min((math.hypot(x - cx, y - cy) for group, (cx, cy) in centers.items()
+                        if clock in clocks[group]), default=math.inf)
+        if distance > worst[0]:
+            worst = (distance, name)
+        if distance > args.reach:
+            far.append((distance, name))
+    for distance, name in sorted(far, reverse=True)[:10]:
+        fail(f"register {name} has no complete group of its clock within {args.reach:g} um "
+             f"(nearest {distance:.1f} um)")
+    if len(far) > 10:
+        fail(f"{len(far) - 10} more registers have no complete group of their clock within {args.reach:g} um")
+
+    print(f"spare groups: {len(centers)} complete of {len(set(group for group, _ in plan.values()))} planned, "
+          f"{sum(len(groups[group]) for group in centers)} cells, {area:.1f} um2")
+    print(f"spare flops: {sum(len(found) for found in clocks.values())}, "
+          f"{sum('ring_clk' in found for found in clocks.values())} of them on ring_clk")
+    print(f"listed registers: {len(targets)}, farthest from a group of its clock {worst[0]:.1f} um ({worst[1]})")
+
+    if args.list:
+        with open(args.list, "w") as listing:
+            listing.write("group center_x_um center_y_um cell master x_um y_um orient\n")
+            for group, (cx, cy) in sorted(centers.items()):
+                for name in sorted(groups[group]):
+                    master, x, y, orient = design.components[name]
+                    listing.write(f"{group} {cx:.2f} {cy:.2f} {name} {master} {x:.2f} {y:.2f} {orient}\n")
+
+    if failures:
+        print(f"SPARES FAIL: {len(failures)} faults")
+        sys.exit(1)
+    print("SPARES PASS")
+
+
+if __name__ == "__main__":
+    main()
