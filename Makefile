@@ -381,6 +381,36 @@ latency-bad: tests/cases/late_write.patch | $(CHECKS_DIR)
 	$(LATENCY) --late --assertions $(CHECKS_DIR)/late/rtl/kdf.sv --log $(CHECKS_DIR)/latency_late.log \
 	  $(addprefix $(CHECKS_DIR)/late/,$(RTL_FILES)) $(BENCH_FILES) $(SIM_MODELS) +test=allpass +seed=4
 
+# a copy of the rtl that keeps a staged copy when a window starts on its bank
+.PHONY: stage-abort-bad
+stage-abort-bad: SIM_TOP := kdf_tb
+stage-abort-bad: tests/cases/no_window_abort.patch | $(CHECKS_DIR)
+	rm -rf $(CHECKS_DIR)/no_window_abort
+	mkdir -p $(CHECKS_DIR)/no_window_abort
+	cp -r rtl $(CHECKS_DIR)/no_window_abort/
+	patch -s -d $(CHECKS_DIR)/no_window_abort -p1 < tests/cases/no_window_abort.patch
+	$(SIM_RUN) $(addprefix $(CHECKS_DIR)/no_window_abort/,$(RTL_FILES)) $(BENCH_FILES) $(SIM_MODELS) \
+	  +test=copy_at_start +seed=13 > $(CHECKS_DIR)/no_window_abort.log 2>&1
+	if grep -q '^BENCH PASS' $(CHECKS_DIR)/no_window_abort.log; then echo "the copy without the window abort passed"; exit 1; fi
+	grep 'set D still applying' $(CHECKS_DIR)/no_window_abort.log
+	@echo "the copy without the window abort failed as it should"
+
+# a copy of the bench that lowers test_mode after the release and releases the
+# resets at once after a change
+.PHONY: test-mode-bad
+test-mode-bad: SIM_TOP := kdf_tb
+test-mode-bad: tests/cases/test_mode_released.patch | $(CHECKS_DIR)
+	rm -rf $(CHECKS_DIR)/test_mode_released
+	mkdir -p $(CHECKS_DIR)/test_mode_released
+	cp -r tb $(CHECKS_DIR)/test_mode_released/
+	patch -s -d $(CHECKS_DIR)/test_mode_released -p1 < tests/cases/test_mode_released.patch
+	$(SIM_RUN) $(RTL_FILES) $(addprefix $(CHECKS_DIR)/test_mode_released/,$(BENCH_FILES)) $(SIM_MODELS) \
+	  +test=test_mode +seed=14 > $(CHECKS_DIR)/test_mode_released.log 2>&1
+	if grep -q '^BENCH PASS' $(CHECKS_DIR)/test_mode_released.log; then echo "the broken test_mode rule passed"; exit 1; fi
+	grep 'test_mode changed to 0 while rst_n is 1' $(CHECKS_DIR)/test_mode_released.log
+	grep -m 1 'a reset pin rose .* after test_mode changed' $(CHECKS_DIR)/test_mode_released.log
+	@echo "the broken test_mode rule failed as it should"
+
 # unit testbenches of the lane and the kinematics, against the formulas
 .PHONY: unit unit-lane unit-kin
 unit: unit-lane unit-kin
@@ -403,7 +433,8 @@ function:
 # checks
 .PHONY: signoff own-checks
 own-checks: check-floorplan check-floorplan-bad flow-check check-layout-bad equiv spares-check spares-bad \
-  scan-shift scan-shift-bad reset-x reset-x-bad clock-tree clock-tree-bad latency latency-bad unit
+  scan-shift scan-shift-bad reset-x reset-x-bad clock-tree clock-tree-bad latency latency-bad \
+  stage-abort-bad test-mode-bad unit
 
 # Every check and both sign-off runs go on past a failure, so that a miss of
 # the base still leaves the revision built and judged, and make fails at the

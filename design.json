@@ -61,10 +61,10 @@
       "+test=backpressure +seed=2",
       "+test=limits +seed=3",
       "+test=allpass +seed=4",
-      "+test=main_reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=main_reset,test_mode +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=ring_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=ring +seed=7",
-      "+test=apply +seed=8",
+      "+test=apply,copy_at_start +seed=8",
       "+test=random +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11",

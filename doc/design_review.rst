@@ -8,8 +8,9 @@ specification took and the test or run that covers it. Rows DR-15 to DR-19
 come from a second review of the plan, DR-20 from a review of the signed-off
 two-lane block, DR-21 to DR-28 from a review of the one-lane plan, and
 DR-29 to DR-41 from a review of the interface revision's plan
-(doc/revision.rst), and DR-42 to DR-49 from a review of the spare cell plan
-(doc/floorplan.rst) before its stage was written. Test names are runs of the top-level
+(doc/revision.rst), DR-42 to DR-49 from a review of the spare cell plan
+(doc/floorplan.rst) before its stage was written, and DR-50 and DR-51 from
+the review of release 1.0. Test names are runs of the top-level
 testbench (``+test=NAME``) unless they name a check.
 
 .. list-table::
@@ -444,3 +445,31 @@ testbench (``+test=NAME``) unless they name a check.
        index.
      - Names drop the kit cell's drive and end in an index.
      - ``spares-check``
+   * - DR-50
+     - minor
+     - A copy into the waiting bank whose bank load falls in the cycle in
+       which a window starts on that bank is dropped only by the window-start
+       term of ``stage_abort``. A copy of the RTL without the term passed
+       every run, because the window is then cut with the copied set, which
+       the specification allows.
+     - None to the design. Without the term ``active`` keeps the other bank
+       while the window runs on the loaded one, so the next apply waits for
+       that window to end although the idle bank is free. The run sweeps the
+       copy across the window start and then requires the next apply to
+       clear within the specified 24 ``ring_clk`` cycles.
+     - ``copy_at_start``, ``make stage-abort-bad``
+   * - DR-51
+     - minor
+     - ``test_mode`` reaches the reset of the four ring-side handshake
+       flip-flops by two paths, through the reset selects of both domains,
+       and the selects are built of gates that may pulse when the select and
+       an arm change together. The specification did not say when
+       ``test_mode`` may change.
+     - ``test_mode`` may change only while both reset pins are low, and must
+       be stable for two edges of each clock before either rises. Both arms
+       of each pin select are then low, every pulse ends with the reset
+       asserted again, and the D inputs of the four flip-flops are their
+       reset values, so the block leaves the resets as after a reset of both
+       domains. No change to the design.
+     - ``test_mode`` (with the bench's check of the rule), ``make
+       test-mode-bad``

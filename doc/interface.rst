@@ -538,5 +538,22 @@ Test mode
 
 With ``test_mode`` high, each reset reaches the flip-flops straight from its
 pin, bypassing the synchronizer, so that a scan shift never resets a domain
-from inside. With ``scan_en`` high every memory is disabled. Both inputs are 0
-in mission mode. The chains are listed in the design plan.
+from inside. Each domain then leaves its reset as its pin rises, and the ring
+side of the handshakes as the later of the two pins rises. With ``scan_en``
+high every memory is disabled. Both inputs are 0 in mission mode. The chains
+are listed in the design plan.
+
+``test_mode`` is a static input. It may change only while ``rst_n`` and
+``ring_rst_n`` are both low, and must then be stable for at least two rising
+edges of ``clk`` and two of ``ring_clk`` before either pin rises. Every reset
+of the block passes through a select that ``test_mode`` drives, so a change
+while either pin is high can reset a domain, or the ring side of the
+handshakes alone.
+
+A change made by this rule has no effect of its own. The apply and snapshot
+handshakes stay in their reset state, whatever was in progress when the
+resets came, and the block leaves the resets exactly as after a reset of both
+domains: the editable set, the holding set and the snapshot registers hold
+their defaults, both busy bits are clear, the main domain reloads the
+defaults, and the counters start from 0. This holds also for a release with
+``test_mode`` high, with the release timing given above.

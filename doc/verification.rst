@@ -59,24 +59,42 @@ Runs
        commands while busy, a second apply that must wait while candidates
        of the idle bank are queued behind a held port, and an apply at 56
        points around the start of the next window, on both banks
+   * - ``copy_at_start``
+     - the copy of a set swept three times across the start of a window of
+       eight passes, then an apply that must clear within 24 ``ring_clk``
+       cycles because its bank is idle and free
    * - ``random``
      - all of the above mixed
    * - ``resets`` (two seeds)
      - main and ring resets at random points of random traffic
    * - ``counters``
      - the discard and drop counters stop at 0xFFFF
+   * - ``test_mode``
+     - both resets with ``test_mode`` raised and lowered under them: with
+       the handshakes idle, with an apply held by queued candidates and a
+       snapshot both in progress, at four points of an apply and a snapshot
+       commanded together, and once with ``test_mode`` left high across a
+       release; after each release every register is read, windows are
+       checked against the defaults and a new set is applied
 
-The runs ``main_reset``, ``ring_reset`` and both ``resets`` start every
+Sign-off takes at most twelve runs, so ``+test`` may name several runs,
+separated by commas, which then follow each other in one simulation with one
+seed. In ``design.json`` the twelve entries run the table above, with
+``copy_at_start`` after ``apply`` and ``test_mode`` after ``main_reset``.
+
+The entries of ``main_reset``, ``ring_reset`` and both ``resets`` start every
 flip-flop, memory and bench variable from a random value, each with a seed
 of its own (``+verilator+rand+reset+2`` and ``+verilator+seed+N`` in
 ``design.json``). Both reset pins fall 0.1 ns after time zero, so that the
 asynchronous resets act before the first clock edge, and no output is
 judged before the first falling edge of ``clk``.
 
-The twelve runs take 5.2 s together in Verilator. The 10-cycle latency from
-a downstream read to its candidate write is checked by an assertion in
-``kdf`` in every run, and the project's latency check shows that assertion
-failing on a copy of the RTL with one merge stage too many.
+The twelve runs take about 6 s together in Verilator, one after another,
+of which ``copy_at_start`` takes 0.3 s and ``test_mode`` 0.15 s. The
+10-cycle latency from a downstream read to its candidate write is checked
+by an assertion in ``kdf`` in every run, and the project's latency check
+shows that assertion failing on a copy of the RTL with one merge stage too
+many.
 
 Because the switch to a new constant set happens at a window boundary that
 the ports do not show, the bench accepts exactly what the specification
@@ -162,8 +180,65 @@ main domain's release is placed two ``clk`` edges after ``rst_n`` rises.
 The segment readies, and the reload's apply busy where nothing was in
 progress, must not show before the third ``ring_clk`` edge after it.
 
+Copy at the start of a window. ``copy_at_start`` plays the rounds of
+``apply`` with a window two of 8 upstream and 100 downstream segments, and
+its command of C goes out at one ``ring_clk`` edge with the windows from
+seven cycles to none late, three times over, so that the copy of C into the
+bank of B runs into the start of window two. Once every primitive of window
+one has been transferred, the bank of A is idle and free, whichever set
+window two took. Set D is then commanded with 24 reads of ``CONTROL`` behind
+it, one a ``ring_clk`` cycle, and must clear by the last of them. The copy
+of C is dropped by the window-start term of ``stage_abort`` alone when
+window two starts in the fourth cycle of the staging, the cycle of the bank
+load, and by ``active`` from the next cycle on in the other three. Without
+the term the bank load goes ahead in that cycle and window two is cut with
+C, which the specification allows, but the switch gives way to the bank
+load, so ``active`` keeps the bank of A while window two runs on the bank of
+B, which now holds C. The block then takes window two's bank for the idle
+one, and D waits until window two has left the block, about 100 ``ring_clk``
+cycles. A copy of the run that printed internal signals, made outside the
+repository, showed window two starting in that cycle in 2 of the 24 rounds.
+The copy of the RTL without the term (``tests/cases/no_window_abort.patch``,
+``make stage-abort-bad``) fails in exactly those two. The run also fails
+unless window two is cut with C in some rounds and with B in others, so that
+a change of timing that moves the sweep off the start of window two shows.
+
+Test mode under both resets. ``test_mode`` drives three reset selects: one
+in each pin synchronizer (``u_rst_sync_main``, ``u_rst_sync_ring``) and one
+in the ring-clock synchronizer of the main reset in ``kdf_cfg_cdc``, whose
+output and the ring reset together reset the four ring-side handshake
+flip-flops (``apply_req``, ``apply_sent``, ``snapshot_req``,
+``snapshot_sent``). Synthesis builds the selects of gates, which may pulse
+when the select and an arm change together. With both pins low, both arms of
+each pin select are low, the pin and the synchronizer's last stage, which
+the pin clears asynchronously. The select in ``kdf_cfg_cdc`` takes the main
+select's output as its pin, so there an arm may pulse with the select. A
+pulse lasts a few gate delays, far less than a cycle of either clock, and
+ends with the reset asserted again, because the pins still hold it. Within a
+pulse a flip-flop can take its D input at one edge of its clock at most, and
+the reset clears it again when the pulse ends. Flip-flops whose D input is a
+port (the pin registers of the ring and of both segment ports) or a constant
+(the first stage of the ring-clock synchronizer of the main reset) can
+change so, and nothing of it remains. The D inputs of the four handshake
+flip-flops are their reset values whenever their sources are: the busy bits,
+the synchronized acknowledges and reload request, and the commands decoded
+from the ring's pin register. All of these are ``ring_clk`` flip-flops in
+reset, which still hold their reset values at an edge inside a pulse, so the
+four never leave 0. Flip-flops without a reset and the memories are written
+as in any reset, and the runs from random starts show that nothing reads
+them before that. ``test_mode`` is held constant in the timing constraints
+of each mode, so its paths are not timed, and the specification gives them
+two edges of each clock, the depth of the synchronizers, before a release.
+The bench fails a run in which ``test_mode`` changes while either pin is
+high, or in which a pin rises less than two edges of either clock after a
+change. A copy of the bench in which ``test_mode`` falls after the release
+and the resets are released without waiting
+(``tests/cases/test_mode_released.patch``, ``make test-mode-bad``) fails on
+both.
+
 Each of these checks was seen to fail on a copy of the RTL with one fault,
-made outside the repository for the purpose:
+made outside the repository for the purpose except the last, whose patch
+is kept in ``tests/cases``:
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +288,11 @@ made outside the repository for the purpose:
    * - reload loaded without the check of the request
      - ``ring_reset``
      - the reload completed 8 ``clk`` cycles into a ring reset
+   * - window start taken out of the abort of a staged copy
+       (``stage_abort``)
+     - ``copy_at_start``
+     - set D still applying 24 ``ring_clk`` cycles after its command, with
+       window one sent and its bank idle
 
 Results
 -------
@@ -225,7 +305,7 @@ Results
    * - lines covered
      - 100%
    * - branches covered
-     - 99.7%
+     - 100%
    * - mutants caught, all modules
      - 29 of 30 (97%)
    * - mutants caught, control logic
@@ -233,7 +313,7 @@ Results
    * - throughput on the workload
      - 137.3 million pairs per second
    * - time of the twelve runs
-     - 5.2 s
+     - 9.6 s
    * - candidates queued where the inputs stall (``allpass``)
      - 255 of 256
    * - applies completed across a ring reset (``ring_reset``)
@@ -241,12 +321,18 @@ Results
    * - reloads after a ring reset (``ring_reset``)
      - 11 sent again with the defaults, the last 6 ``ring_clk`` edges
        after the ring reset ended, and 3 completed during it
+   * - window two cut with C and with B (``copy_at_start``)
+     - 12 and 12 of 24 rounds
+   * - latest clear of set D (``copy_at_start``)
+     - 8 of 24 ``ring_clk`` cycles
 
 These figures are from the sign-off's lock, design, bench, coverage and
-mutant checks at one lane (run R26).
-The gate-level runs and every later check were not part of that run. The
-one branch not covered is the ``test_mode`` arm of the reset synchronizer,
-which the bench never selects.
+mutant checks at one lane, run after ``copy_at_start`` and ``test_mode``
+were added (run R41, 810 lines and 363 branches). The time is the sum of the twelve
+runs' wall times in that bench check, which runs three at a time on a
+shared machine. The gate-level runs and every later check were not part of
+that run. The ``test_mode`` arm of the reset synchronizer, the one branch
+that earlier runs left out, is reached by ``test_mode``.
 
 Known misses
 ------------
@@ -267,15 +353,20 @@ None of them was answered by a change to the design.
        from the first edge inside the reset on. The random starts of four
        runs do not show them either.
 
-Two copies with a fault that were made for the checks above pass every
+One copy with a fault that was made for the checks above passes every
 run. With the margin of one read taken out of the issue credit
 (``flight_count`` + 1), the candidate FIFO fills to all 256 entries where
-the inputs stall, and no write finds it full. With the window start taken
-out of the abort of a staged copy (``stage_abort``), a window that starts
-in the cycle of a bank load into the waiting bank runs whole on the set
-just loaded, and the next window start puts ``active`` right again. The
-bench accepts that set because its command came before the window started,
-and no run showed a difference at the ports.
+the inputs stall, and no write finds it full. The copy without the window
+start in the abort of a staged copy passed every run until
+``copy_at_start`` was added (see Copy at the start of a window).
+
+``copy_at_start`` meets the cycle of the bank load in 2 of its 24 rounds.
+A change of timing that moved every round off that cycle would let the copy
+without the window-start term pass again, and the run's own check that
+window two takes both sets catches only a sweep that leaves the start of the
+window altogether. A main reset alone with ``test_mode`` high, which could
+let a late acknowledge end an apply in progress, is neither specified nor
+run.
 
 From some random starts the kinematics' assertion ``a_cand_taken`` failed
 at the first ``clk`` edge, before the reset had acted (5 of 40 seeds
@@ -284,7 +375,8 @@ reset synchronizer starts at 0, no falling edge of the reset reaches the
 candidate FIFO before that edge. The assertion now holds only outside the
 main reset. This changed no logic.
 
-The bench never changes ``scan_en`` or ``test_mode``, does not check
+The bench never changes ``scan_en``, changes ``test_mode`` only in
+``test_mode`` and only under both resets, does not check
 ``ring_out_data`` while ``ring_out_valid`` is low, and does not reach the
 16-bit wrap of ``WINDOWS_PAIRED`` and ``PRIMITIVES_SENT``. Saturation of
 the vertex field is outside every vertex cut and is covered by the

@@ -29,6 +29,16 @@ module kdf_tb;
   localparam int RELOAD_RESET_STEPS = 16;
   localparam real RELOAD_RESET_STEP_NS = 10.0;
 
+  // an apply whose idle bank is free clears within this many ring_clk cycles of its command
+  localparam int APPLY_FREE_CLEAR = 24;
+
+  // test_mode changes only with both reset pins low, this many cycles of each clock before either rises
+  localparam int TEST_MODE_SETTLE = 2;
+
+  // copies of set C swept across the start of a long window two, three times over
+  localparam int START_COPY_EDGE = 56;
+  localparam int START_COPY_ROUNDS = 24;
+
   // ring word handling
   localparam int RING_STRICT = 0;
   localparam int RING_LENIENT = 1;
@@ -50,7 +60,8 @@ module kdf_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   real period_ns = 7.27;
-  real time_limit_ns = 3.0e6;
+  string run_names[$];
+  real time_limit_ns = 0.0;
   bit trace = 0;
   int errors = 0;
 
@@ -510,6 +521,7 @@ module kdf_tb;
   longint release_ring_edges = 0;
   int release_posedges_left = 0;
   longint domain_release_edge = 0;
+  bit release_test_mode = 0;
   bit reload_late_reported = 0;
   int ring_reset_request = 0;
   int ring_reset_hold = 5;
@@ -534,6 +546,31 @@ module kdf_tb;
       if (release_posedges_left == 0)
         domain_release_edge = ring_posedges;
     end
+  end
+
+  // test_mode rule
+  longint clk_posedges = 0;
+  logic test_mode_last = 1'b0;
+  longint test_mode_clk_mark = -100;
+  longint test_mode_ring_mark = -100;
+
+  always @(posedge clk)
+    clk_posedges++;
+
+  always @(test_mode) begin
+    if (test_mode !== test_mode_last) begin
+      if (rst_n !== 1'b0 || ring_rst_n !== 1'b0)
+        fail($sformatf("test_mode changed to %b while rst_n is %b and ring_rst_n is %b", test_mode, rst_n, ring_rst_n));
+      test_mode_last = test_mode;
+      test_mode_clk_mark = clk_posedges;
+      test_mode_ring_mark = ring_posedges;
+    end
+  end
+
+  always @(posedge rst_n or posedge ring_rst_n) begin
+    if (clk_posedges - test_mode_clk_mark < TEST_MODE_SETTLE || ring_posedges - test_mode_ring_mark < TEST_MODE_SETTLE)
+      fail($sformatf("a reset pin rose %0d clk and %0d ring_clk edges after test_mode changed, %0d of each needed",
+        clk_posedges - test_mode_clk_mark, ring_posedges - test_mode_ring_mark, TEST_MODE_SETTLE));
   end
 
   // A reset requested in this edge has not lowered rst_n yet, so the readies of
@@ -643,7 +680,8 @@ module kdf_tb;
 
     if (reload_pending && !in_reset_seen) begin
       // the ring side of the handshake leaves the reset two ring_clk cycles after the main side
-      if ((bt_ready === 1'b1 || sp_ready === 1'b1) && (release_posedges_left > 0 || ring_posedges - domain_release_edge < 3))
+      if (!release_test_mode && (bt_ready === 1'b1 || sp_ready === 1'b1) &&
+        (release_posedges_left > 0 || ring_posedges - domain_release_edge < 3))
         fail($sformatf("a segment ready rose %0d ring_clk edges after the main domain's release, before the ring could answer the reload",
           ring_posedges - domain_release_edge));
       if (bt_ready === 1'b1)
@@ -704,7 +742,11 @@ module kdf_tb;
           reload_late_reported = 0;
           release_cycle = cycle;
           release_ring_edges = ring_posedges;
-          release_posedges_left = 2;
+          // under test_mode the main domain leaves its reset with the pin
+          release_test_mode = test_mode;
+          release_posedges_left = test_mode ? 0 : 2;
+          if (test_mode)
+            domain_release_edge = ring_posedges;
         end
       end
     end
@@ -927,7 +969,7 @@ module kdf_tb;
 
     // an apply in progress at a main reset completes as the reload, without a gap in apply busy
     if (reload_busy != RELOAD_BUSY_OFF && entry.release_seen == release_count && entry.apply_seen_sequence == release_apply_sequence) begin
-      if (data[0] && reload_busy == RELOAD_BUSY_NONE && reload_clean && apply_at_reset == AT_RESET_CLEAR &&
+      if (data[0] && !release_test_mode && reload_busy == RELOAD_BUSY_NONE && reload_clean && apply_at_reset == AT_RESET_CLEAR &&
           reset_apply_sequence == release_apply_sequence && entry.sample_edge - domain_release_edge < 3)
         fail($sformatf("apply busy set for the reload %0d ring_clk edges after the main domain's release, before the ring side left its reset",
           entry.sample_edge - domain_release_edge));
@@ -2585,6 +2627,251 @@ module kdf_tb;
     drain(300);
   endtask
 
+  // As in apply_at_window_end, C is commanded at a point that moves across the start of window
+  // two, here a window of eight passes. Set D follows once every primitive of window one has
+  // been sent, when the bank of A is idle and free whichever set window two took, so D must
+  // clear within APPLY_FREE_CLEAR ring_clk cycles. A copy of C that lands in the bank of B as
+  // window two starts on that bank leaves the block taking window two's bank for the idle one,
+  // and D then waits for window two to end.
+  task automatic copy_at_window_start(ref logic [7:0] tag, input int step, output int used, output int cleared);
+    cfg_t sets[4];
+    seg_t ups[$];
+    seg_t downs[$];
+    logic [63:0] words[$];
+    logic [32:0] result;
+    int reads[$];
+    int first;
+    longint base;
+    longint target;
+    longint start_edge;
+    longint command_edge;
+    for (int k = 0; k < 4; k++)
+      sets[k] = masses_set();
+    apply_set(sets[0]);
+    write_set(sets[1]);
+    base = primitives_total;
+    first = model.paired.size();
+
+    ring_sync();
+    start_edge = ring_negedges;
+    command_edge = start_edge + START_COPY_EDGE;
+    wait_cycles(7 - step % 8);
+
+    // window one as in apply_at_window_end, window two of 8 x 100 pairs with four daughters
+    ups.delete();
+    downs.delete();
+    ups.push_back(stimulus.random_segment(20000, 3000, 3000, 9000));
+    for (int j = 0; j < 192; j++)
+      if (j % 48 == 47)
+        downs.push_back(stimulus.related_segment(ups[0], 3000, 200, 12000, 60000, 4, 0));
+      else
+        downs.push_back(stimulus.random_segment(20000, 3000, 500, 8000));
+    tag = tag + 8'd1;
+    push_window(0, tag, ups, 0);
+    push_window(1, tag, downs, 0);
+    target = beats_accepted[1] + 192;
+    ups.delete();
+    downs.delete();
+    for (int i = 0; i < 8; i++)
+      ups.push_back(stimulus.random_segment(20000, 3000, 3000, 9000));
+    for (int j = 0; j < 100; j++)
+      if (j % 25 == 0)
+        downs.push_back(stimulus.related_segment(ups[2 * (j / 25)], 3000, 200, 12000, 60000, 4, 0));
+      else
+        downs.push_back(stimulus.random_segment(20000, 3000, 500, 8000));
+    tag = tag + 8'd1;
+    push_window(0, tag, ups, 0);
+    push_window(1, tag, downs, 0);
+
+    while (beats_accepted[1] < target)
+      @(negedge clk);
+    ring_write(ADDR_CONTROL, 16'h0001);
+    write_set(sets[2]);
+    wait_apply_clear();
+    if (ring_negedges >= command_edge - 1)
+      fail("set B was still being applied at the command of set C, with no pair or candidate on the idle bank");
+    while (ring_negedges < command_edge - 1)
+      @(negedge clk);
+    wait_cycles(1);
+    ring_write(ADDR_CONTROL, 16'h0001);
+    write_set(sets[3]);
+    wait_apply_clear();
+
+    // D once window one has left the block, with back-to-back reads of CONTROL
+    model.window_primitives(first, sets[0], words);
+    while (primitives_total < base + words.size())
+      @(negedge clk);
+    ring_sync();
+    reads.push_back(ring_send(ring_word(1'b1, NODE_ID, ADDR_CONTROL, 16'h0001)));
+    for (int k = 0; k < APPLY_FREE_CLEAR; k++)
+      reads.push_back(ring_send(ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)));
+    cleared = -1;
+    foreach (reads[k]) begin
+      ring_wait(reads[k], result);
+      if (k > 0 && cleared < 0 && !result[0])
+        cleared = k;
+    end
+    if (cleared < 0)
+      fail($sformatf("set D still applying %0d ring_clk cycles after its command, with window one sent and its bank idle",
+        APPLY_FREE_CLEAR));
+    wait_apply_clear();
+    drain(300);
+    used = window_set();
+    if (trace)
+      $display("%0.1f ns copy of C %0d cycles late: window two cut with set %0d, D cleared after %0d ring_clk cycles", $realtime,
+        7 - step % 8, used, cleared);
+  endtask
+
+  task automatic run_copy_at_start();
+    logic [7:0] tag;
+    int used;
+    int cleared;
+    int with_c;
+    int with_b;
+    int latest;
+    tag = 8'(stimulus.random_word());
+    with_c = 0;
+    with_b = 0;
+    latest = 0;
+    for (int step = 0; step < START_COPY_ROUNDS; step++) begin
+      copy_at_window_start(tag, step, used, cleared);
+      if (used == set_values.size() - 2)
+        with_c++;
+      else if (used == set_values.size() - 3)
+        with_b++;
+      if (cleared > latest)
+        latest = cleared;
+    end
+    $display("copy_at_start: window two cut with C in %0d rounds and with B in %0d, D cleared within %0d ring_clk cycles",
+      with_c, with_b, latest);
+    if (with_c == 0 || with_b == 0)
+      fail($sformatf("the copies of C did not cross the start of window two (%0d rounds with C, %0d with B)", with_c, with_b));
+    check_counters();
+  endtask
+
+  // both reset pins low, the ring's first, so that the reload after them sends the defaults
+  task automatic both_resets_low(bit cancel_certain);
+    ring_sync();
+    ring_tx_hold = 1;
+    apply_cancel_certain = cancel_certain;
+    ring_release_allowed = 0;
+    ring_reset_request = 1;
+    while (ring_rst_n !== 1'b0)
+      @(negedge ring_clk);
+    main_reset(1);
+  endtask
+
+  // the ring's pin first, then the main one once the ring's first words are out
+  task automatic both_resets_release(logic [31:0] ring_words[$], logic [31:0] main_words[$]);
+    wait_cycles(TEST_MODE_SETTLE + 1);
+    wait_ring_cycles(TEST_MODE_SETTLE + 1);
+    foreach (ring_words[i])
+      void'(ring_send(ring_words[i]));
+    ring_release_allowed = 1;
+    while (ring_rst_n !== 1'b1)
+      @(negedge ring_clk);
+    wait_ring_cycles(3);
+    main_release(main_words);
+  endtask
+
+  task automatic flip_test_mode(bit value, int clk_cycles);
+    wait_cycles(clk_cycles);
+    test_mode = value;
+  endtask
+
+  // after both resets: the defaults in the ring, the reload, cuts with the defaults, then an apply
+  task automatic check_after_both(ref logic [7:0] tag);
+    logic [15:0] data;
+    for (int a = 0; a < 22; a++)
+      ring_read(8'(a), data);
+    tag = tag + 8'd1;
+    push_boundary(tag, CFG_DEFAULT);
+    for (int w = 0; w < 4; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_DENSE, stimulus.random_range(4, 16), stimulus.random_range(4, 16), 5);
+    end
+    drain();
+    check_counters();
+    apply_and_probe(tag, stimulus.random_set());
+    drain();
+  endtask
+
+  task automatic run_test_mode();
+    logic [7:0] tag;
+    logic [15:0] data;
+    logic [31:0] ring_words[$];
+    logic [31:0] main_words[$];
+    logic [32:0] result;
+    int id;
+    ring_words = '{ring_word(1'b0, NODE_ID, ADDR_ID, 16'h0), ring_word(1'b0, NODE_ID, 8'h04, 16'h0),
+                   ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)};
+    main_words = '{ring_word(1'b0, NODE_ID, 8'h0B, 16'h0), ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)};
+
+    // idle handshakes, an applied set and counters behind them
+    tag = 8'(stimulus.random_word());
+    apply_and_probe(tag, stimulus.random_set());
+    for (int w = 0; w < 4; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_DENSE, stimulus.random_range(4, 16), stimulus.random_range(4, 16), 5);
+    end
+    drain();
+    check_counters();
+    write_set(stimulus.random_set());
+    both_resets_low(0);
+    flip_test_mode(1'b1, 5);
+    wait_ring_cycles(2);
+    flip_test_mode(1'b0, 3);
+    both_resets_release(ring_words, main_words);
+    check_after_both(tag);
+
+    // an apply held by queued candidates of the idle bank and a snapshot, both in progress
+    apply_set(stimulus.wide_set());
+    hold_idle_bank(tag, stimulus.wide_set(), stimulus.wide_set());
+    ring_write(ADDR_CONTROL, 16'h0002);
+    id = ring_send(ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0));
+    ring_wait(id, result);
+    if (result[1:0] != 2'b11)
+      fail($sformatf("testbench: CONTROL read %04h before the resets, both commands were to be in progress", result[15:0]));
+    both_resets_low(1);
+    tp_ready_low = 0;
+    flip_test_mode(1'b1, 1);
+    flip_test_mode(1'b0, 1);
+    both_resets_release(ring_words, main_words);
+    check_after_both(tag);
+
+    // both resets at points of an apply and a snapshot commanded together
+    for (int offset = 0; offset < 4; offset++) begin
+      write_set(stimulus.random_set());
+      ring_sync();
+      ring_write(ADDR_CONTROL, 16'h0003);
+      wait_ring_cycles(offset);
+      both_resets_low(0);
+      flip_test_mode(1'b1, offset + 1);
+      flip_test_mode(1'b0, 2);
+      both_resets_release(ring_words, main_words);
+      ring_read(ADDR_CONTROL, data);
+      tag = tag + 8'd1;
+      push_boundary(tag, CFG_DEFAULT);
+      drain(300);
+    end
+    check_counters();
+
+    // test_mode kept high across a release, as for the scan shift, and taken low again under the resets
+    both_resets_low(0);
+    flip_test_mode(1'b1, 2);
+    both_resets_release(ring_words, main_words);
+    for (int a = 0; a < 22; a++)
+      ring_read(8'(a), data);
+    tag = tag + 8'd1;
+    push_boundary(tag, CFG_DEFAULT);
+    drain(300);
+    both_resets_low(0);
+    flip_test_mode(1'b0, 2);
+    both_resets_release(ring_words, main_words);
+    check_after_both(tag);
+    check_counters();
+  endtask
+
   task automatic run_random();
     logic [7:0] tag;
     int up_count;
@@ -2697,8 +2984,19 @@ module kdf_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     trace = $test$plusargs("trace");
-    if (test_name == "counters")
-      time_limit_ns = 8.0e6;
+
+    // +test may name several runs, separated by commas, which follow each other
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
+    foreach (run_names[r])
+      time_limit_ns += (run_names[r] == "counters") ? 8.0e6 : 3.0e6;
     stimulus = new(seed);
     for (int a = 0; a < 16; a++) begin
       register_value[a] = 16'd0;
@@ -2751,20 +3049,23 @@ module kdf_tb;
     model_self_test();
     start_up();
 
-    case (test_name)
-      "workload": run_workload();
-      "backpressure": run_backpressure();
-      "limits": run_limits();
-      "allpass": run_allpass();
-      "main_reset": run_main_reset();
-      "ring_reset": run_ring_reset();
-      "ring": run_ring();
-      "apply": run_apply();
-      "random": run_random();
-      "resets": run_resets();
-      "counters": run_counters();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    foreach (run_names[r])
+      case (run_names[r])
+        "workload": run_workload();
+        "backpressure": run_backpressure();
+        "limits": run_limits();
+        "allpass": run_allpass();
+        "main_reset": run_main_reset();
+        "ring_reset": run_ring_reset();
+        "ring": run_ring();
+        "apply": run_apply();
+        "copy_at_start": run_copy_at_start();
+        "test_mode": run_test_mode();
+        "random": run_random();
+        "resets": run_resets();
+        "counters": run_counters();
+        default: fail($sformatf("unknown run %s", run_names[r]));
+      endcase
 
     void'(windows_complete(1));
     ring_sync();
