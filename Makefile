@@ -438,7 +438,8 @@ own-checks: check-floorplan check-floorplan-bad flow-check check-layout-bad equi
 
 # Every check and both sign-off runs go on past a failure, so that a miss of
 # the base still leaves the revision built and judged, and make fails at the
-# end if anything failed. The two sign-off runs go one after the other,
+# end if anything failed. The views come last, because their check reads the
+# parasitics of both sign-off runs. The two sign-off runs go one after the other,
 # because each takes about half the machine's memory.
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
@@ -450,6 +451,7 @@ signoff: gds
 	if $(MAKE) north; then \
 	  $(MAKE) -k north-checks || failed="$$failed north-checks"; \
 	  signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $(TOP)_eco"; \
+	  $(MAKE) -k views views-bad views-arcs views-arcs-bad || failed="$$failed views"; \
 	else \
 	  failed="$$failed north"; \
 	fi; \
@@ -458,29 +460,47 @@ signoff: gds
 # hand-off views for the chip top, one set for each revision, from its final
 # layout
 REVISIONS := base north
-.PHONY: views $(REVISIONS:%=views-%) views-bad
+.PHONY: views $(REVISIONS:%=views-%) views-bad views-arcs $(REVISIONS:%=views-arcs-%) views-arcs-bad
 
 VIEWS_DIR ?= $(B)/views
 VIEW_CORNERS := slow typ fast
-VIEW_LIBS_slow = $(LIB_SLOW)
-VIEW_LIBS_typ = $(LIB_TYP)
-VIEW_LIBS_fast = $(LIB_FAST)
+
+# Sign-off times the cells with the flow platform's copies of the kit's
+# Liberty files, an older release that puts the interface arcs up to 0.11 ns
+# away from the kit's own, so the models are written with those copies.
+VIEW_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VIEW_LIBS_slow = $(VIEW_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
+VIEW_LIBS_typ = $(VIEW_CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_typ_1p20V_25C.lib)
+VIEW_LIBS_fast = $(VIEW_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
 
 # the base, and the interface revision that the ECO builds from it
 VIEW_SOURCE_base ?= $(B)
 VIEW_SOURCE_north ?= build/kdf_north
 VIEW_DATABASE_base ?= $(VIEW_SOURCE_base)/12_final.odb
 VIEW_DATABASE_north ?= $(VIEW_SOURCE_north)/12_final.odb
+VIEW_SPARE_PLAN ?= $(B)/spares.txt
 VIEW_MISSION_base := func
 VIEW_MISSION_north := func_north
 VIEW_SDC_base ?= $(SDC_FUNC)
 VIEW_SDC_north ?= constraints/kdf_func_north.sdc
 VIEW_MODE_SDC_shift = $(SDC_SHIFT)
 
-# The flow's extraction rules hold one model, so each corner's parasitics
-# are extracted with that model.
-VIEW_RC_RULES = $(RCX_RULES)
+# Each corner's parasitics are those that sign-off times. It extracts the
+# final DEF in OpenROAD with the kit's rules, whose one nominal model holds no
+# via resistance, so the cut layers keep the technology LEF's. It then scales
+# every capacitance by RC_SCALE_SLOW at the slow corner and RC_SCALE_FAST at
+# the fast one. The router's own extraction is not used, because it gave up
+# to twice sign-off's capacitance on single nets and a sixth of its
+# resistance on the median net.
+VIEW_EXTRACT_RUN = openroad -threads $(THREADS) -no_init -no_splash -exit
+VIEW_RC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEW_RC_MODEL := 0
+VIEW_RC_SCALE_slow = $(RC_SCALE_SLOW)
+VIEW_RC_SCALE_typ = 1.0
+VIEW_RC_SCALE_fast = $(RC_SCALE_FAST)
 
 VIEW_CHECK = python3 scripts/views_check.py --top $(TOP)
 
@@ -497,7 +517,7 @@ define view_rules
 VIEW_MODE_SDC_$(VIEW_MISSION_$(1)) = $(VIEW_SDC_$(1))
 
 views-$(1): $(addprefix $(VIEWS_DIR)/$(1)/$(TOP),.gds .v _pg.v .lef $(VIEW_CORNERS:%=_%.spef) \
-  $(VIEW_CORNERS:%=_%.lib) _$(VIEW_MISSION_$(1)).sdc _shift.sdc _pins.txt)
+  $(VIEW_CORNERS:%=_%.lib) _$(VIEW_MISSION_$(1)).sdc _shift.sdc _pins.txt _spares.txt)
 
 $(VIEWS_DIR)/$(1)/work:
 	mkdir -p $$@
@@ -530,10 +550,10 @@ $(VIEWS_DIR)/$(1)/$(TOP)_pg.v: $(abspath $(VIEW_DATABASE_$(1))) flow/views.tcl s
 
 # parasitics, one corner a session
 $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(1)/$(TOP)_%.spef): $(VIEWS_DIR)/$(1)/$(TOP)_%.spef: \
-  $(abspath $(VIEW_DATABASE_$(1))) flow/views.tcl scripts/views_check.py | $(VIEWS_DIR)/$(1)/work
-	VIEW=parasitics VIEW_OUT=$$@ VIEW_CORNERS=$$* VIEW_LIBS_$$*='$$(VIEW_LIBS_$$*)' VIEW_DATABASE=$$< \
-	  VIEW_RC_RULES=$(VIEW_RC_RULES) VIEW_RC_MODEL=$(VIEW_RC_MODEL) \
-	  $(PNR_RUN) -log $(VIEWS_DIR)/$(1)/work/parasitics_$$*.log flow/views.tcl
+  $(abspath $(VIEW_SOURCE_$(1))/final.def) flow/views_parasitics.tcl scripts/views_check.py | $(VIEWS_DIR)/$(1)/work
+	VIEW_OUT=$$@ VIEW_DEF=$$< VIEW_RC_RULES=$(VIEW_RC_RULES) VIEW_RC_MODEL=$(VIEW_RC_MODEL) \
+	  VIEW_RC_SCALE=$$(VIEW_RC_SCALE_$$*) \
+	  $(VIEW_EXTRACT_RUN) -log $(VIEWS_DIR)/$(1)/work/parasitics_$$*.log flow/views_parasitics.tcl
 	$(VIEW_CHECK) $$@
 
 # timing models, one corner a session on that corner's parasitics
@@ -561,7 +581,8 @@ $(addprefix $(VIEWS_DIR)/$(1)/$(TOP)_,$(VIEW_MISSION_$(1)).sdc shift.sdc): $(VIE
 	$$(call check_stage_log,$(VIEWS_DIR)/$(1)/work/constraints_$$*.log)
 	sed -i -e '/^#/d' -e 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $$@
 	sed -i '1i # $(TOP) in mode $$*, revision $(1), with the names of its routed layout' $$@
-	$(VIEW_CHECK) $$@ --kit-libs $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST)
+	$(VIEW_CHECK) $$@ --kit-libs $(sort $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) \
+	  $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner))))
 	VIEW=reread VIEW_OUT=$(VIEWS_DIR)/$(1)/work/reread_$$*.txt VIEW_SDC=$$@ VIEW_NETLIST=$(VIEWS_DIR)/$(1)/$(TOP).v \
 	  $(call view_corners,$(1)) $(PNR_RUN) -log $(VIEWS_DIR)/$(1)/work/reread_$$*.log flow/views.tcl
 	$$(call check_stage_log,$(VIEWS_DIR)/$(1)/work/reread_$$*.log)
@@ -579,6 +600,12 @@ $(VIEWS_DIR)/$(1)/$(TOP)_pins.txt: $(abspath $(VIEW_SOURCE_$(1))/final.def) scri
   scripts/views_check.py | $(VIEWS_DIR)/$(1)/work
 	python3 scripts/pin_order.py --revision $(1) $$< $$@
 	$(VIEW_CHECK) $$@
+
+# The spare list is written by the spare check, against the base's plan,
+# which both revisions share.
+$(VIEWS_DIR)/$(1)/$(TOP)_spares.txt: $(abspath $(VIEW_SOURCE_$(1))/final.def) $(abspath $(VIEW_SPARE_PLAN)) \
+  scripts/spares_check.py | $(VIEWS_DIR)/$(1)/work
+	$(SPARES_CHECK) --plan $(VIEW_SPARE_PLAN) --def $$< --list $$@ > $(VIEWS_DIR)/$(1)/work/spares.log
 endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call view_rules,$(revision))))
@@ -622,6 +649,58 @@ views-bad: views-base
 	grep -q 'is empty' $(VIEWS_BAD)/empty.log
 	grep -E '$(PNR_NO_MATCH)' $(VIEWS_BAD)/reread.log
 	@echo "the bad views failed as they should"
+
+# Each corner's model against sign-off's timing of the same layout, path by
+# path for every port group, and its parasitics against sign-off's net by net
+# (integration notes, section Views). The output arcs get the constraints' 5%
+# derate, as the chip top gives them. The views of both revisions came within
+# 7.3 ps of the timed paths, and capacitance 12% off moved 13 of the 14 paths
+# by 15 ps or more.
+VIEW_SIGNOFF_base ?= build/signoff/$(TOP)/parasitics
+VIEW_SIGNOFF_north ?= build/signoff/$(TOP)_eco/parasitics
+VIEW_SIGNOFF_CORNER_slow := slow_1p08V_125C
+VIEW_SIGNOFF_CORNER_typ := typ_1p20V_25C
+VIEW_SIGNOFF_CORNER_fast := fast_1p32V_m40C
+VIEW_ARCS_TOLERANCE := 12
+VIEW_ARCS = python3 scripts/views_arcs.py --tolerance $(VIEW_ARCS_TOLERANCE) --derates 0.95 1.05
+
+views-arcs: $(REVISIONS:%=views-arcs-%)
+
+define view_arcs_rules
+views-arcs-$(1): $(VIEWS_DIR)/$(1)/work/arcs_$(2).log
+
+$(VIEWS_DIR)/$(1)/work/arcs_$(2).log: $(VIEWS_DIR)/$(1)/$(TOP)_$(2).lib $(VIEWS_DIR)/$(1)/$(TOP)_$(2).spef \
+  $(VIEWS_DIR)/$(1)/$(TOP).v $(abspath $(VIEW_SIGNOFF_$(1))/$(VIEW_SIGNOFF_CORNER_$(2)).spef) $(VIEW_SDC_$(1)) \
+  scripts/views_arcs.tcl scripts/views_arcs.py
+	ARCS_LIBS='$(VIEW_LIBS_$(2))' ARCS_NETLIST=$(VIEWS_DIR)/$(1)/$(TOP).v ARCS_SDC=$(VIEW_SDC_$(1)) \
+	  ARCS_SPEF=$(abspath $(VIEW_SIGNOFF_$(1))/$(VIEW_SIGNOFF_CORNER_$(2)).spef) \
+	  ARCS_OUT=$(VIEWS_DIR)/$(1)/work/arcs/$(2) \
+	  $(PNR_RUN) -log $(VIEWS_DIR)/$(1)/work/arcs_$(2)_timing.log scripts/views_arcs.tcl
+	$$(call check_stage_log,$(VIEWS_DIR)/$(1)/work/arcs_$(2)_timing.log)
+	$(VIEW_ARCS) --label '$(1) $(2)' --liberty $(VIEWS_DIR)/$(1)/$(TOP)_$(2).lib \
+	  --paths $(VIEWS_DIR)/$(1)/work/arcs/$(2) --spef $(VIEWS_DIR)/$(1)/$(TOP)_$(2).spef \
+	  $(abspath $(VIEW_SIGNOFF_$(1))/$(VIEW_SIGNOFF_CORNER_$(2)).spef) | tee $$@
+endef
+
+$(foreach revision,$(REVISIONS),$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call view_arcs_rules,$(revision),$(corner)))))
+
+# The base's slow parasitics and model, made again from the unscaled
+# extraction, must fail against sign-off's slow corner.
+VIEWS_ARCS_BAD = $(VIEWS_DIR)/base/work/arcs_bad
+VIEWS_ARCS_BAD_SPEF = $(abspath $(VIEW_SIGNOFF_base)/$(VIEW_SIGNOFF_CORNER_slow).spef)
+
+views-arcs-bad: $(VIEWS_DIR)/base/work/arcs_slow.log
+	$(MAKE) $(VIEWS_ARCS_BAD)/base/$(TOP)_slow.lib VIEWS_DIR=$(VIEWS_ARCS_BAD) VIEW_RC_SCALE_slow=1.0
+	if $(VIEW_ARCS) --label 'base slow' --liberty $(VIEWS_ARCS_BAD)/base/$(TOP)_slow.lib \
+	  --paths $(VIEWS_DIR)/base/work/arcs/slow --spef $(VIEWS_ARCS_BAD)/base/$(TOP)_slow.spef \
+	  $(VIEWS_ARCS_BAD_SPEF) > $(VIEWS_ARCS_BAD)/arcs_slow.log; then \
+	  echo "the unscaled slow view passed"; exit 1; fi
+	cat $(VIEWS_ARCS_BAD)/arcs_slow.log
+	grep -q 'FAIL net .* pF, sign-off .* pF' $(VIEWS_ARCS_BAD)/arcs_slow.log
+	grep -q 'FAIL tp_outputs max at .*, over $(VIEW_ARCS_TOLERANCE)$$' $(VIEWS_ARCS_BAD)/arcs_slow.log
+	grep -q 'FAIL bt_inputs min at .*, over $(VIEW_ARCS_TOLERANCE)$$' $(VIEWS_ARCS_BAD)/arcs_slow.log
+	@echo "the unscaled slow view failed as it should"
 
 # ECO on a routed database: repair with the clock tree held, then legalize
 # and route again only what changed

@@ -4,11 +4,13 @@ Own checks
 The sign-off command judges the testbench, equivalence, timing and the
 layout, but it does not shift the scan chains, start the block from an
 unknown state, hold the clock tree to the specification's insertion and
-skew limits or show that the latency assertion is in force. Four scripts of
-the project cover these. Each one reads the final netlist or layout, prints
-its figures, and exits with an error when a figure misses its limit, when an
-input is missing or when a report line cannot be read. Each has a planted
-fault under ``tests/cases/`` that it must be seen to fail on.
+skew limits, show that the latency assertion is in force, hold the spare
+cells to their plan or compare the hand-off views with its own timing.
+Scripts of the project cover these. Each one reads the final netlist,
+layout or views, prints its figures, and exits with an error when a figure
+misses its limit, when an input is missing or when a report line cannot be
+read. Each is seen to fail on a planted fault, kept under ``tests/cases/``
+or made by its ``-bad`` target.
 Utilization, keep-outs, pin sides, macro orientation and the structure of the
 chains are held by the floorplan check (``make check-floorplan``) and are not
 repeated here.
@@ -38,6 +40,11 @@ repeated here.
      - ``scripts/latency.py``
      - RTL and the top-level testbench
      - the merge takes one stage too many (``late_write.patch``)
+   * - ``views-arcs``
+     - ``scripts/views_arcs.tcl``, ``scripts/views_arcs.py``
+     - each revision's timing models, SPEF and netlist of the hand-off views,
+       and sign-off's SPEF of each corner
+     - the base's slow SPEF and model made from the unscaled extraction
 
 The interface revision runs the same checks on its own files
 (``make north-checks``): scan shift through every chain, reset from an
@@ -205,6 +212,50 @@ stage to the merge in a copy of the RTL, and ``latency-bad`` requires the
 assertions do not show that every passing pair is written (the testbench's
 model comparison does), and they are not in the netlist, whose latency
 follows from the equivalence check.
+
+Spare cells
+-----------
+
+``scripts/spares_check.py`` reads the list of spare cells that the spare
+stage writes (``spares.txt``) and a placed or routed DEF. It fails when a
+listed spare is missing, has another cell, is not placed or stands elsewhere
+than in the DEF given with ``--same-as``, when a spare that is not listed
+stands in the layout, when an input is not on a tie of its own group (the
+flop's ``RESET_B`` on a ``sg13g2_tiehi``, every other input on a
+``sg13g2_tielo``), when a tie drives more than 8 inputs or a cell outside its
+group, when an output or a diode is connected, and when a flop's clock pin
+traces back, through buffers, inverters and clock gates, to another port
+than its name gives. A group counts as complete when it holds the whole mix
+and at least one flop. Every register whose name matches a pattern of
+``SPARE_TARGETS`` must have a complete group with a flop of its own clock
+within ``SPARE_REACH`` (100 µm), center to center, and each pattern must
+match a register.
+
+``spares-placed`` runs it on the placed layout (in CI), ``spares-check`` on
+the routed layout with ``--same-as`` the placed one, and ``north-spares`` on
+the interface revision with ``--same-as`` the base's routed and placed
+layouts. ``spares-check`` also writes ``spares_list.txt`` (group, center and
+every cell with its place). Its planted faults come from
+``tests/cases/spare_faults.py``: a copy of the placed layout whose first
+NAND2 of group 1 has its ``A`` input cut from its tie must fail with that
+input open, and a copy without the group that stands alone within reach of
+the most listed registers must fail on those registers.
+
+Hand-off views
+--------------
+
+``views-arcs`` runs once for each revision and corner. A router session
+times the delivered netlist with sign-off's Liberty files, its SPEF of the
+corner and the committed mission constraints, and reports the worst late
+and early path of seven port groups. The script reads each path as the
+model's arc of its port would give it, a setup or hold constraint against
+the clock pin or the delay from the clock pin to the output, and fails when
+the model differs by more than 12 ps. It also fails when a net's total
+capacitance in the delivered SPEF is more than 0.01% off sign-off's. The
+procedure, the derate of the output arcs and the results are given in the
+integration notes, section Views. The check does not cover the shift mode
+or ports outside the seven groups, and it times with the router's timer,
+not with sign-off's.
 
 Running
 -------

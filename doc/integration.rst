@@ -74,14 +74,18 @@ views. Each revision's folder holds the files below.
      - the database, the corner's parasitics and the mission constraints, one
        router session a corner
    * - ``kdf_slow.spef``, ``kdf_typ.spef``, ``kdf_fast.spef``
-     - parasitics
-     - extraction of the database, one session a corner
+     - parasitics of the corner, as sign-off times them
+     - sign-off's extraction of the layout's ``final.def``, one OpenROAD
+       session a corner
    * - ``kdf_func.sdc`` or ``kdf_func_north.sdc``, and ``kdf_shift.sdc``
      - constraints of each mode, written out whole
      - the committed constraints read on the database at all three corners
    * - ``kdf_pins.txt``
      - pin order of every edge, and the supply straps
      - ``scripts/pin_order.py`` on the layout's ``final.def``
+   * - ``kdf_spares.txt``
+     - spare cell groups, each cell with its kit cell and place
+     - ``scripts/spares_check.py`` on the layout's ``final.def``
 
 Fill cells are left out of both netlists, because the kit's fill cells hold
 no devices. Antenna diodes stay in, with their supply pins in ``kdf_pg.v``.
@@ -90,23 +94,48 @@ Each timing model is written in a session with only its own corner's
 Liberty files and parasitics loaded, because a session with several corners
 gives the fast model the slow clock-to-output. Its constraints are a copy of
 the mission mode's without ``set_driving_cell``, because the model would
-count the clock port's driver into every arc. The models carry the cells'
-conditions of their corner: 1.08 V and 125 C (slow), 1.20 V and 25 C
-(typical), 1.32 V and -40 C (fast).
+count the clock port's driver into every arc. The Liberty files are those
+that sign-off times the block with: the flow platform's copies of the kit's
+cell libraries and the kit's SRAM libraries. The platform's copies are an
+older release than the kit's own, which the layout flow reads, and on the
+base they moved the interface arcs by up to 0.11 ns (the setup of
+``tp_ready`` at the slow corner). The models carry the cells' conditions of
+their corner: 1.08 V and 125 C (slow), 1.20 V and 25 C (typical), 1.32 V and
+-40 C (fast).
 
-The flow's extraction rules (the platform's ``IHP_rcx_patterns.rules``) hold
-one nominal model, and the flow sets no scaling for any corner. Each
-corner's parasitics are extracted in a session of their own, with that
-corner's Liberty files loaded and that model, so the three files are nearly
-equal. On an earlier routed layout of the block, 42 of the 3,366,348 lines
-differed between them, all coupling capacitances and none by more than
-0.06%. The extraction repeated exactly from run to run, and these
-differences came with the Liberty files loaded. The block's sign-off
-parasitics carry wire capacitance 12% above nominal at the slow corner and
-12% below at the fast one, with resistance unchanged. The delivered
-parasitics and the timing models written on them do not, so the chip top
-must scale the block's wire capacitance in the same way to time it as
-sign-off did.
+Each corner's parasitics are those that sign-off times. The layout's
+``final.def`` is read with the technology, cell and SRAM LEF files and
+extracted in OpenROAD with the kit's rules (``IHP_rcx_patterns.rules``,
+model 0). The rules hold one nominal model and no via resistance, so the cut
+layers keep the resistance of the technology LEF. Every capacitance, to
+ground and coupling alike, is then scaled for the corner, and resistance is
+left as extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - capacitance
+     - setting
+   * - slow
+     - 1.12 times nominal
+     - ``RC_SCALE_SLOW``
+   * - typical
+     - nominal
+     -
+   * - fast
+     - 0.88 times nominal
+     - ``RC_SCALE_FAST``
+
+In both revisions the total capacitance of every net in the delivered SPEF
+lies within 0.001% of sign-off's SPEF of the same corner, which is the
+rounding of the written values, and the typical files equal sign-off's but
+for the date. The timing models are written on these files, so the chip top
+takes the block's parasitics at each corner as they are. The router's own
+extraction is not used for the views. On the base it gave single nets up to
+twice sign-off's capacitance and the median net a sixth of its resistance,
+and the slow model written on it without the scale had a clock tree path
+0.19 ns shorter than on sign-off's parasitics.
 
 The constraints of each mode are read on the routed database, with the
 clock tree built and all three corners loaded, and written out again. Every
@@ -118,7 +147,7 @@ library that it names on ``set_driving_cell``. The rule fails if the file
 then runs ``source`` or a read command, names a path, a file or a library,
 or reads a variable. The file is read back on the delivered ``kdf.v`` and
 parasitics alone, and the rule also fails if a name in it matches nothing.
-On the earlier layout, the written mission constraints on ``kdf.v`` gave the
+On an earlier layout, the written mission constraints on ``kdf.v`` gave the
 same slow-corner slack as the committed constraints on the database for
 internal paths, and the slack of every port within 5 ps.
 
@@ -129,6 +158,59 @@ and ``kdf_pg.v`` must connect ``VDD`` and ``VSS`` to every instance.
 name a library, constraints with a missing pin, a slow model in place of the
 fast one, a netlist with one cell off ``VSS`` and an empty netlist, and
 passes only if each of them fails.
+
+``make views-arcs`` holds each corner's model of both revisions to
+sign-off's timing of the same layout. A router session reads the delivered
+``kdf.v``, sign-off's Liberty files and SPEF of the corner and the committed
+mission constraints in sign-off's order, and times the worst late and the
+worst early path of each port group: the ``bt_*``, ``sp_*`` and
+``ring_in_*`` inputs, ``tp_ready``, the ``tp_*`` outputs, ``bt_ready`` with
+``sp_ready``, and the ``ring_out_*`` outputs. From each path it takes what
+the model's arc of that port stands for, a setup or hold constraint against
+the clock pin or the delay from the clock pin to the output, and reads the
+arc's table at the slews of the path and, for an output, at the
+constraints' 10 fF plus the pin's own capacitance. Output arcs are first
+derated by 5%, as the chip top derates them. The check fails when a figure
+and its arc differ by more than 12 ps, when a net's total capacitance
+differs from sign-off's by more than 0.01%, when a driver with loads has no
+parasitics, or when a path, a report line or an arc is missing. Sign-off's
+SPEF files are read from ``VIEW_SIGNOFF_base`` and ``VIEW_SIGNOFF_north``,
+by default the parasitics folders of the last whole runs of
+``signoff/kdf.toml`` and ``signoff/kdf_eco.toml``.
+
+.. list-table:: Largest difference between a model's arc and the timed path, 14 paths a corner
+   :header-rows: 1
+
+   * - revision
+     - slow
+     - typical
+     - fast
+   * - base
+     - 7.3 ps
+     - 4.3 ps
+     - 2.1 ps
+   * - north
+     - 6.1 ps
+     - 3.4 ps
+     - 1.9 ps
+
+The arcs are written from ideal ramps at the ports, and the output tables
+have few load points, which leaves these differences. Capacitance 12% off
+its corner moved 13 of the 14 paths by 18 to 121 ps at the slow corner and
+by 15 to 60 ps at the fast one. Only the setup of ``tp_ready`` moved less
+(2 and 10 ps), because its data and clock paths scale alike.
+``make views-arcs-bad`` makes the base's slow parasitics and model again
+from the unscaled extraction and passes only if the check then fails on the
+capacitance, on the ``tp_*`` outputs and on the hold of the ``bt_*`` inputs.
+
+OpenSTA, which sign-off runs, books the wire delay from an input port to its
+loads with the port's driving cell, while the router books it after the pin.
+Their arrivals at the first clock buffer agree within 0.1 ps at the slow
+corner, but measured from the clock pin, OpenSTA's figures lie 12 to 30 ps
+off the arcs. On the worst ``tp_ready`` hold path it also gives one cell
+(``sg13g2_a22oi_1``) about 30 ps more early delay than the router, so there
+the model's hold arc is up to 58 ps above OpenSTA's figure. These
+differences are not checked.
 
 Ports and budgets
 -----------------
@@ -253,6 +335,49 @@ Scan
 ``scan_en`` and ``test_mode`` high. Each chain holds flip-flops of one clock
 domain only, and the chain list is written by the scan stitching step into
 the build folder.
+
+Spare cells
+-----------
+
+Both revisions carry the same spare cells in their base layers, so that a
+late change of function can be made on the metal and via layers alone. They
+stand in 57 groups over the rows, each with two ``sg13g2_inv_2``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_a21oi_1``, an
+``sg13g2_o21ai_1``, an ``sg13g2_xnor2_1``, an ``sg13g2_mux2_1``, an
+``sg13g2_buf_4``, two ``sg13g2_antennanp`` and one or two
+``sg13g2_dfrbpq_1`` (one on ``clk``, one on ``ring_clk``, or one of each),
+with three ``sg13g2_tielo`` and one ``sg13g2_tiehi`` of their own. Every
+register of the register ring, the configuration crossing, the scheduler,
+the merge, the kinematics' control and the lane's pass term has a group with
+a flop of its own clock within 100 µm. The floorplan document gives the
+rules and their reasons.
+
+``make spares-check`` writes ``spares_list.txt`` in the build folder, and
+the views of each revision carry it as ``kdf_spares.txt``: one line a cell
+with its group, the group's center, its name, its kit cell, its place in µm
+and its orientation. Names follow the cells' kinds:
+``spare_g07_nand2_1`` is the second NAND2 of group 7,
+``spare_g07_flop_ring_clk`` its ``ring_clk`` flop, and
+``spare_g07_tie_low_0`` and ``spare_g07_low_0`` its first low tie and net.
+The netlists carry every spare with its ties, and the outputs and diode
+pins open.
+
+A metal-only change uses them as follows.
+
+#. The new function is synthesized, and the changed cones are mapped by
+   hand onto the spares of the nearest groups (the listed places).
+#. Each used input is taken off its tie net and joined to its new driver,
+   each used output to its loads, and a used flop keeps its clock pin,
+   which is already a leaf of its domain's tree. Its ``D`` and ``RESET_B``
+   are moved off the ties like any other input.
+#. The changed nets are routed again on the routed database with every
+   other wire held, a diode of the group is joined where a new route breaks
+   the antenna rule, and the result is timed and checked as a revision of
+   its own, with a ``[frozen]`` table that keeps the base layers and the
+   clock tree.
+
+A tie net that still feeds unused spares stays in place, and no cell of the
+base layers is added, moved or resized.
 
 Antenna protection
 ------------------

@@ -38,14 +38,6 @@ switch $::env(VIEW) {
     # Fill cells have no logic and no pins but their supplies.
     write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $output
   }
-  parasitics {
-    if {[llength $corners] != 1} {
-      error "parasitics take one corner, not $corners"
-    }
-    define_process_corner -ext_model_index $::env(VIEW_RC_MODEL) $corners
-    extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-    write_spef $output
-  }
   model {
     if {[llength $corners] != 1} {
       error "a timing model takes one corner, not $corners"
