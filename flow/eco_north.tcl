@@ -209,9 +209,16 @@ if {[llength [violations $after]]} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
   release_clock_tree $held
 
+  # Fill that repair moved to make room goes, and is placed again below.
   set changed {}
   foreach name [changed_keys $instances_routed [instances]] {
-    if {[$block findInst $name] ne "NULL"} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[[$inst getMaster] getName] in $fill} {
+      odb::dbInst_destroy $inst
+    } else {
       lappend changed $name
     }
   }
