@@ -344,8 +344,8 @@ upstream, southern candidate and output channels by the second.
 
 The stage chose 57 groups (43 by the first rule and 14 by the second) on
 the one-lane netlist, with 69 flops, 16 of them on ``ring_clk``: 1,038 cells
-and 11,860.7 µm², 1.97% of the standard-cell area at placement. The outline
-is unchanged. The floorplan's utilization, which counts the scan-inserted
+and 11,860.7 µm², 1.97% of the standard-cell area at placement and 1.72% of
+the 687,817 µm² after routing (run R50). The outline is unchanged. The floorplan's utilization, which counts the scan-inserted
 netlist before the spares, stays at 52.0%, and the spares add 0.37 points to
 every later figure, the routed utilization among them.
 

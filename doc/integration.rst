@@ -273,7 +273,7 @@ its place, the clock tree, the outline and every other pin. Only the 66
 ``tp_*`` pins and their wires differ. The pin order of every edge is in
 ``kdf_pins.txt`` of each revision's views.
 
-.. list-table:: Mean arrival of the block's clocks at its registers, signed-off layout (R35)
+.. list-table:: Mean arrival of the block's clocks at its registers, signed-off layout of release 1.1 (R50)
    :header-rows: 1
 
    * - clock
@@ -281,13 +281,13 @@ its place, the clock tree, the outline and every other pin. Only the 66
      - typical
      - fast
    * - ``clk``
-     - 2.235 ns
-     - 1.446 ns
-     - 0.995 ns
+     - 2.554 ns
+     - 1.629 ns
+     - 1.111 ns
    * - ``ring_clk``
-     - 1.473 ns
-     - 0.927 ns
-     - 0.615 ns
+     - 1.444 ns
+     - 0.919 ns
+     - 0.620 ns
 
 The chip's clock tree must allow for these latencies at the block's clock
 pins. They are the same in both revisions.

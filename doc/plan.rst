@@ -202,7 +202,7 @@ fixed at RTL freeze.
        netlist over the core)
      - 52.0%
    * - utilization of the routed layout (cells, fill aside, and macros)
-     - 54.0%
+     - 55.0%, of which the spare cells take 0.37 points
 
 Clock tree
 ----------
@@ -227,20 +227,23 @@ hold with a margin of 0.1 ns.
      - insertion delay (ns)
      - skew (ns)
    * - slow
-     - 1.713 to 2.179
-     - 0.467
+     - 2.023 to 2.499
+     - 0.476
    * - typical
-     - 1.126 to 1.411
-     - 0.285
+     - 1.295 to 1.617
+     - 0.323
    * - fast
-     - 0.774 to 0.990
-     - 0.216
+     - 0.884 to 1.119
+     - 0.235
 
 These figures are from the project's clock-tree check on the routed and
-extracted one-lane layout (run R35 in runs/), and the interface revision
-gives the same figures to the picosecond. The earliest sinks are the macro
-clock pins, so most of the skew is the planned advance of the macros.
-Among the registers the skew is 0.204 ns at the slow corner (sign-off).
+extracted one-lane layout with its spare cells (run R50 in runs/), and the
+interface revision gives the same figures to the picosecond. The earliest
+sinks are the macro clock pins, so most of the skew is the planned advance
+of the macros. Among the registers the skew is 0.202 ns at the slow corner
+(sign-off). The spare flops are sinks of both trees, and the tree built
+round them has 0.26 ns more insertion delay than the same flow without
+spares (runs/release_1_1.rst).
 
 RTL freeze
 ----------

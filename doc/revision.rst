@@ -412,7 +412,10 @@ Measured timing
 ---------------
 
 The figures below come from the stage's report on the base that make builds
-at the capacitance-scale commit (run R31, runs/revision.rst). The base
+at the capacitance-scale commit (run R31, runs/revision.rst). On the base
+of release 1.1, with its spare cells, the stage again changed no instance
+and rerouted the 66 ``tp_*`` nets, and the worst ``tp_*`` output keeps
+2.007 ns at the slow corner (run R50, runs/release_1_1.rst). The base
 column is the same layout, read on its own extraction, with the base's
 budgets. The next column is that layout with the revision's budgets, which
 separates the cost of the budgets from the cost of the new wires.

@@ -40,3 +40,16 @@ R37,5eed885,CI from a clean clone,,,,,,,,8 passed 0 failed in 8 min 48 s on 4 th
 R38,0a1750b,DRC extra rules (revision),,,,,0,,extra_rules.rst,the interface revision's GDS; no marker; 5961 s
 R39,5eed885,release: make signoff --release from a clean clone,0.340,0,0.087,0,0,655501,signoff.rst,SIGNOFF PASS kdf (30 checks incl. record) and kdf_eco (31 checks); own checks and planted faults pass; 51 min on 6 threads; tagged v1.0
 R40,87a2b36,CI from a clean clone,,,,,,,,8 passed 0 failed in 5 min 4 s on 6 threads
+R41,b626395+,sign-off (function),,,,,,,,lock design bench coverage mutants pass with copy_at_start and test_mode; coverage 100% and 100%; mutants 29 of 30 and 18 of 20; 137.3 Mpairs/s
+R42,29e650d+,spare stage (trial at 8 threads),,,,,,,spares.rst,57 groups legalized out of the downstream region (largest move 682.5 um); 263 merge registers without a group within 100 um on the placed layout
+R43,29e650d+,sign-off slack and electrical (trial),,,,,,,spares.rst,spares join the region: farthest listed register 95.3 um placed and 99.6 um routed; electrical fails 3 pins over 1.0 ns (u_sched._0992_/B1 1.149 ns)
+R44,29e650d+,sign-off slack and electrical (trial),0.601,0,0.071,,,,spares.rst,slew repaired 20% under the limit at global route; electrical still fails 3 pins (load_slew37518/A 1.052 ns) behind a buffer judged on a straight estimate
+R45,b626395,sign-off slack electrical clocks (trial),0.565,0,0.067,0,0,,spares.rst,repair again on the new routes while a limit is broken (14 then 0 violations); pass; worst data slew 0.98 ns at slow
+R46,b626395,sign-off whole (trial),0.565,0,0.067,0,0,687817,spares.rst,29 passed incl. lvs rtl equiv drc; record fails as the figures moved (wire length 3.3145e6 um against 3.2122e6)
+R47,b626395,ECO stage (revision on the trial base),0.565,0,0.072,,0,,spares.rst,0 instances changed; 66 nets rerouted; clock tree unchanged; every spare where the base placed it
+R48,b626395,ECO stage (planted and bad edits),0.060,0,0.072,,0,,spares.rst,shared reporting: planted copy repaired (10 cells resized) and the bad edits fail
+R49,b4d71ad+,views and their check (trial base),,,,,,,spares.rst,views against sign-off parasitics within 1.5 ps at the fast corner
+R50,ad8e1b1,make signoff from a clean clone (--record),0.565,0,0.067,0,0,687817,release_1_1.rst,both revisions with spares; SIGNOFF PASS kdf (28 checks) and kdf_eco; own checks planted faults and views pass; wrote runs/signoff.csv
+R51,ad8e1b1+,flow without the spare stage (comparison),0.584,0,0.090,0,,,release_1_1.rst,same commit with the placed stage on the scan database; insertion 1.776 to 2.244 ns at slow; sign-off slack and electrical pass
+R52,ad8e1b1,CI from a clean clone,,,,,,,,10 passed 0 failed in 8 min 49 s on 4 threads (spare checks in CI)
+R53,38cc1b6-,ECO stage (planted budget),-0.014,0,0.072,,0,,release_1_1.rst,80% met (+0.065 ns); 83% repair taken back (fails on setup alone); 82% crashed on moved fill until fixed; then 64 instances changed and the bound of 20 fails as it must

@@ -1,30 +1,30 @@
 name,figure,value
 kdf,bench_mpairs_per_s,137.3
-kdf,cell_area_um2,655501
+kdf,cell_area_um2,687817
 kdf,core_area_um2,3.18243e+06
 kdf,die_area_um2,3.26037e+06
 kdf,excepted_endpoints,3474
 kdf,exceptions,16
-kdf,hold_slack_ns,0.087475
+kdf,hold_slack_ns,0.067415
 kdf,max_delays_ns,7.27
 kdf,period_ns,7.27
-kdf,power_mw,49.1236
-kdf,setup_slack_ns,0.340479
+kdf,power_mw,51.354
+kdf,setup_slack_ns,0.565027
 kdf,synth_cells,31981
 kdf,timed_endpoints,23085
-kdf,wire_length_um,3.21218e+06
+kdf,wire_length_um,3.31445e+06
 kdf_eco,bench_mpairs_per_s,137.3
-kdf_eco,cell_area_um2,655501
+kdf_eco,cell_area_um2,687817
 kdf_eco,core_area_um2,3.18243e+06
 kdf_eco,die_area_um2,3.26037e+06
 kdf_eco,eco_cells_changed,0
-kdf_eco,excepted_endpoints,4002
+kdf_eco,excepted_endpoints,3474
 kdf_eco,exceptions,16
-kdf_eco,hold_slack_ns,0.087475
+kdf_eco,hold_slack_ns,0.067415
 kdf_eco,max_delays_ns,7.27
 kdf_eco,period_ns,7.27
-kdf_eco,power_mw,49.1265
-kdf_eco,setup_slack_ns,0.340479
+kdf_eco,power_mw,51.356
+kdf_eco,setup_slack_ns,0.565027
 kdf_eco,synth_cells,31981
-kdf_eco,timed_endpoints,34989
-kdf_eco,wire_length_um,3.22537e+06
+kdf_eco,timed_endpoints,23085
+kdf_eco,wire_length_um,3.32742e+06
