@@ -148,3 +148,21 @@ insertion delay keeps 0.50 ns to its limit and the skew 0.12 ns. Hold at the
 fast corner moved to another macro input, which the new tree clocks
 0.04 ns earlier than its data's launch; it is repaired with the same 0.1 ns
 margin as before and keeps 0.067 ns.
+
+Release run
+-----------
+
+The release run R54 was ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit 92bfe8a at 6 threads, 63 minutes. Every own check and
+planted fault passed, the revision stage's planted budget among them, and
+the views of both revisions matched sign-off's timing within 4.3 ps.
+
+.. code-block:: text
+
+   SIGNOFF PASS kdf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS kdf_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The DEF, GDS and netlist of both revisions are the same byte for byte as
+those of R50, and the ``record`` check found every figure within its bound.
+The commit is tagged ``v1.1``. The lock check was not applicable in that
+clone, and CI runs it.

@@ -33,18 +33,21 @@ record of each deciding run, and `signoff.csv`, which the sign-off's
 
 ## Status
 
-Release 1.1 adds spare cells to the base layers of both revisions and
-answers the review of release 1.0. The figures below are from the record
-run R50, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit
-ad8e1b1, which rebuilt both revisions from the RTL to GDS, built and checked
-the views of both revisions, and gave `SIGNOFF PASS` for `kdf` (28 checks)
-and `kdf_eco` (29 checks). Every own check and planted fault passed but the
-revision stage's planted budget, which the spare layout met; the budget was
-tightened and a fault of the stage's repair round that it then showed was
-fixed (runs/release_1_1.rst). The release run follows in a clean clone of
-the commit that carries this table. Release 1.0 stays buildable at tag `v1.0`. The RTL is frozen at
-commit dcfd530 with `LANES` = 1, and the synthesized netlist is unchanged
-since release 1.0.
+Both revisions are signed off and released as 1.1 (tag `v1.1`, commit
+92bfe8a), which adds spare cells to the base layers and answers the review
+of release 1.0. `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
+that commit rebuilt both revisions from the RTL to GDS, passed every own
+check with its planted fault, built and checked the views of both
+revisions, and gave `SIGNOFF PASS` on release runs for `kdf` (29 checks,
+record included) and `kdf_eco` (30 checks), run R54. The figures below are
+from the record run R50 on a clean clone of commit ad8e1b1, whose DEF, GDS
+and netlist of both revisions are the same byte for byte, and R54 matched
+them (`record`). In R50 the revision stage's planted budget was met by the
+spare layout, so the budget was tightened, and the stage's repair round,
+which that budget then reached, was fixed (runs/release_1_1.rst). Release
+1.0 stays buildable at tag `v1.0`. The RTL is frozen at commit dcfd530
+with `LANES` = 1, and the synthesized netlist is unchanged since release
+1.0.
 
 | target | specification | base (`kdf`) | interface revision (`kdf_eco`) | run |
 |---|---|---|---|---|
