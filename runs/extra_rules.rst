@@ -30,6 +30,16 @@ notes).
        0a1750b on that base)
      - ``PASS drc 3 of 3 items``, no marker
      - 5,961 s
+   * - R56
+     - the base of release 1.1, with its spare cells (GDS equal byte for
+       byte to the one that the release run R54 built at commit 92bfe8a)
+     - ``PASS drc 3 of 3 items``, no marker
+     - 6,175 s
+   * - R57
+     - the interface revision of release 1.1 (the same check, with the
+       revision's GDS)
+     - ``PASS drc 3 of 3 items``, no marker
+     - 5,708 s
 
 .. code-block:: text
 

@@ -54,3 +54,6 @@ R51,ad8e1b1+,flow without the spare stage (comparison),0.584,0,0.090,0,,,release
 R52,ad8e1b1,CI from a clean clone,,,,,,,,10 passed 0 failed in 8 min 49 s on 4 threads (spare checks in CI)
 R53,38cc1b6-,ECO stage (planted budget),-0.014,0,0.072,,0,,release_1_1.rst,80% met (+0.065 ns); 83% repair taken back (fails on setup alone); 82% crashed on moved fill until fixed; then 64 instances changed and the bound of 20 fails as it must
 R54,92bfe8a,release: make signoff --release from a clean clone,0.565,0,0.067,0,0,687817,release_1_1.rst,SIGNOFF PASS kdf (29 checks incl. record) and kdf_eco (30 checks); own checks planted faults and views pass; layouts equal to R50 byte for byte; 63 min on 6 threads; tagged v1.1
+R55,febebb2,CI from a clean clone,,,,,,,,10 passed 0 failed in 5 min 9 s on 6 threads
+R56,92bfe8a,DRC extra rules (base),,,,,0,,extra_rules.rst,the base GDS of release 1.1; no marker; 6175 s
+R57,92bfe8a,DRC extra rules (revision),,,,,0,,extra_rules.rst,the interface revision's GDS of release 1.1; no marker; 5708 s

@@ -37,17 +37,19 @@ Both revisions are signed off and released as 1.1 (tag `v1.1`, commit
 92bfe8a), which adds spare cells to the base layers and answers the review
 of release 1.0. `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
 that commit rebuilt both revisions from the RTL to GDS, passed every own
-check with its planted fault, built and checked the views of both
-revisions, and gave `SIGNOFF PASS` on release runs for `kdf` (29 checks,
-record included) and `kdf_eco` (30 checks), run R54. The figures below are
-from the record run R50 on a clean clone of commit ad8e1b1, whose DEF, GDS
-and netlist of both revisions are the same byte for byte, and R54 matched
-them (`record`). In R50 the revision stage's planted budget was met by the
-spare layout, so the budget was tightened, and the stage's repair round,
-which that budget then reached, was fixed (runs/release_1_1.rst). Release
-1.0 stays buildable at tag `v1.0`. The RTL is frozen at commit dcfd530
-with `LANES` = 1, and the synthesized netlist is unchanged since release
-1.0.
+check with its planted fault, built and checked the views of both revisions,
+and gave `SIGNOFF PASS` on release runs for `kdf` (29 checks, record
+included) and `kdf_eco` (30 checks), run R54. The figures below are from the
+record run R50 on a clean clone of commit ad8e1b1, whose DEF, GDS and
+netlist of both revisions are the same byte for byte, and R54 matched them
+(`record`). In R50 the revision stage's planted budget was met by the spare
+layout, so the budget was tightened, and the stage's repair round, which
+that budget then reached, was fixed (runs/release_1_1.rst). The kit's extra
+DRC rules ran once on each revision's GDS of release 1.1, outside the
+sign-off runs, which leave them out as a release does at this size (R56,
+R57). Release 1.0 stays buildable at tag `v1.0`. The RTL is frozen at commit
+dcfd530 with `LANES` = 1, and the synthesized netlist is unchanged since
+release 1.0.
 
 | target | specification | base (`kdf`) | interface revision (`kdf_eco`) | run |
 |---|---|---|---|---|
@@ -69,7 +71,7 @@ with `LANES` = 1, and the synthesized netlist is unchanged since release
 | static IR drop per rail, block share | ≤ 3% with the chip's | 0.074% | 0.074% | R50 |
 | power on the workload | | 51.4 mW | 51.4 mW | R50 |
 | DRC (main rules), LVS, antennas, router markers | none | 0, clean, 0, 0 | 0, clean, 0, 0 | R50 |
-| DRC, the kit's extra rules | none | not run on release 1.1 (0 on 1.0, R28) | not run on release 1.1 (0 on 1.0, R38) | |
+| DRC, the kit's extra rules | none | 0 | 0 | R56, R57 |
 | views against sign-off's timing, one path a port group and corner | within 12 ps | 4.3 ps worst | 4.3 ps worst | R50 |
 | coverage of lines and branches | ≥ 90% | 100%, 100% | same bench | R50 |
 | mutants caught, all modules and control | ≥ 26 of 30, ≥ 14 of 20 | 29 of 30, 18 of 20 | same bench | R50 |
@@ -101,8 +103,6 @@ Open, with their reasons:
 
 - The block's GDS has no fill and its density rules were not run; the
   chip's fill meets density (doc/integration.rst).
-- The kit's extra DRC rules were not run on the release 1.1 layouts
-  (about 1.5 hours each on one core); they found nothing on release 1.0.
 - IR drop is the block's own share, fed at its TopMetal1 pins.
 - Sign-off's `rtl` check rests on random cycles for 431 of 18,208 compare
   points, the lane's squares.
