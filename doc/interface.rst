@@ -370,10 +370,15 @@ block before it. Unused register bits read 0.
      - R/W
      - 0
      - write: bit 0 ``APPLY``, bit 1 ``SNAPSHOT`` (commands); read: bit 0 apply busy, bit 1 snapshot busy
+   * - 0x02
+     - ``REVISION``
+     - R
+     - 1
+     - revision of the register map and defaults, 1 from release 1.2
    * - 0x04
      - ``DCA2``
      - R/W
-     - 400
+     - 900
      - squared distance cut, (0.1 mm)²
    * - 0x05
      - ``ZMIN``
@@ -444,8 +449,8 @@ block before it. Unused register bits read 0.
 Registers 0x04 to 0x0D are the editable set. They act on the data path only
 through an apply. Registers 0x10 to 0x15 show the main domain's counters as
 they were at the last completed snapshot. The counters count from 0 after a
-main reset. The four discard and drop counters stop at 0xFFFF, and the other
-two wrap modulo 2¹⁶.
+main reset, and each stops at 0xFFFF. An event that comes while a counter
+holds 0xFFFF is not counted.
 
 Apply
 -----
@@ -557,3 +562,26 @@ domains: the editable set, the holding set and the snapshot registers hold
 their defaults, both busy bits are clear, the main domain reloads the
 defaults, and the counters start from 0. This holds also for a release with
 ``test_mode`` high, with the release timing given above.
+
+Revision history
+----------------
+
+The register map, the defaults and the counters are those of release 1.2.
+Earlier releases differ only as the table gives. Every other rule of this
+document holds for all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+   * - 1.0
+     - first release
+   * - 1.1
+     - no change at the ports or registers (spare cells in the layout)
+   * - 1.2
+     - ``REVISION`` at 0x02 reads 1 (in 1.0 and 1.1 the address is unmapped, and a word to it comes back with done clear)
+   * - 1.2
+     - ``DCA2`` resets to 900 (400 in 1.0 and 1.1), in the editable set and in the holding set that a reload sends
+   * - 1.2
+     - ``WINDOWS_PAIRED`` and ``PRIMITIVES_SENT`` stop at 0xFFFF (in 1.0 and 1.1 they wrap modulo 2¹⁶)
