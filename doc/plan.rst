@@ -253,3 +253,12 @@ was derived on that RTL (runs/outline.rst). The earlier freeze at two lanes
 (commit 419d736) was lifted by the review of the block's size, which moved
 the lane count to one. Later RTL changes need a reason from a report, a
 review or a failing test, and the interface revision changes no RTL.
+
+Release 1.2 changes the RTL once after the freeze, for three changes of the
+specification that come after the base layers of release 1.1 were taken as
+the masks of record: the read-only ``REVISION`` register at 0x02, the
+``DCA2`` default of 900 in place of 400, and ``WINDOWS_PAIRED`` and
+``PRIMITIVES_SENT`` stopping at 0xFFFF. The change is made on the metal and
+via layers of both revisions, as the plan of the metal-only change describes. The layouts of release 1.1 are
+built from the RTL before the change, which ``rtl/release_1_1.patch`` gives
+back.

@@ -381,10 +381,10 @@ module kdf_cfg_cdc
       if (sp_dropped && sp_segments_dropped != 16'hffff) begin
         sp_segments_dropped <= sp_segments_dropped + 16'd1;
       end
-      if (paired) begin
+      if (paired && windows_paired != 16'hffff) begin
         windows_paired <= windows_paired + 16'd1;
       end
-      if (sent) begin
+      if (sent && primitives_sent != 16'hffff) begin
         primitives_sent <= primitives_sent + 16'd1;
       end
     end

@@ -12,6 +12,7 @@ package kdf_pkg;
   // ring node
   localparam logic [5:0] NODE_ID = 6'h2B;
   localparam logic [15:0] ID_WORD = 16'h4B44;
+  localparam logic [15:0] REVISION_WORD = 16'h0001;
 
   // one bank of cut and mass constants
   typedef struct packed {
@@ -29,7 +30,7 @@ package kdf_pkg;
 
   // defaults after a ring reset
   localparam cfg_t CFG_DEFAULT = '{
-    dca2: 16'd400,
+    dca2: 16'd900,
     zmin: -16'sd4096,
     zmax: 16'sd4096,
     th2min: 28'd10000,

@@ -78,6 +78,7 @@ module kdf_ring
     case (word_addr)
       8'h00: read_data = ID_WORD;
       8'h01: read_data = {14'd0, snapshot_busy, apply_busy};
+      8'h02: read_data = REVISION_WORD;
       8'h04: read_data = edit_value[0];
       8'h05: read_data = edit_value[1];
       8'h06: read_data = edit_value[2];
