@@ -563,6 +563,24 @@ their defaults, both busy bits are clear, the main domain reloads the
 defaults, and the counters start from 0. This holds also for a release with
 ``test_mode`` high, with the release timing given above.
 
+A main reset alone with ``test_mode`` high (``rst_n`` low while ``ring_rst_n``
+stays high) has the outcome given under Resets, with the main domain's release
+as ``rst_n`` rises. The ring side of the handshakes leaves the reset at the
+same moment, without the two ``ring_clk`` cycles in which an acknowledge from
+before the reset leaves its synchronizer, so ``rst_n`` must stay low across at
+least two rising edges of ``ring_clk``. An apply in progress then completes as
+the reload, with apply busy set until the reload completes, and a snapshot in
+progress is repeated and returns the counters as they are after the reset.
+Both send their requests again from the first rising edge of ``ring_clk``
+after ``rst_n`` rises, so the reload of an apply in progress can raise
+``bt_ready`` and ``sp_ready`` before the third edge. If no apply or reload was
+in progress, the reload's request leaves the ring side at the third rising
+edge of ``ring_clk`` after ``rst_n`` rises or later, ``bt_ready`` and
+``sp_ready`` are still low at that edge, and apply busy is set at that edge or
+later. A shorter main reset can leave the acknowledge of an apply in its
+synchronizer, where the restarted handshake takes it for its own. Apply busy
+can then clear and be set again while the reload is sent a second time.
+
 Revision history
 ----------------
 

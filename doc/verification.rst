@@ -54,6 +54,16 @@ Runs
      - every register read and written, unused bits, read-only registers,
        other addresses and nodes, words already done, random words,
        snapshots
+   * - ``revision``
+     - reads and writes of ``REVISION`` back to back, words to it that are
+       already done or for another node, a read of 0x03, then reads in the
+       first strict cycle after a ring reset, during a main reset and after
+       it
+   * - ``defaults``
+     - ``DCA2`` read after both resets, after a ring reset and across a main
+       reset, and a window of pairs between the cuts of ``DCA2`` = 400 and
+       900, cut after both resets, after an apply of 400, after the ring
+       reset that follows and after a main reset with no apply since
    * - ``apply``
      - applies at random points of traffic and back to back, writes and
        commands while busy, a second apply that must wait while candidates
@@ -68,7 +78,10 @@ Runs
    * - ``resets`` (two seeds)
      - main and ring resets at random points of random traffic
    * - ``counters``
-     - the discard and drop counters stop at 0xFFFF
+     - all six counters stop at 0xFFFF: the discard and drop counters, then,
+       after a main reset, ``WINDOWS_PAIRED`` and ``PRIMITIVES_SENT`` through
+       65,539 windows of one passing pair, with snapshots at 65,534, 65,535,
+       65,536 and 65,539 windows
    * - ``test_mode``
      - both resets with ``test_mode`` raised and lowered under them: with
        the handshakes idle, with an apply held by queued candidates and a
@@ -76,11 +89,19 @@ Runs
        commanded together, and once with ``test_mode`` left high across a
        release; after each release every register is read, windows are
        checked against the defaults and a new set is applied
+   * - ``test_mode_main``
+     - ``test_mode`` raised under both resets, then main resets alone of two
+       rising edges of ``ring_clk``: in mid-traffic with an edited set never
+       applied, during an apply held by queued candidates and a snapshot, and
+       at 48 points of an apply, a snapshot or both, with ``CONTROL`` read in
+       every ``ring_clk`` cycle; ``test_mode`` lowered under both resets at
+       the end
 
 Sign-off takes at most twelve runs, so ``+test`` may name several runs,
 separated by commas, which then follow each other in one simulation with one
 seed. In ``design.json`` the twelve entries run the table above, with
-``copy_at_start`` after ``apply`` and ``test_mode`` after ``main_reset``.
+``copy_at_start`` after ``apply``, ``test_mode`` and ``test_mode_main`` after
+``main_reset``, and ``revision`` and ``defaults`` after ``ring``.
 
 The entries of ``main_reset``, ``ring_reset`` and both ``resets`` start every
 flip-flop, memory and bench variable from a random value, each with a seed
@@ -89,8 +110,7 @@ of its own (``+verilator+rand+reset+2`` and ``+verilator+seed+N`` in
 asynchronous resets act before the first clock edge, and no output is
 judged before the first falling edge of ``clk``.
 
-The twelve runs take about 6 s together in Verilator, one after another,
-of which ``copy_at_start`` takes 0.3 s and ``test_mode`` 0.15 s. The
+The twelve runs take about 7 s together in Verilator (see Results). The
 10-cycle latency from a downstream read to its candidate write is checked
 by an assertion in ``kdf`` in every run, and the project's latency check
 shows that assertion failing on a copy of the RTL with one merge stage too
@@ -175,10 +195,15 @@ the ring side of the handshake leaves its reset. The bench applies the
 rules of the specification to that state. A snapshot in progress must
 return the counters after the reset, one that had completed must return
 those before it, and when no read shows the state, either is accepted. An
-apply in progress must keep apply busy set until its reload completes. The
-main domain's release is placed two ``clk`` edges after ``rst_n`` rises.
-The segment readies, and the reload's apply busy where nothing was in
-progress, must not show before the third ``ring_clk`` edge after it.
+apply in progress must keep apply busy set until its reload completes, so a
+``CONTROL`` read that shows it clear before both segment readies have risen
+fails the run, as does a gap in apply busy after the release. The main
+domain's release is placed two ``clk`` edges after ``rst_n`` rises, or at the
+rise itself with ``test_mode`` high. The segment readies, and the reload's
+apply busy where nothing was in progress, must not show before the third
+``ring_clk`` edge after it. With ``test_mode`` high the readies are held to
+this only where no apply was in progress at the reset or commanded since,
+because an apply in progress restarts its request at the first edge.
 
 Copy at the start of a window. ``copy_at_start`` plays the rounds of
 ``apply`` with a window two of 8 upstream and 100 downstream segments, and
@@ -236,9 +261,44 @@ and the resets are released without waiting
 (``tests/cases/test_mode_released.patch``, ``make test-mode-bad``) fails on
 both.
 
+Main reset under test mode. ``test_mode_main`` raises ``test_mode`` under
+both resets and then resets the main domain alone while the ring runs. Each
+of these resets holds ``rst_n`` low until two rising edges of ``ring_clk``
+have passed and releases it two to five ``clk`` cycles later, before a third
+edge, which is the shortest that the specification allows. The bench fails a
+run in which a main reset alone under ``test_mode`` spans fewer edges. The
+checks of the main reset against the handshakes apply throughout. Over the
+48 points of the sweep an apply was in progress at 24 resets and a snapshot
+at 24 or 25, of 32 of each commanded, in each of the seeds tried. A copy of
+the bench that released ``rst_n`` two to five ``clk`` cycles after it fell,
+made outside the repository, failed from one of four seeds. There the
+acknowledge of the apply had reached the first stage of its synchronizer
+before the reset, ended the restarted apply, and apply busy was set again
+for a second reload, as the specification describes for a shorter reset.
+
+Registers of release 1.2. The bench keeps its own register values after a
+ring reset (``ID``, ``REVISION`` and the defaults of the editable set) and
+does not take them from the RTL's package, so that a wrong default in the RTL
+shows. ``revision`` checks done and data of every word to ``REVISION`` at
+``ring_out_*``. ``defaults`` builds nine pairs on one upstream segment whose
+Cc² lies between 400·S and 900·S, among them the shortest distance that fails
+at 400 and the longest that passes at 900, with the other cuts of the
+defaults passing. It counts the primitives of that window, which must be all
+nine after both resets and after a main reset with no apply since the last
+ring reset, and none after an apply of ``DCA2`` = 400 or after a ring reset
+that returns the ring's sets to 900 while the active bank keeps 400.
+
+Counters past 0xFFFF. ``counters`` clears the counters with a main reset and
+sends windows of one beat a side, each a pair that passes the defaults, so
+that ``WINDOWS_PAIRED`` and ``PRIMITIVES_SENT`` count together. The
+kinematics take one candidate every 10 cycles, which sets the pace at about
+655,000 cycles (4.8 ms simulated) for the 65,539 windows. The snapshots must
+read 0xFFFE after 65,534 windows and 0xFFFF after 65,535, 65,536 and 65,539.
+
 Each of these checks was seen to fail on a copy of the RTL with one fault,
-made outside the repository for the purpose except the last, whose patch
-is kept in ``tests/cases``:
+made outside the repository for the purpose except the last six, whose
+patches are kept in ``tests/cases`` (``make stage-abort-bad`` and ``make
+fix-mutants``):
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +353,21 @@ is kept in ``tests/cases``:
      - ``copy_at_start``
      - set D still applying 24 ``ring_clk`` cycles after its command, with
        window one sent and its bank idle
+   * - ``REVISION`` left unmapped (``revision_unmapped.patch``)
+     - ``revision``
+     - the first read of ``REVISION`` forwarded with done clear
+   * - ``REVISION`` at 0x03 (``revision_at_03.patch``)
+     - ``revision``
+     - a read of 0x03 forwarded with done set and data 1
+   * - the holding set's ``DCA2`` reset to 400 (``dca2_holding_400.patch``)
+     - ``defaults``
+     - none of the 9 pairs between the two cuts passing after both resets
+   * - ``WINDOWS_PAIRED`` wrapping (``paired_wraps.patch``)
+     - ``counters``
+     - ``WINDOWS_PAIRED`` read 0 after 65,536 windows
+   * - ``PRIMITIVES_SENT`` wrapping (``sent_wraps.patch``)
+     - ``counters``
+     - ``PRIMITIVES_SENT`` read 0 after 65,536 primitives
 
 Results
 -------
@@ -313,7 +388,7 @@ Results
    * - throughput on the workload
      - 137.3 million pairs per second
    * - time of the twelve runs
-     - 9.6 s
+     - 7.3 s
    * - candidates queued where the inputs stall (``allpass``)
      - 255 of 256
    * - applies completed across a ring reset (``ring_reset``)
@@ -326,13 +401,17 @@ Results
    * - latest clear of set D (``copy_at_start``)
      - 8 of 24 ``ring_clk`` cycles
 
-These figures are from the sign-off's lock, design, bench, coverage and
-mutant checks at one lane, run after ``copy_at_start`` and ``test_mode``
-were added (run R41, 810 lines and 363 branches). The time is the sum of the twelve
-runs' wall times in that bench check, which runs three at a time on a
-shared machine. The gate-level runs and every later check were not part of
-that run. The ``test_mode`` arm of the reset synchronizer, the one branch
-that earlier runs left out, is reached by ``test_mode``.
+These figures are from the sign-off's design, bench, coverage and mutant
+checks at one lane on the RTL of release 1.2, with the twelve entries above
+(``signoff run signoff/kdf.toml --only design,bench,coverage,mutants -j 4``,
+811 lines and 364 branches). The time is the sum of the twelve runs' wall
+times in that bench check (``rtl_simulation_s``), which runs three at a time
+on a shared machine. Of it ``counters`` takes 3.6 s, most of it the windows
+of one pair, and the entry of ``main_reset``, ``test_mode`` and
+``test_mode_main`` 1.0 s. The lock check, the gate-level runs and every later
+check were not part of that run. The ``test_mode`` arm of the reset
+synchronizer, the one branch that earlier runs left out, is reached by
+``test_mode``.
 
 Known misses
 ------------
@@ -364,9 +443,10 @@ start in the abort of a staged copy passed every run until
 A change of timing that moved every round off that cycle would let the copy
 without the window-start term pass again, and the run's own check that
 window two takes both sets catches only a sweep that leaves the start of the
-window altogether. A main reset alone with ``test_mode`` high, which could
-let a late acknowledge end an apply in progress, is neither specified nor
-run.
+window altogether. A main reset alone with ``test_mode`` high is run only
+at lengths that the specification allows. The shorter reset, in which an
+acknowledge from before the reset ends the restarted apply, was seen only in
+the copy of the bench described under Main reset under test mode.
 
 From some random starts the kinematics' assertion ``a_cand_taken`` failed
 at the first ``clk`` edge, before the reset had acted (5 of 40 seeds
@@ -376,9 +456,8 @@ candidate FIFO before that edge. The assertion now holds only outside the
 main reset. This changed no logic.
 
 The bench never changes ``scan_en``, changes ``test_mode`` only in
-``test_mode`` and only under both resets, does not check
-``ring_out_data`` while ``ring_out_valid`` is low, and does not reach the
-16-bit wrap of ``WINDOWS_PAIRED`` and ``PRIMITIVES_SENT``. Saturation of
+``test_mode`` and ``test_mode_main`` and only under both resets, and does
+not check ``ring_out_data`` while ``ring_out_valid`` is low. Saturation of
 the vertex field is outside every vertex cut and is covered by the
 kinematics' unit testbench (``tb/unit/kdf_kin_tb.sv``), as are zero
 momenta, which the ports cannot carry. The lane's unit testbench

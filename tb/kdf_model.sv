@@ -5,6 +5,21 @@ package kdf_model_pkg;
   localparam int UPSTREAM = 0;
   localparam int DOWNSTREAM = 1;
   localparam int WINDOW_SEGMENTS = 256;
+  localparam int COUNTER_MAX = 16'hFFFF;
+
+  // register values of release 1.2 after a ring reset
+  localparam logic [15:0] ID_VALUE = 16'h4B44;
+  localparam logic [15:0] REVISION_VALUE = 16'h0001;
+  localparam cfg_t DEFAULT_CONSTANTS = '{
+    dca2: 16'd900,
+    zmin: -16'sd4096,
+    zmax: 16'sd4096,
+    th2min: 28'd10000,
+    th2max: 28'd4000000,
+    mk2: 16'd22698,
+    mpi2: 16'd1814,
+    mmu2: 16'd1040
+  };
 
   typedef struct {
     logic [7:0] tag;
@@ -191,7 +206,7 @@ package kdf_model_pkg;
           else
             down_segments.push_back(segment);
           open_window[side].count++;
-        end else if (segments_dropped[side] < 16'hFFFF) begin
+        end else if (segments_dropped[side] < COUNTER_MAX) begin
           segments_dropped[side]++;
         end
       end
@@ -222,15 +237,16 @@ package kdf_model_pkg;
           entry.down_count = down.count;
           entry.stamp = (up.stamp > down.stamp) ? up.stamp : down.stamp;
           paired.push_back(entry);
-          windows_paired = (windows_paired + 1) & 32'hFFFF;
+          if (windows_paired < COUNTER_MAX)
+            windows_paired++;
           void'(complete[UPSTREAM].pop_front());
           void'(complete[DOWNSTREAM].pop_front());
         end else if (difference < 0) begin
-          if (windows_discarded[UPSTREAM] < 16'hFFFF)
+          if (windows_discarded[UPSTREAM] < COUNTER_MAX)
             windows_discarded[UPSTREAM]++;
           void'(complete[UPSTREAM].pop_front());
         end else begin
-          if (windows_discarded[DOWNSTREAM] < 16'hFFFF)
+          if (windows_discarded[DOWNSTREAM] < COUNTER_MAX)
             windows_discarded[DOWNSTREAM]++;
           void'(complete[DOWNSTREAM].pop_front());
         end
@@ -271,7 +287,7 @@ package kdf_model_pkg;
       value.bt_segments_dropped = 16'(segments_dropped[UPSTREAM]);
       value.sp_segments_dropped = 16'(segments_dropped[DOWNSTREAM]);
       value.windows_paired = 16'(windows_paired);
-      value.primitives_sent = 16'(primitives_sent);
+      value.primitives_sent = (primitives_sent > COUNTER_MAX) ? 16'(COUNTER_MAX) : 16'(primitives_sent);
       return value;
     endfunction
 

@@ -309,6 +309,47 @@ package kdf_stimulus_pkg;
       end
     endfunction
 
+    // a segment whose pair with u passes the distance cut at DCA2 = high and fails it at DCA2 = low,
+    // passing the other cuts of cfg, at a random distance between (place 0), the shortest that fails
+    // at low (1) or the longest that passes at high (2)
+    function bit distance_between(cfg_t cfg, seg_t u, int low, int high, int place, output seg_t s);
+      cfg_t low_set;
+      cfg_t high_set;
+      longint a;
+      longint b;
+      longint square;
+      longint first;
+      longint last;
+      longint distance;
+      longint dx;
+      longint dy;
+      longint c;
+      longint sum;
+      longint n;
+      low_set = cfg;
+      low_set.dca2 = 16'(low);
+      high_set = cfg;
+      high_set.dca2 = 16'(high);
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        a = random_range(110, 1900);
+        b = random_range(1, 40);
+        square = a * a + b * b;
+        first = kdf_model::isqrt(longint'(low) * square - 1) + 1;
+        last = kdf_model::isqrt(longint'(high) * square - 1);
+        if (last < first)
+          continue;
+        case (place)
+          1: distance = first;
+          2: distance = last;
+          default: distance = random_range(int'(first), int'(last));
+        endcase
+        if (solve_distance(a, b, distance, dx, dy) && offset_segment(u, dx, dy, a, b, s) &&
+            kdf_model::cut_flags(u, s, high_set, c, sum, n) == 3'b111 && kdf_model::cut_flags(u, s, low_set, c, sum, n) == 3'b011)
+          return 1;
+      end
+      return 0;
+    endfunction
+
     // two equal upstream segments, so both lanes see every bound
     function void boundary_segments(cfg_t cfg, ref seg_t ups[$], ref seg_t downs[$]);
       seg_t u;

@@ -35,6 +35,13 @@ module kdf_tb;
   // test_mode changes only with both reset pins low, this many cycles of each clock before either rises
   localparam int TEST_MODE_SETTLE = 2;
 
+  // under test_mode a main reset alone holds rst_n low across this many rising edges of ring_clk
+  localparam int TEST_MODE_MAIN_EDGES = 2;
+  localparam int TEST_MODE_MAIN_POINTS = 48;
+
+  // windows of one pair driven past the 16-bit range of WINDOWS_PAIRED and PRIMITIVES_SENT
+  localparam int SATURATION_PAIRS = 8;
+
   // copies of set C swept across the start of a long window two, three times over
   localparam int START_COPY_EDGE = 56;
   localparam int START_COPY_ROUNDS = 24;
@@ -51,6 +58,8 @@ module kdf_tb;
   // register map
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_REVISION = 8'h02;
+  localparam logic [7:0] ADDR_DCA2 = 8'h04;
   localparam logic [7:0] ADDR_FIRST_CONSTANT = 8'h04;
   localparam logic [7:0] ADDR_LAST_CONSTANT = 8'h0D;
   localparam logic [7:0] ADDR_FIRST_STATUS = 8'h10;
@@ -438,7 +447,8 @@ module kdf_tb;
   endfunction
 
   function automatic bit in_map(logic [7:0] address);
-    return address == ADDR_ID || address == ADDR_CONTROL || is_constant(address) || is_status(address);
+    return address == ADDR_ID || address == ADDR_CONTROL || address == ADDR_REVISION || is_constant(address) ||
+      is_status(address);
   endfunction
 
   function automatic logic [15:0] register_mask(logic [7:0] address);
@@ -446,21 +456,21 @@ module kdf_tb;
   endfunction
 
   function automatic void default_registers();
-    register_value[4] = CFG_DEFAULT.dca2;
-    register_value[5] = CFG_DEFAULT.zmin;
-    register_value[6] = CFG_DEFAULT.zmax;
-    register_value[7] = CFG_DEFAULT.th2min[15:0];
-    register_value[8] = 16'(CFG_DEFAULT.th2min[27:16]);
-    register_value[9] = CFG_DEFAULT.th2max[15:0];
-    register_value[10] = 16'(CFG_DEFAULT.th2max[27:16]);
-    register_value[11] = CFG_DEFAULT.mk2;
-    register_value[12] = CFG_DEFAULT.mpi2;
-    register_value[13] = CFG_DEFAULT.mmu2;
+    register_value[4] = DEFAULT_CONSTANTS.dca2;
+    register_value[5] = DEFAULT_CONSTANTS.zmin;
+    register_value[6] = DEFAULT_CONSTANTS.zmax;
+    register_value[7] = DEFAULT_CONSTANTS.th2min[15:0];
+    register_value[8] = 16'(DEFAULT_CONSTANTS.th2min[27:16]);
+    register_value[9] = DEFAULT_CONSTANTS.th2max[15:0];
+    register_value[10] = 16'(DEFAULT_CONSTANTS.th2max[27:16]);
+    register_value[11] = DEFAULT_CONSTANTS.mk2;
+    register_value[12] = DEFAULT_CONSTANTS.mpi2;
+    register_value[13] = DEFAULT_CONSTANTS.mmu2;
     for (int a = 4; a <= 13; a++) begin
       register_alternatives[a] = 0;
       register_writes[a]++;
     end
-    holding = CFG_DEFAULT;
+    holding = DEFAULT_CONSTANTS;
     for (int i = 0; i < 6; i++) begin
       snapshot_value[i] = 16'd0;
       snapshot_known[i] = 1;
@@ -573,6 +583,24 @@ module kdf_tb;
         clk_posedges - test_mode_clk_mark, ring_posedges - test_mode_ring_mark, TEST_MODE_SETTLE));
   end
 
+  // length of a main reset alone under test_mode
+  longint main_fall_ring_edge = 0;
+  bit ring_reset_in_main = 0;
+
+  always @(negedge rst_n) begin
+    main_fall_ring_edge = ring_posedges;
+    ring_reset_in_main = ring_rst_n !== 1'b1;
+  end
+
+  always @(negedge ring_rst_n)
+    ring_reset_in_main = 1;
+
+  always @(posedge rst_n) begin
+    if (test_mode === 1'b1 && !ring_reset_in_main && ring_posedges - main_fall_ring_edge < TEST_MODE_MAIN_EDGES)
+      fail($sformatf("a main reset alone under test_mode held rst_n low across %0d rising edges of ring_clk, %0d needed",
+        ring_posedges - main_fall_ring_edge, TEST_MODE_MAIN_EDGES));
+  end
+
   // A reset requested in this edge has not lowered rst_n yet, so the readies of
   // the traffic before it are not taken for those of the reload.
   always @(negedge clk) begin
@@ -679,8 +707,10 @@ module kdf_tb;
     end
 
     if (reload_pending && !in_reset_seen) begin
-      // the ring side of the handshake leaves the reset two ring_clk cycles after the main side
-      if (!release_test_mode && (bt_ready === 1'b1 || sp_ready === 1'b1) &&
+      // The ring side of the handshake leaves the reset two ring_clk cycles after the main side.
+      // Under test_mode it leaves with the pin, so an apply in progress may answer sooner.
+      if ((!release_test_mode || (reload_clean && apply_at_reset == AT_RESET_CLEAR && reset_apply_sequence == release_apply_sequence &&
+        apply_sequence == release_apply_sequence)) && (bt_ready === 1'b1 || sp_ready === 1'b1) &&
         (release_posedges_left > 0 || ring_posedges - domain_release_edge < 3))
         fail($sformatf("a segment ready rose %0d ring_clk edges after the main domain's release, before the ring could answer the reload",
           ring_posedges - domain_release_edge));
@@ -788,6 +818,8 @@ module kdf_tb;
     bit snapshot_fresh;
     bit reload_open;
     bit reload_closing;
+    bit reload_incomplete;
+    int epoch_seen;
     int release_seen;
     longint sample_edge;
   } ring_entry_t;
@@ -805,6 +837,7 @@ module kdf_tb;
 
   function automatic void ring_reset_model();
     reload_busy = RELOAD_BUSY_OFF;
+    apply_at_reset = AT_RESET_UNKNOWN;
     if (apply_pending && apply_epoch[apply_sequence] == epoch) begin
       set_required[apply_set_index[apply_sequence]] = 0;
       if (apply_cancel_certain)
@@ -833,7 +866,7 @@ module kdf_tb;
     reload_ring_release = -1;
     if (reload_pending && !reload_interrupted) begin
       reload_interrupted = 1;
-      reload_default_set = add_set(CFG_DEFAULT, $realtime);
+      reload_default_set = add_set(DEFAULT_CONSTANTS, $realtime);
       set_required[reload_default_set] = 0;
       if (trace)
         $display("%0.1f ns ring reset during the reload", $realtime);
@@ -929,13 +962,17 @@ module kdf_tb;
     end
 
     if (address == ADDR_ID) begin
-      entry.expected[15:0] = ID_WORD;
+      entry.expected[15:0] = ID_VALUE;
+    end else if (address == ADDR_REVISION) begin
+      entry.expected[15:0] = REVISION_VALUE;
     end else if (address == ADDR_CONTROL) begin
       entry.check = CHECK_CONTROL;
       entry.expected[15:0] = 16'd0;
       entry.apply_was_pending = apply_pending;
       entry.reload_open = reload_window;
       entry.reload_closing = reload_window && reload_ready_seen;
+      entry.reload_incomplete = rst_n !== 1'b1 || reload_pending;
+      entry.epoch_seen = epoch;
       entry.release_seen = release_count;
       entry.sample_edge = ring_posedges + 1;
       entry.apply_seen_sequence = apply_sequence;
@@ -969,9 +1006,9 @@ module kdf_tb;
 
     // an apply in progress at a main reset completes as the reload, without a gap in apply busy
     if (reload_busy != RELOAD_BUSY_OFF && entry.release_seen == release_count && entry.apply_seen_sequence == release_apply_sequence) begin
-      if (data[0] && !release_test_mode && reload_busy == RELOAD_BUSY_NONE && reload_clean && apply_at_reset == AT_RESET_CLEAR &&
+      if (data[0] && reload_busy == RELOAD_BUSY_NONE && reload_clean && apply_at_reset == AT_RESET_CLEAR &&
           reset_apply_sequence == release_apply_sequence && entry.sample_edge - domain_release_edge < 3)
-        fail($sformatf("apply busy set for the reload %0d ring_clk edges after the main domain's release, before the ring side left its reset",
+        fail($sformatf("apply busy set for the reload %0d ring_clk edges after the main domain's release, before its request could leave the ring side",
           entry.sample_edge - domain_release_edge));
       if (data[0] && reload_busy == RELOAD_BUSY_CLEAR)
         fail("apply busy set again after the main reset's reload had cleared it");
@@ -980,6 +1017,11 @@ module kdf_tb;
       else if (reload_busy == RELOAD_BUSY_SET)
         reload_busy = RELOAD_BUSY_CLEAR;
     end
+
+    // an apply in progress at a main reset keeps apply busy until its reload completes
+    if (!data[0] && apply_at_reset == AT_RESET_BUSY && entry.epoch_seen == epoch && entry.sample_edge > main_reset_edge &&
+        entry.reload_incomplete)
+      fail("apply busy cleared before the reload of the apply in progress at the main reset had completed");
 
     if (!entry.apply_was_pending) begin
       if (data[0] && !entry.reload_open)
@@ -1513,7 +1555,7 @@ module kdf_tb;
     if (hand.windows_discarded[0] != 1 || hand.windows_discarded[1] != 1 || hand.windows_paired != 2 ||
         hand.segments_dropped[1] != 2 || hand.paired.size() != 2 || hand.paired[1].down_count != 256)
       fail("model self-test: pairing counts differ from the hand-worked sequence");
-    hand.window_primitives(0, CFG_DEFAULT, words);
+    hand.window_primitives(0, DEFAULT_CONSTANTS, words);
     order = '{0, 0, 1, 0, 0, 1, 1, 1, 2, 0, 2, 1};
     if (words.size() != 6) begin
       fail($sformatf("model self-test: window of 3 x 2 gave %0d primitives, 6 expected", words.size()));
@@ -1523,12 +1565,12 @@ module kdf_tb;
         d = cases[0][159:80];
         u.p = 16'(1000 * (order[2 * k] + 1));
         d.p = 16'(500 * (order[2 * k + 1] + 1));
-        if (words[k] != kdf_model::make_primitive(u, d, CFG_DEFAULT, 8'd3))
+        if (words[k] != kdf_model::make_primitive(u, d, DEFAULT_CONSTANTS, 8'd3))
           fail($sformatf("model self-test: primitive %0d of the 3 x 2 window out of order", k));
       end
     end
     words.delete();
-    hand.window_primitives(1, CFG_DEFAULT, words);
+    hand.window_primitives(1, DEFAULT_CONSTANTS, words);
     if (words.size() != 0)
       fail("model self-test: a window with an empty side gave primitives");
   endtask
@@ -1538,7 +1580,7 @@ module kdf_tb;
   // the default cuts with other masses, so that a window's primitives show its set
   function automatic cfg_t masses_set();
     cfg_t cfg;
-    cfg = CFG_DEFAULT;
+    cfg = DEFAULT_CONSTANTS;
     cfg.mk2 = 16'(stimulus.random_range(1000, 40000));
     cfg.mpi2 = 16'(stimulus.random_range(100, 4000));
     cfg.mmu2 = 16'(stimulus.random_range(100, 4000));
@@ -1710,7 +1752,7 @@ module kdf_tb;
 
     // small windows, tags across the wrap from 255 to 0
     tag = 8'd248;
-    push_boundary(tag, CFG_DEFAULT);
+    push_boundary(tag, DEFAULT_CONSTANTS);
     sizes = '{1, 1, 2, 2, 3, 3, 5, 1, 4, 2, 7, 3, 1, 5, 40, 1, 41, 2, 39, 3, 2, 1};
     for (int k = 0; k < sizes.size(); k += 2) begin
       tag = tag + 8'd1;
@@ -2216,7 +2258,7 @@ module kdf_tb;
       after_ns = real'(step) * RELOAD_RESET_STEP_NS;
       ring_reset_after(ring_negedges + 1, after_ns, 2 + step % 3);
       tag = tag + 8'd1;
-      push_boundary(tag, CFG_DEFAULT);
+      push_boundary(tag, DEFAULT_CONSTANTS);
       masses_window(tag);
     end
     $display("ring_reset: %0d reloads sent again with the defaults after a ring reset, the last %0d ring_clk edges after it ended, %0d completed during it",
@@ -2234,7 +2276,7 @@ module kdf_tb;
 
     for (int k = 0; k < 4; k++)
       sets[k] = stimulus.wide_set();
-    sets[0].mk2 = CFG_DEFAULT.mk2;
+    sets[0].mk2 = DEFAULT_CONSTANTS.mk2;
 
     // ring reset alone in mid-traffic, words in its first cycles
     tag = 8'(stimulus.random_word());
@@ -2309,7 +2351,7 @@ module kdf_tb;
     // a main reset now reloads the defaults
     main_reset(30);
     tag = 8'(stimulus.random_word());
-    push_boundary(tag, CFG_DEFAULT);
+    push_boundary(tag, DEFAULT_CONSTANTS);
     for (int w = 0; w < 6; w++) begin
       tag = tag + 8'd1;
       push_pair(tag, STYLE_CLUSTER, stimulus.random_range(2, 12), stimulus.random_range(2, 12), 5);
@@ -2347,13 +2389,14 @@ module kdf_tb;
 
     // read-only registers take no write
     ring_write(ADDR_ID, 16'(stimulus.random_word()));
+    ring_write(ADDR_REVISION, 16'(stimulus.random_word()));
     for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
       ring_write(8'(a), 16'(stimulus.random_word()));
     for (int a = 0; a < 22; a++)
       ring_read(8'(a), data);
 
     // unknown addresses, other nodes and words already done pass unchanged
-    unused = '{8'h02, 8'h03, 8'h0E, 8'h0F, 8'h16, 8'h17, 8'h1F, 8'h20, 8'h24, 8'h40, 8'h81, 8'hC4, 8'hFF};
+    unused = '{8'h03, 8'h0E, 8'h0F, 8'h16, 8'h17, 8'h1F, 8'h20, 8'h24, 8'h40, 8'h81, 8'hC4, 8'hFF};
     foreach (unused[i]) begin
       void'(ring_send(ring_word(1'b1, NODE_ID, unused[i], 16'(stimulus.random_word()))));
       void'(ring_send(ring_word(1'b0, NODE_ID, unused[i], 16'(stimulus.random_word()))));
@@ -2785,7 +2828,7 @@ module kdf_tb;
     for (int a = 0; a < 22; a++)
       ring_read(8'(a), data);
     tag = tag + 8'd1;
-    push_boundary(tag, CFG_DEFAULT);
+    push_boundary(tag, DEFAULT_CONSTANTS);
     for (int w = 0; w < 4; w++) begin
       tag = tag + 8'd1;
       push_pair(tag, STYLE_DENSE, stimulus.random_range(4, 16), stimulus.random_range(4, 16), 5);
@@ -2851,7 +2894,7 @@ module kdf_tb;
       both_resets_release(ring_words, main_words);
       ring_read(ADDR_CONTROL, data);
       tag = tag + 8'd1;
-      push_boundary(tag, CFG_DEFAULT);
+      push_boundary(tag, DEFAULT_CONSTANTS);
       drain(300);
     end
     check_counters();
@@ -2863,7 +2906,7 @@ module kdf_tb;
     for (int a = 0; a < 22; a++)
       ring_read(8'(a), data);
     tag = tag + 8'd1;
-    push_boundary(tag, CFG_DEFAULT);
+    push_boundary(tag, DEFAULT_CONSTANTS);
     drain(300);
     both_resets_low(0);
     flip_test_mode(1'b0, 2);
@@ -2936,13 +2979,13 @@ module kdf_tb;
     check_counters();
   endtask
 
-  // the four discard and drop counters stop at 0xFFFF
+  // all six counters stop at 0xFFFF
   task automatic run_counters();
     logic [7:0] tag;
     seg_t ups[$];
     seg_t downs[$];
     tag = 8'(stimulus.random_word());
-    push_boundary(tag, CFG_DEFAULT);
+    push_boundary(tag, DEFAULT_CONSTANTS);
 
     // two long windows without partner, so nothing is tested
     for (int i = 0; i < 65800; i++) begin
@@ -2964,6 +3007,345 @@ module kdf_tb;
     tag = tag + 8'd3;
     push_pair(tag, STYLE_CLUSTER, 4, 4);
     drain();
+    check_counters();
+
+    saturate_paired_sent(tag);
+  endtask
+
+  // REVISION reads 1 and a write to it only sets done
+  task automatic run_revision();
+    int ids[$];
+    logic [31:0] expected[$];
+    logic [31:0] word;
+    logic [32:0] result;
+    logic [31:0] words[$];
+
+    // words that must pass unchanged, then reads and writes back to back
+    ring_sync();
+    word = ring_word(1'b0, NODE_ID, ADDR_REVISION, 16'(stimulus.random_word()));
+    word[30] = 1'b1;
+    ids.push_back(ring_send(word));
+    expected.push_back(word);
+    word = ring_word(1'b0, NODE_ID ^ 6'h10, ADDR_REVISION, 16'(stimulus.random_word()));
+    ids.push_back(ring_send(word));
+    expected.push_back(word);
+    word = ring_word(1'b0, NODE_ID, 8'h03, 16'(stimulus.random_word()));
+    ids.push_back(ring_send(word));
+    expected.push_back(word);
+    for (int k = 0; k < 12; k++) begin
+      word = ring_word(k % 3 == 1, NODE_ID, ADDR_REVISION, 16'(stimulus.random_word()));
+      ids.push_back(ring_send(word));
+      word[30] = 1'b1;
+      if (!word[31])
+        word[15:0] = REVISION_VALUE;
+      expected.push_back(word);
+    end
+    foreach (ids[k]) begin
+      ring_wait(ids[k], result);
+      if (result !== {1'b1, expected[k]})
+        fail($sformatf("REVISION word %0d came out as %08h (valid %b), expected %08h", k, result[31:0], result[32], expected[k]));
+    end
+
+    // the first strict word after a ring reset, and reads across a main reset
+    words = '{ring_word(1'b0, NODE_ID, ADDR_REVISION, 16'h0), ring_word(1'b1, NODE_ID, ADDR_REVISION, 16'h0),
+              ring_word(1'b0, NODE_ID, ADDR_REVISION, 16'h0)};
+    ring_reset(2, words);
+    check_revision_read("after a ring reset");
+    main_reset(30);
+    check_revision_read("during a main reset");
+    main_release(words);
+    check_revision_read("after a main reset");
+    ring_sync();
+  endtask
+
+  task automatic check_revision_read(string when);
+    logic [32:0] result;
+    logic [31:0] word;
+    word = ring_word(1'b0, NODE_ID, ADDR_REVISION, 16'(stimulus.random_word()));
+    ring_wait(ring_send(word), result);
+    word[30] = 1'b1;
+    word[15:0] = REVISION_VALUE;
+    if (result !== {1'b1, word})
+      fail($sformatf("REVISION read %s came out as %08h (valid %b), expected %08h", when, result[31:0], result[32], word));
+  endtask
+
+  task automatic check_dca2_default(string when);
+    logic [15:0] data;
+    ring_read(ADDR_DCA2, data);
+    if (data !== DEFAULT_CONSTANTS.dca2)
+      fail($sformatf("DCA2 read %0d %s, default %0d expected", data, when, DEFAULT_CONSTANTS.dca2));
+  endtask
+
+  // one upstream segment against pairs whose distance term lies between DCA2 = 400 and 900 units,
+  // the closest to either bound among them, which pass only where the window is cut with 900
+  task automatic distance_window(ref logic [7:0] tag, input int dca2, input string when);
+    seg_t ups[$];
+    seg_t downs[$];
+    seg_t segment;
+    cfg_t cfg;
+    longint base;
+    longint c;
+    longint s;
+    longint n;
+    int expected;
+    ups.push_back(stimulus.random_segment(8000, 2000, 3000, 9000));
+    for (int j = 0; j < 9; j++)
+      if (stimulus.distance_between(DEFAULT_CONSTANTS, ups[0], 400, 900, j % 3, segment))
+        downs.push_back(segment);
+    if (downs.size() < 6)
+      fail($sformatf("testbench: %0d pairs found between DCA2 = 400 and 900", downs.size()));
+    cfg = DEFAULT_CONSTANTS;
+    cfg.dca2 = 16'(dca2);
+    expected = 0;
+    foreach (downs[j])
+      if (kdf_model::pair_passes(ups[0], downs[j], cfg, c, s, n))
+        expected++;
+    base = primitives_total;
+    tag = tag + 8'd1;
+    push_window(0, tag, ups, 0);
+    push_window(1, tag, downs, 0);
+    drain(300);
+    $display("defaults: %0d of %0d pairs between DCA2 = 400 and 900 passed %s", primitives_total - base, downs.size(), when);
+    if (primitives_total - base != expected)
+      fail($sformatf("%0d of %0d pairs between DCA2 = 400 and 900 passed %s, %0d expected with DCA2 = %0d", primitives_total - base,
+        downs.size(), when, expected, dca2));
+  endtask
+
+  // DCA2 resets to 900 in the ring and in the set that a reload sends
+  task automatic run_defaults();
+    logic [7:0] tag;
+    logic [31:0] words[$];
+    cfg_t former;
+    tag = 8'(stimulus.random_word());
+
+    // after both resets at start-up
+    check_dca2_default("after both resets");
+    distance_window(tag, 900, "after both resets");
+    push_boundary(tag, DEFAULT_CONSTANTS);
+    drain(300);
+
+    // an apply of the former default
+    former = DEFAULT_CONSTANTS;
+    former.dca2 = 16'd400;
+    apply_set(former);
+    distance_window(tag, 400, "after an apply of DCA2 = 400");
+
+    // a ring reset alone returns the ring's sets to 900, the active bank keeps 400
+    words = '{ring_word(1'b0, NODE_ID, ADDR_DCA2, 16'h0), ring_word(1'b0, NODE_ID, ADDR_DCA2, 16'h0),
+              ring_word(1'b0, NODE_ID, ADDR_ID, 16'h0)};
+    ring_reset(3, words);
+    check_dca2_default("after a ring reset");
+    distance_window(tag, 400, "after a ring reset, before any reload");
+
+    // a main reset alone with no apply since reloads the defaults
+    main_reset(30);
+    check_dca2_default("during a main reset");
+    main_release(words);
+    check_dca2_default("after a main reset");
+    distance_window(tag, 900, "after a main reset with no apply since the ring reset");
+    push_boundary(tag, DEFAULT_CONSTANTS);
+    drain(300);
+    check_counters();
+  endtask
+
+  // snapshot, then WINDOWS_PAIRED and PRIMITIVES_SENT against the number of windows of one pair sent
+  task automatic check_paired_sent(int events);
+    logic [15:0] paired;
+    logic [15:0] sent;
+    logic [15:0] data;
+    int expected;
+    expected = (events > COUNTER_MAX) ? COUNTER_MAX : events;
+    ring_sync();
+    ring_write(ADDR_CONTROL, 16'h0002);
+    wait_snapshot_clear();
+    for (int a = ADDR_FIRST_STATUS; a < 8'h14; a++)
+      ring_read(8'(a), data);
+    ring_read(8'h14, paired);
+    ring_read(8'h15, sent);
+    $display("counters: WINDOWS_PAIRED %0d and PRIMITIVES_SENT %0d after %0d windows of one pair", paired, sent, events);
+    if (paired != expected)
+      fail($sformatf("WINDOWS_PAIRED read %0d after %0d windows paired, %0d expected", paired, events, expected));
+    if (sent != expected)
+      fail($sformatf("PRIMITIVES_SENT read %0d after %0d primitives sent, %0d expected", sent, events, expected));
+  endtask
+
+  // WINDOWS_PAIRED and PRIMITIVES_SENT to 0xFFFF and past it
+  // Every window is one beat a side, a passing pair, so that both counters move together at
+  // the kinematics' rate of one candidate every 10 cycles.
+  task automatic saturate_paired_sent(ref logic [7:0] tag);
+    seg_t ups[SATURATION_PAIRS];
+    seg_t downs[SATURATION_PAIRS];
+    logic [31:0] words[$];
+    beat_t beat;
+    longint c;
+    longint s;
+    longint n;
+    int events;
+    int counts[4];
+
+    // passing pairs of the defaults
+    for (int k = 0; k < SATURATION_PAIRS; k++) begin
+      ups[k] = stimulus.random_segment(20000, 3000, 3000, 9000);
+      downs[k] = stimulus.default_related(ups[k]);
+      for (int attempt = 0; attempt < 100 && !kdf_model::pair_passes(ups[k], downs[k], DEFAULT_CONSTANTS, c, s, n); attempt++)
+        downs[k] = stimulus.default_related(ups[k]);
+    end
+
+    // counters from 0 after a main reset
+    words = '{ring_word(1'b0, NODE_ID, ADDR_ID, 16'h0)};
+    main_reset(10);
+    main_release(words);
+    while (bt_ready !== 1'b1)
+      @(negedge clk);
+
+    events = 0;
+    counts = '{COUNTER_MAX - 1, 1, 1, 3};
+    foreach (counts[i]) begin
+      for (int w = 0; w < counts[i]; w++) begin
+        tag = tag + 8'd1;
+        beat.last = 1'b1;
+        beat.data = {tag, ups[w % SATURATION_PAIRS]};
+        beat_queue[0].push_back(beat);
+        beat.data = {tag, downs[w % SATURATION_PAIRS]};
+        beat_queue[1].push_back(beat);
+      end
+      events += counts[i];
+      drain(300, 1000000);
+      check_paired_sent(events);
+    end
+  endtask
+
+  // rst_n low across TEST_MODE_MAIN_EDGES rising edges of ring_clk and some clk cycles more,
+  // while the ring words go on
+  task automatic main_pulse_edges(int extra);
+    longint fall_edge;
+    reload_window = 1;
+    reload_ready_seen = 0;
+    main_release_allowed = 0;
+    main_release_go = 0;
+    main_reset_request = 1;
+    while (rst_n !== 1'b0)
+      @(negedge clk);
+    fall_edge = ring_posedges;
+    while (ring_posedges - fall_edge < TEST_MODE_MAIN_EDGES)
+      @(negedge clk);
+    wait_cycles(extra);
+    main_release_go = 1;
+    main_release_allowed = 1;
+    while (rst_n !== 1'b1)
+      @(negedge clk);
+  endtask
+
+  // main resets alone with test_mode high, which was raised under both resets
+  task automatic run_test_mode_main();
+    logic [7:0] tag;
+    logic [15:0] data;
+    logic [31:0] ring_words[$];
+    logic [31:0] main_words[$];
+    logic [31:0] words[$];
+    cfg_t applied;
+    int applies;
+    int snapshots;
+    ring_words = '{ring_word(1'b0, NODE_ID, ADDR_ID, 16'h0), ring_word(1'b0, NODE_ID, 8'h04, 16'h0),
+                   ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)};
+    main_words = '{ring_word(1'b0, NODE_ID, 8'h0B, 16'h0), ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)};
+    both_resets_low(0);
+    flip_test_mode(1'b1, 2);
+    both_resets_release(ring_words, main_words);
+
+    // in mid-traffic, with an applied set and an edited one that is never applied
+    applied = stimulus.random_set();
+    tag = 8'(stimulus.random_word());
+    apply_and_probe(tag, applied);
+    tp_ready_percent = 60;
+    for (int w = 0; w < 4; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_DENSE, stimulus.random_range(4, 24), stimulus.random_range(4, 24), 5);
+    end
+    drain();
+    check_counters();
+    write_set(stimulus.random_set());
+    for (int w = 0; w < 6; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_CLUSTER, stimulus.random_range(4, 24), stimulus.random_range(4, 24), 5);
+    end
+    wait_primitives(25);
+    main_reset(20);
+    ring_read(8'h14, data);
+    ring_read(ADDR_CONTROL, data);
+    tag = 8'(stimulus.random_word());
+    push_boundary(tag, applied);
+    for (int w = 0; w < 4; w++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_DENSE, stimulus.random_range(4, 24), stimulus.random_range(4, 24), 5);
+    end
+    words = '{ring_word(1'b0, NODE_ID, 8'h04, 16'h0), ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)};
+    main_release(words);
+    drain();
+    check_counters();
+
+    // an apply held by queued candidates of the idle bank and a snapshot, both in progress,
+    // with CONTROL read in every ring_clk cycle across the shortest reset
+    apply_set(stimulus.wide_set());
+    hold_idle_bank(tag, stimulus.wide_set(), stimulus.wide_set());
+    apply_hold_known = 0;
+    ring_write(ADDR_CONTROL, 16'h0002);
+    for (int k = 0; k < 40; k++)
+      void'(ring_send(ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)));
+    wait_ring_cycles(3);
+    main_pulse_edges(0);
+    tp_ready_low = 0;
+    tp_ready_percent = 100;
+    ring_sync();
+    if (apply_at_reset != AT_RESET_BUSY || snapshot_at_reset != AT_RESET_BUSY)
+      fail("testbench: no CONTROL read showed the held apply and the snapshot in progress at the main reset");
+    wait_snapshot_clear();
+    wait_apply_clear();
+    for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
+      ring_read(8'(a), data);
+    tag = tag + 8'd1;
+    push_boundary(tag, holding);
+    drain();
+    check_counters();
+
+    // the shortest reset at every point of an apply, a snapshot or both
+    applies = 0;
+    snapshots = 0;
+    for (int offset = 0; offset < TEST_MODE_MAIN_POINTS; offset++) begin
+      tag = tag + 8'd1;
+      push_pair(tag, STYLE_CLUSTER, 3, 3);
+      drain(300);
+      write_set(stimulus.random_set());
+      ring_sync();
+      ring_write(ADDR_CONTROL, (offset % 3 == 0) ? 16'h0003 : (offset % 3 == 1) ? 16'h0001 : 16'h0002);
+      for (int k = 0; k < 40; k++)
+        void'(ring_send(ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)));
+      wait_cycles(offset);
+      apply_at_reset = AT_RESET_UNKNOWN;
+      snapshot_at_reset = AT_RESET_UNKNOWN;
+      main_pulse_edges(offset % 4);
+      ring_sync();
+      applies += (apply_at_reset == AT_RESET_BUSY);
+      snapshots += (snapshot_at_reset == AT_RESET_BUSY);
+      wait_snapshot_clear();
+      wait_apply_clear();
+      for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
+        ring_read(8'(a), data);
+    end
+    $display("test_mode_main: an apply in progress at %0d and a snapshot at %0d of %0d main resets", applies, snapshots,
+      TEST_MODE_MAIN_POINTS);
+    if (applies == 0 || snapshots == 0 || applies == 2 * TEST_MODE_MAIN_POINTS / 3 || snapshots == 2 * TEST_MODE_MAIN_POINTS / 3)
+      fail("the main resets under test_mode did not cross the apply and snapshot handshakes");
+    tag = tag + 8'd1;
+    push_boundary(tag, holding);
+    drain();
+    check_counters();
+
+    // test_mode low again under both resets
+    both_resets_low(0);
+    flip_test_mode(1'b0, 2);
+    both_resets_release(ring_words, main_words);
+    check_after_both(tag);
     check_counters();
   endtask
 
@@ -2996,7 +3378,7 @@ module kdf_tb;
         end
     end
     foreach (run_names[r])
-      time_limit_ns += (run_names[r] == "counters") ? 8.0e6 : 3.0e6;
+      time_limit_ns += (run_names[r] == "counters") ? 1.6e7 : 3.0e6;
     stimulus = new(seed);
     for (int a = 0; a < 16; a++) begin
       register_value[a] = 16'd0;
@@ -3061,6 +3443,9 @@ module kdf_tb;
         "apply": run_apply();
         "copy_at_start": run_copy_at_start();
         "test_mode": run_test_mode();
+        "test_mode_main": run_test_mode_main();
+        "revision": run_revision();
+        "defaults": run_defaults();
         "random": run_random();
         "resets": run_resets();
         "counters": run_counters();
