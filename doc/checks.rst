@@ -241,6 +241,36 @@ NAND2 of group 1 has its ``A`` input cut from its tie must fail with that
 input open, and a copy without the group that stands alone within reach of
 the most listed registers must fail on those registers.
 
+A metal fix that wires spares into the logic is checked with ``--used`` and
+its edit list (``flow/fix_edits.txt`` for release 1.2, one ``INSTANCE PIN
+NET`` a line), which needs ``--same-as`` the layout that the fix starts
+from. Every spare that the list names counts as used. Each pin that the list
+names must be on the listed net, and each other input of a used spare stays
+on a tie of its own group by the rule above. Every output of a used spare
+must drive a load. Every pin of a spare that the list does not name must
+have the same role as in the start layout, tied to the same tie cell,
+clocked from the same port or open, and the rewired pins of other cells must
+be on their listed nets. The check also fails on an edit list that cannot
+be read, on a line without exactly three words and on a pin named twice.
+
+A group with a used cell no longer counts as complete, so the reach cannot
+hold near the changed logic. With ``--used`` the check prints the complete
+groups, the farthest listed register and the number of registers beyond
+``SPARE_REACH``, says that the reach is not held, and does not fail on it.
+``--list`` then writes every group, with a last column that marks each cell
+``used`` or ``left``.
+
+``fix-spares`` runs it on ``build/kdf_fix`` with ``--same-as`` the base's
+routed layout, and ``north-fix-spares`` on ``build/kdf_north_fix`` with
+``--same-as`` ``build/kdf_north``. Both write ``spares_list.txt`` in the
+fix's build folder. ``fix-spares-bad`` first requires ``fix-spares`` to pass.
+It then requires a copy in which ``tests/cases/spare_unused_moved.sed``
+moves the ``A`` input of ``spare_g26_xnor2_0``, which the change leaves, from
+its tie to ``fix_wp_full`` to fail on that pin, a copy in which
+``tests/cases/spare_used_retied.sed`` puts the ``A`` input of the used
+``spare_g01_nor2_1`` back on its tie to fail against the list, and an edit
+list whose one line lacks its net to fail as unparsed.
+
 Hand-off views
 --------------
 
@@ -256,6 +286,52 @@ procedure, the derate of the output arcs and the results are given in the
 integration notes, section Views. The check does not cover the shift mode
 or ports outside the seven groups, and it times with the router's timer,
 not with sign-off's.
+
+Layers of a metal fix
+---------------------
+
+``scripts/gds_layers.py`` compares the GDS of a metal fix with the GDS of
+record, both with the top cell ``kdf``, and fails when a layer outside the
+allowed list changes. ``fix-layers`` compares ``build/kdf_fix`` with
+``build/kdf`` and ``build/kdf_north_fix`` with ``build/kdf_north``, with the
+layers of ``FIX_LAYERS`` (Metal1, Via1, Metal2, Via2 and Metal3 for release
+1.2). A bare name such as ``Metal2`` allows every datatype of that layer in
+the kit's layer properties (``sg13g2.lyp``, read at run time), its pins and
+texts included, and a full name such as ``Metal2.pin`` allows that datatype
+alone.
+
+Every cell below the top is compared by its own shapes, texts and
+instances, and every instance of the top cell by its cell and
+transformation. The placed cells carry their DEF names as GDS property 1,
+so a moved, added or removed cell is reported by name, and the router's
+vias, which have no name, by cell and position. The top cell's own shapes
+and every instance without an identical twin in the other file are then
+XORed layer by layer. Each difference is XORed once more with the whole
+layout within its bounding box, because metal of a shared cell or via can
+hide it. The result is the exact XOR of the flattened layers, and one
+comparison of the block takes about 35 s. The report (``layers.txt`` in the
+fix's build folder) gives for every layer of either file the XOR area, the
+number of XOR polygons and of unmatched texts, their bounding box and the
+first 20 locations.
+
+The check fails on any of these:
+
+* a layer outside the list that differs,
+* a named instance that is moved, added, removed or given another cell,
+* an unnamed instance or a cell below the top that changes and carries a
+  layer outside the list, or a cell that changes the instances it contains,
+* a file that cannot be read, a missing or second top cell, unequal
+  database units, a layer without a name in the kit, an allowed name that
+  the kit does not have, and a report that cannot be written.
+
+``fix-layers-bad`` first requires the base to pass against itself. It then
+requires a copy in which ``tests/cases/gds_move_cell.py`` moves the logic
+cell whose name sorts first by one site (0.48 µm) to the east to fail with
+that instance named, and a copy with a Metal4 rectangle of 2 µm by 0.2 µm
+from ``tests/cases/gds_add_wire.py`` to fail on ``Metal4.drawing``. Two fill
+cells that swap places leave every layer unchanged and fail on the instance
+comparison alone. Texts are compared by string and position, and instance
+properties other than the name are not compared.
 
 Running
 -------

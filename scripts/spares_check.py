@@ -55,6 +55,64 @@ def read_mix(words):
     return mix
 
 
+def read_edits(path):
+    edits = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        print(f"FAIL cannot read the edit list: {error}")
+        sys.exit(1)
+    for number, line in enumerate(lines, 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 3:
+            print(f"FAIL {path}:{number}: unparsed line: {line.strip()}")
+            sys.exit(1)
+        if (words[0], words[1]) in edits:
+            print(f"FAIL {path}:{number}: {words[0]}/{words[1]} is named twice")
+            sys.exit(1)
+        edits[(words[0], words[1])] = words[2]
+    if not edits:
+        print(f"FAIL {path} names no pin")
+        sys.exit(1)
+    return edits
+
+
+def connect(design, cells):
+    net_of = {}
+    drivers = {}
+    for net, pins in design.nets.items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                net_of[(inst, pin)] = net
+            elif inst in design.components:
+                net_of[(inst, pin)] = net
+                if cells.get(design.components[inst][0], (0, 0, {}))[2].get(pin, ("",))[0] == "OUTPUT":
+                    drivers[net] = (inst, pin)
+    design.net_of = net_of
+    for port in [pin for inst, pin in net_of if inst == "PIN"]:
+        drivers.setdefault(net_of[("PIN", port)], ("PIN", port))
+    return drivers
+
+
+def role(design, cells, plan, drivers, name, pin):
+    net = design.net_of.get((name, pin))
+    members = [(inst, other) for inst, other in design.nets.get(net, [])
+               if (inst in design.components or inst == "PIN") and (inst, other) != (name, pin)]
+    if not members:
+        return "open"
+    if cells[design.components[name][0]][2][pin][0] == "OUTPUT":
+        return f"driving {net}"
+    ties = [inst for inst, other in members
+            if TIE_PINS.get(plan.get(inst, (None, None))[1]) == other]
+    if ties:
+        return f"tied to {ties[0]}"
+    if pin == "CLK":
+        return f"clocked from {clock_port(design, cells, drivers, net)}"
+    return f"on {net}"
+
+
 def clock_port(design, cells, drivers, net):
     for _ in range(100):
         if net is None or net not in drivers:
@@ -85,11 +143,16 @@ def main():
     parser.add_argument("--same-as", action="append", default=[],
                         help="a DEF of an earlier stage or of the base, where every spare stands as here")
     parser.add_argument("--list", help="writes the groups and their cells for the chip team")
+    parser.add_argument("--used", help="an edit list (INSTANCE PIN NET) that wires spares into the logic")
     args = parser.parse_args()
+    if args.used and not args.same_as:
+        parser.error("--used needs --same-as, the layout before the edits")
 
     cells = lef_cells(args.lef)
     plan = read_plan(args.plan)
     mix = read_mix(args.mix)
+    edits = read_edits(args.used) if args.used else {}
+    used = {name for name, _ in edits if SPARE_NAME.match(name)}
     design = Def(args.design)
     failures = []
 
@@ -122,26 +185,28 @@ def main():
                      f"{earlier.components.get(name, (None,))[1:]} in {path}")
 
     # ties, open outputs and the flops' clocks
-    net_of = {}
-    drivers = {}
-    for net, pins in design.nets.items():
-        for inst, pin in pins:
-            if inst == "PIN":
-                net_of[(inst, pin)] = net
-            elif inst in design.components:
-                net_of[(inst, pin)] = net
-                if cells.get(design.components[inst][0], (0, 0, {}))[2].get(pin, ("",))[0] == "OUTPUT":
-                    drivers[net] = (inst, pin)
-    design.net_of = net_of
-    for port in [pin for inst, pin in net_of if inst == "PIN"]:
-        drivers.setdefault(net_of[("PIN", port)], ("PIN", port))
+    drivers = connect(design, cells)
+    net_of = design.net_of
     for name, (group, master) in sorted(plan.items()):
         if name not in design.components or design.components[name][0] != master:
             continue
+        for pin in sorted(set(pin for inst, pin in edits if inst == name) - set(cells[master][2])):
+            fail(f"the edit list names {name}/{pin}, which {master} does not have")
         for pin, (direction, use) in cells[master][2].items():
             net = net_of.get((name, pin))
             members = [(inst, other) for inst, other in design.nets.get(net, [])
                        if inst in design.components or inst == "PIN"]
+            if (name, pin) in edits:
+                if net != edits[(name, pin)]:
+                    fail(f"used {name}/{pin} is {f'on {net}' if net else 'open'}, "
+                         f"not on {edits[(name, pin)]} as the edit list says")
+                elif direction == "OUTPUT" and len(members) < 2:
+                    fail(f"used {name}/{pin} drives nothing on {net}")
+                continue
+            if name in used and direction == "OUTPUT":
+                if len(members) < 2:
+                    fail(f"output {name}/{pin} of a used spare drives nothing")
+                continue
             if master == args.diode:
                 if len(members) > 1:
                     fail(f"diode {name}/{pin} is connected to {net}")
@@ -172,6 +237,33 @@ def main():
             if not ties:
                 fail(f"input {name}/{pin} is on {net}, not on a {wanted} of its group")
 
+    # unused spares as in the start, every other edit as listed
+    if args.used:
+        for name in sorted(set(name for name, _ in edits) - set(plan)):
+            if SPARE_NAME.match(name):
+                fail(f"the edit list uses {name}, which the plan does not hold")
+            elif name not in design.components:
+                fail(f"the edit list names {name}, which is not in the layout")
+        for (name, pin), wanted in sorted(edits.items()):
+            net = net_of.get((name, pin))
+            if name in design.components and name not in plan and net != wanted:
+                fail(f"{name}/{pin} is {f'on {net}' if net else 'open'}, not on {wanted} as the edit list says")
+        for path in args.same_as:
+            earlier = Def(path)
+            earlier_drivers = connect(earlier, cells)
+            # ties are left out, because the edits take some of their loads;
+            # the tie rule above still holds the rest to their own group
+            for name, (group, master) in sorted(plan.items()):
+                if name in used or master in TIE_PINS or design.components.get(name, (None,))[0] != master:
+                    continue
+                if earlier.components.get(name, (None,))[0] != master:
+                    continue
+                for pin in cells[master][2]:
+                    before = role(earlier, cells, plan, earlier_drivers, name, pin)
+                    now = role(design, cells, plan, drivers, name, pin)
+                    if before != now:
+                        fail(f"unused {name}/{pin} was {before} in {path} and is {now} here")
+
     # complete groups, their clocks and their centers
     centers = {}
     clocks = {}
@@ -179,6 +271,8 @@ def main():
     for group, names in sorted(groups.items()):
         found = Counter(design.components[name][0] for name in names if not SPARE_FLOP.match(name))
         flops = [SPARE_FLOP.match(name).group(1) for name in names if SPARE_FLOP.match(name)]
+        if used.intersection(names):
+            continue
         if found != mix or not flops:
             missing = mix - found
             fail(f"group {group} is incomplete: {dict(missing) or dict(found - mix) or 'no flop'}")
@@ -191,7 +285,7 @@ def main():
             points.append((x + width / 2, y + height / 2))
         centers[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
         clocks[group] = set(flops)
-    if not centers:
+    if not centers and not args.used:
         fail("no complete group")
 
     # every listed register within reach of a complete group with a flop of
@@ -223,6 +317,9 @@ def main():
             worst = (distance, name)
         if distance > args.reach:
             far.append((distance, name))
+    if args.used:
+        far_count = len(far)
+        far = []
     for distance, name in sorted(far, reverse=True)[:10]:
         fail(f"register {name} has no complete group of its clock within {args.reach:g} um "
              f"(nearest {distance:.1f} um)")
@@ -234,8 +331,29 @@ def main():
     print(f"spare flops: {sum(len(found) for found in clocks.values())}, "
           f"{sum('ring_clk' in found for found in clocks.values())} of them on ring_clk")
     print(f"listed registers: {len(targets)}, farthest from a group of its clock {worst[0]:.1f} um ({worst[1]})")
+    if args.used:
+        used_groups = sorted(set(plan[name][0] for name in used if name in plan))
+        print(f"used spares: {len(used)} cells in {len(used_groups)} groups "
+              f"({' '.join(str(group) for group in used_groups)}), from {args.used}")
+        print(f"reach of {args.reach:g} um not held with --used: {far_count} listed registers lie farther "
+              f"from a complete group of their clock")
 
-    if args.list:
+    if args.list and args.used:
+        with open(args.list, "w") as listing:
+            listing.write("group center_x_um center_y_um cell master x_um y_um orient state\n")
+            for group, names in sorted(groups.items()):
+                points = []
+                for name in names:
+                    master, x, y, _ = design.components[name]
+                    width, height, _ = cells[master]
+                    points.append((x + width / 2, y + height / 2))
+                cx = sum(x for x, _ in points) / len(points)
+                cy = sum(y for _, y in points) / len(points)
+                for name in sorted(names):
+                    master, x, y, orient = design.components[name]
+                    state = "used" if name in used else "left"
+                    listing.write(f"{group} {cx:.2f} {cy:.2f} {name} {master} {x:.2f} {y:.2f} {orient} {state}\n")
+    elif args.list:
         with open(args.list, "w") as listing:
             listing.write("group center_x_um center_y_um cell master x_um y_um orient\n")
             for group, (cx, cy) in sorted(centers.items()):
