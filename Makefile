@@ -21,7 +21,7 @@ all: placed
 # each stage's settings and the checksums of its inputs, rewritten only
 # when they change, so that make restarts the flow from the stage whose
 # settings or input contents moved, whatever the files' dates
-STAGE_VARS_synth := TOP RTL_FILES DONT_USE LIB_SLOW TECH_LEF SYNTH_PARAMETERS
+STAGE_VARS_synth := TOP LAYOUT_RTL DONT_USE LIB_SLOW TECH_LEF SYNTH_PARAMETERS
 STAGE_VARS_floorplan := RC_SCALE_SLOW RC_SCALE_FAST SITE CORE_WIDTH CORE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y ROUTING_LAYERS \
   SCAN_PAIRS TIE_LOW TIE_HIGH
 STAGE_VARS_macros := MACRO_BACK_GAP MACRO_HALO LANE_BAND CANDIDATE_CHANNEL \
@@ -44,12 +44,25 @@ $(B)/%.vars: FORCE
 
 FORCE:
 
+# The base layers of both revisions are those of release 1.1, so the layout
+# is built from the RTL before the change of release 1.2, which the patch
+# gives back. The changed layouts take the RTL as it stands.
+BASE_RTL_DIR := build/release_1_1
+BASE_RTL := $(addprefix $(BASE_RTL_DIR)/,$(RTL_FILES))
+LAYOUT_RTL ?= $(BASE_RTL)
+
+$(BASE_RTL) &: $(RTL_FILES) rtl/release_1_1.patch
+	rm -rf $(BASE_RTL_DIR)
+	mkdir -p $(BASE_RTL_DIR)
+	cp -r rtl $(BASE_RTL_DIR)/
+	patch -d $(BASE_RTL_DIR) -p1 -s < rtl/release_1_1.patch
+
 # synthesis
 synth: $(B)/synth.v
-$(B)/synth.vars: $(RTL_FILES) $(SDC_FUNC) constraints/kdf_common.sdc constraints/kdf_scan_ports.sdc \
+$(B)/synth.vars: $(LAYOUT_RTL) $(SDC_FUNC) constraints/kdf_common.sdc constraints/kdf_scan_ports.sdc \
   tools/synth.tcl
 $(B)/synth.v: $(B)/synth.vars
-	$(SYNTH_RUN) 2>&1 | tee $(B)/synth.log
+	RTL_FILES='$(LAYOUT_RTL)' $(SYNTH_RUN) 2>&1 | tee $(B)/synth.log
 	@if grep -E '$(SYNTH_NO_MATCH)' $(B)/synth.log; then \
 	  echo "synthesis could not apply a constraint"; rm $@; exit 1; fi
 
@@ -165,11 +178,11 @@ spares-bad: $(B)/placed.def tests/cases/spare_faults.py
 # equivalence of the last netlist of the flow with the rtl, scan outputs
 # taken off both
 equiv: $(B)/equiv.pass
-$(B)/equiv.pass: $(B)/placed.def $(B)/synth.v scripts/strip_ports.py
+$(B)/equiv.pass: $(B)/placed.def $(B)/synth.v $(LAYOUT_RTL) scripts/strip_ports.py
 	rm -rf $(B)/equiv
 	mkdir -p $(B)/equiv/in
 	$(SYNTH_REF) $(foreach lib,$(LIB_SLOW),--lib $(lib)) --remove-port scan_out \
-	  -o $(B)/equiv/in/ref.v $(RTL_FILES)
+	  -o $(B)/equiv/in/ref.v $(LAYOUT_RTL)
 	python3 scripts/strip_ports.py $(B)/placed.v $(B)/equiv/in/net.v scan_out
 	printf '%s\n' "$$EQUIV_JOB" > $(B)/equiv/job.yaml
 	cd "$$(realpath $(B)/equiv)" && $(EQUIV_RUN) 2>&1 | tee equiv.log
@@ -436,30 +449,33 @@ own-checks: check-floorplan check-floorplan-bad flow-check check-layout-bad equi
   scan-shift scan-shift-bad reset-x reset-x-bad clock-tree clock-tree-bad latency latency-bad \
   stage-abort-bad test-mode-bad unit
 
-# Every check and both sign-off runs go on past a failure, so that a miss of
-# the base still leaves the revision built and judged, and make fails at the
-# end if anything failed. The views come last, because their check reads the
-# parasitics of both sign-off runs. The two sign-off runs go one after the other,
-# because each takes about half the machine's memory.
+# Release 1.2 signs off the two changed revisions. The layouts of release
+# 1.1 are built first and must equal its checksums, so levels kdf and
+# kdf_eco, signed off at that release, need not run again. A failure of one
+# step leaves the others built and judged, and make fails at the end if
+# anything failed. The views come last, because their checks read the
+# parasitics of both sign-off runs, which go one after the other because
+# each takes about half the machine's memory.
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+signoff: release-1-1
 	failed=""; \
 	$(MAKE) -k own-checks || failed="$$failed own-checks"; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $(TOP)"; \
-	if $(MAKE) north; then \
-	  $(MAKE) -k north-checks || failed="$$failed north-checks"; \
-	  signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $(TOP)_eco"; \
+	if $(MAKE) fix-synth fix north-fix; then \
+	  $(MAKE) -k fix-checks || failed="$$failed fix-checks"; \
+	  signoff run signoff/$(TOP)_fix.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $(TOP)_fix"; \
+	  signoff run signoff/$(TOP)_eco_fix.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $(TOP)_eco_fix"; \
 	  $(MAKE) -k views views-bad views-arcs views-arcs-bad || failed="$$failed views"; \
+	  $(MAKE) -k fix-clock-signoff north-fix-clock-signoff clock-signoff-bad || failed="$$failed clock-signoff"; \
 	else \
-	  failed="$$failed north"; \
+	  failed="$$failed fix"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # hand-off views for the chip top, one set for each revision, from its final
-# layout
-REVISIONS := base north
+# layout; release 1.2 hands off the two changed revisions
+REVISIONS ?= base_fix north_fix
 .PHONY: views $(REVISIONS:%=views-%) views-bad views-arcs $(REVISIONS:%=views-arcs-%) views-arcs-bad
 
 VIEWS_DIR ?= $(B)/views
@@ -476,16 +492,27 @@ VIEW_LIBS_typ = $(VIEW_CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
 VIEW_LIBS_fast = $(VIEW_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
 
-# the base, and the interface revision that the ECO builds from it
+# the base, the interface revision that the ECO builds from it, and both
+# after the metal change of release 1.2
 VIEW_SOURCE_base ?= $(B)
 VIEW_SOURCE_north ?= build/kdf_north
-VIEW_DATABASE_base ?= $(VIEW_SOURCE_base)/12_final.odb
-VIEW_DATABASE_north ?= $(VIEW_SOURCE_north)/12_final.odb
+VIEW_SOURCE_base_fix ?= build/kdf_fix
+VIEW_SOURCE_north_fix ?= build/kdf_north_fix
 VIEW_SPARE_PLAN ?= $(B)/spares.txt
 VIEW_MISSION_base := func
 VIEW_MISSION_north := func_north
+VIEW_MISSION_base_fix := func
+VIEW_MISSION_north_fix := func_north
 VIEW_SDC_base ?= $(SDC_FUNC)
 VIEW_SDC_north ?= constraints/kdf_func_north.sdc
+VIEW_SDC_base_fix ?= $(SDC_FUNC)
+VIEW_SDC_north_fix ?= constraints/kdf_func_north.sdc
+VIEW_EDGE_base_fix := base
+VIEW_EDGE_north_fix := north
+VIEW_START_base_fix := $(B)
+VIEW_START_north_fix := build/kdf_north
+$(foreach revision,base north base_fix north_fix,$(eval VIEW_DATABASE_$(revision) ?= \
+  $(VIEW_SOURCE_$(revision))/12_final.odb) $(eval VIEW_EDGE_$(revision) ?= $(revision)))
 VIEW_MODE_SDC_shift = $(SDC_SHIFT)
 
 # Each corner's parasitics are those that sign-off times. It extracts the
@@ -598,39 +625,43 @@ $(VIEWS_DIR)/$(1)/$(TOP).gds: $(abspath $(VIEW_SOURCE_$(1))/final.gds) scripts/v
 
 $(VIEWS_DIR)/$(1)/$(TOP)_pins.txt: $(abspath $(VIEW_SOURCE_$(1))/final.def) scripts/pin_order.py \
   scripts/views_check.py | $(VIEWS_DIR)/$(1)/work
-	python3 scripts/pin_order.py --revision $(1) $$< $$@
+	python3 scripts/pin_order.py --revision $(VIEW_EDGE_$(1)) $$< $$@
 	$(VIEW_CHECK) $$@
 
 # The spare list is written by the spare check, against the base's plan,
-# which both revisions share.
+# which both revisions share. For a changed revision it says which spares
+# the change used and which are left.
 $(VIEWS_DIR)/$(1)/$(TOP)_spares.txt: $(abspath $(VIEW_SOURCE_$(1))/final.def) $(abspath $(VIEW_SPARE_PLAN)) \
   scripts/spares_check.py | $(VIEWS_DIR)/$(1)/work
-	$(SPARES_CHECK) --plan $(VIEW_SPARE_PLAN) --def $$< --list $$@ > $(VIEWS_DIR)/$(1)/work/spares.log
+	$(SPARES_CHECK) --plan $(VIEW_SPARE_PLAN) --def $$< --list $$@ \
+	  $(if $(VIEW_START_$(1)),--same-as $(VIEW_START_$(1))/final.def --used $(FIX_EDITS)) \
+	  > $(VIEWS_DIR)/$(1)/work/spares.log
 endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call view_rules,$(revision))))
 
-# The checks of the views on copies of the base's: constraints that source a
+# The checks of the views on copies of the checked revision's: constraints that source a
 # file by its path and name a library, constraints that name a missing pin, a
 # slow timing model given as the fast one, a netlist with one cell off VSS
 # and an empty netlist must each fail.
-VIEWS_BAD = $(VIEWS_DIR)/base/work/bad
+VIEW_CHECKED ?= base_fix
+VIEWS_BAD = $(VIEWS_DIR)/$(VIEW_CHECKED)/work/bad
 VIEWS_BAD_LIBRARY = $(basename $(notdir $(firstword $(LIB_SLOW))))
 
-views-bad: views-base
+views-bad: views-$(VIEW_CHECKED)
 	mkdir -p $(VIEWS_BAD)
 	sed -e '1a source /opt/signoff/sdc.tcl' \
 	  -e 's/^set_driving_cell /&-library $(VIEWS_BAD_LIBRARY) /' \
-	  $(VIEWS_DIR)/base/$(TOP)_$(VIEW_MISSION_base).sdc > $(VIEWS_BAD)/$(TOP)_$(VIEW_MISSION_base).sdc
-	sed '0,/get_pins {/s//&missing_/' $(VIEWS_DIR)/base/$(TOP)_$(VIEW_MISSION_base).sdc > $(VIEWS_BAD)/missing_pin.sdc
+	  $(VIEWS_DIR)/$(VIEW_CHECKED)/$(TOP)_$(VIEW_MISSION_$(VIEW_CHECKED)).sdc > $(VIEWS_BAD)/$(TOP)_$(VIEW_MISSION_$(VIEW_CHECKED)).sdc
+	sed '0,/get_pins {/s//&missing_/' $(VIEWS_DIR)/$(VIEW_CHECKED)/$(TOP)_$(VIEW_MISSION_$(VIEW_CHECKED)).sdc > $(VIEWS_BAD)/missing_pin.sdc
 	if VIEW=reread VIEW_OUT=$(VIEWS_BAD)/reread.txt VIEW_SDC=$(VIEWS_BAD)/missing_pin.sdc \
-	  VIEW_NETLIST=$(VIEWS_DIR)/base/$(TOP).v $(call view_corners,base) \
+	  VIEW_NETLIST=$(VIEWS_DIR)/$(VIEW_CHECKED)/$(TOP).v $(call view_corners,$(VIEW_CHECKED)) \
 	  $(PNR_RUN) -log $(VIEWS_BAD)/reread.log flow/views.tcl > /dev/null; then \
 	  echo "the missing pin passed"; exit 1; fi
-	cp $(VIEWS_DIR)/base/$(TOP)_slow.lib $(VIEWS_BAD)/$(TOP)_fast.lib
-	sed '0,/\.VSS(VSS)/s//.VSS()/' $(VIEWS_DIR)/base/$(TOP)_pg.v > $(VIEWS_BAD)/$(TOP)_pg.v
+	cp $(VIEWS_DIR)/$(VIEW_CHECKED)/$(TOP)_slow.lib $(VIEWS_BAD)/$(TOP)_fast.lib
+	sed '0,/\.VSS(VSS)/s//.VSS()/' $(VIEWS_DIR)/$(VIEW_CHECKED)/$(TOP)_pg.v > $(VIEWS_BAD)/$(TOP)_pg.v
 	: > $(VIEWS_BAD)/$(TOP).v
-	if $(VIEW_CHECK) $(VIEWS_BAD)/$(TOP)_$(VIEW_MISSION_base).sdc --kit-libs $(LIB_SLOW) \
+	if $(VIEW_CHECK) $(VIEWS_BAD)/$(TOP)_$(VIEW_MISSION_$(VIEW_CHECKED)).sdc --kit-libs $(LIB_SLOW) \
 	  > $(VIEWS_BAD)/sdc.log; then echo "the bad constraints passed"; exit 1; fi
 	if $(VIEW_CHECK) $(VIEWS_BAD)/$(TOP)_fast.lib --corner fast --corner-lib $(firstword $(LIB_FAST)) \
 	  > $(VIEWS_BAD)/lib.log; then echo "the slow model passed as the fast one"; exit 1; fi
@@ -658,6 +689,8 @@ views-bad: views-base
 # by 15 ps or more.
 VIEW_SIGNOFF_base ?= build/signoff/$(TOP)/parasitics
 VIEW_SIGNOFF_north ?= build/signoff/$(TOP)_eco/parasitics
+VIEW_SIGNOFF_base_fix ?= build/signoff/$(TOP)_fix/parasitics
+VIEW_SIGNOFF_north_fix ?= build/signoff/$(TOP)_eco_fix/parasitics
 VIEW_SIGNOFF_CORNER_slow := slow_1p08V_125C
 VIEW_SIGNOFF_CORNER_typ := typ_1p20V_25C
 VIEW_SIGNOFF_CORNER_fast := fast_1p32V_m40C
@@ -685,15 +718,15 @@ endef
 $(foreach revision,$(REVISIONS),$(foreach corner,$(VIEW_CORNERS), \
   $(eval $(call view_arcs_rules,$(revision),$(corner)))))
 
-# The base's slow parasitics and model, made again from the unscaled
+# The checked revision's slow parasitics and model, made again from the unscaled
 # extraction, must fail against sign-off's slow corner.
-VIEWS_ARCS_BAD = $(VIEWS_DIR)/base/work/arcs_bad
-VIEWS_ARCS_BAD_SPEF = $(abspath $(VIEW_SIGNOFF_base)/$(VIEW_SIGNOFF_CORNER_slow).spef)
+VIEWS_ARCS_BAD = $(VIEWS_DIR)/$(VIEW_CHECKED)/work/arcs_bad
+VIEWS_ARCS_BAD_SPEF = $(abspath $(VIEW_SIGNOFF_$(VIEW_CHECKED))/$(VIEW_SIGNOFF_CORNER_slow).spef)
 
-views-arcs-bad: $(VIEWS_DIR)/base/work/arcs_slow.log
-	$(MAKE) $(VIEWS_ARCS_BAD)/base/$(TOP)_slow.lib VIEWS_DIR=$(VIEWS_ARCS_BAD) VIEW_RC_SCALE_slow=1.0
-	if $(VIEW_ARCS) --label 'base slow' --liberty $(VIEWS_ARCS_BAD)/base/$(TOP)_slow.lib \
-	  --paths $(VIEWS_DIR)/base/work/arcs/slow --spef $(VIEWS_ARCS_BAD)/base/$(TOP)_slow.spef \
+views-arcs-bad: $(VIEWS_DIR)/$(VIEW_CHECKED)/work/arcs_slow.log
+	$(MAKE) $(VIEWS_ARCS_BAD)/$(VIEW_CHECKED)/$(TOP)_slow.lib VIEWS_DIR=$(VIEWS_ARCS_BAD) VIEW_RC_SCALE_slow=1.0
+	if $(VIEW_ARCS) --label '$(VIEW_CHECKED) slow' --liberty $(VIEWS_ARCS_BAD)/$(VIEW_CHECKED)/$(TOP)_slow.lib \
+	  --paths $(VIEWS_DIR)/$(VIEW_CHECKED)/work/arcs/slow --spef $(VIEWS_ARCS_BAD)/$(VIEW_CHECKED)/$(TOP)_slow.spef \
 	  $(VIEWS_ARCS_BAD_SPEF) > $(VIEWS_ARCS_BAD)/arcs_slow.log; then \
 	  echo "the unscaled slow view passed"; exit 1; fi
 	cat $(VIEWS_ARCS_BAD)/arcs_slow.log
@@ -836,3 +869,229 @@ north-stage-bad: $(NORTH_START)/12_final.odb $(NORTH_START)/final.spef tests/cas
 	grep -q 'repair round: run' $(NORTH_CHECKS)/stage_bad/eco_north.txt
 	grep -q 'FAIL .* instances added, resized or moved, over 20' $(NORTH_CHECKS)/stage_bad/eco_north.txt
 	@echo "the stage failed on its bound as it should"
+
+# Release 1.2: the change of function on metal and via layers alone, made on
+# each revision's routed layout of release 1.1 (doc/fix.rst). The start is
+# built from committed files and must equal release 1.1 byte for byte.
+.PHONY: release-1-1 fix-synth fix north-fix
+
+FIX_DIR ?= build/kdf_fix
+NORTH_FIX_DIR ?= build/kdf_north_fix
+export FIX_EDITS ?= flow/fix_edits.txt
+
+release-1-1: $(B)/final.gds $(NORTH_DIR)/final.gds runs/release_1_1.sha256
+	sha256sum -c runs/release_1_1.sha256
+
+# the changed RTL, synthesized for sign-off's comparison of the changed netlist
+fix-synth: $(FIX_DIR)/synth.v
+$(FIX_DIR)/synth.v: $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) constraints/kdf_common.sdc \
+  constraints/kdf_scan_ports.sdc
+	mkdir -p $(FIX_DIR)
+	SYNTH_DIR=$(FIX_DIR) $(SYNTH_RUN) 2>&1 | tee $(FIX_DIR)/synth.log
+	@if grep -E '$(SYNTH_NO_MATCH)' $(FIX_DIR)/synth.log; then \
+	  echo "synthesis could not apply a constraint"; rm $@; exit 1; fi
+
+fix: $(FIX_DIR)/final.gds
+north-fix: $(NORTH_FIX_DIR)/final.gds
+
+# One chain of steps for each revision: the edits on the start database, the
+# changed nets cut back to the pins that they keep, the router on the
+# changed nets with every other wire held, and the splice of its result into
+# the start's wiring. The last step checks cells and clock tree against the
+# start and times the result.
+define fix_rules
+$(2)/edited.def: $(1)/12_final.odb $(FIX_EDITS) flow/fix_edit.tcl flow/eco_report.tcl flow/common.tcl \
+  | release-1-1
+	mkdir -p $(2)
+	FIX_DATABASE=$(1)/12_final.odb FIX_DIR=$(2) $(PNR_RUN) -log $(2)/fix_edit.log flow/fix_edit.tcl
+	$$(call check_stage_log,$(2)/fix_edit.log)
+
+$(2)/route_input.def: $(2)/edited.def flow/fix_trim.py flow/fix_def.py
+	python3 flow/fix_trim.py --def $$< --terminals $(2)/terminals.txt --lef $(TECH_LEF) \
+	  --held $(FIX_HELD_LAYERS) --out $(2)/trimmed.def --route-input $$@ --stubs $(2)/stubs.txt \
+	  > $(2)/fix_trim.log
+
+$(2)/routed_changed.def: $(2)/route_input.def flow/fix_route.tcl flow/common.tcl
+	FIX_DIR=$(2) $(PNR_RUN) -log $(2)/fix_route.log flow/fix_route.tcl
+	$$(call check_stage_log,$(2)/fix_route.log)
+
+$(2)/final.def: $(2)/routed_changed.def flow/fix_splice.py flow/fix_def.py flow/fix_finish.tcl \
+  flow/corners.tcl $(3) $(LAYOUT_SDC)
+	python3 flow/fix_splice.py --trimmed $(2)/trimmed.def --route-input $(2)/route_input.def \
+	  --routed $$< --touched $(2)/touched.txt --held $(FIX_HELD_LAYERS) --out $(2)/spliced.def \
+	  | tee $(2)/fix_splice.log
+	cp $(2)/spliced.def $$@
+	FIX_DIR=$(2) SDC_FUNC=$(3) $(PNR_RUN) -log $(2)/fix_finish.log flow/fix_finish.tcl || { rm $$@; exit 1; }
+	$$(call check_stage_log,$(2)/fix_finish.log)
+	cat $(2)/fix.txt
+
+$(2)/final.gds: $(2)/final.def flow/gds.py
+	python3 flow/gds.py $$< $$@ --tech $(KLAYOUT_TECH) --map $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(GDS_FILES) --top $(TOP) \
+	  --pin-datatype $(GDS_PIN_DATATYPE) --drawing-datatype $(GDS_DRAWING_DATATYPE)
+endef
+
+$(eval $(call fix_rules,$(B),$(FIX_DIR),$(SDC_FUNC)))
+$(eval $(call fix_rules,$(NORTH_DIR),$(NORTH_FIX_DIR),$(NORTH_SDC)))
+
+# own checks of both changed revisions, each with its planted faults
+.PHONY: fix-checks fix-layers fix-layers-bad fix-spares north-fix-spares fix-spares-bad \
+  fix-netlist-checks north-fix-netlist-checks fix-mutants
+
+fix-checks: fix-layers fix-layers-bad fix-spares north-fix-spares fix-spares-bad fix-netlist-checks \
+  north-fix-netlist-checks fix-mutants
+
+# every layer of each changed GDS against its release 1.1 GDS
+FIX_BAD_DIR = $(FIX_DIR)/checks/layers_bad
+GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py --top $(TOP)
+
+fix-layers: $(B)/final.gds $(FIX_DIR)/final.gds $(NORTH_DIR)/final.gds $(NORTH_FIX_DIR)/final.gds \
+  scripts/gds_layers.py
+	$(GDS_LAYERS) $(B)/final.gds $(FIX_DIR)/final.gds --allow $(FIX_LAYERS) --report $(FIX_DIR)/layers.txt
+	$(GDS_LAYERS) $(NORTH_DIR)/final.gds $(NORTH_FIX_DIR)/final.gds --allow $(FIX_LAYERS) \
+	  --report $(NORTH_FIX_DIR)/layers.txt
+
+# The base must pass against itself, and fail once one logic cell is moved
+# by a site and once a Metal4 wire is added.
+fix-layers-bad: $(B)/final.gds scripts/gds_layers.py tests/cases/gds_move_cell.py tests/cases/gds_add_wire.py
+	mkdir -p $(FIX_BAD_DIR)
+	$(GDS_LAYERS) $(B)/final.gds $(B)/final.gds --allow $(FIX_LAYERS) --report $(FIX_BAD_DIR)/same.txt
+	$(PYTHON_EXE) tests/cases/gds_move_cell.py $(B)/final.gds $(FIX_BAD_DIR)/moved.gds --top $(TOP) \
+	  > $(FIX_BAD_DIR)/moved_instance.txt
+	if $(GDS_LAYERS) $(B)/final.gds $(FIX_BAD_DIR)/moved.gds --allow $(FIX_LAYERS) \
+	  --report $(FIX_BAD_DIR)/moved.txt > $(FIX_BAD_DIR)/moved.log; then echo "the moved cell passed"; exit 1; fi
+	grep -qF "FAIL instance $$(cut -d' ' -f1 $(FIX_BAD_DIR)/moved_instance.txt) moved by 0.480,0.000 um" \
+	  $(FIX_BAD_DIR)/moved.log
+	$(PYTHON_EXE) tests/cases/gds_add_wire.py $(B)/final.gds $(FIX_BAD_DIR)/metal4.gds --top $(TOP) \
+	  --layer 50/0 --box 714 1140 716 1140.2
+	if $(GDS_LAYERS) $(B)/final.gds $(FIX_BAD_DIR)/metal4.gds --allow $(FIX_LAYERS) \
+	  --report $(FIX_BAD_DIR)/metal4.txt > $(FIX_BAD_DIR)/metal4.log; then echo "the Metal4 wire passed"; exit 1; fi
+	grep -q '^FAIL layer Metal4.drawing' $(FIX_BAD_DIR)/metal4.log
+	@echo "the moved cell and the Metal4 wire failed as they should"
+
+# spares of release 1.2: the used ones wired as the edit list says, every
+# other one tied and unchanged from the routed start
+FIX_SPARES_BAD := $(FIX_DIR)/checks/spares_bad
+
+fix-spares: $(FIX_DIR)/final.def $(FIX_EDITS)
+	$(SPARES_CHECK) --plan $(B)/spares.txt --def $< --same-as $(B)/final.def --used $(FIX_EDITS) \
+	  --list $(FIX_DIR)/spares_list.txt
+
+north-fix-spares: $(NORTH_FIX_DIR)/final.def $(FIX_EDITS)
+	$(SPARES_CHECK) --plan $(NORTH_BASE)/spares.txt --def $< --same-as $(NORTH_DIR)/final.def \
+	  --used $(FIX_EDITS) --list $(NORTH_FIX_DIR)/spares_list.txt
+
+# One copy has an input of a spare that the change leaves moved off its tie,
+# another has an input of a used spare back on its tie, and an edit list with
+# a line that lacks its net must fail too.
+fix-spares-bad: fix-spares $(FIX_DIR)/final.def tests/cases/spare_unused_moved.sed tests/cases/spare_used_retied.sed
+	mkdir -p $(FIX_SPARES_BAD)
+	sed -f tests/cases/spare_unused_moved.sed $(FIX_DIR)/final.def > $(FIX_SPARES_BAD)/unused_moved.def
+	sed -f tests/cases/spare_used_retied.sed $(FIX_DIR)/final.def > $(FIX_SPARES_BAD)/used_retied.def
+	printf 'spare_g01_nor2_1 A\n' > $(FIX_SPARES_BAD)/short_edits.txt
+	if $(SPARES_CHECK) --plan $(B)/spares.txt --def $(FIX_SPARES_BAD)/unused_moved.def --same-as $(B)/final.def \
+	  --used $(FIX_EDITS) > $(FIX_SPARES_BAD)/unused_moved.log; then echo "the moved unused spare passed"; exit 1; fi
+	if $(SPARES_CHECK) --plan $(B)/spares.txt --def $(FIX_SPARES_BAD)/used_retied.def --same-as $(B)/final.def \
+	  --used $(FIX_EDITS) > $(FIX_SPARES_BAD)/used_retied.log; then echo "the retied used spare passed"; exit 1; fi
+	if $(SPARES_CHECK) --plan $(B)/spares.txt --def $(FIX_DIR)/final.def --same-as $(B)/final.def \
+	  --used $(FIX_SPARES_BAD)/short_edits.txt > $(FIX_SPARES_BAD)/short_edits.log; then \
+	  echo "the short edit list passed"; exit 1; fi
+	cat $(FIX_SPARES_BAD)/unused_moved.log $(FIX_SPARES_BAD)/used_retied.log $(FIX_SPARES_BAD)/short_edits.log
+	grep -q 'FAIL unused spare_g26_xnor2_0/A was tied to spare_g26_tie_low_2 in $(B)/final.def and is on fix_wp_full here' \
+	  $(FIX_SPARES_BAD)/unused_moved.log
+	grep -q 'FAIL used spare_g01_nor2_1/A is on spare_g01_low_1, not on net38661 as the edit list says' \
+	  $(FIX_SPARES_BAD)/used_retied.log
+	grep -q 'FAIL .*short_edits.txt:1: unparsed line' $(FIX_SPARES_BAD)/short_edits.log
+	@echo "the moved and the retied spare and the short edit list failed as they should"
+
+# The netlist checks of the base, run on each changed revision's files with
+# the base's chain list, each with its planted fault.
+FIX_ON := BUILD_DIR=$(B) CHECKS_DIR=$(FIX_DIR)/checks CHECK_NETLIST=$(FIX_DIR)/final.v \
+  CLOCK_DATABASE=$(FIX_DIR)/12_final.odb CLOCK_SPEF=$(FIX_DIR)/final.spef
+NORTH_FIX_ON := BUILD_DIR=$(NORTH_BASE) CHECKS_DIR=$(NORTH_FIX_DIR)/checks CHECK_NETLIST=$(NORTH_FIX_DIR)/final.v \
+  CLOCK_DATABASE=$(NORTH_FIX_DIR)/12_final.odb CLOCK_SPEF=$(NORTH_FIX_DIR)/final.spef SDC_FUNC=$(NORTH_SDC)
+
+fix-netlist-checks: $(FIX_DIR)/final.def
+	$(MAKE) scan-shift scan-shift-bad reset-x reset-x-bad clock-tree $(FIX_ON)
+
+north-fix-netlist-checks: $(NORTH_FIX_DIR)/final.def
+	$(MAKE) scan-shift scan-shift-bad reset-x reset-x-bad clock-tree $(NORTH_FIX_ON)
+
+# copies of the rtl with one fault in the logic of release 1.2, each of which a run
+# of the bench must fail: REVISION left unmapped or placed at 0x03, the holding set's
+# DCA2 reset to 400, and each of the two new saturating counters wrapping again
+define FIX_MUTANT
+rm -rf $(CHECKS_DIR)/$(1)
+mkdir -p $(CHECKS_DIR)/$(1)
+cp -r rtl $(CHECKS_DIR)/$(1)/
+patch -s -d $(CHECKS_DIR)/$(1) -p1 < tests/cases/$(1).patch
+$(SIM_RUN) $(addprefix $(CHECKS_DIR)/$(1)/,$(RTL_FILES)) $(BENCH_FILES) $(SIM_MODELS) \
+  +test=$(2) +seed=15 > $(CHECKS_DIR)/$(1).log 2>&1
+if grep -q '^BENCH PASS' $(CHECKS_DIR)/$(1).log; then echo "the copy with $(1) passed"; exit 1; fi
+grep -m 1 '$(3)' $(CHECKS_DIR)/$(1).log
+endef
+
+FIX_PATCHES := revision_unmapped revision_at_03 dca2_holding_400 paired_wraps sent_wraps
+
+fix-mutants: SIM_TOP := kdf_tb
+fix-mutants: $(foreach p,$(FIX_PATCHES),tests/cases/$(p).patch) | $(CHECKS_DIR)
+	$(call FIX_MUTANT,revision_unmapped,revision,REVISION word 3 came out as)
+	$(call FIX_MUTANT,revision_at_03,revision,REVISION word 2 came out as)
+	$(call FIX_MUTANT,dca2_holding_400,defaults,passed after both resets. [0-9]* expected with DCA2 = 900)
+	$(call FIX_MUTANT,paired_wraps,counters,WINDOWS_PAIRED read 0 after 65536)
+	$(call FIX_MUTANT,sent_wraps,counters,PRIMITIVES_SENT read 0 after 65536)
+	@echo "every copy with a fault of release 1.2 failed as it should"
+
+# Insertion delay and skew again on the libraries and corner parasitics that
+# sign-off times with, in one session of the static timer for each corner.
+# The netlist and parasitics are those of a revision's hand-off views.
+.PHONY: clock-signoff clock-signoff-bad fix-clock-signoff north-fix-clock-signoff \
+  $(CLOCK_CORNERS:%=clock-signoff-%)
+
+CLOCK_SIGNOFF_REVISION ?= base_fix
+CLOCK_SIGNOFF_NETLIST ?= $(VIEWS_DIR)/$(CLOCK_SIGNOFF_REVISION)/$(TOP).v
+CLOCK_SIGNOFF_SPEF_slow ?= $(VIEWS_DIR)/$(CLOCK_SIGNOFF_REVISION)/$(TOP)_slow.spef
+CLOCK_SIGNOFF_SPEF_typ ?= $(VIEWS_DIR)/$(CLOCK_SIGNOFF_REVISION)/$(TOP)_typ.spef
+CLOCK_SIGNOFF_SPEF_fast ?= $(VIEWS_DIR)/$(CLOCK_SIGNOFF_REVISION)/$(TOP)_fast.spef
+CLOCK_SIGNOFF_SDC ?= $(VIEW_SDC_$(CLOCK_SIGNOFF_REVISION))
+CLOCK_SIGNOFF_DIR ?= $(VIEWS_DIR)/$(CLOCK_SIGNOFF_REVISION)/work/clock_signoff
+STA_RUN = sta -no_init -no_splash -threads $(THREADS) -exit
+
+clock_signoff = CLOCK_CORNER=$(1) CLOCK_LIBS='$(VIEW_LIBS_$(1))' CLOCK_NETLIST=$(CLOCK_SIGNOFF_NETLIST) \
+  CLOCK_SPEF=$(2) SDC_FUNC=$(CLOCK_SIGNOFF_SDC) $(STA_RUN) scripts/clock_signoff.tcl
+
+clock-signoff: $(CLOCK_CORNERS:%=clock-signoff-%)
+
+$(CLOCK_CORNERS:%=clock-signoff-%): clock-signoff-%:
+	mkdir -p $(CLOCK_SIGNOFF_DIR)
+	$(call clock_signoff,$*,$(CLOCK_SIGNOFF_SPEF_$*)) 2>&1 | tee $(CLOCK_SIGNOFF_DIR)/clock_signoff_$*.log
+
+fix-clock-signoff:
+	$(MAKE) clock-signoff CLOCK_SIGNOFF_REVISION=base_fix
+
+north-fix-clock-signoff:
+	$(MAKE) clock-signoff CLOCK_SIGNOFF_REVISION=north_fix
+
+# The latest clk sink of a copy of the slow parasitics is put at the end of
+# 3 mm of wire with the platform's Metal4 resistance and capacitance per
+# micron, which must break the insertion limit. A corner whose SPEF is
+# missing must fail too.
+CLOCK_LONG_LEAF_OHMS := 1894
+CLOCK_LONG_LEAF_PICOFARADS := 0.499
+
+clock-signoff-bad: clock-signoff-slow tests/cases/long_clock_leaf_spef.py
+	sed -n '/^  latest /{s///p;q}' $(CLOCK_SIGNOFF_DIR)/clock_signoff_slow.log > $(CLOCK_SIGNOFF_DIR)/long_leaf_pin.txt
+	test -s $(CLOCK_SIGNOFF_DIR)/long_leaf_pin.txt
+	python3 tests/cases/long_clock_leaf_spef.py --pin "$$(cat $(CLOCK_SIGNOFF_DIR)/long_leaf_pin.txt)" \
+	  --ohms $(CLOCK_LONG_LEAF_OHMS) --picofarads $(CLOCK_LONG_LEAF_PICOFARADS) \
+	  $(CLOCK_SIGNOFF_SPEF_slow) $(CLOCK_SIGNOFF_DIR)/long_leaf_slow.spef
+	if $(call clock_signoff,slow,$(CLOCK_SIGNOFF_DIR)/long_leaf_slow.spef) \
+	  > $(CLOCK_SIGNOFF_DIR)/clock_signoff_bad.log 2>&1; then \
+	  echo "the long clock leaf passed"; exit 1; fi
+	cat $(CLOCK_SIGNOFF_DIR)/clock_signoff_bad.log
+	grep -F "at $$(cat $(CLOCK_SIGNOFF_DIR)/long_leaf_pin.txt) is over" $(CLOCK_SIGNOFF_DIR)/clock_signoff_bad.log
+	if $(call clock_signoff,slow,$(CLOCK_SIGNOFF_DIR)/missing.spef) \
+	  > $(CLOCK_SIGNOFF_DIR)/clock_signoff_missing.log 2>&1; then \
+	  echo "the missing parasitics passed"; exit 1; fi
+	grep -F 'FAIL no file $(CLOCK_SIGNOFF_DIR)/missing.spef' $(CLOCK_SIGNOFF_DIR)/clock_signoff_missing.log
+	@echo "the long clock leaf and the missing parasitics failed as they should"

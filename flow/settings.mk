@@ -156,3 +156,10 @@ export GDS_DRAWING_DATATYPE := 0
 export KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 export LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 export GDS_FILES := $(CELLS)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(SRAM)/gds/$(m).gds)
+
+# metal change of release 1.2
+# New wire of the change keeps to Metal2 and Metal3, with Metal1 and the
+# vias below them at the pins, and no wire on the held layers changes.
+export FIX_ROUTING_LAYERS := Metal2-Metal3
+export FIX_HELD_LAYERS := Metal4 Metal5 TopMetal1 TopMetal2
+export FIX_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
