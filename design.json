@@ -61,9 +61,9 @@
       "+test=backpressure +seed=2",
       "+test=limits +seed=3",
       "+test=allpass +seed=4",
-      "+test=main_reset,test_mode +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=main_reset,test_mode,test_mode_main +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=ring_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=ring +seed=7",
+      "+test=ring,revision,defaults +seed=7",
       "+test=apply,copy_at_start +seed=8",
       "+test=random +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
