@@ -901,9 +901,10 @@ north-fix: $(NORTH_FIX_DIR)/final.gds
 # start and times the result.
 define fix_rules
 $(2)/edited.def: $(1)/12_final.odb $(FIX_EDITS) flow/fix_edit.tcl flow/eco_report.tcl flow/common.tcl \
-  | release-1-1
+  flow/corners.tcl $(3) $(LAYOUT_SDC) | release-1-1
 	mkdir -p $(2)
-	FIX_DATABASE=$(1)/12_final.odb FIX_DIR=$(2) $(PNR_RUN) -log $(2)/fix_edit.log flow/fix_edit.tcl
+	FIX_DATABASE=$(1)/12_final.odb FIX_SPEF=$(1)/final.spef FIX_DIR=$(2) SDC_FUNC=$(3) \
+	  $(PNR_RUN) -log $(2)/fix_edit.log flow/fix_edit.tcl
 	$$(call check_stage_log,$(2)/fix_edit.log)
 
 $(2)/route_input.def: $(2)/edited.def flow/fix_trim.py flow/fix_def.py

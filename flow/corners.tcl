@@ -50,3 +50,15 @@ proc report_stage_timing {file} {
   report_tns >> $file
   report_design_area >> $file
 }
+
+# worst slack of the paths through one pin, "-" where none runs
+proc through_slack {pin side corner} {
+  with_output_to_variable text {
+    report_checks -through [get_pins $pin] -path_delay $side -scenes $corner -format end -digits 3
+  }
+  set slacks [regexp -all -inline -- {-?[0-9]+\.[0-9]+ \((?:MET|VIOLATED)\)} $text]
+  if {![llength $slacks]} {
+    return "-"
+  }
+  format %.3f [tcl::mathfunc::min {*}[lmap slack $slacks {lindex $slack 0}]]
+}

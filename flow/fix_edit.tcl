@@ -1,8 +1,13 @@
 source flow/common.tcl
+source flow/corners.tcl
 source flow/eco_report.tcl
 set out $::env(FIX_DIR)
 file mkdir $out
+read_corner_libraries
 read_db $::env(FIX_DATABASE)
+read_constraints_after_tree
+read_wire_rc {slow fast}
+read_parasitics $::env(FIX_SPEF)
 set block [ord::get_db_block]
 
 # the start's cells and clock tree, which the change must leave as they are
@@ -32,6 +37,18 @@ close $channel
 if {![llength $edits]} {
   error "no edits in $::env(FIX_EDITS)"
 }
+
+# the start's worst slack through each pin that an edit moves
+set channel [open $out/start_paths.txt w]
+foreach edit $edits {
+  set pin [join [lrange $edit 0 1] /]
+  set row [list $pin]
+  foreach {side corner} {max slow max fast min slow min fast} {
+    lappend row [through_slack $pin $side $corner]
+  }
+  puts $channel $row
+}
+close $channel
 
 # Spares and their ties are dont_touch from their stage on. Each cell and
 # net that an edit names is released for the edit and held again after it.

@@ -69,24 +69,20 @@ set figures [dict create \
   "fanout violations" [sta::max_fanout_violation_count]]
 lappend faults {*}[violations $figures]
 
-# every path through a pin that the change moved, worst setup and hold at each corner
-proc through_slack {pin side corner} {
-  with_output_to_variable text {
-    report_checks -through [get_pins $pin] -path_delay $side -scenes $corner -format end -digits 3
-  }
-  set slacks [regexp -all -inline -- {-?[0-9]+\.[0-9]+ \((?:MET|VIOLATED)\)} $text]
-  if {![llength $slacks]} {
-    return "-"
-  }
-  format %.3f [tcl::mathfunc::min {*}[lmap slack $slacks {lindex $slack 0}]]
+# every path through a pin that the change moved, worst setup and hold at
+# each corner, beside the same figures of the start
+set start_slacks {}
+foreach line [read_lines $out/start_paths.txt] {
+  dict set start_slacks [lindex $line 0] [lrange $line 1 end]
 }
 set channel [open $out/fix_paths.txt w]
-puts $channel [format "%-52s %9s %9s %9s %9s" "pin moved" "setup slow" "setup fast" "hold slow" "hold fast"]
+puts $channel [format "%-52s %21s %21s %21s %21s" "pin moved, start and change (ns)" "setup slow" \
+  "setup fast" "hold slow" "hold fast"]
 foreach line [read_lines $out/moved.txt] {
   set pin [lindex $line 0]
   set row [format "%-52s" $pin]
-  foreach {side corner} {max slow max fast min slow min fast} {
-    append row [format " %9s" [through_slack $pin $side $corner]]
+  foreach {side corner} {max slow max fast min slow min fast} before [dict get $start_slacks $pin] {
+    append row [format " %10s %10s" $before [through_slack $pin $side $corner]]
   }
   puts $channel $row
 }
