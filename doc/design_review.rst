@@ -9,8 +9,11 @@ come from a second review of the plan, DR-20 from a review of the signed-off
 two-lane block, DR-21 to DR-28 from a review of the one-lane plan, and
 DR-29 to DR-41 from a review of the interface revision's plan
 (doc/revision.rst), DR-42 to DR-49 from a review of the spare cell plan
-(doc/floorplan.rst) before its stage was written, and DR-50 and DR-51 from
-the review of release 1.0. Test names are runs of the top-level
+(doc/floorplan.rst) before its stage was written, DR-50 and DR-51 from
+the review of release 1.0, DR-52 to DR-54 from the review of release 1.1,
+and DR-55 to DR-64 from a review of the plan of the metal-only change
+(doc/fix.rst), which was read after the first trial of its stage (run R59)
+and before the runs of the release. Test names are runs of the top-level
 testbench (``+test=NAME``) unless they name a check.
 
 .. list-table::
@@ -473,3 +476,108 @@ testbench (``+test=NAME``) unless they name a check.
        domains. No change to the design.
      - ``test_mode`` (with the bench's check of the rule), ``make
        test-mode-bad``
+   * - DR-52
+     - minor
+     - Clock insertion delay and skew were measured on the flow's nominal
+       extraction at every corner, while sign-off times each corner with
+       its scaled parasitics and the platform's cell libraries.
+     - ``scripts/clock_signoff.tcl`` measures them in the static timer with
+       sign-off's libraries and the views' corner parasitics, one corner a
+       session. On release 1.1 the slow ``clk`` skew reads 0.546 ns there
+       against 0.476 ns on the flow's extraction, within the 0.6 ns limit.
+     - ``make fix-clock-signoff``, ``north-fix-clock-signoff``,
+       ``clock-signoff-bad``; run record of the clock tree on sign-off's
+       parasitics
+   * - DR-53
+     - minor
+     - The 53 spare flops on ``clk`` raised the latest sink's insertion
+       delay at the slow corner by 0.26 ns, and where the tree added it was
+       not traced.
+     - Traced level by level: the tree builder rebuilt the whole tree about
+       3.5 buffers deeper with the spare flops among its sinks, and padded
+       the other branches up to the deeper ones, so every sink moved later.
+       For the next base the tree is to be built without the spare flops,
+       which then join the nearest leaf with room.
+     - run record of the clock tree on sign-off's parasitics
+   * - DR-54
+     - minor
+     - A main reset alone with ``test_mode`` high was neither specified nor
+       run.
+     - The interface specification states its outcome, with ``rst_n`` low
+       across at least two rising edges of ``ring_clk``, and what a shorter
+       reset can do. No change to the design.
+     - ``test_mode_main``
+   * - DR-55
+     - minor
+     - The plan listed Metal1 among the changed masks, but each new Via1
+       lands inside its pin's Metal1 and the Metal1 mask comes out unchanged.
+     - The plan names the masks that change (Via1, Metal2, Via2, Metal3)
+       beside the planned ones.
+     - ``make fix-layers``
+   * - DR-56
+     - minor
+     - The plan counted 10 rewired pins of existing cells, against 15 in the
+       netlists.
+     - The count is corrected.
+     - stage report (``moved.txt``)
+   * - DR-57
+     - minor
+     - The plan said every spare lay within about 100 µm of the pins that it
+       joins, and that new wire stayed under 200 µm, while the longest new
+       nets run 239 to 279 µm.
+     - The plan gives the measured lengths and why the nearer spares were
+       not used. The ring paths keep over 40 ns of slack.
+     - stage report (``fix_paths.txt``)
+   * - DR-58
+     - minor
+     - The plan counted the whole ``ring_out_data`` register and the apply
+       and snapshot commands among the changed next states, and left the
+       read data and staging paths out of ``DCA2``'s cone.
+     - Only ``ring_out_data[30]`` and ``[15:0]`` change, the commands
+       decode 0x01 in full, and the ``DCA2`` row names its read and staging
+       paths.
+     - ``equiv``, ``revision``, ``defaults``
+   * - DR-59
+     - minor
+     - The plan said hold grows on every changed path, but the bit 4 edits
+       take two inverters out of their paths.
+     - Reworded. The smallest hold slack through a moved pin is 0.395 ns at
+       the fast corner.
+     - stage report (``fix_paths.txt``), ``slack``
+   * - DR-60
+     - minor
+     - The plan said the Metal4 wire of ``net38661`` stays as a dead end,
+       but its trunk still serves four editable registers, and only the
+       Via3 with its Metal3 landing at the old pin is dead.
+     - Reworded for both nets that keep dead ends.
+     - ``make fix-layers``, ``frozen``
+   * - DR-61
+     - minor
+     - Figures in the plan named no run (a run number not in the table, a
+       count of spare outputs without access, the counters' slack before the
+       change).
+     - The stage reports each moved pin's slack in release 1.1 beside the
+       change's, the count without a kept run is dropped, and the run
+       numbers are those of the run table.
+     - run table, stage report
+   * - DR-62
+     - minor
+     - The changed netlist keeps the register names of release 1.1, whose
+       suffixes give the opposite reset sense from the resynthesized
+       netlist's for six ``DCA2`` flops, and no equivalence had been run.
+     - Sign-off's ``equiv`` and ``rtl`` compare the changed netlists with
+       the resynthesized netlist and the RTL.
+     - ``equiv``, ``rtl`` of ``kdf_fix`` and ``kdf_eco_fix``
+   * - DR-63
+     - minor
+     - The plan said the counter event used to enter the first carry NAND
+       alone, which the NAND's other input (Q0) contradicts, and claimed a
+       longest path that no report showed.
+     - Reworded, with the counters' slack before and after from the stage.
+     - stage report (``fix_paths.txt``)
+   * - DR-64
+     - minor
+     - The plan said every flop of the kit resets to 0, but the kit also
+       holds a flop with set and reset.
+     - Reworded to the flops that synthesis uses.
+     - none needed
