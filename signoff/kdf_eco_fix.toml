@@ -107,11 +107,14 @@ reason = "the chains are stitched by location after the first global placement a
 
 # The change of release 1.2 is made on the metal and via layers alone, so
 # every cell, fill included, stays where release 1.1 of the revision placed
-# it, and only the planned masks carry new wires.
+# it, and only the planned masks carry new wires. Sign-off holds the layers
+# that the list names unchanged.
 [frozen]
 start = "$revision/final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+# the masks above the planned ones (Metal1 to Metal3, Via1 and Via2), which
+# the change must leave as they are
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "three changes of the specification after the base layers of release 1.1 were taken as the masks of record, made with spare cells on Metal1 to Metal3"
 
 # decks as a release runs them at this size, where the extra rules run on one core for hours
