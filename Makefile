@@ -877,7 +877,6 @@ north-stage-bad: $(NORTH_START)/12_final.odb $(NORTH_START)/final.spef tests/cas
 
 FIX_DIR ?= build/kdf_fix
 NORTH_FIX_DIR ?= build/kdf_north_fix
-export FIX_EDITS ?= flow/fix_edits.txt
 
 release-1-1: $(B)/final.gds $(NORTH_DIR)/final.gds runs/release_1_1.sha256
 	sha256sum -c runs/release_1_1.sha256
@@ -891,8 +890,8 @@ $(FIX_DIR)/synth.v: $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) constraints/kdf_com
 	@if grep -E '$(SYNTH_NO_MATCH)' $(FIX_DIR)/synth.log; then \
 	  echo "synthesis could not apply a constraint"; rm $@; exit 1; fi
 
-fix: $(FIX_DIR)/final.gds
-north-fix: $(NORTH_FIX_DIR)/final.gds
+fix: $(FIX_DIR)/final.gds $(FIX_DIR)/wire.txt
+north-fix: $(NORTH_FIX_DIR)/final.gds $(NORTH_FIX_DIR)/wire.txt
 
 # One chain of steps for each revision: the edits on the start database, the
 # changed nets cut back to the pins that they keep, the router on the
@@ -925,6 +924,9 @@ $(2)/final.def: $(2)/routed_changed.def flow/fix_splice.py flow/fix_def.py flow/
 	FIX_DIR=$(2) SDC_FUNC=$(3) $(PNR_RUN) -log $(2)/fix_finish.log flow/fix_finish.tcl || { rm $$@; exit 1; }
 	$$(call check_stage_log,$(2)/fix_finish.log)
 	cat $(2)/fix.txt
+
+$(2)/wire.txt: $(2)/final.def flow/fix_wire.py flow/fix_def.py
+	python3 flow/fix_wire.py --start $(1)/final.def --changed $$< --touched $(2)/touched.txt --out $$@
 
 $(2)/final.gds: $(2)/final.def flow/gds.py
 	python3 flow/gds.py $$< $$@ --tech $(KLAYOUT_TECH) --map $(LAYER_MAP) \

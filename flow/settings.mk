@@ -158,6 +158,7 @@ export LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 export GDS_FILES := $(CELLS)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(SRAM)/gds/$(m).gds)
 
 # metal change of release 1.2
+export FIX_EDITS := flow/fix_edits.txt
 # New wire of the change keeps to Metal2 and Metal3, with Metal1 and the
 # vias below them at the pins, and no wire on the held layers changes.
 export FIX_ROUTING_LAYERS := Metal2-Metal3
