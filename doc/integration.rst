@@ -7,7 +7,10 @@ the same RTL and the same clock tree. In the base, the trigger primitive port
 mission mode is ``func``. In the interface revision (``north``), the ECO moves
 that port to the east half of the north edge, and the mission mode is
 ``func_north`` with its own port budgets. Both revisions name their cell
-``kdf``, so the chip top takes one set of views whole.
+``kdf``, so the chip top takes one set of views whole. Release 1.2 delivers
+both revisions after a change of function on the metal and via layers alone
+(``base_fix`` and ``north_fix``), with the same cells, pins, clock tree and
+base layers as release 1.1.
 
 The LEF blocks Metal1 to Metal5 and TopMetal1 over the whole block, so the
 chip routes only TopMetal2 across it. The views carry the block's derates in
@@ -19,8 +22,10 @@ shift constraints.
 Views
 -----
 
-``make views`` builds the views of both revisions from their routed
-databases, and ``make views-base`` or ``make views-north`` builds one set.
+``make views`` builds the views of both changed revisions of release 1.2
+from their routed databases, and ``make views-base_fix`` or ``make
+views-north_fix`` builds one set. ``make views REVISIONS='base north'``
+builds those of release 1.1.
 None of them is committed. The rules never start the layout again, and a
 missing input file stops make.
 
@@ -45,6 +50,18 @@ missing input file stops make.
      - ``build/kdf_north``
      - ``constraints/kdf_func_north.sdc``
      - ``build/kdf/views/north``
+   * - base_fix
+     - ``func``
+     - east
+     - ``build/kdf_fix``
+     - ``constraints/kdf_func.sdc``
+     - ``build/kdf/views/base_fix``
+   * - north_fix
+     - ``func_north``
+     - north, east half
+     - ``build/kdf_north_fix``
+     - ``constraints/kdf_func_north.sdc``
+     - ``build/kdf/views/north_fix``
 
 The layout folders are set by ``VIEW_SOURCE_base`` and ``VIEW_SOURCE_north``,
 and the databases by ``VIEW_DATABASE_base`` and ``VIEW_DATABASE_north``
@@ -378,6 +395,16 @@ A metal-only change uses them as follows.
 
 A tie net that still feeds unused spares stays in place, and no cell of the
 base layers is added, moved or resized.
+
+The change of release 1.2 used 45 spare gates of groups 1, 2, 3, 4, 6, 10,
+14, 25, 26 and 28, and no spare flop or diode. In the views of both changed
+revisions ``kdf_spares.txt`` gives each cell a last column ``used`` or
+``left``. The other 47 groups are complete, and every cell that the change
+left keeps its ties. The used groups still hold their flops, buffers,
+diodes and the gates that the change did not take. With every other wire
+held, the router found no access point at the outputs of some mux2 and
+xnor2 spares in crowded rows (groups 14 and 26 among them), so a later
+change should try the pins of its chosen spares before it settles on them.
 
 Antenna protection
 ------------------
