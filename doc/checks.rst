@@ -45,6 +45,32 @@ repeated here.
      - each revision's timing models, SPEF and netlist of the hand-off views,
        and sign-off's SPEF of each corner
      - the base's slow SPEF and model made from the unscaled extraction
+   * - ``clock-signoff``
+     - ``scripts/clock_signoff.tcl``
+     - netlist and corner SPEF of the hand-off views, sign-off's libraries
+     - 3 mm of wire ahead of the latest ``clk`` sink in a copy of the slow
+       SPEF (``long_clock_leaf_spef.py``), and a missing SPEF
+   * - ``fix-layers``
+     - ``scripts/gds_layers.py``
+     - each changed GDS and its start of release 1.1
+     - one logic cell moved by one site (``gds_move_cell.py``) and a Metal4
+       rectangle added (``gds_add_wire.py``)
+   * - ``fix-spares``
+     - ``scripts/spares_check.py --used``
+     - the changed layout, its start and the edit list
+     - an unused spare's input off its tie (``spare_unused_moved.sed``), a
+       used spare's input back on its tie (``spare_used_retied.sed``) and an
+       edit list line without a net
+   * - ``fix-mutants``
+     - the top-level testbench
+     - the RTL with one fault of the logic of release 1.2 at a time
+     - every copy is the fault: ``revision_unmapped``, ``revision_at_03``,
+       ``dca2_holding_400``, ``paired_wraps`` and ``sent_wraps`` (patches)
+
+Both changed revisions of release 1.2 run the scan shift, reset and clock
+tree checks on their own files with the base's chain list (``make
+fix-netlist-checks`` and ``make north-fix-netlist-checks``), and ``make
+fix-checks`` runs these with the layer, spare and fault checks above.
 
 The interface revision runs the same checks on its own files
 (``make north-checks``): scan shift through every chain, reset from an
