@@ -57,3 +57,7 @@ R54,92bfe8a,release: make signoff --release from a clean clone,0.565,0,0.067,0,0
 R55,febebb2,CI from a clean clone,,,,,,,,10 passed 0 failed in 5 min 9 s on 6 threads
 R56,92bfe8a,DRC extra rules (base),,,,,0,,extra_rules.rst,the base GDS of release 1.1; no marker; 6175 s
 R57,92bfe8a,DRC extra rules (revision),,,,,0,,extra_rules.rst,the interface revision's GDS of release 1.1; no marker; 5708 s
+R58,178b792,CI from a clean clone,,,,,,,,10 passed 0 failed in 4 min 23 s on 6 threads
+R59,1b504cb,metal change stage and trial sign-off of kdf_fix,0.565,0,0.067,,0,687817,fix.rst,both revisions: 0 cells changed; 118 nets changed on Via1 Metal2 Via2 Metal3; sign-off FAIL on frozen (layers listed the planned masks; sign-off holds the listed layers) and record (no row yet); every other check passed
+R60,059d25e,record: signoff --record of kdf_fix and kdf_eco_fix,0.565,0,0.067,,0,687817,fix.rst,SIGNOFF PASS kdf_fix and kdf_eco_fix (30 checks each); frozen 13 of 13; own checks of both changes with their planted faults pass; views within 4.3 ps; clock skew on sign-off's inputs 0.546/0.373/0.267 ns
+R61,92bfe8a,clock tree on sign-off's parasitics and libraries (release 1.1 views of R54) and trace with and without spares (R51),,,,,,,clock_signoff_rc.rst,clk slow 2.120 to 2.667 ns skew 0.546 ns against 2.023 to 2.499 and 0.476 on the flow's extraction; the spares' 0.26 ns come from a tree rebuilt about 3.5 buffers deeper

@@ -28,3 +28,31 @@ kdf_eco,setup_slack_ns,0.565027
 kdf_eco,synth_cells,31981
 kdf_eco,timed_endpoints,23085
 kdf_eco,wire_length_um,3.32742e+06
+kdf_eco_fix,bench_mpairs_per_s,137.3
+kdf_eco_fix,cell_area_um2,687817
+kdf_eco_fix,core_area_um2,3.18243e+06
+kdf_eco_fix,die_area_um2,3.26037e+06
+kdf_eco_fix,excepted_endpoints,3474
+kdf_eco_fix,exceptions,16
+kdf_eco_fix,hold_slack_ns,0.067414
+kdf_eco_fix,max_delays_ns,7.27
+kdf_eco_fix,period_ns,7.27
+kdf_eco_fix,power_mw,51.5158
+kdf_eco_fix,setup_slack_ns,0.565027
+kdf_eco_fix,synth_cells,31931
+kdf_eco_fix,timed_endpoints,23085
+kdf_eco_fix,wire_length_um,3.33431e+06
+kdf_fix,bench_mpairs_per_s,137.3
+kdf_fix,cell_area_um2,687817
+kdf_fix,core_area_um2,3.18243e+06
+kdf_fix,die_area_um2,3.26037e+06
+kdf_fix,excepted_endpoints,3474
+kdf_fix,exceptions,16
+kdf_fix,hold_slack_ns,0.067414
+kdf_fix,max_delays_ns,7.27
+kdf_fix,period_ns,7.27
+kdf_fix,power_mw,51.5139
+kdf_fix,setup_slack_ns,0.565027
+kdf_fix,synth_cells,31931
+kdf_fix,timed_endpoints,23085
+kdf_fix,wire_length_um,3.32134e+06
