@@ -61,3 +61,5 @@ R58,178b792,CI from a clean clone,,,,,,,,10 passed 0 failed in 4 min 23 s on 6 t
 R59,1b504cb,metal change stage and trial sign-off of kdf_fix,0.565,0,0.067,,0,687817,fix.rst,both revisions: 0 cells changed; 118 nets changed on Via1 Metal2 Via2 Metal3; sign-off FAIL on frozen (layers listed the planned masks; sign-off holds the listed layers) and record (no row yet); every other check passed
 R60,059d25e,record: signoff --record of kdf_fix and kdf_eco_fix,0.565,0,0.067,,0,687817,fix.rst,SIGNOFF PASS kdf_fix and kdf_eco_fix (30 checks each); frozen 13 of 13; own checks of both changes with their planted faults pass; views within 4.3 ps; clock skew on sign-off's inputs 0.546/0.373/0.267 ns
 R61,92bfe8a,clock tree on sign-off's parasitics and libraries (release 1.1 views of R54) and trace with and without spares (R51),,,,,,,clock_signoff_rc.rst,clk slow 2.120 to 2.667 ns skew 0.546 ns against 2.023 to 2.499 and 0.476 on the flow's extraction; the spares' 0.26 ns come from a tree rebuilt about 3.5 buffers deeper
+R62,13bf49d,release: make signoff --release from a clean clone,0.565,0,0.067,,0,687817,release_1_2.rst,SIGNOFF PASS kdf_fix and kdf_eco_fix (30 checks each incl. record); release 1.1 layouts equal to its checksums; own checks of the base and of both changes with their planted faults pass; views within 4.3 ps; changed layouts equal to R60 byte for byte; 76 min on 6 threads; tagged v1.2
+R63,13bf49d,CI from a clean clone,,,,,,,,11 passed 0 failed in 9 min 35 s on 4 threads beside the release run

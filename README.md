@@ -48,9 +48,16 @@ equal that release's checksums, so levels `kdf` and `kdf_eco` are not run
 again. The plan of the change is [doc/fix.rst](doc/fix.rst) and its
 record [runs/fix.rst](runs/fix.rst).
 
-The figures below are from the record run R60 on commit 059d25e, whose
-layouts are those of the release run R62. Release 1.1 stays buildable at
-tag `v1.1`, and release 1.0 at `v1.0`.
+Release 1.2 is tagged `v1.2` on commit 13bf49d. `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of that commit rebuilt both
+layouts of release 1.1 with that release's checksums, passed every own
+check with its planted fault, made both changes with their checks, gave
+`SIGNOFF PASS` on release runs of `kdf_fix` and `kdf_eco_fix` (30 checks
+each, record included) and built and checked the views of both changed
+revisions (run R62, [runs/release_1_2.rst](runs/release_1_2.rst)). The
+figures below are from the record run R60 on commit 059d25e, whose layouts
+R62 rebuilt byte for byte. Release 1.1 stays buildable at tag `v1.1`, and
+release 1.0 at `v1.0`.
 
 | target | specification | base with the change (`kdf_fix`) | interface revision with the change (`kdf_eco_fix`) | run |
 |---|---|---|---|---|
@@ -72,7 +79,7 @@ tag `v1.1`, and release 1.0 at `v1.0`.
 | power on the workload | | 51.5 mW | 51.5 mW | R60 |
 | DRC (main rules), LVS, antennas, router markers | none | 0, clean, 0, 0 | 0, clean, 0, 0 | R60 |
 | equivalence to the resynthesized changed RTL | proved | proved (`equiv`) | proved | R60 |
-| views against sign-off's timing, one path a port group and corner | within 12 ps | 4.3 ps worst | 4.3 ps worst | R60 |
+| views against sign-off's timing, one path a port group and corner | within 12 ps | 4.3 ps worst | 4.3 ps worst | R60, R62 |
 | coverage of lines and branches | ≥ 90% | 100%, 100% | same bench | R60 |
 | mutants caught, all modules and control | ≥ 26 of 30, ≥ 14 of 20 | 29 of 30, 18 of 20 | same bench | R60 |
 
