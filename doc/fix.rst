@@ -271,7 +271,7 @@ through a moved pin:
      - 0.472 ns
 
 These are the stage's figures on the base (``fix_paths.txt`` of the
-stage, run R59), which also gives each pin's slack in release 1.1. The
+stage, run R60), which also gives each pin's slack in release 1.1. The
 worst path of each clock is not among the changed ones.
 
 Checks
