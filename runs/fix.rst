@@ -194,7 +194,11 @@ levels with ``--record``:
 Not checked
 -----------
 
-The kit's extra DRC rules and density were not run on the changed GDS, as
-in every release run at this size. The router was given every other net as
+The stage times the changed paths at the slow and fast corners only. The
+typical corner is timed by sign-off alone, where the base passes with
++2.098 ns of setup slack and the interface revision with +2.063 ns, and
+both with +0.128 ns of hold slack. The kit's extra DRC rules
+and density were not run on the changed GDS, as in every release run at
+this size. The router was given every other net as
 fixed wiring, so a spacing fault between new and held wire would show only
 in the sign-off's DRC, which passed.
