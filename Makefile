@@ -8,6 +8,13 @@ export THREADS
 include tools/tools.mk
 include flow/settings.mk
 
+# The second base of release 2.0 is built with LAYOUT=kdf2, which takes its
+# own folders, rtl and the settings of the stages that changed.
+LAYOUT ?= kdf
+ifeq ($(LAYOUT),kdf2)
+include flow/settings_kdf2.mk
+endif
+
 export BUILD_DIR ?= build/kdf
 export SYNTH_DIR := $(BUILD_DIR)
 B := $(BUILD_DIR)
@@ -38,7 +45,7 @@ STAGE_VARS_placed := PORT_DIODE PORT_DIODE_PIN
 
 $(B)/%.vars: FORCE
 	@mkdir -p $(B)
-	@printf '%s\n' $(foreach v,$(STAGE_VARS_$*),'$(v)=$($(v))') > $@.new
+	@printf '%s\n' $(foreach v,$(STAGE_VARS_$*) $(STAGE_VARS_EXTRA_$*),'$(v)=$($(v))') > $@.new
 	@sha256sum $(filter-out FORCE,$^) >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -248,10 +255,10 @@ define check_stage_log
 endef
 
 cts: $(B)/8_cts.odb
-$(B)/cts.vars: $(B)/placed.def flow/cts.tcl $(STAGE_TCL) $(wildcard $(PNR_HOOKS)/cts.tcl) \
+$(B)/cts.vars: $(B)/placed.def $(CTS_SCRIPT) $(STAGE_TCL) $(wildcard $(PNR_HOOKS)/cts.tcl) \
   $(LAYOUT_SDC)
 $(B)/8_cts.odb: $(B)/cts.vars
-	$(PNR_RUN) -log $(B)/8_cts.log flow/cts.tcl
+	$(PNR_RUN) -log $(B)/8_cts.log $(CTS_SCRIPT)
 
 cts-repair: $(B)/9_cts_repair.odb
 $(B)/cts_repair.vars: $(B)/8_cts.odb flow/cts_repair.tcl $(STAGE_TCL) $(LAYOUT_SDC)
@@ -272,10 +279,20 @@ $(B)/route_detail.vars: $(B)/10_route_global.odb flow/route_detail.tcl $(STAGE_T
 $(B)/11_route_detail.odb: $(B)/route_detail.vars
 	$(PNR_RUN) -log $(B)/11_route_detail.log flow/route_detail.tcl
 
+# Power recovery on the routed database, in the second base alone: cells on
+# paths with slack are made smaller, with the clock tree held, and only their
+# nets are routed again.
+recover: $(B)/11_recover.odb
+$(B)/recover.vars: $(B)/11_route_detail.odb flow/recover.tcl flow/eco_report.tcl $(STAGE_TCL) $(LAYOUT_SDC)
+$(B)/11_recover.odb: $(B)/recover.vars
+	$(PNR_RUN) -log $(B)/11_recover.log flow/recover.tcl
+	$(call check_stage_log,$(B)/11_recover.log)
+	cat $(B)/reports/recover.txt
+
 # filled database, DEF and netlist, then the checks and timing of the
 # routed design
 final: $(B)/final.def
-$(B)/final.vars: $(B)/11_route_detail.odb flow/finish.tcl $(STAGE_TCL) $(wildcard $(PNR_HOOKS)/finish.tcl) \
+$(B)/final.vars: $(B)/$(FINISH_INPUT).odb flow/finish.tcl $(STAGE_TCL) $(wildcard $(PNR_HOOKS)/finish.tcl) \
   $(LAYOUT_SDC)
 $(B)/final.def: $(B)/final.vars
 	$(PNR_RUN) -log $(B)/12_final.log flow/finish.tcl
@@ -880,6 +897,13 @@ NORTH_FIX_DIR ?= build/kdf_north_fix
 
 release-1-1: $(B)/final.gds $(NORTH_DIR)/final.gds runs/release_1_1.sha256
 	sha256sum -c runs/release_1_1.sha256
+
+# Release 1.2 rebuilt from committed files: both changed layouts, made on
+# the rebuilt layouts of release 1.1, must equal its checksums.
+.PHONY: release-1-2
+release-1-2: release-1-1
+	$(MAKE) fix-synth fix north-fix
+	sha256sum -c runs/release_1_2.sha256
 
 # the changed RTL, synthesized for sign-off's comparison of the changed netlist
 fix-synth: $(FIX_DIR)/synth.v

@@ -136,3 +136,94 @@ proc spare_changes {changes} {
   }
   return $found
 }
+
+# every placed cell but filler, with its master and place
+proc cells {} {
+  set fill $::env(FILL_CELLS)
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ni $fill} {
+      dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+  return $cells
+}
+
+proc nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+# Changed cells are legalized alone, and the nets of changed cells and the
+# nets with new pins are routed again, with diodes where the new routes break
+# the antenna rules. Returns the changes, the rerouted nets and the antenna
+# count.
+proc route_changes {cells_before nets_before out} {
+  set block [ord::get_db_block]
+  # legalize the new, resized and moved cells alone
+  set changed {}
+  dict for {name cell} [cells] {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+      lappend changed $name
+    }
+  }
+  set locked [lock_cells_except $changed]
+  detailed_placement
+  unlock_cells $locked
+  check_placement
+
+  # nets of the changed cells and nets with new pins lose their wires
+  set cells_after [cells]
+  set changes [cell_changes $cells_before $cells_after]
+  foreach label {added resized moved removed} {
+    set $label [dict get $changes $label]
+  }
+  set rerouted {}
+  dict for {name pins} [nets] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set rerouted $name 1
+    }
+  }
+  foreach name [concat $added $resized $moved] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set rerouted [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $rerouted] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/congestion.rpt
+  detailed_route -output_drc $out/route_drc.rpt -top_routing_layer $::env(TOP_ROUTING_LAYER)
+
+  # Diodes go where the new routes break the antenna rules. Every other cell
+  # is locked, so that only the diodes can move.
+  set antennas [check_antennas -report_file $out/antennas.txt]
+  if {$antennas > 0} {
+    set locked [lock_cells_except {}]
+    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_placement
+    unlock_cells $locked
+    check_placement
+    global_connect
+    detailed_route -output_drc $out/route_drc.rpt -top_routing_layer $::env(TOP_ROUTING_LAYER)
+    set antennas [check_antennas -report_file $out/antennas.txt]
+  }
+  dict create added $added resized $resized moved $moved removed $removed rerouted $rerouted \
+    antennas $antennas
+}

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/clock_report.tcl
-load_stage_corners 11_route_detail
+load_stage_corners $::env(FINISH_INPUT)
 read_constraints_after_tree
 set reports $build/reports
 

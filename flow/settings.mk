@@ -122,6 +122,7 @@ export CTS_MAX_SKEW := 0.6
 export MACRO_CLOCK_ADVANCE := 0.35
 export CLOCK_MAX_INSERTION := 3.0
 export CLOCK_MAX_SKEW := 0.6
+CTS_SCRIPT ?= flow/cts.tcl
 
 # repair after the tree
 # Hold is padded 0.1 ns beyond its check, so that routing and extraction
@@ -144,6 +145,7 @@ export ANTENNA_DIODE := sg13g2_antennanp
 export ANTENNA_MARGIN := 20
 
 # fill and the final database
+export FINISH_INPUT ?= 11_route_detail
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 

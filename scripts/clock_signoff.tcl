@@ -6,6 +6,14 @@ set sdc $::env(SDC_FUNC)
 set max_insertion $::env(CLOCK_MAX_INSERTION)
 set max_skew $::env(CLOCK_MAX_SKEW)
 
+# optional targets of a layout that must keep another's clock: the ring
+# clock's own skew bound, and the mean clk insertion within a tolerance of
+# a reference
+set ring_max_skew [expr {[info exists ::env(CLOCK_RING_MAX_SKEW)] && $::env(CLOCK_RING_MAX_SKEW) ne "" \
+  ? $::env(CLOCK_RING_MAX_SKEW) : $max_skew}]
+set mean_reference [expr {[info exists ::env(CLOCK_MEAN_REFERENCE)] ? $::env(CLOCK_MEAN_REFERENCE) : ""}]
+set mean_tolerance [expr {[info exists ::env(CLOCK_MEAN_TOLERANCE)] ? $::env(CLOCK_MEAN_TOLERANCE) : ""}]
+
 proc stop {message} {
   puts "FAIL $message"
   puts "clock tree on sign-off parasitics failed at $::corner"
@@ -21,7 +29,11 @@ foreach file [list $netlist $spef $sdc {*}$libs] {
     stop "no file $file"
   }
 }
-foreach limit {max_insertion max_skew} {
+set limits {max_insertion max_skew ring_max_skew}
+if {$mean_reference ne ""} {
+  lappend limits mean_reference mean_tolerance
+}
+foreach limit $limits {
   if {![string is double -strict [set $limit]]} {
     stop "limit $limit is not a number: [set $limit]"
   }
@@ -158,16 +170,22 @@ foreach clock {clk ring_clk} {
   lassign [lindex $sorted 0] earliest earliest_pin
   lassign [lindex $sorted end] latest latest_pin
   set skew [expr {$latest - $earliest}]
-  puts [format "%s %s: %d sinks, insertion %.3f to %.3f ns, skew %.3f ns" \
-    $clock $corner [llength $sorted] $earliest $latest $skew]
+  set mean [expr {[tcl::mathop::+ {*}[lmap sink $sorted {lindex $sink 0}]] / [llength $sorted]}]
+  puts [format "%s %s: %d sinks, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+    $clock $corner [llength $sorted] $earliest $latest $mean $skew]
   puts "  earliest $earliest_pin"
   puts "  latest $latest_pin"
   if {$latest > $max_insertion} {
     lappend failures [format "%s insertion delay %.3f ns at %s is over %.3f ns" \
       $clock $latest $latest_pin $max_insertion]
   }
-  if {$skew > $max_skew} {
-    lappend failures [format "%s skew %.3f ns is over %.3f ns" $clock $skew $max_skew]
+  set skew_limit [expr {$clock eq "ring_clk" ? $ring_max_skew : $max_skew}]
+  if {$skew > $skew_limit} {
+    lappend failures [format "%s skew %.3f ns is over %.3f ns" $clock $skew $skew_limit]
+  }
+  if {$clock eq "clk" && $mean_reference ne "" && abs($mean - $mean_reference) > $mean_tolerance} {
+    lappend failures [format "%s mean insertion %.3f ns is more than %.3f ns from %.3f ns" \
+      $clock $mean $mean_tolerance $mean_reference]
   }
 
   set gated [lsort -real -index 0 [dict get $gate_arrivals $clock]]
