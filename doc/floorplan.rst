@@ -368,3 +368,56 @@ a tie of its group, an output is connected, a flop is clocked from another
 port than its name says, a listed register name matches nothing, or a
 listed register has no complete group with a flop of its clock within
 100 µm. It runs on the placed layout in CI.
+
+Clock tree of the second base
+-----------------------------
+
+The second base keeps the outline, macro rows, channels, pins, grid, scan
+bands and spare groups of the first. Its ``clk`` tree is built from large
+drivers (buffers of drive 4, 8 and 16, a drive-16 root, at most 150 µm
+between tree cells and 60 µm across a leaf cluster) from the pin at the
+southwest corner up the west corridor, so the trunk follows the lane band
+and the macro rows. The macro clock pins are asked to be 0.2 ns ahead of the
+registers, against 0.35 ns in the first base, which removes most of the
+levels that the builder added to the register paths. Clock gates are placed
+with their registers by the placer, and the builder balances the gated
+branches against the free ones.
+
+The spare flops of ``clk`` no longer set the tree's depth. Before the tree
+is built, each one is moved onto the nearest register of the ungated ``clk``
+net within 50 µm, so that it takes a slot in that register's leaf, and it
+is put back in its group once the tree stands. A spare flop with no ungated
+register within 50 µm gets a leaf buffer of its own beside it, which the
+builder balances as it balances a clock gate. No spare flop hangs below a
+clock gate, so a change that uses one has it clocked every cycle. The
+``ring_clk`` spare flops stay sinks of the builder, because at 20 MHz their
+depth costs nothing and a stub from the ring region to a far group would
+break the clock slew limit. The stage lists each spare flop with its leaf
+(``reports/spare_clock_leaves.txt``), and the spare check fails on a spare
+flop below a gate.
+
+The shallower tree arrives about 0.55 ns earlier at the slow corner and
+0.24 ns at the fast one than release 1.2's. A chain of six drive-8 buffers
+between the pin and the root takes up the difference, so the mean insertion
+that the chip top balanced to stays within 0.1 ns of release 1.2's at both
+corners.
+
+History by release
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - floorplan
+   * - 1.0
+     - outline, macro rows, channels, pins and grid of the one-lane block
+   * - 1.1
+     - first base: 1.0 with the spare groups
+   * - 1.2
+     - no change: the change of function is on the metal and via layers of
+       1.1
+   * - 2.0
+     - second base: the same outline, pins, rows, channels, grid and spare
+       groups, with a planned ``clk`` tree, slots for the spare flops on
+       ungated leaves and a root delay chain

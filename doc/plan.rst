@@ -262,3 +262,160 @@ the masks of record: the read-only ``REVISION`` register at 0x02, the
 via layers of both revisions, as the plan of the metal-only change describes. The layouts of release 1.1 are
 built from the RTL before the change, which ``rtl/release_1_1.patch`` gives
 back.
+
+Release 2.0: second base
+------------------------
+
+Release 2.0 is a new base of both revisions, built from the RTL of release
+1.2 with the power changes below. It replaces release 1.2 at the chip top
+with the same outline, pin shapes, pin order, port budgets and spare-cell
+plan, and it must use at most 46.0 mW on the workload at the typical corner.
+The chip top balanced its clock tree to this block's insertion delay, so the
+mean ``clk`` insertion at the slow and fast corners stays within 0.1 ns of
+release 1.2's.
+
+Power of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+The figures are sign-off's power of the base of release 1.2 on the workload
+at the typical corner (release run R62), summed by
+``scripts/power_report.py`` from sign-off's instance table (run R64). The
+groups equal sign-off's own split.
+
+.. list-table:: Power of release 1.2 by group
+   :header-rows: 1
+
+   * - group
+     - cells
+     - power (mW)
+     - share
+   * - registers
+     - 4,998
+     - 24.48
+     - 47.5%
+   * - clock network (tree buffers, inverters and clock gates)
+     - 1,141
+     - 12.62
+     - 24.5%
+   * - combinational, repair buffers and ties included
+     - 37,813
+     - 9.70
+     - 18.8%
+   * - macros
+     - 14
+     - 4.72
+     - 9.2%
+   * - all (leakage 0.011 mW)
+     -
+     - 51.51
+     -
+
+A register that holds its value costs about 4.6 µW, almost all of it in its
+clock pin. On the workload 4,002 of the 4,998 registers hold (their output
+toggles in fewer than 5% of the cycles) and take 15.75 mW. They are nearly
+every register of the kinematics (662, 3.34 mW), the scheduler (351,
+1.70 mW), each ingest buffer (334 each, 1.6 mW), the merge (258, 1.61 mW),
+the output FIFO (223, 1.07 mW) and the candidate FIFO (150, 0.73 mW), and
+481 of the lane's 1,170 (2.62 mW, the segment and constant copies). The
+configuration registers (854, 0.80 mW) are already gated and mostly on
+``ring_clk``.
+
+The ``clk`` tree holds 980 cells and reaches its sinks 18.1 cells deep on
+average (``scripts/clock_levels.tcl``, run R64). Of these cells 163 drive a
+single load, in 63 chains, so an average register path passes 9.9 cells that
+only add delay and 8.3 that split the clock. The builder put 2.4 levels more
+on the register paths than on the macro paths, which is how it built the
+0.35 ns advance of the macro clocks. The tree takes 12.45 mW.
+
+Macros
+~~~~~~
+
+The macros are also accounted by hand from the workload's activity and the
+kit's typical energies per access (a 256x64 read is 49.6 pJ, a 256x16 read
+14.2 pJ and a 256x32 read 26.0 pJ). The wrappers drive the read enable as
+the macro enable without the write request, so a read is a cycle with the
+read enable high. The four spectrometer buffers are read in almost every
+cycle (134.2 million reads a second over both halves) and take 8.79 mW by
+hand. All 14 macros take 9.66 mW by hand, against sign-off's 4.72 mW.
+
+The difference is not in the activity, which gives every macro pin its own
+toggle rate and probability. The static timer weights each ``when``
+condition of a clock pin by the product of the probabilities of its pins
+taken as independent, so a read, with the macro enable, the read enable and
+a low write enable, is counted at P(MEN)·P(REN)·P(!WEN) = 0.499 × 0.489 ×
+0.990 = 0.241 of the cycles instead of 0.489. That product reproduces
+sign-off's macro figure to 0.01 mW. The project sets no activity or macro
+power of its own, so there is no annotation to correct, and the base is
+not restated on sign-off's figure. On the hand account the base of release
+1.2 uses 56.5 mW. The macro enables already stay low while a port is idle,
+and one read a pair is the function's own, so no macro step is planned.
+
+Steps
+~~~~~
+
+Each step is estimated from the reports above and judged at placement or
+after the tree. The saving of the clock gates counts 70% of each gated
+register's clock-pin power, with its leaf buffers, less about 10 µW for each
+gate.
+
+.. list-table:: Planned steps and their estimates
+   :header-rows: 1
+
+   * - step
+     - estimate
+   * - planned ``clk`` tree: large drivers, spare flops off the builder's
+       depth, macro advance of 0.2 ns in place of 0.35 ns, and a root chain
+       that restores the mean insertion
+     - clock network −2.0 mW (trial R65), skew of the registers unchanged,
+       macro advance 0.15 ns smaller
+   * - clock gates on the holding banks of the kinematics, scheduler,
+       ingest buffers, merge and both FIFOs, through the existing wrapper
+     - −7 to −9 mW
+   * - datapath registers that load every cycle but are used only when
+       valid (merge, ingest port data): an enable and a clock gate
+     - −1.5 to −2 mW, within the step above
+   * - power recovery after routing: smaller cells on paths with slack,
+       setup kept 0.4 ns, hold as after the tree
+     - −0.3 to −0.6 mW, area −2%
+   * - macro selects held low while idle
+     - none: already so
+
+The steps add up to 11 to 13 mW below release 1.2, which leaves the goal
+with margin on sign-off's figure. On the hand account of the macros the goal
+is not reached, because the macros alone take 9.7 mW of it.
+
+Clocking
+~~~~~~~~
+
+The second base's ``clk`` tree is built as the floorplan describes (section
+Clock tree of the second base). Its targets are measured on sign-off's
+parasitics and libraries (``scripts/clock_signoff.tcl``) over every sink,
+spare flops included.
+
+.. list-table:: Clock targets of the second base
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.2 (R62)
+   * - ``clk`` skew, every corner
+     - at most 0.45 ns
+     - 0.546 / 0.373 / 0.267 ns
+   * - latest ``clk`` sink, slow
+     - at most 2.8 ns
+     - 2.667 ns
+   * - mean ``clk`` insertion, slow
+     - 2.452 to 2.652 ns
+     - 2.552 ns
+   * - mean ``clk`` insertion, fast
+     - 1.010 to 1.210 ns
+     - 1.110 ns
+   * - ``ring_clk`` skew, slow / typical / fast
+     - at most release 1.2's
+     - 0.066 / 0.046 / 0.030 ns
+
+Each added clock gate is the wrapper ``kdf_clock_gate``, whose test enable
+is ``scan_en``, so the chains shift through every gate. A gate whose
+registers have an asynchronous reset is open while that reset is asserted,
+as the existing gates are. No crossing's written reason rests on a gate or
+enable that changes.
