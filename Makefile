@@ -1122,3 +1122,49 @@ clock-signoff-bad: clock-signoff-slow tests/cases/long_clock_leaf_spef.py
 	  echo "the missing parasitics passed"; exit 1; fi
 	grep -F 'FAIL no file $(CLOCK_SIGNOFF_DIR)/missing.spef' $(CLOCK_SIGNOFF_DIR)/clock_signoff_missing.log
 	@echo "the long clock leaf and the missing parasitics failed as they should"
+
+# Power by group and unit from a sign-off run's instance table, with the
+# macros accounted by hand, and the clk tree by level on sign-off's inputs.
+# The defaults report release 1.2's base.
+.PHONY: power-report clock-levels
+
+POWER_SIGNOFF ?= build/signoff/$(TOP)_fix
+POWER_NETLIST ?= $(FIX_DIR)/final.v
+POWER_LABEL ?= release 1.2
+POWER_DIR ?= $(POWER_SIGNOFF)/report
+
+power-report:
+	mkdir -p $(POWER_DIR)
+	python3 scripts/power_report.py --instances $(POWER_SIGNOFF)/power/instances.tsv \
+	  --report $(POWER_SIGNOFF)/report.json --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+	  --netlist $(POWER_NETLIST) --liberty $(VIEW_LIBS_typ) --rtl rtl/kdf_sram_1p.sv rtl/kdf_sram_2p.sv \
+	  --label '$(POWER_LABEL)' --table $(POWER_DIR)/power.rst --csv $(POWER_DIR)/power.csv \
+	  --macros $(POWER_DIR)/macros.rst
+
+CLOCK_LEVELS_DIR ?= $(CLOCK_SIGNOFF_DIR)/../clock_levels
+CLOCK_LEVELS_DATABASE ?= $(VIEW_DATABASE_$(CLOCK_SIGNOFF_REVISION))
+CLOCK_LEVELS_PREVIOUS ?= $(B)/12_final.odb
+CLOCK_LEVELS_LABEL ?= release 1.2
+CLOCK_LEVELS_PREVIOUS_LABEL ?= release 1.1
+
+clock-levels:
+	mkdir -p $(CLOCK_LEVELS_DIR)
+	for corner in slow fast; do \
+	  case $$corner in slow) libs='$(VIEW_LIBS_slow)'; spef=$(CLOCK_SIGNOFF_SPEF_slow) ;; \
+	    fast) libs='$(VIEW_LIBS_fast)'; spef=$(CLOCK_SIGNOFF_SPEF_fast) ;; esac; \
+	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_DATABASE= CLOCK_NETLIST=$(CLOCK_SIGNOFF_NETLIST) CLOCK_SPEF=$$spef \
+	    SDC_FUNC=$(CLOCK_SIGNOFF_SDC) CLOCK_LEVELS_OUT=$(CLOCK_LEVELS_DIR)/$$corner.tsv \
+	    $(STA_RUN) scripts/clock_levels.tcl > $(CLOCK_LEVELS_DIR)/$$corner.log 2>&1 \
+	    || { cat $(CLOCK_LEVELS_DIR)/$$corner.log; exit 1; }; \
+	done
+	for layout in layout:$(CLOCK_LEVELS_DATABASE) previous:$(CLOCK_LEVELS_PREVIOUS); do \
+	  CLOCK_CORNER=slow CLOCK_LIBS='$(VIEW_LIBS_slow)' CLOCK_DATABASE=$${layout#*:} SDC_FUNC=$(CLOCK_SIGNOFF_SDC) \
+	    CLOCK_LEVELS_OUT=$(CLOCK_LEVELS_DIR)/$${layout%%:*}.tsv \
+	    $(PNR_RUN) -log $(CLOCK_LEVELS_DIR)/$${layout%%:*}.log scripts/clock_levels.tcl > /dev/null \
+	    || { tail -20 $(CLOCK_LEVELS_DIR)/$${layout%%:*}.log; exit 1; }; \
+	done
+	python3 scripts/clock_levels.py --slow $(CLOCK_LEVELS_DIR)/slow.tsv --fast $(CLOCK_LEVELS_DIR)/fast.tsv \
+	  --layout $(CLOCK_LEVELS_DIR)/layout.tsv --previous $(CLOCK_LEVELS_DIR)/previous.tsv \
+	  --instances $(POWER_SIGNOFF)/power/instances.tsv --macro-advance $(MACRO_CLOCK_ADVANCE) \
+	  --label '$(CLOCK_LEVELS_LABEL)' --previous-label '$(CLOCK_LEVELS_PREVIOUS_LABEL)' \
+	  --out $(CLOCK_LEVELS_DIR)/clock_levels.rst
