@@ -63,3 +63,7 @@ R60,059d25e,record: signoff --record of kdf_fix and kdf_eco_fix,0.565,0,0.067,,0
 R61,92bfe8a,clock tree on sign-off's parasitics and libraries (release 1.1 views of R54) and trace with and without spares (R51),,,,,,,clock_signoff_rc.rst,clk slow 2.120 to 2.667 ns skew 0.546 ns against 2.023 to 2.499 and 0.476 on the flow's extraction; the spares' 0.26 ns come from a tree rebuilt about 3.5 buffers deeper
 R62,13bf49d,release: make signoff --release from a clean clone,0.565,0,0.067,,0,687817,release_1_2.rst,SIGNOFF PASS kdf_fix and kdf_eco_fix (30 checks each incl. record); release 1.1 layouts equal to its checksums; own checks of the base and of both changes with their planted faults pass; views within 4.3 ps; changed layouts equal to R60 byte for byte; 76 min on 6 threads; tagged v1.2
 R63,13bf49d,CI from a clean clone,,,,,,,,11 passed 0 failed in 9 min 35 s on 4 threads beside the release run
+R64,b448d5c,power of release 1.2 by group and unit; macros by hand; clk tree by level on sign-off's inputs,,,,,,power_1_2.rst,51.51 mW (registers 24.48 clock 12.62 combinational 9.70 macros 4.72); 4002 holding registers take 15.75 mW; macros 9.66 mW by hand against 4.72 (the timer weights each read by P(MEN)P(REN)P(!WEN)); clk tree 980 cells 18.1 deep with 163 of fanout 1
+R65,81ab6e7,trial of the second base's flow on the RTL of release 1.2 with CLOCK_ROOT_STAGES=0 and RECOVER_SETUP_MARGIN=0.2,0.228,,0.101,,,,,power 48.71 mW (clock network 10.61 against 12.62); flow's clk insertion at slow 1.590 to 1.930 ns (mean 1.848 against 2.400 in release 1.2)
+R66,81ab6e7,release 1.2 rebuilt from committed files (make release-1-2),,,,,,,both changed layouts of release 1.2 and both layouts of release 1.1 equal their checksums
+R67,81ab6e7,trial of the second base's flow on the RTL of release 1.2 with six root buffers and recovery kept at 0.4 ns,0.534,,0.095,,,,,clk on sign-off's parasitics: slow 2.300 to 2.672 ns mean 2.562 skew 0.372; typ skew 0.258; fast 0.958 to 1.162 mean 1.094 skew 0.203; ring_clk skew 0.055/0.044/0.042 (release 1.2 0.066/0.046/0.030)
