@@ -48,7 +48,18 @@ module kdf_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the data flops load only behind a ready, because without one the next
+  // cycle carries no beat and nothing reads them
+  logic port_clk;
+
+  kdf_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(ready_q),
+    .scan_en(scan_en),
+    .gclk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     port_last <= in_last;
     port_data <= in_data;
   end
@@ -110,11 +121,26 @@ module kdf_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid[skid_wr_ptr] <= {port_last, port_data};
-      skid_marker[skid_wr_ptr] <= port_marker;
+  // one gate for each entry
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    logic              gclk;
+    logic [BEAT_W-1:0] entry;
+    logic              marker;
+
+    kdf_clock_gate u_gate (
+      .clk(clk),
+      .enable(skid_push && skid_wr_ptr == e[0]),
+      .scan_en(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry <= {port_last, port_data};
+      marker <= port_marker;
     end
+
+    assign skid[e] = entry;
+    assign skid_marker[e] = marker;
   end
 
   // head fields
@@ -173,10 +199,6 @@ module kdf_ingest
       fill_count <= 9'd0;
       seg_dropped <= 1'b0;
       ready_q <= 1'b0;
-      half_tag[0] <= '0;
-      half_tag[1] <= '0;
-      half_count[0] <= '0;
-      half_count[1] <= '0;
     end else begin
       held[0] <= held_next[0];
       held[1] <= held_next[1];
@@ -192,16 +214,34 @@ module kdf_ingest
         fill_count <= count_after;
       end
       seg_dropped <= drop;
-      if (close) begin
-        half_tag[fill_half] <= window_tag;
-        half_count[fill_half] <= count_after;
-      end
       // ready assumes a beat arrives at this edge, so two skid entries always suffice
       ready_q <= enable & ~held_next[fill_half_next] & ({1'b0, skid_count_next} + {2'b00, ready_q} <= 3'd1);
     end
   end
 
-  always_ff @(posedge clk) begin
+  // window tags and counts, clocked only at the first and last beat of a window
+  logic window_clk;
+
+  kdf_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(close || (take && !window_open) || !rst_n),
+    .scan_en(scan_en),
+    .gclk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_tag[0] <= '0;
+      half_tag[1] <= '0;
+      half_count[0] <= '0;
+      half_count[1] <= '0;
+    end else if (close) begin
+      half_tag[fill_half] <= window_tag;
+      half_count[fill_half] <= count_after;
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
     if (take & ~window_open) begin
       fill_tag <= head_tag;
     end
