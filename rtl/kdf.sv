@@ -148,6 +148,7 @@ module kdf
   kdf_sched #(.LANES(LANES)) u_sched (
     .clk            (clk),
     .rst_n          (main_rst_n),
+    .scan_en        (scan_en),
     .up_win_valid   (up_win_valid),
     .up_win_half    (up_win_half),
     .up_win_tag     (up_win_tag),

@@ -5,6 +5,7 @@ module kdf_sched
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  up_win_valid,
   input  logic                  up_win_half,
@@ -77,23 +78,18 @@ module kdf_sched
   logic [LANE_W-1:0] load_count;
   logic [8:0]        read_count;
 
-  // the first read of a window comes two or more cycles after the window is
-  // taken, so these may follow dn_count one cycle later
-  always_ff @(posedge clk) begin
-    dn_last <= dn_count - 9'd1;
-    dn_single <= (dn_count == 9'd1);
-  end
-
   // pairing
   logic [TAG_W-1:0] tag_diff;
   logic             both_valid;
   logic             pair_match;
   logic             pair_testable;
+  logic             window_take;
 
   assign both_valid = (state == IDLE) & cfg_ready & up_win_valid & dn_win_valid;
   assign tag_diff = up_win_tag - dn_win_tag;
   assign pair_match = (tag_diff == 8'd0);
   assign pair_testable = (up_win_count != 9'd0) & (dn_win_count != 9'd0);
+  assign window_take = both_valid & pair_match & pair_testable;
 
   // candidate FIFO credit
   // the credit is registered, so it is formed one cycle early with room for
@@ -147,12 +143,6 @@ module kdf_sched
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      up_half <= 1'b0;
-      dn_half <= 1'b0;
-      dn_count <= 9'd0;
-      tag <= '0;
-      next_base <= 9'd0;
-      seg_left <= 9'd0;
       load_count <= '0;
       read_count <= 9'd0;
       up_win_release <= 1'b0;
@@ -175,12 +165,6 @@ module kdf_sched
               paired <= 1'b1;
               if (pair_testable) begin
                 state <= RUN;
-                up_half <= up_win_half;
-                dn_half <= dn_win_half;
-                dn_count <= dn_win_count;
-                tag <= dn_win_tag;
-                next_base <= 9'd0;
-                seg_left <= up_win_count;
                 load_count <= '0;
                 read_count <= dn_win_count;
               end else begin
@@ -202,8 +186,6 @@ module kdf_sched
 
         RUN: begin
           if (start_pass) begin
-            next_base <= next_base + 9'(LANES);
-            seg_left <= after_exists ? seg_left - 9'(LANES) : 9'd0;
             read_count <= 9'd1;
           end else if (continue_pass) begin
             read_count <= read_count + 9'd1;
@@ -227,6 +209,44 @@ module kdf_sched
         end
       endcase
     end
+  end
+
+  // window under test, clocked when a window is taken, in the cycle after, and at each pass
+  logic window_clk;
+
+  kdf_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(window_take || paired || start_pass || !rst_n),
+    .scan_en(scan_en),
+    .gclk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      up_half <= 1'b0;
+      dn_half <= 1'b0;
+      dn_count <= 9'd0;
+      tag <= '0;
+      next_base <= 9'd0;
+      seg_left <= 9'd0;
+    end else if (window_take) begin
+      up_half <= up_win_half;
+      dn_half <= dn_win_half;
+      dn_count <= dn_win_count;
+      tag <= dn_win_tag;
+      next_base <= 9'd0;
+      seg_left <= up_win_count;
+    end else if (start_pass) begin
+      next_base <= next_base + 9'(LANES);
+      seg_left <= after_exists ? seg_left - 9'(LANES) : 9'd0;
+    end
+  end
+
+  // paired is high in the cycle after a window is taken, and the first read of
+  // a window comes two or more cycles after it, so these follow dn_count then
+  always_ff @(posedge window_clk) begin
+    dn_last <= dn_count - 9'd1;
+    dn_single <= (dn_count == 9'd1);
   end
 
   // downstream reads
@@ -304,7 +324,18 @@ module kdf_sched
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the load pipe shifts only while a load is in it, because its
+  // fields are read only beside a valid
+  logic pipe_clk;
+
+  kdf_clock_gate u_pipe_gate (
+    .clk(clk),
+    .enable(load_go || load_pipe_valid[0] || load_pipe_valid[1]),
+    .scan_en(scan_en),
+    .gclk(pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     up_rd_half <= up_half;
     up_rd_addr <= load_index;
     load_pipe_seg[0] <= load_real;
@@ -315,18 +346,46 @@ module kdf_sched
       load_pipe_half[s] <= load_pipe_half[s-1];
       load_pipe_lane[s] <= load_pipe_lane[s-1];
     end
-    load_seg_valid <= load_pipe_seg[2];
-    load_lane <= load_pipe_lane[2];
   end
 
   // capture at the macro pins, then one corridor register
-  always_ff @(posedge clk) begin
-    if (load_pipe_valid[1] & ~load_pipe_half[1]) begin
-      capture_h0 <= up_rd_data_h0;
-    end
-    if (load_pipe_valid[1] & load_pipe_half[1]) begin
-      capture_h1 <= up_rd_data_h1;
-    end
+  logic capture_h0_clk;
+  logic capture_h1_clk;
+  logic segment_clk;
+
+  kdf_clock_gate u_capture_h0_gate (
+    .clk(clk),
+    .enable(load_pipe_valid[1] && !load_pipe_half[1]),
+    .scan_en(scan_en),
+    .gclk(capture_h0_clk)
+  );
+
+  kdf_clock_gate u_capture_h1_gate (
+    .clk(clk),
+    .enable(load_pipe_valid[1] && load_pipe_half[1]),
+    .scan_en(scan_en),
+    .gclk(capture_h1_clk)
+  );
+
+  always_ff @(posedge capture_h0_clk) begin
+    capture_h0 <= up_rd_data_h0;
+  end
+
+  always_ff @(posedge capture_h1_clk) begin
+    capture_h1 <= up_rd_data_h1;
+  end
+
+  // the lanes read the corridor register only beside load_valid
+  kdf_clock_gate u_segment_gate (
+    .clk(clk),
+    .enable(load_pipe_valid[2]),
+    .scan_en(scan_en),
+    .gclk(segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    load_seg_valid <= load_pipe_seg[2];
+    load_lane <= load_pipe_lane[2];
     load_seg <= load_pipe_half[2] ? capture_h1 : capture_h0;
   end
 
