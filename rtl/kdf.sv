@@ -241,6 +241,7 @@ module kdf
   kdf_merge #(.LANES(LANES)) u_merge (
     .clk       (clk),
     .rst_n     (main_rst_n),
+    .scan_en   (scan_en),
     .pass      (lane_pass),
     .cand      (lane_cand),
     .wr0_valid (wr0_valid),

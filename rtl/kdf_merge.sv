@@ -5,6 +5,7 @@ module kdf_merge
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [LANES-1:0] pass,
   input  cand_t            cand [LANES],
@@ -16,11 +17,14 @@ module kdf_merge
 );
 
   // edge 8: pack the passing lanes, lower lane first
-  // an unused write carries zeros, so the wide corridor bus toggles only when a pair passes
+  // the candidate registers are clocked only for a passing pair and hold between
+  // passes, so the wide corridor bus toggles only when a pair passes
   logic  packed0_valid;
   cand_t packed0_cand;
   logic  packed1_valid;
   cand_t packed1_cand;
+  logic  packed0_clk;
+  logic  wr0_clk;
 
   if (LANES == 1) begin : one_lane
     always_ff @(posedge clk or negedge rst_n) begin
@@ -30,8 +34,15 @@ module kdf_merge
         packed0_valid <= pass[0];
     end
 
-    always_ff @(posedge clk) begin
-      packed0_cand <= pass[0] ? cand[0] : '0;
+    kdf_clock_gate u_packed0_gate (
+      .clk(clk),
+      .enable(pass[0]),
+      .scan_en(scan_en),
+      .gclk(packed0_clk)
+    );
+
+    always_ff @(posedge packed0_clk) begin
+      packed0_cand <= cand[0];
     end
 
     // one lane never fills the second write
@@ -48,9 +59,28 @@ module kdf_merge
       end
     end
 
-    always_ff @(posedge clk) begin
-      packed0_cand <= pass[0] ? cand[0] : pass[1] ? cand[1] : '0;
-      packed1_cand <= (pass[0] && pass[1]) ? cand[1] : '0;
+    logic packed1_clk;
+
+    kdf_clock_gate u_packed0_gate (
+      .clk(clk),
+      .enable(pass[0] || pass[1]),
+      .scan_en(scan_en),
+      .gclk(packed0_clk)
+    );
+
+    kdf_clock_gate u_packed1_gate (
+      .clk(clk),
+      .enable(pass[0] && pass[1]),
+      .scan_en(scan_en),
+      .gclk(packed1_clk)
+    );
+
+    always_ff @(posedge packed0_clk) begin
+      packed0_cand <= pass[0] ? cand[0] : cand[1];
+    end
+
+    always_ff @(posedge packed1_clk) begin
+      packed1_cand <= cand[1];
     end
   end else begin : unsupported
     // three lanes can pass three candidates in one cycle, more than the candidate FIFO takes, so any
@@ -66,7 +96,14 @@ module kdf_merge
       wr0_valid <= packed0_valid;
   end
 
-  always_ff @(posedge clk) begin
+  kdf_clock_gate u_wr0_gate (
+    .clk(clk),
+    .enable(packed0_valid),
+    .scan_en(scan_en),
+    .gclk(wr0_clk)
+  );
+
+  always_ff @(posedge wr0_clk) begin
     wr0_cand <= packed0_cand;
   end
 
@@ -81,7 +118,16 @@ module kdf_merge
         wr1_valid <= packed1_valid;
     end
 
-    always_ff @(posedge clk) begin
+    logic wr1_clk;
+
+    kdf_clock_gate u_wr1_gate (
+      .clk(clk),
+      .enable(packed1_valid),
+      .scan_en(scan_en),
+      .gclk(wr1_clk)
+    );
+
+    always_ff @(posedge wr1_clk) begin
       wr1_cand <= packed1_cand;
     end
   end
