@@ -124,10 +124,17 @@ module kdf_cand_fifo
   );
 
   // read capture at the macro pins
-  always_ff @(posedge clk) begin
-    if (read_busy) begin
-      rd_cand <= {b_dout[3], b_dout[2], b_dout[1], b_dout[0]};
-    end
+  logic read_clk;
+
+  kdf_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_busy),
+    .scan_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rd_cand <= {b_dout[3], b_dout[2], b_dout[1], b_dout[0]};
   end
 
 endmodule

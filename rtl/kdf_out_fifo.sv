@@ -86,16 +86,48 @@ module kdf_out_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A word moves only out of a valid capture or spare register, so the spare
+  // and main registers are clocked only while one of them holds a word. The
+  // gates take no tp_ready, which reaches only the load selects.
+  logic capture_clk;
+  logic spare_clk;
+  logic main_clk;
+
+  kdf_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_busy),
+    .scan_en(scan_en),
+    .gclk(capture_clk)
+  );
+
+  kdf_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(capture_valid),
+    .scan_en(scan_en),
+    .gclk(spare_clk)
+  );
+
+  kdf_clock_gate u_main_gate (
+    .clk(clk),
+    .enable(capture_valid || spare_valid),
+    .scan_en(scan_en),
+    .gclk(main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
     if (main_load) begin
       main_word <= spare_valid ? spare_word : capture_word;
     end
+  end
+
+  always_ff @(posedge spare_clk) begin
     if (spare_load) begin
       spare_word <= capture_word;
     end
-    if (read_busy) begin
-      capture_word <= b_word;
-    end
+  end
+
+  always_ff @(posedge capture_clk) begin
+    capture_word <= b_word;
   end
 
   assign tp_valid = main_valid;
