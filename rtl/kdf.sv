@@ -196,6 +196,7 @@ module kdf
   kdf_bcast #(.LANES(LANES)) u_bcast (
     .clk           (clk),
     .rst_n         (main_rst_n),
+    .scan_en       (scan_en),
     .dn_rd_data_h0 (dn_rd_data_h0),
     .dn_rd_data_h1 (dn_rd_data_h1),
     .dn_rd_half    (dn_rd_half),

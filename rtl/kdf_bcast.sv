@@ -5,6 +5,7 @@ module kdf_bcast
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [SEG_W-1:0]      dn_rd_data_h0,
   input  logic [SEG_W-1:0]      dn_rd_data_h1,
@@ -39,9 +40,33 @@ module kdf_bcast
     end
   end
 
-  always_ff @(posedge clk) begin
+  // only the half that was read is captured, because the copies select by capture_half
+  logic capture_h0_clk;
+  logic capture_h1_clk;
+
+  kdf_clock_gate u_capture_h0_gate (
+    .clk(clk),
+    .enable(issue_valid && !dn_rd_half),
+    .scan_en(scan_en),
+    .gclk(capture_h0_clk)
+  );
+
+  kdf_clock_gate u_capture_h1_gate (
+    .clk(clk),
+    .enable(issue_valid && dn_rd_half),
+    .scan_en(scan_en),
+    .gclk(capture_h1_clk)
+  );
+
+  always_ff @(posedge capture_h0_clk) begin
     capture_h0 <= dn_rd_data_h0;
+  end
+
+  always_ff @(posedge capture_h1_clk) begin
     capture_h1 <= dn_rd_data_h1;
+  end
+
+  always_ff @(posedge clk) begin
     capture_half <= dn_rd_half;
     capture_first <= issue_first;
     capture_bank <= issue_bank;
