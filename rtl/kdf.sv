@@ -276,6 +276,7 @@ module kdf
   kdf_kin u_kin (
     .clk        (clk),
     .rst_n      (main_rst_n),
+    .scan_en    (scan_en),
     .cand_ready (cand_ready),
     .cand_valid (cand_valid),
     .cand       (cand),

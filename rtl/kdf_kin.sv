@@ -3,6 +3,8 @@ module kdf_kin
 (
   input  logic  clk,
   input  logic  rst_n,
+  // defaults low so that the unit testbench, which has no scan enable, still connects by name
+  input  logic  scan_en = 1'b0,
 
   output logic  cand_ready,
   input  logic  cand_valid,
@@ -89,6 +91,50 @@ module kdf_kin
     end
   end
 
+  // clock gates
+  // Each register group is clocked only in the cycles where one of its loads
+  // can happen. A load whose condition equals the enable is written without it.
+  logic phase1_load_clk;
+  logic phase1_step_clk;
+  logic phase2_load_clk;
+  logic phase2_step_clk;
+  logic prim_clk;
+
+  kdf_clock_gate u_phase1_load_gate (
+    .clk(clk),
+    .enable(cand_valid),
+    .scan_en(scan_en),
+    .gclk(phase1_load_clk)
+  );
+
+  kdf_clock_gate u_phase1_step_gate (
+    .clk(clk),
+    .enable(cand_valid || (phase1_valid && !phase1_finished)),
+    .scan_en(scan_en),
+    .gclk(phase1_step_clk)
+  );
+
+  kdf_clock_gate u_phase2_load_gate (
+    .clk(clk),
+    .enable(phase1_handoff),
+    .scan_en(scan_en),
+    .gclk(phase2_load_clk)
+  );
+
+  kdf_clock_gate u_phase2_step_gate (
+    .clk(clk),
+    .enable(phase1_handoff || (phase2_valid && !phase2_finished)),
+    .scan_en(scan_en),
+    .gclk(phase2_step_clk)
+  );
+
+  kdf_clock_gate u_prim_gate (
+    .clk(clk),
+    .enable(phase2_handoff),
+    .scan_en(scan_en),
+    .gclk(prim_clk)
+  );
+
   // phase 1 operands
   logic [7:0]  phase1_tag;
   logic        phase1_bank;
@@ -98,16 +144,14 @@ module kdf_kin
   logic [15:0] phase1_pu;
   logic [15:0] phase1_pd;
 
-  always_ff @(posedge clk) begin
-    if (cand_valid) begin
-      phase1_tag <= cand.tag;
-      phase1_bank <= cand.bank;
-      phase1_s <= cand.s;
-      phase1_c <= cand.c;
-      phase1_negative <= cand.n[31];
-      phase1_pu <= cand.pu;
-      phase1_pd <= cand.pd;
-    end
+  always_ff @(posedge phase1_load_clk) begin
+    phase1_tag <= cand.tag;
+    phase1_bank <= cand.bank;
+    phase1_s <= cand.s;
+    phase1_c <= cand.c;
+    phase1_negative <= cand.n[31];
+    phase1_pu <= cand.pu;
+    phase1_pd <= cand.pd;
   end
 
   // square root, steps 0 to 6
@@ -149,7 +193,7 @@ module kdf_kin
     root_next = {root_a, root_take_b};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase1_step_clk) begin
     if (cand_valid) begin
       root_remainder <= '0;
       root <= '0;
@@ -205,7 +249,7 @@ module kdf_kin
     zmag_bits_next = {zmag_bits[9:0], zmag_take_a, zmag_take_b};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase1_step_clk) begin
     if (cand_valid) begin
       zmag_remainder <= {2'b00, cand.n[31:6]};
       zmag_bits <= {cand.n[5:0], 6'd0};
@@ -268,13 +312,13 @@ module kdf_kin
     q2_bits_next = {q2_bits[13:0], q2_take_a, q2_take_b};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase1_step_clk) begin
     if (cand_valid) begin
       q1_remainder <= {4'd0, cand.pd[15:4]};
       q1_bits <= {cand.pd[3:0], 12'd0};
       q2_remainder <= {4'd0, cand.pu[15:4]};
       q2_bits <= {cand.pu[3:0], 12'd0};
-    end else if (phase1_valid && !phase1_finished) begin
+    end else begin
       q1_remainder <= q1_remainder_next;
       q1_bits <= q1_bits_next;
       q2_remainder <= q2_remainder_next;
@@ -291,11 +335,11 @@ module kdf_kin
 
   assign pds_sum = {2'd0, pds_high} + phase1_s * pds_low[1:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase1_step_clk) begin
     if (cand_valid) begin
       pds_high <= '0;
       pds_low <= cand.pd;
-    end else if (phase1_valid && !phase1_finished) begin
+    end else begin
       pds_high <= pds_sum[29:2];
       pds_low <= {pds_sum[1:0], pds_low[15:2]};
     end
@@ -308,7 +352,7 @@ module kdf_kin
   logic [15:0] q2;
   logic [10:0] zmag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase1_step_clk) begin
     if (phase1_valid && phase1_count == 4'd0) begin
       q1_saturated <= {4'd0, phase1_pd[15:4]} >= phase1_pu;
       q2_saturated <= {4'd0, phase1_pu[15:4]} >= phase1_pd;
@@ -332,20 +376,18 @@ module kdf_kin
   logic [15:0]        mpi2_bits;
   logic [15:0]        mmu2_bits;
 
-  always_ff @(posedge clk) begin
-    if (phase1_handoff) begin
-      phase2_tag <= phase1_tag;
-      phase2_bank <= phase1_bank;
-      phase2_z <= phase1_negative ? 12'd0 - {1'b0, zmag} : {1'b0, zmag};
-      phase2_root <= root;
-      phase2_u1 <= 17'sd4096 - signed'({1'b0, q1});
-      phase2_u2 <= 17'sd4096 - signed'({1'b0, q2});
-      phase2_pds <= {pds_high, pds_low};
-    end
+  always_ff @(posedge phase2_load_clk) begin
+    phase2_tag <= phase1_tag;
+    phase2_bank <= phase1_bank;
+    phase2_z <= phase1_negative ? 12'd0 - {1'b0, zmag} : {1'b0, zmag};
+    phase2_root <= root;
+    phase2_u1 <= 17'sd4096 - signed'({1'b0, q1});
+    phase2_u2 <= 17'sd4096 - signed'({1'b0, q2});
+    phase2_pds <= {pds_high, pds_low};
   end
 
   // multiplier digits, four bits a step from the low end
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase2_step_clk) begin
     if (phase1_handoff) begin
       phase2_pu <= phase1_pu;
       mk2_bits <= phase1_bank ? cfg1.mk2 : cfg0.mk2;
@@ -385,7 +427,7 @@ module kdf_kin
     dca_bits_next = {dca_bits[5:0], dca_take_a, dca_take_b};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase2_step_clk) begin
     if (phase1_handoff) begin
       dca_remainder <= phase1_c[21:8];
       dca_bits <= phase1_c[7:0];
@@ -405,7 +447,7 @@ module kdf_kin
 
   assign t3_acc_next = 44'(({4'd0, t3_acc} + phase2_pds * phase2_pu[3:0]) >> 4);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase2_step_clk) begin
     if (phase1_handoff) begin
       t3_acc <= '0;
     end else if (phase2_valid && phase2_count < 3'd4) begin
@@ -431,7 +473,7 @@ module kdf_kin
   assign t2pi_sum = m2pi + phase2_u2 * signed'({1'b0, mpi2_bits[3:0]});
   assign t2mu_sum = m2mu + phase2_u2 * signed'({1'b0, mmu2_bits[3:0]});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase2_step_clk) begin
     if (phase1_handoff) begin
       t1 <= '0;
       m2pi <= '0;
@@ -443,7 +485,7 @@ module kdf_kin
       t1 <= t1_sum;
       m2pi <= t2pi_sum;
       m2mu <= t2mu_sum;
-    end else if (phase2_valid && !phase2_finished) begin
+    end else begin
       t1 <= t1_sum >>> 4;
       m2pi <= t2pi_sum >>> 4;
       m2mu <= t2mu_sum >>> 4;
@@ -477,10 +519,8 @@ module kdf_kin
     next_prim.m2mu = mass_field(m2mu);
   end
 
-  always_ff @(posedge clk) begin
-    if (phase2_handoff) begin
-      prim <= next_prim;
-    end
+  always_ff @(posedge prim_clk) begin
+    prim <= next_prim;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
