@@ -215,6 +215,7 @@ module kdf
     kdf_lane u_lane (
       .clk            (clk),
       .rst_n          (main_rst_n),
+      .scan_en        (scan_en),
       .bc_valid       (bc_valid[k]),
       .bc_first       (bc_first[k]),
       .bc_bank        (bc_bank[k]),

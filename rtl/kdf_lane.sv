@@ -3,6 +3,8 @@ module kdf_lane
 (
   input  logic             clk,
   input  logic             rst_n,
+  // defaults low so that the unit testbench, which has no scan enable, still connects by name
+  input  logic             scan_en = 1'b0,
 
   input  logic             bc_valid,
   input  logic             bc_first,
@@ -58,13 +60,29 @@ module kdf_lane
   end
 
   // a load at the swap edge fills next while current takes the old next
-  always_ff @(posedge clk) begin
-    if (swap) begin
-      current_seg <= next_seg;
-    end
-    if (load_en) begin
-      next_seg <= load_seg;
-    end
+  logic current_clk;
+  logic next_clk;
+
+  kdf_clock_gate u_current_gate (
+    .clk(clk),
+    .enable(swap),
+    .scan_en(scan_en),
+    .gclk(current_clk)
+  );
+
+  kdf_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(load_en),
+    .scan_en(scan_en),
+    .gclk(next_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_seg <= next_seg;
+  end
+
+  always_ff @(posedge next_clk) begin
+    next_seg <= load_seg;
   end
 
   // edge 3: differences
