@@ -54,15 +54,32 @@ FORCE:
 # The base layers of both revisions are those of release 1.1, so the layout
 # is built from the RTL before the change of release 1.2, which the patch
 # gives back. The changed layouts take the RTL as it stands.
+# The RTL of release 1.2 is given back from the RTL as it stands by one
+# patch, and that of release 1.1 from release 1.2's by another.
+RELEASE_1_2_RTL_DIR := build/release_1_2
+RELEASE_1_2_RTL := $(addprefix $(RELEASE_1_2_RTL_DIR)/,$(RTL_FILES))
 BASE_RTL_DIR := build/release_1_1
 BASE_RTL := $(addprefix $(BASE_RTL_DIR)/,$(RTL_FILES))
 LAYOUT_RTL ?= $(BASE_RTL)
 
-$(BASE_RTL) &: $(RTL_FILES) rtl/release_1_1.patch
+$(RELEASE_1_2_RTL) &: $(RTL_FILES) rtl/release_1_2.patch
+	rm -rf $(RELEASE_1_2_RTL_DIR)
+	mkdir -p $(RELEASE_1_2_RTL_DIR)
+	cp -r rtl $(RELEASE_1_2_RTL_DIR)/
+	patch -d $(RELEASE_1_2_RTL_DIR) -p1 -s < rtl/release_1_2.patch
+
+$(BASE_RTL) &: $(RELEASE_1_2_RTL) rtl/release_1_1.patch
 	rm -rf $(BASE_RTL_DIR)
 	mkdir -p $(BASE_RTL_DIR)
-	cp -r rtl $(BASE_RTL_DIR)/
+	cp -r $(RELEASE_1_2_RTL_DIR)/rtl $(BASE_RTL_DIR)/
 	patch -d $(BASE_RTL_DIR) -p1 -s < rtl/release_1_1.patch
+
+# The patch of release 1.2 is written again from its tag after a change of
+# the RTL.
+.PHONY: rtl-patches
+rtl-patches:
+	{ echo "RTL of release 1.2 from the RTL as it stands, written by make rtl-patches from the tag v1.2"; \
+	  git diff HEAD v1.2 -- $(RTL_FILES); } > rtl/release_1_2.patch
 
 # synthesis
 synth: $(B)/synth.v
@@ -93,9 +110,15 @@ $(B)/2_macros.odb: $(B)/macros.vars
 	$(PNR_RUN) -log $(B)/2_macros.log flow/macros.tcl
 
 pins: $(B)/3_pins.odb
-$(B)/pins.vars: $(B)/2_macros.odb flow/pins.tcl flow/common.tcl
+$(B)/pins.vars: $(B)/2_macros.odb $(PINS_SCRIPT) $(PIN_LIST) flow/common.tcl
 $(B)/3_pins.odb: $(B)/pins.vars
-	$(PNR_RUN) -log $(B)/3_pins.log flow/pins.tcl
+	$(PNR_RUN) -log $(B)/3_pins.log $(PINS_SCRIPT)
+
+# The second base places its pins from a list of release 1.2's, which this
+# writes from release 1.2's rebuilt base.
+.PHONY: pin-list
+pin-list: $(FIX_DIR)/final.def scripts/pin_list.py
+	python3 scripts/pin_list.py $< flow/pins_release_1_2.txt
 
 grid: $(B)/4_grid.odb
 $(B)/grid.vars: $(B)/3_pins.odb flow/grid.tcl flow/common.tcl
@@ -167,6 +190,45 @@ spares-placed: $(B)/placed.def
 spares-check: $(B)/final.def
 	$(SPARES_CHECK) --plan $(B)/spares.txt --def $(B)/final.def --same-as $(B)/placed.def \
 	  --list $(B)/spares_list.txt
+
+# The second base's clk spare flops, each on a leaf that no clock gate feeds
+# and within reach of another cell of that leaf, with the list of leaves.
+# The reach is the stage's 50 um and the legalizer's 10.
+SPARE_LEAF_REACH ?= 60
+SPARE_LEAF_CHECK = $(SPARES_CHECK) --plan $(B)/spares.txt --ungated clk --leaf-reach $(SPARE_LEAF_REACH)
+.PHONY: spares-leaves spares-leaves-bad
+
+spares-leaves: $(B)/final.def
+	$(SPARE_LEAF_CHECK) --def $< --leaves $(B)/spare_leaves.txt
+
+# a copy with one spare flop moved below a clock gate must fail
+spares-leaves-bad: $(B)/final.def tests/cases/spare_gated_leaf.py
+	mkdir -p $(B)/spares_bad
+	python3 tests/cases/spare_gated_leaf.py $< $(B)/spares_bad/gated_leaf.def --flop spare_g05_flop_clk
+	if $(SPARE_LEAF_CHECK) --def $(B)/spares_bad/gated_leaf.def > $(B)/spares_bad/gated_leaf.log; then \
+	  echo "the spare flop below a clock gate passed"; exit 1; fi
+	cat $(B)/spares_bad/gated_leaf.log
+	grep -q 'FAIL spare flop spare_g05_flop_clk hangs on .* below clock gate' $(B)/spares_bad/gated_leaf.log
+	@echo "the spare flop below a clock gate failed as it should"
+
+# The second base and its revision are drop-ins for release 1.2's layouts:
+# die area, pin shapes, places and order must equal theirs, and a copy with
+# one pin moved by a track must fail.
+.PHONY: pins-same pins-same-bad
+PINS_COMPARE = python3 scripts/pins_compare.py
+
+pins-same: $(B)/final.def $(NORTH_DIR)/final.def
+	$(PINS_COMPARE) $(FIX_DIR)/final.def $(B)/final.def
+	$(PINS_COMPARE) $(NORTH_FIX_DIR)/final.def $(NORTH_DIR)/final.def
+
+pins-same-bad: $(B)/final.def
+	mkdir -p $(B)/checks
+	sed '/^ *- bt_data\[0\] + NET/,/;/s/PLACED ( 360 1701420 )/PLACED ( 360 1701840 )/' $< > $(B)/checks/pin_moved.def
+	if $(PINS_COMPARE) $(FIX_DIR)/final.def $(B)/checks/pin_moved.def > $(B)/checks/pin_moved.log; then \
+	  echo "the moved pin passed"; exit 1; fi
+	cat $(B)/checks/pin_moved.log
+	grep -q 'FAIL pin bt_data\[0\] differs' $(B)/checks/pin_moved.log
+	@echo "the moved pin failed as it should"
 
 # One copy has a spare input cut from its tie, and another lacks the group
 # without which the most listed registers are out of reach.
@@ -445,13 +507,16 @@ test-mode-bad: tests/cases/test_mode_released.patch | $(CHECKS_DIR)
 .PHONY: unit unit-lane unit-kin
 unit: unit-lane unit-kin
 
+# The units' clock gates take the kit's cell model.
+UNIT_GATE := rtl/kdf_clock_gate.sv $(CELLS)/verilog/sg13g2_stdcell.v $(CELLS)/verilog/sg13g2_udp.v
+
 unit-lane: SIM_TOP := kdf_lane_tb
 unit-lane:
-	$(SIM_RUN) rtl/kdf_pkg.sv rtl/kdf_lane.sv tb/unit/kdf_lane_tb.sv +seed=1
+	$(SIM_RUN) rtl/kdf_pkg.sv rtl/kdf_lane.sv $(UNIT_GATE) tb/unit/kdf_lane_tb.sv +seed=1
 
 unit-kin: SIM_TOP := kdf_kin_tb
 unit-kin:
-	$(SIM_RUN) rtl/kdf_pkg.sv rtl/kdf_kin.sv tb/unit/kdf_kin_tb.sv +seed=1
+	$(SIM_RUN) rtl/kdf_pkg.sv rtl/kdf_kin.sv $(UNIT_GATE) tb/unit/kdf_kin_tb.sv +seed=1
 
 # function checks of the sign-off: lock, design, bench, coverage and mutants
 .PHONY: function
@@ -905,12 +970,12 @@ release-1-2: release-1-1
 	$(MAKE) fix-synth fix north-fix
 	sha256sum -c runs/release_1_2.sha256
 
-# the changed RTL, synthesized for sign-off's comparison of the changed netlist
+# the RTL of release 1.2, synthesized for sign-off's comparison of the changed netlist
 fix-synth: $(FIX_DIR)/synth.v
-$(FIX_DIR)/synth.v: $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) constraints/kdf_common.sdc \
+$(FIX_DIR)/synth.v: $(RELEASE_1_2_RTL) tools/synth.tcl $(SDC_FUNC) constraints/kdf_common.sdc \
   constraints/kdf_scan_ports.sdc
 	mkdir -p $(FIX_DIR)
-	SYNTH_DIR=$(FIX_DIR) $(SYNTH_RUN) 2>&1 | tee $(FIX_DIR)/synth.log
+	SYNTH_DIR=$(FIX_DIR) RTL_FILES='$(RELEASE_1_2_RTL)' $(SYNTH_RUN) 2>&1 | tee $(FIX_DIR)/synth.log
 	@if grep -E '$(SYNTH_NO_MATCH)' $(FIX_DIR)/synth.log; then \
 	  echo "synthesis could not apply a constraint"; rm $@; exit 1; fi
 

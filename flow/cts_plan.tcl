@@ -32,20 +32,50 @@ foreach inst [$block getInsts] {
 }
 set_clock_latency -$::env(MACRO_CLOCK_ADVANCE) [get_pins $macro_pins]
 
-# clk spare flops beside ungated registers
-# Scattered spare flops set the depth of the whole tree when the builder
-# clusters them where they stand. Each one is therefore moved onto the
-# nearest register of the ungated clk net for the build alone, so that it
-# takes a slot in that register's leaf, and is put back afterwards.
+# clock gates beside their registers
+# The placer weighs no clock net, so a gate can stand by its enable logic far
+# from the registers that it clocks. Each gate is moved to the centre of its
+# registers and legalized there before the tree is built.
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend points [center [$iterm getInst]]
+    }
+  }
+  if {![llength $points]} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  incr gates_moved
+}
+detailed_placement
+puts "clock gates moved to the centre of their registers: $gates_moved"
+
+# clk spare flops beside ungated registers
+# Scattered spare flops set the depth of the whole tree when the builder
+# clusters them where they stand. Each one is therefore moved onto the
+# nearest register of the ungated clk net for the build alone, so that it
+# takes a slot in that register's leaf, and is put back afterwards.
 set clock_registers {}
 foreach iterm [[$block findNet clk] getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isSequential] && ![string match spare_* [$inst getName]]} {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![string match spare_* [$inst getName]]
+      && ![string match sg13g2_*lgcp* [$master getName]]} {
     lappend clock_registers [list $inst {*}[center $inst]]
   }
 }
@@ -106,9 +136,7 @@ foreach inst $spare_ring_flops {
 }
 
 estimate_parasitics -placement
-set cts_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+set cts_options $::env(CTS_OPTIONS)
 run_hook cts
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$cts_options
 foreach inst $spare_ring_flops {

@@ -93,6 +93,7 @@ export OUTPUT_CHANNEL := 98.28
 export OUTPUT_POCKET := 201.60
 
 # pins
+PINS_SCRIPT ?= flow/pins.tcl
 export PIN_LAYER_VERTICAL := Metal2
 export PIN_LAYER_HORIZONTAL := Metal3
 

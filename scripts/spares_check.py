@@ -144,7 +144,14 @@ def main():
                         help="a DEF of an earlier stage or of the base, where every spare stands as here")
     parser.add_argument("--list", help="writes the groups and their cells for the chip team")
     parser.add_argument("--used", help="an edit list (INSTANCE PIN NET) that wires spares into the logic")
+    parser.add_argument("--ungated", nargs="+", default=[],
+                        help="clocks whose spare flops must hang on a leaf that no clock gate feeds")
+    parser.add_argument("--leaf-reach", type=float,
+                        help="um from such a spare flop to the nearest other cell of its leaf")
+    parser.add_argument("--leaves", help="writes each such spare flop with its leaf")
     args = parser.parse_args()
+    if args.ungated and args.leaf_reach is None:
+        parser.error("--ungated needs --leaf-reach")
     if args.used and not args.same_as:
         parser.error("--used needs --same-as, the layout before the edits")
 
@@ -360,6 +367,52 @@ def main():
                 for name in sorted(groups[group]):
                     master, x, y, orient = design.components[name]
                     listing.write(f"{group} {cx:.2f} {cy:.2f} {name} {master} {x:.2f} {y:.2f} {orient}\n")
+
+    # leaves of the spare flops of the ungated clocks
+    def center(name):
+        master, x, y, _ = design.components[name]
+        width, height, _ = cells[master]
+        return x + width / 2, y + height / 2
+
+    leaf_lines = []
+    for name in sorted(plan):
+        wanted = SPARE_FLOP.match(name)
+        if not wanted or wanted.group(1) not in args.ungated or name not in design.components:
+            continue
+        leaf = net_of.get((name, "CLK"))
+        if leaf is None or leaf not in drivers:
+            fail(f"spare flop {name} has no clock leaf")
+            continue
+        driver = drivers[leaf][0]
+        net = leaf
+        gate = None
+        for _ in range(100):
+            inst, pin = drivers.get(net, (None, None))
+            if inst in (None, "PIN"):
+                break
+            master = design.components[inst][0]
+            if master in CLOCK_CELLS:
+                gate = inst
+                break
+            net = net_of.get((inst, "A"))
+        x, y = center(name)
+        others = [inst for inst, _ in design.nets[leaf] if inst != name and inst in design.components]
+        distance = min((abs(center(inst)[0] - x) + abs(center(inst)[1] - y) for inst in others), default=math.inf)
+        state = f"below clock gate {gate}" if gate else "ungated"
+        leaf_lines.append(f"{name} {leaf} {driver} {design.components[driver][0] if driver != 'PIN' else 'port'} "
+                          f"{len(others)} {distance:.1f} {state}")
+        if gate:
+            fail(f"spare flop {name} hangs on {leaf} below clock gate {gate}")
+        if distance > args.leaf_reach:
+            fail(f"spare flop {name} stands {distance:.1f} um from the nearest cell of its leaf {leaf}, "
+                 f"over {args.leaf_reach:g}")
+    if args.ungated:
+        print(f"spare flops of {' '.join(args.ungated)} on leaves: {len(leaf_lines)}, "
+              f"{sum(line.endswith('ungated') for line in leaf_lines)} ungated")
+        if args.leaves:
+            with open(args.leaves, "w") as listing:
+                listing.write("flop leaf driver master other_loads nearest_um state\n")
+                listing.write("\n".join(leaf_lines) + "\n")
 
     if failures:
         print(f"SPARES FAIL: {len(failures)} faults")
