@@ -1134,6 +1134,40 @@ fix-mutants: $(foreach p,$(FIX_PATCHES),tests/cases/$(p).patch) | $(CHECKS_DIR)
 	$(call FIX_MUTANT,sent_wraps,counters,PRIMITIVES_SENT read 0 after 65536)
 	@echo "every copy with a fault of release 1.2 failed as it should"
 
+# Release 1.2 and the rtl as it stands, side by side on one stimulus, with
+# their ports compared every cycle. Every module and package name of the 1.2
+# copy is prefixed, so that both elaborate in one simulation.
+LOCKSTEP_DIR := build/lockstep
+LOCKSTEP_PREFIX := release_1_2_
+LOCKSTEP_REFERENCE := $(addprefix $(LOCKSTEP_DIR)/release_1_2/,$(notdir $(RTL_FILES)))
+LOCKSTEP_BENCH := tb/kdf_model.sv tb/kdf_stimulus.sv tests/lockstep/kdf_lockstep_tb.sv
+LOCKSTEP_SEED ?= 1
+
+.PHONY: lockstep lockstep-bad
+lockstep lockstep-bad: SIM_TOP := kdf_lockstep_tb
+
+$(LOCKSTEP_REFERENCE) &: $(RELEASE_1_2_RTL) tests/lockstep/prefix_rtl.sh
+	rm -rf $(LOCKSTEP_DIR)/release_1_2
+	tests/lockstep/prefix_rtl.sh $(LOCKSTEP_PREFIX) $(LOCKSTEP_DIR)/release_1_2 $(RELEASE_1_2_RTL)
+
+lockstep: $(LOCKSTEP_REFERENCE)
+	$(SIM_RUN) $(LOCKSTEP_REFERENCE) $(RTL_FILES) $(LOCKSTEP_BENCH) $(SIM_MODELS) +seed=$(LOCKSTEP_SEED) \
+	  2>&1 | tee $(LOCKSTEP_DIR)/lockstep.log
+	grep -q '^LOCKSTEP PASS' $(LOCKSTEP_DIR)/lockstep.log
+
+# a copy whose spare word gate opens only while the spare is empty must fail
+lockstep-bad: $(LOCKSTEP_REFERENCE) tests/cases/gate_too_narrow.patch
+	rm -rf $(LOCKSTEP_DIR)/gate_too_narrow
+	mkdir -p $(LOCKSTEP_DIR)/gate_too_narrow
+	cp -r rtl $(LOCKSTEP_DIR)/gate_too_narrow/
+	patch -s -d $(LOCKSTEP_DIR)/gate_too_narrow -p1 < tests/cases/gate_too_narrow.patch
+	if $(SIM_RUN) $(LOCKSTEP_REFERENCE) $(addprefix $(LOCKSTEP_DIR)/gate_too_narrow/,$(RTL_FILES)) $(LOCKSTEP_BENCH) \
+	  $(SIM_MODELS) +seed=$(LOCKSTEP_SEED) > $(LOCKSTEP_DIR)/gate_too_narrow.log 2>&1; then \
+	  echo "the copy with the narrow gate passed"; exit 1; fi
+	grep -q '^LOCKSTEP FAIL' $(LOCKSTEP_DIR)/gate_too_narrow.log
+	grep -m 3 '^MISMATCH clk cycle [0-9]* .* tp_data' $(LOCKSTEP_DIR)/gate_too_narrow.log
+	@echo "the copy with the narrow gate failed as it should"
+
 # Insertion delay and skew again on the libraries and corner parasitics that
 # sign-off times with, in one session of the static timer for each corner.
 # The netlist and parasitics are those of a revision's hand-off views.
