@@ -230,6 +230,62 @@ pins-same-bad: $(B)/final.def
 	grep -q 'FAIL pin bt_data\[0\] differs' $(B)/checks/pin_moved.log
 	@echo "the moved pin failed as it should"
 
+# every spare pin reached by the router with all other wires held
+.PHONY: spares-reach spares-reach-bad
+SPARE_REACH_DEF ?= $(B)/final.def
+SPARE_REACH_PLAN ?= $(B)/spares.txt
+SPARE_REACH_DIR ?= $(B)/checks/spares_reach
+SPARE_REACH_LAYERS = --tech-lef $(TECH_LEF) --held $(FIX_HELD_LAYERS)
+
+spares-reach: $(SPARE_REACH_DEF) $(SPARE_REACH_PLAN) scripts/spare_reach.py scripts/spare_reach.tcl \
+  flow/fix_def.py flow/fix_trim.py
+	mkdir -p $(SPARE_REACH_DIR)
+	python3 scripts/spare_reach.py prepare --def $(SPARE_REACH_DEF) --plan $(SPARE_REACH_PLAN) \
+	  --cell-lef $(CELL_LEF) --out $(SPARE_REACH_DIR) $(SPARE_REACH_LAYERS) | tee $(SPARE_REACH_DIR)/prepare.log
+	SPARE_REACH_DIR=$(SPARE_REACH_DIR) $(PNR_RUN) -log $(SPARE_REACH_DIR)/spare_reach.log scripts/spare_reach.tcl
+	python3 scripts/spare_reach.py check --dir $(SPARE_REACH_DIR) $(SPARE_REACH_LAYERS) | tee $(SPARE_REACH_DIR)/check.log
+
+# One copy of the layout has a held wire over the output of a spare that the
+# base reaches, and must fail at that pin. A plan with a short line and a
+# missing layout must fail too.
+SPARE_REACH_BAD ?= $(B)/checks/spares_reach_bad
+SPARE_REACH_BLOCKED ?= spare_g01_mux2_0/X
+
+spares-reach-bad: $(SPARE_REACH_DEF) $(SPARE_REACH_PLAN) tests/cases/spare_blocked.py scripts/spare_reach.py
+	mkdir -p $(SPARE_REACH_BAD)
+	python3 tests/cases/spare_blocked.py --def $(SPARE_REACH_DEF) --cell-lef $(CELL_LEF) \
+	  --pin $(SPARE_REACH_BLOCKED) --out $(SPARE_REACH_BAD)/blocked.def
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) spares-reach SPARE_REACH_DEF=$(SPARE_REACH_BAD)/blocked.def \
+	  SPARE_REACH_DIR=$(SPARE_REACH_BAD)/blocked > $(SPARE_REACH_BAD)/blocked.log 2>&1; then \
+	  echo "the blocked spare passed"; exit 1; fi
+	grep 'FAIL spare $(SPARE_REACH_BLOCKED) is not reached' $(SPARE_REACH_BAD)/blocked/check.log
+	grep -q 'FAIL spare $(SPARE_REACH_BLOCKED) is not reached: .*of spare_blocked' $(SPARE_REACH_BAD)/blocked/check.log
+	{ head -2 $(SPARE_REACH_PLAN); echo '1 spare_g01_inv_0 sg13g2_inv_2'; } > $(SPARE_REACH_BAD)/short_plan.txt
+	if python3 scripts/spare_reach.py prepare --def $(SPARE_REACH_DEF) --plan $(SPARE_REACH_BAD)/short_plan.txt \
+	  --cell-lef $(CELL_LEF) --out $(SPARE_REACH_BAD)/short_plan $(SPARE_REACH_LAYERS) \
+	  > $(SPARE_REACH_BAD)/short_plan.log; then echo "the short plan line passed"; exit 1; fi
+	grep -q '^FAIL .*short_plan.txt:3: unparsed line' $(SPARE_REACH_BAD)/short_plan.log
+	if python3 scripts/spare_reach.py prepare --def $(SPARE_REACH_BAD)/missing.def --plan $(SPARE_REACH_PLAN) \
+	  --cell-lef $(CELL_LEF) --out $(SPARE_REACH_BAD)/missing $(SPARE_REACH_LAYERS) \
+	  > $(SPARE_REACH_BAD)/missing.log; then echo "the missing layout passed"; exit 1; fi
+	grep -q '^FAIL .*No such file' $(SPARE_REACH_BAD)/missing.log
+	@echo "the blocked spare, the short plan line and the missing layout failed as they should"
+
+# Every clock gate takes scan_en on its test enable, so the chains shift
+# through it, and a copy with one test enable cut off must fail.
+.PHONY: gates-test-enable gates-test-enable-bad
+gates-test-enable: $(B)/final.def scripts/gate_enable_check.py
+	python3 scripts/gate_enable_check.py $<
+
+gates-test-enable-bad: $(B)/final.def scripts/gate_enable_check.py
+	mkdir -p $(B)/checks
+	sed 's/ ( u_kin\.u_prim_gate\.u_cell SCE )//' $< > $(B)/checks/sce_open.def
+	if python3 scripts/gate_enable_check.py $(B)/checks/sce_open.def > $(B)/checks/sce_open.log; then \
+	  echo "the open test enable passed"; exit 1; fi
+	cat $(B)/checks/sce_open.log
+	grep -q 'FAIL u_kin.u_prim_gate.u_cell/SCE is open' $(B)/checks/sce_open.log
+	@echo "the open test enable failed as it should"
+
 # One copy has a spare input cut from its tie, and another lacks the group
 # without which the most listed registers are out of reach.
 spares-bad: $(B)/placed.def tests/cases/spare_faults.py
@@ -337,7 +393,7 @@ $(B)/10_route_global.odb: $(B)/route_global.vars
 	  $(CELL_LEF) $(MACRO_LEF) --png $(B)/route_congestion.png
 
 route-detail: $(B)/11_route_detail.odb
-$(B)/route_detail.vars: $(B)/10_route_global.odb flow/route_detail.tcl $(STAGE_TCL) $(LAYOUT_SDC)
+$(B)/route_detail.vars: $(B)/10_route_global.odb flow/route_detail.tcl flow/spare_keepout.tcl $(STAGE_TCL) $(LAYOUT_SDC)
 $(B)/11_route_detail.odb: $(B)/route_detail.vars
 	$(PNR_RUN) -log $(B)/11_route_detail.log flow/route_detail.tcl
 

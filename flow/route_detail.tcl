@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/spare_keepout.tcl
 load_stage_corners 10_route_global
 read_constraints_after_tree
 
@@ -9,6 +10,7 @@ set reports $build/reports
 
 # Signals stay on Metal5 and below, because TopMetal1 carries the grid and
 # TopMetal2 belongs to the chip.
+set keepouts [spare_keepouts]
 detailed_route -output_drc $reports/route_drc.rpt -top_routing_layer $::env(TOP_ROUTING_LAYER)
 
 # a round of diodes and routing for antennas that the router left
@@ -21,5 +23,6 @@ if {$antennas > 0} {
   set antennas [check_antennas -report_file $reports/route_antennas.txt]
 }
 puts "antenna violations: $antennas"
+remove_keepouts $keepouts
 
 save_stage 11_route_detail

@@ -143,6 +143,7 @@ export SLEW_MARGIN := 20
 # than this (ns), because repair on detailed routes gains little.
 export ROUTE_MIN_SETUP_SLACK := -0.05
 export ANTENNA_DIODE := sg13g2_antennanp
+export SPARE_OUTPUT_KEEPOUT ?= 0
 export ANTENNA_MARGIN := 20
 
 # fill and the final database
