@@ -647,9 +647,17 @@ VIEW_SDC_base_fix ?= $(SDC_FUNC)
 VIEW_SDC_north_fix ?= constraints/kdf_func_north.sdc
 VIEW_EDGE_base_fix := base
 VIEW_EDGE_north_fix := north
+VIEW_SOURCE_base2 ?= build/kdf2
+VIEW_SOURCE_north2 ?= build/kdf2_north
+VIEW_MISSION_base2 := func
+VIEW_MISSION_north2 := func_north
+VIEW_SDC_base2 ?= $(SDC_FUNC)
+VIEW_SDC_north2 ?= constraints/kdf_func_north.sdc
+VIEW_EDGE_base2 := base
+VIEW_EDGE_north2 := north
 VIEW_START_base_fix := $(B)
 VIEW_START_north_fix := build/kdf_north
-$(foreach revision,base north base_fix north_fix,$(eval VIEW_DATABASE_$(revision) ?= \
+$(foreach revision,base north base_fix north_fix base2 north2,$(eval VIEW_DATABASE_$(revision) ?= \
   $(VIEW_SOURCE_$(revision))/12_final.odb) $(eval VIEW_EDGE_$(revision) ?= $(revision)))
 VIEW_MODE_SDC_shift = $(SDC_SHIFT)
 
@@ -829,6 +837,8 @@ VIEW_SIGNOFF_base ?= build/signoff/$(TOP)/parasitics
 VIEW_SIGNOFF_north ?= build/signoff/$(TOP)_eco/parasitics
 VIEW_SIGNOFF_base_fix ?= build/signoff/$(TOP)_fix/parasitics
 VIEW_SIGNOFF_north_fix ?= build/signoff/$(TOP)_eco_fix/parasitics
+VIEW_SIGNOFF_base2 ?= build/signoff/$(TOP)2/parasitics
+VIEW_SIGNOFF_north2 ?= build/signoff/$(TOP)2_eco/parasitics
 VIEW_SIGNOFF_CORNER_slow := slow_1p08V_125C
 VIEW_SIGNOFF_CORNER_typ := typ_1p20V_25C
 VIEW_SIGNOFF_CORNER_fast := fast_1p32V_m40C
@@ -1240,7 +1250,9 @@ CLOCK_SIGNOFF_DIR ?= $(VIEWS_DIR)/$(CLOCK_SIGNOFF_REVISION)/work/clock_signoff
 STA_RUN = sta -no_init -no_splash -threads $(THREADS) -exit
 
 clock_signoff = CLOCK_CORNER=$(1) CLOCK_LIBS='$(VIEW_LIBS_$(1))' CLOCK_NETLIST=$(CLOCK_SIGNOFF_NETLIST) \
-  CLOCK_SPEF=$(2) SDC_FUNC=$(CLOCK_SIGNOFF_SDC) $(STA_RUN) scripts/clock_signoff.tcl
+  CLOCK_SPEF=$(2) SDC_FUNC=$(CLOCK_SIGNOFF_SDC) CLOCK_MEAN_REFERENCE=$(CLOCK_MEAN_REFERENCE_$(1)) \
+  CLOCK_MEAN_TOLERANCE=$(CLOCK_MEAN_TOLERANCE) CLOCK_RING_MAX_SKEW=$(CLOCK_RING_MAX_SKEW_$(1)) \
+  $(STA_RUN) scripts/clock_signoff.tcl
 
 clock-signoff: $(CLOCK_CORNERS:%=clock-signoff-%)
 

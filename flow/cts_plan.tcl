@@ -34,8 +34,9 @@ set_clock_latency -$::env(MACRO_CLOCK_ADVANCE) [get_pins $macro_pins]
 
 # clock gates beside their registers
 # The placer weighs no clock net, so a gate can stand by its enable logic far
-# from the registers that it clocks. Each gate is moved to the centre of its
-# registers and legalized there before the tree is built.
+# from the registers that it clocks. Each gate of the listed clock nets is
+# moved to the centre of its registers and legalized there before the tree
+# is built.
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -43,7 +44,8 @@ proc center {inst} {
 
 set gates_moved 0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
+      || [lsearch -exact $::env(GATES_BESIDE_REGISTERS) [[[$inst findITerm CLK] getNet] getName]] < 0} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]

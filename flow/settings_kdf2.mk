@@ -15,12 +15,13 @@ export PIN_LIST := flow/pins_release_1_2.txt
 CTS_SCRIPT := flow/cts_plan.tcl
 export MACRO_CLOCK_ADVANCE := 0.2
 export CTS_OPTIONS :=
-export CTS_MAX_SKEW := 0.3
+export CTS_MAX_SKEW := 0.6
+export GATES_BESIDE_REGISTERS := ring_clk
 export SPARE_CLOCK_REACH := 50
 export SPARE_CLOCK_BUFFER := sg13g2_buf_4
 export CLOCK_ROOT_BUFFER := sg13g2_buf_8
 export CLOCK_ROOT_STAGES := 2
-STAGE_VARS_EXTRA_cts := CTS_MAX_SKEW CTS_OPTIONS SPARE_CLOCK_REACH \
+STAGE_VARS_EXTRA_cts := GATES_BESIDE_REGISTERS CTS_MAX_SKEW CTS_OPTIONS SPARE_CLOCK_REACH \
   SPARE_CLOCK_BUFFER CLOCK_ROOT_BUFFER CLOCK_ROOT_STAGES
 
 # global route
@@ -29,6 +30,12 @@ STAGE_VARS_EXTRA_cts := CTS_MAX_SKEW CTS_OPTIONS SPARE_CLOCK_REACH \
 # round, +0.53 ns after routing), so detailed routing starts from a global
 # route that misses setup by less than 0.4 ns.
 export ROUTE_MIN_SETUP_SLACK := -0.4
+
+# Metal2 is kept 0.4 um off the unused spare outputs while the detailed router
+# runs (not in the recovery's reroute, whose tie wires already lie there),
+# Metal2 spacing and half a Via1 pad, so that a change can reach them.
+export SPARE_OUTPUT_KEEPOUT := 0.4
+STAGE_VARS_EXTRA_route_detail := SPARE_OUTPUT_KEEPOUT
 
 # power recovery after routing
 # The recovery is taken back whole when it ends below its setup margin, which
@@ -40,3 +47,21 @@ export RECOVER_SETUP_MARGIN := 0.4
 export RECOVER_HOLD_MARGIN := 0.1
 export RECOVER_GUARD_SLACK := 1.0
 STAGE_VARS_recover := RECOVER_POWER_PERCENT RECOVER_SETUP_MARGIN RECOVER_HOLD_MARGIN RECOVER_GUARD_SLACK
+
+# clock targets on sign-off's parasitics and libraries over every sink: a
+# quarter of the skew limit kept as margin, the latest sink at 2.8 ns, the
+# mean clk insertion within 0.1 ns of release 1.2's (R64) and the ring
+# clock's skew no worse than release 1.2's
+export CLOCK_MAX_SKEW := 0.45
+export CLOCK_MAX_INSERTION := 2.8
+CLOCK_MEAN_REFERENCE_slow := 2.552
+CLOCK_MEAN_REFERENCE_fast := 1.110
+CLOCK_MEAN_TOLERANCE := 0.1
+CLOCK_RING_MAX_SKEW_slow := 0.066
+CLOCK_RING_MAX_SKEW_typ := 0.046
+CLOCK_RING_MAX_SKEW_fast := 0.030
+
+# hand-off views
+REVISIONS := base2 north2
+VIEW_CHECKED := base2
+CLOCK_SIGNOFF_REVISION ?= base2
