@@ -8,6 +8,33 @@ set_routing_layers -signal $::env(ROUTING_LAYERS)
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
+
+# Spare groups are kept clear: the global router takes less of Metal2 and
+# Metal3 over each group, so that a later metal-only change finds tracks to
+# the spare pins with all other wires held.
+if {$::env(SPARE_ROUTE_ADJUST) > 0} {
+  set spare_boxes [dict create]
+  foreach inst [instances_matching spare_g*] {
+    regexp {spare_g([0-9]+)_} [$inst getName] -> group
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $spare_boxes $group]} {
+      lassign [dict get $spare_boxes $group] x0 y0 x1 y1
+      set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict set spare_boxes $group $corners
+  }
+  set margin $::env(SPARE_ROUTE_MARGIN)
+  dict for {group corners} $spare_boxes {
+    lassign [lmap value $corners {microns $value}] x0 y0 x1 y1
+    set region [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    foreach layer {Metal2 Metal3} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $::env(SPARE_ROUTE_ADJUST)
+    }
+  }
+  puts "spare groups with less routing capacity: [dict size $spare_boxes]"
+}
 run_hook route_global
 set reports $build/reports
 

@@ -144,6 +144,8 @@ export SLEW_MARGIN := 20
 export ROUTE_MIN_SETUP_SLACK := -0.05
 export ANTENNA_DIODE := sg13g2_antennanp
 export SPARE_OUTPUT_KEEPOUT ?= 0
+export SPARE_ROUTE_ADJUST ?= 0
+export SPARE_ROUTE_MARGIN ?= 2
 export ANTENNA_MARGIN := 20
 
 # fill and the final database

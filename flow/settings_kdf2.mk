@@ -37,6 +37,13 @@ export ROUTE_MIN_SETUP_SLACK := -0.4
 export SPARE_OUTPUT_KEEPOUT := 0.4
 STAGE_VARS_EXTRA_route_detail := SPARE_OUTPUT_KEEPOUT
 
+# The global router takes 85% of Metal2 and Metal3 away over each spare group
+# and 2 um round it, which in release 1.2 and the first trials of this base
+# left spare pins of a crowded group (g13) out of the router's reach.
+export SPARE_ROUTE_ADJUST := 0.85
+export SPARE_ROUTE_MARGIN := 2
+STAGE_VARS_EXTRA_route_global := SPARE_ROUTE_ADJUST SPARE_ROUTE_MARGIN
+
 # power recovery after routing
 # The recovery is taken back whole when it ends below its setup margin, which
 # it did at 0.2 and 0.3 ns and not at 0.4. Hold is repaired as after the
