@@ -587,29 +587,53 @@ own-checks: check-floorplan check-floorplan-bad flow-check check-layout-bad equi
   scan-shift scan-shift-bad reset-x reset-x-bad clock-tree clock-tree-bad latency latency-bad \
   stage-abort-bad test-mode-bad unit
 
-# Release 1.2 signs off the two changed revisions. The layouts of release
-# 1.1 are built first and must equal its checksums, so levels kdf and
-# kdf_eco, signed off at that release, need not run again. A failure of one
-# step leaves the others built and judged, and make fails at the end if
-# anything failed. The views come last, because their checks read the
-# parasitics of both sign-off runs, which go one after the other because
-# each takes about half the machine's memory.
+# Release 2.0 signs off the second base and its interface revision.
+# Release 1.2's changed layouts are rebuilt first and must equal their
+# checksums, because sign-off holds the second base to their outline, pins
+# and pin order. A failure of one step leaves the others built and judged,
+# and make fails at the end if anything failed. The two sign-off runs go one
+# after the other; the views come after them, because their checks read the
+# parasitics of both.
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
+OWN_CHECKS_2 := check-floorplan check-floorplan-bad flow-check check-layout-bad equiv spares-check spares-bad \
+  spares-leaves spares-leaves-bad spares-reach spares-reach-bad pins-same pins-same-bad \
+  gates-test-enable gates-test-enable-bad scan-shift scan-shift-bad reset-x reset-x-bad clock-tree \
+  clock-tree-bad latency latency-bad stage-abort-bad test-mode-bad unit lockstep lockstep-bad fix-mutants
 
-signoff: release-1-1
+signoff: release-1-2
 	failed=""; \
-	$(MAKE) -k own-checks || failed="$$failed own-checks"; \
-	if $(MAKE) fix-synth fix north-fix; then \
-	  $(MAKE) -k fix-checks || failed="$$failed fix-checks"; \
-	  signoff run signoff/$(TOP)_fix.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $(TOP)_fix"; \
-	  signoff run signoff/$(TOP)_eco_fix.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $(TOP)_eco_fix"; \
-	  $(MAKE) -k views views-bad views-arcs views-arcs-bad || failed="$$failed views"; \
-	  $(MAKE) -k fix-clock-signoff north-fix-clock-signoff clock-signoff-bad || failed="$$failed clock-signoff"; \
+	if $(MAKE) LAYOUT=kdf2 build/kdf2/final.gds north; then \
+	  $(MAKE) -k LAYOUT=kdf2 $(OWN_CHECKS_2) north-checks || failed="$$failed own-checks"; \
+	  signoff run signoff/$(TOP)2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)2 \
+	    || failed="$$failed $(TOP)2"; \
+	  signoff run signoff/$(TOP)2_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)2_eco \
+	    || failed="$$failed $(TOP)2_eco"; \
+	  $(MAKE) -k LAYOUT=kdf2 views views-bad views-arcs views-arcs-bad || failed="$$failed views"; \
+	  $(MAKE) -k LAYOUT=kdf2 clock-signoff clock-signoff-bad || failed="$$failed clock-signoff"; \
+	  $(MAKE) -k LAYOUT=kdf2 clock-signoff CLOCK_SIGNOFF_REVISION=north2 || failed="$$failed north-clock-signoff"; \
 	else \
-	  failed="$$failed fix"; \
+	  failed="$$failed layout"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# sign-off's early checks of every level that this Makefile builds, on the
+# placed layouts: the first base and its changes on the first base's, the
+# second base and its revision on the second base's
+.PHONY: early-levels
+EARLY_LEVELS_1 := $(TOP) $(TOP)_eco $(TOP)_fix $(TOP)_eco_fix
+EARLY_LEVELS_2 := $(TOP)2 $(TOP)2_eco
+early-levels:
+	$(MAKE) build/$(TOP)/placed.def
+	$(MAKE) LAYOUT=kdf2 build/kdf2/placed.def
+	failed=""; \
+	for level in $(EARLY_LEVELS_1); do \
+	  signoff run signoff/$$level.toml --early build/$(TOP)/placed.def --out build/signoff/early_$$level \
+	    || failed="$$failed $$level"; done; \
+	for level in $(EARLY_LEVELS_2); do \
+	  signoff run signoff/$$level.toml --early build/kdf2/placed.def --out build/signoff/early_$$level \
+	    || failed="$$failed $$level"; done; \
+	if [ -n "$$failed" ]; then echo "early checks failed:$$failed"; exit 1; fi
 
 # hand-off views for the chip top, one set for each revision, from its final
 # layout; release 1.2 hands off the two changed revisions
