@@ -13,7 +13,11 @@ DR-29 to DR-41 from a review of the interface revision's plan
 the review of release 1.0, DR-52 to DR-54 from the review of release 1.1,
 and DR-55 to DR-64 from a review of the plan of the metal-only change
 (doc/fix.rst), which was read after the first trial of its stage (run R59)
-and before the runs of the release. Test names are runs of the top-level
+and before the runs of the release. DR-65 to DR-67 carry the faults that
+the review of the architecture plan of release 2.0 found, and DR-68 to
+DR-79 come from a review of the plan of the second base (the plan, section
+"Release 2.0: second base"), which was read after the first flow trials
+of the second base (runs R65 and R67). Test names are runs of the top-level
 testbench (``+test=NAME``) unless they name a check.
 
 .. list-table::
@@ -580,4 +584,118 @@ testbench (``+test=NAME``) unless they name a check.
      - The plan said every flop of the kit resets to 0, but the kit also
        holds a flop with set and reset.
      - Reworded to the flops that synthesis uses.
+     - none needed
+   * - DR-65
+     - major
+     - Spare flops hung on the nearest leaf of the ``clk`` tree can overfill
+       a leaf, land below a clock gate, or, on ``ring_clk``, need a stub
+       that breaks the clock slew limit.
+     - The tree stage gives each ``clk`` spare flop a slot on an ungated
+       leaf within 50 µm, fails on a leaf that a gate feeds, and leaves
+       the ``ring_clk`` spare flops sinks of the tree builder. Carried from
+       the review of the architecture plan of release 2.0 (there DR-21).
+     - ``spares-leaves`` and ``spares-leaves-bad``; ``electrical`` of
+       ``kdf2`` (run R74)
+   * - DR-66
+     - major
+     - A shallower tree moves the block's clock latency, to which the chip
+       top balanced its own tree. (Architecture review, DR-22.)
+     - A chain of root buffers keeps the mean ``clk`` insertion within
+       0.1 ns of release 1.2's at slow and fast, and the clock check on
+       sign-off's inputs fails beyond it.
+     - ``clock-signoff`` of ``base2`` and ``north2`` (runs R72, R76)
+   * - DR-67
+     - major
+     - The macro power figure is about half of what the kit's energies give
+       for the workload's reads. (Architecture review, DR-23.)
+     - The power report accounts the macros by hand beside the timer's
+       figure and explains the difference (the timer weights each read by
+       the product of the select, read and write-enable probabilities).
+       The locked goal is met on both figures.
+     - ``power-report`` (runs R64, R74); ``runs/macros_2_0.rst``
+   * - DR-68
+     - major
+     - The tree stage's hook replaced the stage's own builder options
+       instead of adding to them.
+     - The hook appends its options.
+     - ``clock-tree`` of ``kdf2``
+   * - DR-69
+     - major
+     - The skew target left no budget for the difference between the
+       flow's estimate and sign-off's parasitics.
+     - Skew is judged on sign-off's parasitics and libraries over every
+       sink, at each corner, and not on the flow's figure.
+     - ``clock-signoff`` (runs R72, R76)
+   * - DR-70
+     - minor
+     - Gated branches of ``clk`` span macro rows, so the gates could stand
+       far from their registers.
+     - Gates on ``ring_clk`` move to the centre of their registers before
+       the tree; left where the placer put them, ``ring_clk`` skew rose
+       from 0.073 to 0.098 ns at slow (trial R70). The ``clk`` gates are
+       not moved: an earlier trial that moved all gates was not kept, so
+       that choice has no recorded run.
+     - runs R69, R70
+   * - DR-71
+     - minor
+     - Hold into the macros was not named among the recovery stage's
+       limits.
+     - The recovery keeps hold at every corner with a 0.1 ns margin, and
+       sign-off's ``slack`` judges macro pins with the rest.
+     - ``slack`` of ``kdf2`` (hold +0.064 ns at fast, run R74)
+   * - DR-72
+     - minor
+     - Port registers behind a new clock gate could change the ports'
+       timing against the revision's budgets.
+     - Port budgets are sign-off's ``constrained`` and ``slack`` items of
+       both levels.
+     - ``constrained``, ``slack`` of ``kdf2`` and ``kdf2_eco``
+   * - DR-73
+     - minor
+     - The recovery's margins for slew and capacitance were not stated,
+       and hold accepted at the margin was not separated from hold met.
+     - The stage repairs with the flow's slew and capacitance margins, and
+       takes the whole recovery back when it ends below its setup margin.
+     - ``electrical``, ``slack`` of ``kdf2``
+   * - DR-74
+     - minor
+     - The power arithmetic of the plan and the basis of the goal were not
+       stated together.
+     - The power report gives sign-off's figure and the hand account of
+       the macros side by side; the goal is sign-off's ``power_mw``.
+     - ``runs/power_2_0.rst``
+   * - DR-75
+     - minor
+     - Trial runs that decided settings had no record.
+     - Runs R65 to R73 are in the run table with their figures.
+     - run table
+   * - DR-76
+     - minor
+     - The spare search of the tree stage could take a clock gate for a
+       register, and the leaf reach in the check (60 µm) differs from the
+       stage's 50 µm.
+     - Gates are excluded from the search, and the check allows the
+       legalizer's 10 µm on top of the stage's reach.
+     - ``spares-leaves``
+   * - DR-77
+     - minor
+     - The clock targets lived only in the plan.
+     - They are settings of the second base, read by the clock check.
+     - ``clock-signoff``
+   * - DR-78
+     - minor
+     - The new clock gates had no test of their own beyond the locked
+       bench.
+     - A lockstep bench runs the RTL beside release 1.2's and compares
+       the ports every cycle; each gate's test enable is checked on the
+       layout.
+     - ``lockstep``, ``lockstep-bad``, ``gates-test-enable``,
+       ``gates-test-enable-bad``
+   * - DR-79
+     - minor
+     - The interface specification had no revision row for release 2.0,
+       the plan said spare groups follow "the same rules" without saying
+       which, and quoted a read delay that no report gave.
+     - Revision row added; the plan names the spare settings; the read
+       delay is taken from sign-off's slack report or dropped.
      - none needed

@@ -12,6 +12,39 @@ both revisions after a change of function on the metal and via layers alone
 (``base_fix`` and ``north_fix``), with the same cells, pins, clock tree and
 base layers as release 1.1.
 
+Release 2.0
+-----------
+
+Release 2.0 delivers a second base of both revisions (``base2`` and
+``north2``, levels ``kdf2`` and ``kdf2_eco``), a drop-in for release 1.2.
+For the chip top:
+
+* No pin changes. Outline, pin shapes, pin places, pin order and port
+  budgets are those of release 1.2; ``make pins-same`` compares both
+  revisions' DEFs with release 1.2's rebuilt layouts (354 pins and the die
+  area equal, run R76). The LEF abstracts are written anew, with the same
+  pins and blockages.
+* New timing models, netlists and parasitics for both revisions (``make
+  views`` with ``LAYOUT=kdf2``, built and checked against sign-off's timing
+  in the release run R76). The mean ``clk`` insertion, to which the chip
+  top balanced its tree, is 2.615 ns at slow and 1.125 ns at fast, against
+  2.552 and 1.110 ns in release 1.2 (within the 0.1 ns that the plan
+  allows); the latest sink is 2.742 ns at slow.
+* New power: 34.97 mW on the workload at typical (sign-off, run R74),
+  against 51.5 mW in release 1.2; with the macros' reads accounted by hand
+  about 40.2 mW, against 56.5 mW. The power report is
+  ``runs/power_2_0.rst``.
+* The spare list is written anew for the second base (``make
+  spares-check LAYOUT=kdf2`` writes ``build/kdf2/spares_list.txt``): 59
+  groups, 1,074 cells, the same mix and targets as release 1.2. Each
+  ``clk`` spare flop sits on an ungated leaf of the tree, listed in
+  ``build/kdf2/spare_leaves.txt``. Open: one listed register
+  (``u_ring.ring_out_valid``) is 103.2 µm from its nearest complete group,
+  over the 100 µm reach, and 8 of 2,278 spare pins are not reached by a
+  trial route with all other wires held (groups 1, 13, 42, 43).
+* ``ring_clk`` skew is 0.073 ns at slow, 7 ps over release 1.2's 0.066 ns;
+  typical and fast are better than release 1.2's.
+
 The LEF blocks Metal1 to Metal5 and TopMetal1 over the whole block, so the
 chip routes only TopMetal2 across it. The views carry the block's derates in
 their input checks only, so the chip top must derate the block's arcs by 5%

@@ -584,9 +584,9 @@ can then clear and be set again while the reload is sent a second time.
 Revision history
 ----------------
 
-The register map, the defaults and the counters are those of release 1.2.
-Earlier releases differ only as the table gives. Every other rule of this
-document holds for all three.
+The register map, the defaults and the counters are those of release 1.2,
+which release 2.0 keeps. Earlier releases differ only as the table gives.
+Every other rule of this document holds for all four.
 
 .. list-table::
    :header-rows: 1
@@ -603,3 +603,5 @@ document holds for all three.
      - ``DCA2`` resets to 900 (400 in 1.0 and 1.1), in the editable set and in the holding set that a reload sends
    * - 1.2
      - ``WINDOWS_PAIRED`` and ``PRIMITIVES_SENT`` stop at 0xFFFF (in 1.0 and 1.1 they wrap modulo 2¹⁶)
+   * - 2.0
+     - no change at the ports or registers: a new base with more clock gates, whose outputs equal release 1.2's cycle for cycle on the workload (lockstep bench); ``REVISION`` still reads 1, because the register map is unchanged

@@ -263,6 +263,12 @@ via layers of both revisions, as the plan of the metal-only change describes. Th
 built from the RTL before the change, which ``rtl/release_1_1.patch`` gives
 back.
 
+Release 2.0 freezes the RTL again at commit c046446: the RTL of release
+1.2 with the seven clock-gate and enable changes of the power plan (section
+Release 2.0: second base), each a commit of its own that names its reason
+and estimate. ``rtl/release_1_2.patch`` gives back the RTL of release 1.2,
+from which release 1.2's layouts are rebuilt.
+
 Release 2.0: second base
 ------------------------
 
@@ -419,3 +425,52 @@ is ``scan_en``, so the chains shift through every gate. A gate whose
 registers have an asynchronous reset is open while that reset is asserted,
 as the existing gates are. No crossing's written reason rests on a gate or
 enable that changes.
+
+Result
+~~~~~~
+
+Measured on the second base as signed off (record run R74 on commit
+645cc26; the release run R76 rebuilt the same layouts), against release
+1.2's figures (R62, R64):
+
+.. list-table:: Second base against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - second base
+   * - power on the workload, sign-off
+     - 51.5 mW
+     - 34.97 mW (clock network 7.37, registers 13.42, combinational 9.52,
+       macros 4.67)
+   * - power with the macros accounted by hand
+     - 56.5 mW
+     - about 40.2 mW (sign-off's figure plus 5.26 mW that the timer leaves
+       out of the macros' reads)
+   * - ``clk`` tree cells, mean depth to a register
+     - 980, 18.1
+     - 1268 (32 of them gates), 17.5
+   * - ``clk`` skew slow / typical / fast
+     - 0.546 / 0.373 / 0.267 ns
+     - 0.424 / 0.287 / 0.206 ns (run R72)
+   * - latest ``clk`` sink, slow
+     - 2.667 ns
+     - 2.742 ns
+   * - mean ``clk`` insertion slow / fast
+     - 2.552 / 1.110 ns
+     - 2.615 / 1.125 ns
+   * - ``ring_clk`` skew slow / typical / fast
+     - 0.066 / 0.046 / 0.030 ns
+     - 0.073 / 0.042 / 0.020 ns: 7 ps over at slow, open
+   * - setup slack slow, hold slack fast
+     - +0.565 / +0.067 ns
+     - +0.454 / +0.064 ns
+
+The clock gates gave most of the saving: the clock network fell from 12.6
+to 7.4 mW and the registers from 24.5 to 13.4 mW. The tree did not become
+shallower: the builder's depth on IHP's fanout limit of 8 stays near 17
+levels, and the root chain of two ``buf_8`` that keeps the mean insertion
+adds to it. Its skew over the registers alone is 0.264 ns at slow; the
+macro clock pins, advanced by 0.2 ns, set the rest (runs/clock_levels_2_0.rst).
+The spare flops lie inside the registers' spread (2.513 to 2.714 ns at
+slow), so the tree's figures are the same with and without them.
