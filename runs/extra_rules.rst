@@ -40,6 +40,17 @@ notes).
        revision's GDS)
      - ``PASS drc 3 of 3 items``, no marker
      - 5,708 s
+   * - R75
+     - the second base of release 2.0 (``signoff/kdf2_extra_rules.toml``,
+       GDS of commit 645cc26, equal byte for byte to the one that the
+       release run R76 built)
+     - ``PASS drc 3 of 3 items``, no marker
+     - 3,118 s
+   * - R75
+     - the interface revision of release 2.0 (the same configuration with
+       ``-D layout=build/kdf2_north``)
+     - ``PASS drc 3 of 3 items``, no marker
+     - 3,109 s
 
 .. code-block:: text
 

@@ -67,3 +67,13 @@ R64,b448d5c,power of release 1.2 by group and unit; macros by hand; clk tree by 
 R65,81ab6e7,trial of the second base's flow on the RTL of release 1.2 with CLOCK_ROOT_STAGES=0 and RECOVER_SETUP_MARGIN=0.2,0.228,,0.101,,,,,power 48.71 mW (clock network 10.61 against 12.62); flow's clk insertion at slow 1.590 to 1.930 ns (mean 1.848 against 2.400 in release 1.2)
 R66,81ab6e7,release 1.2 rebuilt from committed files (make release-1-2),,,,,,,both changed layouts of release 1.2 and both layouts of release 1.1 equal their checksums
 R67,81ab6e7,trial of the second base's flow on the RTL of release 1.2 with six root buffers and recovery kept at 0.4 ns,0.534,,0.095,,,,,clk on sign-off's parasitics: slow 2.300 to 2.672 ns mean 2.562 skew 0.372; typ skew 0.258; fast 0.958 to 1.162 mean 1.094 skew 0.203; ring_clk skew 0.055/0.044/0.042 (release 1.2 0.066/0.046/0.030)
+R68,8bebb8d,release 1.2 rebuilt from committed files (make release-1-2) on a new machine; working tree with the Metal2 keep-out off by default,,,,,,,both changed layouts of release 1.2 and both layouts of release 1.1 equal their checksums
+R69,6dfa90b,trial of the second base: Metal2 keep-out of 0.4 um over unused spare outputs while the detailed router runs and not in the recovery's reroute (whose earlier keep-outs gave about 1470 spacing faults on spare tie wires),,,,,,second_base.rst,clk on sign-off's parasitics: slow 2.315 to 2.680 ns mean 2.573 skew 0.365; typ skew 0.259; fast mean 1.099 skew 0.198; ring_clk skew 0.073/0.046/0.024 (over at slow and typical); spare pins not reached 26 of 2278 with 16 router markers
+R70,6dfa90b,trials beside R69: clock gates left where the placer put them (A) and the builder's skew bound at 0.3 ns (B),,,,,,second_base.rst,A: clk skew slow 0.335 mean 2.582 fast mean 1.106; ring_clk skew 0.098/0.056/0.040; B: equal to R69 figure for figure (the bound does not bind)
+R71,6dfa90b,trials: latency of -0.04 and -0.08 ns on the ring_clk gates' clock pins for the tree builder,,,,,,second_base.rst,no effect: the builder takes a latency only on sinks (CTS-9357 removed it from the 20 macro pins alone); figures equal to R69
+R72,645cc26,second base as signed off: global router takes 85% of Metal2 and Metal3 over each spare group,0.454,,0.064,0,0,656870,second_base.rst,clk on sign-off's parasitics: slow 2.319 to 2.742 ns mean 2.615 skew 0.424; typ skew 0.287; fast 1.016 to 1.222 mean 1.125 skew 0.206; ring_clk skew 0.073/0.042/0.020 (over at slow by 7 ps); spare pins not reached 8 of 2278 with no router marker
+R73,645cc26,trial: spare sites planned at 85 um in place of 90 (the one register past the 100 um reach),,,,,,second_base.rst,spares-check passed (farthest 99.3 um) and 2 of 2319 spare pins not reached; but clk skew slow 0.458 latest 3.036 ns mean 2.816 and fast mean 1.211 broke four clock targets and ring_clk skew rose to 0.104; rejected
+R74,645cc26,sign-off record runs of kdf2 and kdf2_eco (--record),0.454,,0.064,,0,656870,signoff.csv,SIGNOFF PASS at both; power 34.967 mW (clock 7.37 registers 13.42 combinational 9.52 macros 4.67); eco_cells_changed 0; power_2_0.rst and clock_levels_2_0.rst from these runs
+R75,645cc26,the kit's extra DRC rules on both GDS of release 2.0 (signoff/kdf2_extra_rules.toml),,,,,,extra_rules.rst,PASS drc 3 of 3 items on the base (3118 s) and on the interface revision (3109 s)
+R76,1a89e96,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (42 min on 6 threads),0.454,,0.064,0,0,656870,release_2_0.rst,release 1.2 and 1.1 rebuilt equal to their checksums; SIGNOFF PASS kdf2 and kdf2_eco (30 checks each; record included); layouts equal byte for byte to R72/R74's; make failed on own checks: spares-check/spares-leaves/north-spares (one register 103.2 um from a group); spares-reach (8 of 2278 pins); flow's clock-tree at slow (skew 0.476 on the flow's parasitics); ring_clk skew 0.073 at slow on sign-off's inputs (both revisions); views-bad not run because the spare-list view fails with the spare check
+R77,1a89e96,CI (.ci/run) in a clean clone beside R76,,,,,,,13 passed 0 failed in 8 min 46 s on 6 threads
