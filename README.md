@@ -35,6 +35,57 @@ record of each deciding run, and `signoff.csv`, which the sign-off's
 
 ## Status
 
+Release 2.0 (tag `v2.0`) is a second base of both revisions, levels `kdf2`
+and `kdf2_eco`, a drop-in for release 1.2 at the chip top: the same outline,
+pins, pin order, port budgets and spare plan, with 44 clock gates where
+release 1.2 had 16, a planned clock tree and a power recovery stage after
+routing. `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit
+1a89e96 gave `SIGNOFF PASS` at `kdf2` and `kdf2_eco` (run R76,
+[runs/release_2_0.rst](runs/release_2_0.rst)), after rebuilding release
+1.2's layouts equal to their checksums. The kit's extra DRC rules passed
+on both GDS (R75). The run's make still failed, on these open items, which
+are listed in the record:
+
+* one listed register (`u_ring.ring_out_valid`) stands 103.2 µm from its
+  nearest spare group, over the 100 µm reach, so the spare checks and the
+  spare list view fail, and the views' planted-fault check was not run;
+* 8 of 2,278 spare pins are not reached by a trial route with all other
+  wires held;
+* `ring_clk` skew at slow is 0.073 ns against release 1.2's 0.066 ns;
+* the flow's own clock check reads 0.476 ns of `clk` skew at slow on the
+  flow's parasitics (0.424 ns on sign-off's).
+
+Figures are from the record runs R74 (commit 645cc26, layouts equal byte
+for byte to R76's) and the clock check on sign-off's inputs in R76.
+
+<img src="doc/kdf2_layout.png" alt="routed layout of the second base" width="420">
+
+| target | specification | `kdf2` | `kdf2_eco` | release 1.2 (`kdf_fix`) | run |
+|---|---|---|---|---|---|
+| power on the workload, typical, sign-off | ≤ 46.0 mW | 34.97 mW | 34.97 mW | 51.5 mW (R62) | R74 |
+| power with the macros' reads accounted by hand | | about 40.2 mW | about 40.2 mW | 56.5 mW (R64) | R74 |
+| `clk` skew slow / typical / fast, sign-off's inputs | ≤ 0.45 ns | 0.424 / 0.287 / 0.206 ns | the same | 0.546 / 0.373 / 0.267 ns (R62) | R76 |
+| latest `clk` sink, slow | ≤ 2.8 ns | 2.742 ns | 2.742 ns | 2.667 ns (R62) | R76 |
+| mean `clk` insertion slow / fast | within 0.1 ns of 2.552 / 1.110 ns | 2.615 / 1.125 ns | 2.616 / 1.125 ns | 2.552 / 1.110 ns (R64) | R76 |
+| `ring_clk` skew slow / typical / fast | ≤ 0.066 / 0.046 / 0.030 ns | 0.073 (open) / 0.042 / 0.020 ns | the same | 0.066 / 0.046 / 0.030 ns (R62) | R76 |
+| setup slack slow, hold slack fast | ≥ 0 | +0.454 / +0.064 ns | +0.454 / +0.064 ns | +0.565 / +0.067 ns (R60) | R74 |
+| throughput, latency | ≥ 130 Mpairs/s, ≤ 12 cycles | 137.3 Mpairs/s, 10 cycles | same RTL | 137.3 Mpairs/s, 10 cycles | R74 |
+| ECO instances added, resized or moved | ≤ 1,500 | | 0 | | R74 |
+| pins, pin order, die area against release 1.2 | equal | equal | equal | | own check, R76 |
+| spare pins reached with other wires held | all | 2,270 of 2,278 (open) | | | own check, R76 |
+| DRC with the extra rules, LVS, antennas | clean | clean | clean | | R74, R75 |
+
+The plan and its result are in [doc/plan.rst](doc/plan.rst) (section
+"Release 2.0: second base"), the power report in
+[runs/power_2_0.rst](runs/power_2_0.rst) and the tree by level in
+[runs/clock_levels_2_0.rst](runs/clock_levels_2_0.rst). Release 1.2 stays
+buildable: `make release-1-2` rebuilds both its changed layouts and checks
+them against `runs/release_1_2.sha256` (R68, and again as the first step of
+R76); it is tagged `v1.2`, release 1.1 `v1.1` and release 1.0 `v1.0`.
+
+
+### Release 1.2
+
 Release 1.2 signs off both revisions after a change of function made on
 the metal and via layers alone (levels `kdf_fix` and `kdf_eco_fix`), for
 three changes of the specification: a read-only `REVISION` register at ring
