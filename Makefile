@@ -363,7 +363,7 @@ STAGE_VARS_route_detail := TOP_ROUTING_LAYER
 STAGE_VARS_final := FILL_CELLS RCX_RULES
 STAGE_VARS_gds := KLAYOUT_TECH LAYER_MAP GDS_FILES GDS_PIN_DATATYPE GDS_DRAWING_DATATYPE
 
-.PHONY: cts cts-repair route-global route-detail final gds
+.PHONY: cts cts-repair route-global route-detail balance final gds
 
 STAGE_TCL := flow/common.tcl flow/corners.tcl flow/clock_report.tcl
 
@@ -401,11 +401,39 @@ $(B)/11_route_detail.odb: $(B)/route_detail.vars
 # paths with slack are made smaller, with the clock tree held, and only their
 # nets are routed again.
 recover: $(B)/11_recover.odb
-$(B)/recover.vars: $(B)/11_route_detail.odb flow/recover.tcl flow/eco_report.tcl $(STAGE_TCL) $(LAYOUT_SDC)
+$(B)/recover.vars: $(B)/11_route_detail.odb flow/recover.tcl flow/eco_report.tcl flow/spare_keepout.tcl \
+  $(STAGE_TCL) $(LAYOUT_SDC)
 $(B)/11_recover.odb: $(B)/recover.vars
 	$(PNR_RUN) -log $(B)/11_recover.log flow/recover.tcl
 	$(call check_stage_log,$(B)/11_recover.log)
 	cat $(B)/reports/recover.txt
+
+# Balance of one clock's register sinks on the routed database, in the
+# second base alone. The database ahead of it is extracted as sign-off
+# extracts it, at every corner; the static timer plans the resizes of the
+# tree's buffers on it, one step at a time; the layout stage applies them
+# with the rest of the tree held and routes only their nets again.
+BALANCE_DIR := $(B)/balance
+balance: $(B)/11_balance.odb
+$(BALANCE_DIR)/input.def: $(B)/$(BALANCE_INPUT).odb flow/balance_export.tcl
+	mkdir -p $(BALANCE_DIR)
+	$(PNR_RUN) -log $(BALANCE_DIR)/export.log flow/balance_export.tcl
+$(BALANCE_DIR)/input_%.spef: $(BALANCE_DIR)/input.def flow/views_parasitics.tcl
+	VIEW_DEF=$< VIEW_OUT=$@ VIEW_RC_MODEL=$(VIEW_RC_MODEL) VIEW_RC_RULES=$(VIEW_RC_RULES) \
+	  VIEW_RC_SCALE=$(VIEW_RC_SCALE_$*) $(VIEW_EXTRACT_RUN) -log $(BALANCE_DIR)/extract_$*.log \
+	  flow/views_parasitics.tcl
+$(BALANCE_DIR)/plan.txt: $(BALANCE_DIR)/input.def $(foreach c,slow typ fast,$(BALANCE_DIR)/input_$(c).spef) \
+  flow/clock_balance_plan.tcl $(SDC_FUNC) $(B)/balance.vars
+	BALANCE_DIR=$(BALANCE_DIR) $(foreach c,slow typ fast,BALANCE_LIBS_$(c)='$(VIEW_LIBS_$(c))') \
+	  $(STA_RUN) flow/clock_balance_plan.tcl 2>&1 | tee $(BALANCE_DIR)/plan.log
+	@if ! grep -q 'skew before: .* planned with' $(BALANCE_DIR)/plan.log; then \
+	  echo "the balance plan did not finish"; rm -f $@; exit 1; fi
+$(B)/balance.vars: $(B)/$(BALANCE_INPUT).odb flow/clock_balance.tcl flow/eco_report.tcl flow/spare_keepout.tcl \
+  $(STAGE_TCL) $(LAYOUT_SDC)
+$(B)/11_balance.odb: $(B)/balance.vars $(BALANCE_DIR)/plan.txt
+	BALANCE_DIR=$(BALANCE_DIR) $(PNR_RUN) -log $(B)/11_balance.log flow/clock_balance.tcl
+	$(call check_stage_log,$(B)/11_balance.log)
+	cat $(B)/reports/balance.txt
 
 # filled database, DEF and netlist, then the checks and timing of the
 # routed design

@@ -11,6 +11,26 @@ read_constraints_after_tree
 estimate_parasitics -placement
 report_stage_timing $reports/cts_design_timing.txt
 
+# The registers that the spare plan reaches (SPARE_TARGETS) are held where
+# the plan found them while the repairs legalize, so that none drifts out of
+# its group's reach; the repairs may still resize them.
+set held_registers {}
+if {[info exists ::env(SPARE_HOLD_TARGETS)] && $::env(SPARE_HOLD_TARGETS)} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach pattern $::env(SPARE_TARGETS) {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend held_registers $inst
+        break
+      }
+    }
+  }
+  puts "listed registers held in place: [llength $held_registers]"
+}
+
 # slew, load and fanout of the nets that the tree moved
 repair_design
 detailed_placement
@@ -21,6 +41,9 @@ repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 save_stage 9_cts_repair

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/clock_report.tcl
 source flow/eco_report.tcl
+source flow/spare_keepout.tcl
 load_stage_corners 11_route_detail
 read_constraints_after_tree
 set_routing_layers -signal $::env(ROUTING_LAYERS)
@@ -69,7 +70,9 @@ repair_timing -setup -setup_margin $::env(RECOVER_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(RECOVER_HOLD_MARGIN) -hold_missed_only
 release_clock_tree $held
 
+set keepouts [spare_keepouts_free]
 set routed [route_changes $cells_before $nets_before $out]
+remove_keepouts $keepouts
 global_connect
 save_stage 11_recover
 

@@ -24,6 +24,12 @@ export CLOCK_ROOT_STAGES := 2
 STAGE_VARS_EXTRA_cts := GATES_BESIDE_REGISTERS CTS_MAX_SKEW CTS_OPTIONS SPARE_CLOCK_REACH \
   SPARE_CLOCK_BUFFER CLOCK_ROOT_BUFFER CLOCK_ROOT_STAGES
 
+# The listed registers stay where the spare plan found them while the repairs
+# after the tree legalize (u_ring.ring_out_valid moved 13.4 um there and ended
+# 103 um from its group).
+export SPARE_HOLD_TARGETS := 1
+STAGE_VARS_EXTRA_cts_repair := SPARE_HOLD_TARGETS SPARE_TARGETS
+
 # global route
 # The lane's constant products read up to 0.9 ns worse on the global routes
 # than on the extracted detailed routes (R67: -0.42 ns in the first repair
@@ -32,8 +38,9 @@ STAGE_VARS_EXTRA_cts := GATES_BESIDE_REGISTERS CTS_MAX_SKEW CTS_OPTIONS SPARE_CL
 export ROUTE_MIN_SETUP_SLACK := -0.4
 
 # Metal2 is kept 0.4 um off the unused spare outputs while the detailed router
-# runs (not in the recovery's reroute, whose tie wires already lie there),
-# Metal2 spacing and half a Via1 pad, so that a change can reach them.
+# runs, Metal2 spacing and half a Via1 pad, so that a change can reach them.
+# The stages that route again after it (recovery, balance) keep it off each
+# output that no routed Metal2 reaches yet.
 export SPARE_OUTPUT_KEEPOUT := 0.4
 STAGE_VARS_EXTRA_route_detail := SPARE_OUTPUT_KEEPOUT
 
@@ -48,12 +55,32 @@ STAGE_VARS_EXTRA_route_global := SPARE_ROUTE_ADJUST SPARE_ROUTE_MARGIN
 # The recovery is taken back whole when it ends below its setup margin, which
 # it did at 0.2 and 0.3 ns and not at 0.4. Hold is repaired as after the
 # tree.
-export FINISH_INPUT := 11_recover
 export RECOVER_POWER_PERCENT := 100
 export RECOVER_SETUP_MARGIN := 0.4
 export RECOVER_HOLD_MARGIN := 0.1
 export RECOVER_GUARD_SLACK := 1.0
-STAGE_VARS_recover := RECOVER_POWER_PERCENT RECOVER_SETUP_MARGIN RECOVER_HOLD_MARGIN RECOVER_GUARD_SLACK
+STAGE_VARS_recover := RECOVER_POWER_PERCENT RECOVER_SETUP_MARGIN RECOVER_HOLD_MARGIN RECOVER_GUARD_SLACK \
+  SPARE_OUTPUT_KEEPOUT
+
+# ring_clk balance after the recovery: release 1.2's ring_clk skew is
+# 0.066, 0.046 and 0.030 ns at slow, typical and fast, and the routed second
+# base read 0.073 ns at slow on sign-off's parasitics (R74), its earliest
+# sinks on ungated leaves. The plan is made on sign-off's extraction at all
+# three corners, because a balance on the router's own extraction read
+# 0.018 ns at fast where sign-off's read 0.040 ns. Its goals keep 8, 6 and
+# 5 ps of margin.
+export FINISH_INPUT := 11_balance
+export BALANCE_INPUT := 11_recover
+export BALANCE_CLOCK := ring_clk
+export BALANCE_GATE_CELL := sg13g2_slgcp_1
+export BALANCE_SIZES := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export BALANCE_MAX_SKEW_SLOW := 0.058
+export BALANCE_MAX_SKEW_TYP := 0.040
+export BALANCE_MAX_SKEW_FAST := 0.025
+export BALANCE_MAX_ROUNDS := 12
+STAGE_VARS_balance := BALANCE_INPUT BALANCE_CLOCK BALANCE_GATE_CELL BALANCE_SIZES BALANCE_MAX_SKEW_SLOW \
+  BALANCE_MAX_SKEW_TYP BALANCE_MAX_SKEW_FAST BALANCE_MAX_ROUNDS RECOVER_SETUP_MARGIN RECOVER_HOLD_MARGIN \
+  SPARE_OUTPUT_KEEPOUT
 
 # clock targets on sign-off's parasitics and libraries over every sink: a
 # quarter of the skew limit kept as margin, the latest sink at 2.8 ns, the

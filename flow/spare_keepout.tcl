@@ -30,3 +30,89 @@ proc remove_keepouts {keepouts} {
     odb::dbObstruction_destroy $keepout
   }
 }
+
+# After detailed routing the tie wires and other nets already lie near some
+# spare outputs. A stage that routes again keeps Metal2 off each unused
+# spare output whose margin no routed Metal2 enters yet, so that its new
+# wires take no place on a spare output that detailed routing left free.
+proc spare_keepouts_free {} {
+  set margin [dbu $::env(SPARE_OUTPUT_KEEPOUT)]
+  if {$margin <= 0} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set layer [[$block getTech] findLayer Metal2]
+  set step [dbu 10]
+  set boxes {}
+  set buckets [dict create]
+  foreach inst [instances_matching spare_g*] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] ne "NULL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set index [llength $boxes]
+      set corners [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      lappend boxes $corners
+      lassign $corners x0 y0 x1 y1
+      for {set bx [expr {$x0 / $step}]} {$bx <= $x1 / $step} {incr bx} {
+        for {set by [expr {$y0 / $step}]} {$by <= $y1 / $step} {incr by} {
+          dict lappend buckets [list $bx $by] $index
+        }
+      }
+    }
+  }
+  set taken [dict create]
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set shapes {}
+        lassign [$shape getViaXY] vx vy
+        foreach via_box [[$shape getTechVia] getBoxes] {
+          if {[$via_box getTechLayer] eq $layer} {
+            lappend shapes [list [expr {$vx + [$via_box xMin]}] [expr {$vy + [$via_box yMin]}] \
+              [expr {$vx + [$via_box xMax]}] [expr {$vy + [$via_box yMax]}]]
+          }
+        }
+      } elseif {[$shape getTechLayer] eq $layer} {
+        set shapes [list [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+      } else {
+        continue
+      }
+      foreach rect $shapes {
+        lassign $rect x0 y0 x1 y1
+        for {set bx [expr {$x0 / $step}]} {$bx <= $x1 / $step} {incr bx} {
+          for {set by [expr {$y0 / $step}]} {$by <= $y1 / $step} {incr by} {
+            if {![dict exists $buckets [list $bx $by]]} {
+              continue
+            }
+            foreach index [dict get $buckets [list $bx $by]] {
+              lassign [lindex $boxes $index] kx0 ky0 kx1 ky1
+              if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} {
+                dict set taken $index 1
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  set keepouts {}
+  set index 0
+  foreach corners $boxes {
+    if {![dict exists $taken $index]} {
+      lappend keepouts [odb::dbObstruction_create $block $layer {*}$corners]
+    }
+    incr index
+  }
+  puts "Metal2 kept off unused spare outputs: [llength $keepouts] of [llength $boxes], the rest already reached by routed Metal2"
+  return $keepouts
+}
