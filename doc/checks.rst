@@ -50,6 +50,29 @@ repeated here.
      - netlist and corner SPEF of the hand-off views, sign-off's libraries
      - 3 mm of wire ahead of the latest ``clk`` sink in a copy of the slow
        SPEF (``long_clock_leaf_spef.py``), and a missing SPEF
+   * - ``pins-same``
+     - ``scripts/pins_compare.py``
+     - each revision's routed DEF of release 2.0 and release 1.2's
+     - ``bt_data[0]`` moved by one track in a copy of the base
+   * - ``spares-leaves``
+     - ``scripts/spares_check.py --ungated clk``
+     - the second base's routed DEF and spare list
+     - ``spare_g05_flop_clk`` moved below a clock gate
+       (``spare_gated_leaf.py``)
+   * - ``spares-reach``
+     - ``scripts/spare_reach.py``, ``scripts/spare_reach.tcl``
+     - the routed DEF and the spare list
+     - a held Metal2 wire over ``spare_g01_mux2_0/X``
+       (``spare_blocked.py``), a short line in the plan and a missing layout
+   * - ``gates-test-enable``
+     - ``scripts/gate_enable_check.py``
+     - the routed DEF
+     - the test enable of ``u_kin.u_prim_gate`` cut off
+   * - ``lockstep``
+     - ``tests/lockstep/kdf_lockstep_tb.sv``
+     - release 1.2's RTL and the RTL as it stands, on the locked stimulus
+     - the spare word gate opens only while the spare is empty
+       (``gate_too_narrow.patch``)
    * - ``fix-layers``
      - ``scripts/gds_layers.py``
      - each changed GDS and its start of release 1.1
@@ -312,6 +335,62 @@ procedure, the derate of the output arcs and the results are given in the
 integration notes, section Views. The check does not cover the shift mode
 or ports outside the seven groups, and it times with the router's timer,
 not with sign-off's.
+
+Checks of the second base
+-------------------------
+
+Release 2.0 builds both revisions again and adds these checks; ``make
+signoff`` runs each with its planted fault.
+
+``pins-same`` compares the die area and every pin's shape, place and order
+in the routed DEF of each revision with release 1.2's layout of the same
+revision, rebuilt by ``make release-1-2``, and fails on each difference, on a
+DEF without units, die area or pins and on a pin count that differs from the
+section's count.
+
+``spares-leaves`` runs the spare check with ``--ungated clk``: each ``clk``
+spare flop must hang on a clock leaf that no clock gate feeds, within 60 µm
+of another cell of that leaf (the spare stage's 50 µm and the legalizer's
+10), and the check writes ``spare_leaves.txt`` with each spare flop's leaf.
+``ring_clk`` spare flops are sinks of the tree builder and are not held to
+a leaf.
+
+``spares-reach`` tries the router on every spare pin with every other wire
+held. On a copy of the routed DEF each spare input is taken off its tie and
+each output is given a net of its group, every other net becomes special
+wiring, and the router runs with the layers of ``FIX_HELD_LAYERS`` (Metal4
+and above) held as in a metal fix. A pin fails when the router finds no way
+into it, when its net gets new wire on a held layer, when a held wire moves
+or when the router leaves a marker; each failure names the held Metal2 or
+Metal1 that covers the pin and the share of the pin left for a Via1.
+
+``gates-test-enable`` traces each clock gate's test enable back through
+buffers and inverters and fails when it does not reach the port ``scan_en``
+(open, tied or on another net) or reaches it through an odd number of
+inverters, so that the chains shift through every gate.
+
+``lockstep`` runs release 1.2's RTL, its module names prefixed, and the RTL
+as it stands side by side on the locked stimulus, and compares every output
+at every cycle. The clock gates of release 2.0 may change no output. It
+fails on the first mismatch and prints the last cycles of both.
+
+The clock targets of release 2.0 are judged by ``clock-signoff`` on
+sign-off's parasitics and libraries, one corner a session: ``clk`` skew at
+most 0.45 ns at every corner, the latest ``clk`` sink at most 2.8 ns at slow,
+the mean ``clk`` insertion at slow and fast within 0.1 ns of release 1.2's
+(2.552 and 1.110 ns), and the ``ring_clk`` skew no larger than release
+1.2's at each corner (0.066, 0.046 and 0.030 ns). ``clock-tree`` holds the
+flow's own extraction to the same skew and insertion limits.
+
+Two stages of the second base check their own result and stop the flow on a
+miss: the power recovery and the ``ring_clk`` balance both fail when the
+clock tree changes beyond what they are allowed (nothing for the recovery;
+for the balance, the planned buffers' cells and the legalizer's moves of
+them), when a spare cell changes, on an antenna violation and on a negative
+slack. The balance's plan fails when a corner has no Liberty file or a goal
+that is not a positive number, and when a sink has no rising arrival. These
+stage checks have no planted fault; the skew that the balance reaches is
+judged by ``clock-signoff``.
 
 Layers of a metal fix
 ---------------------

@@ -402,6 +402,21 @@ between the pin and the root takes up the difference, so the mean insertion
 that the chip top balanced to stays within 0.1 ns of release 1.2's at both
 corners.
 
+From release 2.1 three steps of the flow keep what release 2.0 left open.
+The listed registers are held where the spare plan found them while the
+repairs after the tree legalize, so that none drifts out of its group's
+reach (one had moved 13.4 µm, to 103 µm from its group). The power recovery
+routes again with Metal2 kept off each unused spare output that no routed
+Metal2 reaches yet, as detailed routing keeps it off every one. After the
+recovery a ``ring_clk`` balance resizes buffers of that tree, one step of
+drive at a time: the static timer plans it on the recovered layout as
+sign-off extracts it, at slow, typical and fast, until each corner's skew is
+below its goal (8, 6 and 5 ps under release 1.2's 0.066, 0.046 and
+0.030 ns), and the layout stage applies the plan with the rest of the tree
+held and routes only the changed nets. On the router's own extraction the
+same balance read 0.018 ns at fast where sign-off read 0.040 ns, which is
+why the plan uses sign-off's.
+
 History by release
 ------------------
 
@@ -421,3 +436,8 @@ History by release
      - second base: the same outline, pins, rows, channels, grid and spare
        groups, with a planned ``clk`` tree, slots for the spare flops on
        ungated leaves and a root delay chain
+   * - 2.1
+     - the second base with the listed registers held through the repairs
+       after the tree, Metal2 kept off free spare outputs in the recovery's
+       routing, and the ``ring_clk`` balance after the recovery; outline,
+       pins, rows, grid and spare groups unchanged

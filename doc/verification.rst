@@ -369,6 +369,23 @@ fix-mutants``):
      - ``counters``
      - ``PRIMITIVES_SENT`` read 0 after 65,536 primitives
 
+Benches of the second base
+--------------------------
+
+The locked bench under ``tb/`` is unchanged since release 1.2, so the
+function, workload, coverage and mutant checks of the second base are
+sign-off's own runs of that bench on the RTL as it stands (levels ``kdf2``
+and ``kdf2_eco``). A further bench stands in ``tests/lockstep/``: it runs
+release 1.2's RTL, with every module and package name prefixed, beside the
+RTL as it stands, on random traffic drawn with the locked bench's stimulus
+package (300 phases of 4,000 cycles at seed 1), and compares every output of
+both at every cycle (``make lockstep``). The clock gates of release 2.0 may
+change no output, and a copy whose spare word gate opens only while the
+spare is empty must fail (``make lockstep-bad``). Both run in CI. The
+lockstep bench does not reach states that the stimulus does not reach, and
+it says nothing of a change that both releases share. No coverage or mutant
+figure of the lockstep bench itself is measured.
+
 Results
 -------
 

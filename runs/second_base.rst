@@ -139,8 +139,8 @@ In R80 the repairs after the tree no longer move ``u_ring.ring_out_valid``
 planned one change, ``clkbuf_leaf_0_ring_clk`` from ``sg13g2_buf_8`` to
 ``sg13g2_buf_16`` (the leaf above the latest gate), for a predicted 0.0520 /
 0.0326 / 0.0246 ns; sign-off read 0.052 / 0.033 / 0.023 ns. The legalizer
-moved the larger buffer by 15 µm, and the hold repair after it added 14
-cells.
+moved the larger buffer by 15 µm, and the repairs after it added 14
+cells and resized 6 others.
 
 Group g13 lies in the first lane's band, spread over 29 by 30 µm with 46
 other cells among its 18. In every layout since R80 most of its pins are
