@@ -516,14 +516,17 @@ CLOCK_LIBS_typ = $(LIB_TYP)
 CLOCK_LIBS_fast = $(LIB_FAST)
 export CLOCK_MAX_INSERTION ?= 3.0
 export CLOCK_MAX_SKEW ?= 0.6
-export CLOCK_DATABASE ?= $(B)/12_final.odb
-export CLOCK_SPEF ?= $(B)/final.spef
+# The database and parasitics are those of this make's layout. They are not
+# exported, because a make of another layout started from this one (as
+# make signoff starts the second base's) would read them in place of its own.
+CLOCK_DATABASE ?= $(B)/12_final.odb
+CLOCK_SPEF ?= $(B)/final.spef
 
 .PHONY: $(CLOCK_CORNERS:%=clock-tree-%)
 clock-tree: $(CLOCK_CORNERS:%=clock-tree-%)
 
 $(CLOCK_CORNERS:%=clock-tree-%): clock-tree-%: | $(CHECKS_DIR)
-	CLOCK_CORNER=$* CLOCK_LIBS='$(CLOCK_LIBS_$*)' \
+	CLOCK_CORNER=$* CLOCK_LIBS='$(CLOCK_LIBS_$*)' CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SPEF=$(CLOCK_SPEF) \
 	  $(PNR_RUN) -log $(CHECKS_DIR)/clock_tree_$*.log scripts/clock_tree.tcl
 
 # One clk flop is moved to the core corner farthest from its clock leaf.
