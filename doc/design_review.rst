@@ -19,6 +19,8 @@ DR-79 come from a review of the plan of the second base (the plan, section
 "Release 2.0: second base"), which was read after the first flow trials
 of the second base (runs R65 and R67). Test names are runs of the top-level
 testbench (``+test=NAME``) unless they name a check.
+DR-80 and DR-81 come from the record of release 2.0's release run (R76)
+and the trials of release 2.1; no separate review was held for them.
 
 .. list-table::
    :header-rows: 1
@@ -691,6 +693,25 @@ testbench (``+test=NAME``) unless they name a check.
        layout.
      - ``lockstep``, ``lockstep-bad``, ``gates-test-enable``,
        ``gates-test-enable-bad``
+   * - DR-80
+     - major
+     - The release run of 2.0 failed four own checks, and the record did not
+       say which of them came from the layout and which from the checks.
+     - Each was traced: the repairs after the tree moved one listed
+       register out of its group's reach; the recovery's routing covered
+       spare outputs; the ``ring_clk`` tree was 7 ps over release 1.2's at
+       slow; and the flow-parasitic clock check read release 1.1's
+       database, exported by the parent make. Three are closed in release
+       2.1; the unreached spare pins stay open.
+     - R80 to R83, R86
+   * - DR-81
+     - minor
+     - A clock balance on the router's own extraction need not hold on
+       sign-off's.
+     - The balance is planned in the static timer on sign-off's extraction
+       at all three corners; the router's extraction had read 0.018 ns at
+       fast where sign-off read 0.040 ns.
+     - R81, R82, ``clock-signoff``
    * - DR-79
      - minor
      - The interface specification had no revision row for release 2.0,

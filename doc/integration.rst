@@ -10,7 +10,32 @@ that port to the east half of the north edge, and the mission mode is
 ``kdf``, so the chip top takes one set of views whole. Release 1.2 delivers
 both revisions after a change of function on the metal and via layers alone
 (``base_fix`` and ``north_fix``), with the same cells, pins, clock tree and
-base layers as release 1.1.
+base layers as release 1.1. Releases 2.0 and 2.1 deliver a second base of
+both revisions with the same pins.
+
+Release 2.1
+-----------
+
+Release 2.1 delivers the second base of both revisions again (``base2``
+and ``north2``, levels ``kdf2`` and ``kdf2_eco``), with the RTL, outline,
+pins, pin order, port budgets and spare plan of release 2.0. For the chip
+top:
+
+* No pin changes (``make pins-same``, run R86).
+* New GDS, LEF abstracts, timing models, netlists and parasitics for both
+  revisions (``make views LAYOUT=kdf2``, checked against sign-off's timing
+  within 2.2 ps in R86). The mean ``clk`` insertion is 2.559 ns at slow and
+  1.097 ns at fast (release 1.2: 2.552 and 1.110 ns; release 2.0: 2.615 and
+  1.125 ns), the latest sink 2.678 ns at slow. The mean ``ring_clk``
+  insertion is 1.371 ns at slow and 0.599 ns at fast.
+* New power: 34.55 mW on the workload at typical (sign-off, R87).
+* A new spare list (``kdf_spares.txt`` in the views): the same 59 groups
+  and mix at the places of release 2.0's plan, every listed register
+  within 100 µm of a group of its clock (farthest 98.4 µm). Of the 2,278
+  spare pins, 17 are not reached by the router on Metal1 to Metal3 with
+  every other wire held, 16 of them in group 13 (listed in
+  ``build/kdf2/checks/spares_reach/check.log``): a change that needs group
+  13 must expect to route on Metal4 or use a neighbouring group.
 
 Release 2.0
 -----------

@@ -605,3 +605,5 @@ Every other rule of this document holds for all four.
      - ``WINDOWS_PAIRED`` and ``PRIMITIVES_SENT`` stop at 0xFFFF (in 1.0 and 1.1 they wrap modulo 2¹⁶)
    * - 2.0
      - no change at the ports or registers: a new base with more clock gates, whose outputs equal release 1.2's cycle for cycle on the workload (lockstep bench); ``REVISION`` still reads 1, because the register map is unchanged
+   * - 2.1
+     - no change at the ports or registers: the layout of release 2.0 with a balanced ``ring_clk`` tree; ``REVISION`` still reads 1

@@ -461,7 +461,7 @@ Measured on the second base as signed off (record run R74 on commit
      - 2.615 / 1.125 ns
    * - ``ring_clk`` skew slow / typical / fast
      - 0.066 / 0.046 / 0.030 ns
-     - 0.073 / 0.042 / 0.020 ns: 7 ps over at slow, open
+     - 0.073 / 0.042 / 0.020 ns: 7 ps over at slow, closed in release 2.1
    * - setup slack slow, hold slack fast
      - +0.565 / +0.067 ns
      - +0.454 / +0.064 ns
@@ -474,3 +474,48 @@ adds to it. Its skew over the registers alone is 0.264 ns at slow; the
 macro clock pins, advanced by 0.2 ns, set the rest (runs/clock_levels_2_0.rst).
 The spare flops lie inside the registers' spread (2.513 to 2.714 ns at
 slow), so the tree's figures are the same with and without them.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 keeps the RTL freeze, the tree and the settings of release 2.0
+and adds three steps to the flow of the second base (floorplan, section
+Clock tree of the second base): the listed registers held through the
+repairs after the tree, Metal2 kept off free spare outputs in the
+recovery's routing, and a ``ring_clk`` balance after the recovery, planned
+on sign-off's extraction at all three corners. The balance resizes one
+buffer, the leaf above the latest clock gate, from drive 8 to drive 16. The
+repairs after the tree then place cells a little differently, and the tree
+builder's result moved with them (trials R80 to R83).
+
+.. list-table:: Release 2.1 against release 2.0 (release runs R86 and R76, record runs R87 and R74)
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - power on the workload, sign-off
+     - 34.97 mW
+     - 34.55 mW (clock network 7.35, registers 13.40, combinational 9.14,
+       macros 4.67)
+   * - ``clk`` skew slow / typical / fast
+     - 0.424 / 0.287 / 0.206 ns
+     - 0.369 / 0.249 / 0.172 ns
+   * - latest ``clk`` sink, slow
+     - 2.742 ns
+     - 2.678 ns
+   * - mean ``clk`` insertion slow / fast
+     - 2.615 / 1.125 ns
+     - 2.559 / 1.097 ns
+   * - ``ring_clk`` skew slow / typical / fast
+     - 0.073 / 0.042 / 0.020 ns
+     - 0.052 / 0.033 / 0.023 ns
+   * - setup slack slow, hold slack fast
+     - +0.454 / +0.064 ns
+     - +0.542 / +0.097 ns
+   * - farthest listed register from its spare group
+     - 103.2 µm
+     - 98.4 µm
+   * - spare pins not reached with other wires held
+     - 8 of 2,278
+     - 17 of 2,278 (open: 16 in group 13)

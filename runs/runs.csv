@@ -77,3 +77,10 @@ R74,645cc26,sign-off record runs of kdf2 and kdf2_eco (--record),0.454,,0.064,,0
 R75,645cc26,the kit's extra DRC rules on both GDS of release 2.0 (signoff/kdf2_extra_rules.toml),,,,,,extra_rules.rst,PASS drc 3 of 3 items on the base (3118 s) and on the interface revision (3109 s)
 R76,1a89e96,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (42 min on 6 threads),0.454,,0.064,0,0,656870,release_2_0.rst,release 1.2 and 1.1 rebuilt equal to their checksums; SIGNOFF PASS kdf2 and kdf2_eco (30 checks each; record included); layouts equal byte for byte to R72/R74's; make failed on own checks: spares-check/spares-leaves/north-spares (one register 103.2 um from a group); spares-reach (8 of 2278 pins); flow's clock-tree at slow (skew 0.476 on the flow's parasitics); ring_clk skew 0.073 at slow on sign-off's inputs (both revisions); views-bad not run because the spare-list view fails with the spare check
 R77,1a89e96,CI (.ci/run) in a clean clone beside R76,,,,,,,13 passed 0 failed in 8 min 46 s on 6 threads
+R78,fd2830b,rebuild of release 2.0's second base on a new machine (6 threads),,,,,,,second_base.rst,build/kdf2 final.def and final.gds equal runs/release_2_0.sha256; clock check on sign-off's parasitics equal to R76 (ring_clk skew 0.073 at slow)
+R79,fd2830b,trial: ring_clk buffers resized after the recovery on the router's extraction at slow (R78's layout),,,,,,,second_base.rst,ring_clk skew 0.057/0.029/0.029 on sign-off's inputs; clk unchanged (0.424/0.287/0.206); approach kept
+R80,fd2830b,trial: listed registers held in place through the repairs after the tree,,,,,,,second_base.rst,spares-check passes (farthest 98.4 um); clk skew 0.369/0.251/0.172 mean 2.561/1.098; ring_clk 0.072/0.045/0.025; spares-reach 20 pins not reached
+R81,fd2830b,trial: R80 with Metal2 kept off free spare outputs in the recovery and the balance on the router's extraction at slow and fast,,,,,,,second_base.rst,ring_clk 0.064/0.037/0.040 on sign-off's inputs (router's extraction read 0.018 at fast); balance rejected; spares-reach 17 and 5 markers
+R82,436768d,trial: R81 with the balance planned in the static timer on sign-off's extraction at three corners,0.408,,0.100,,,,second_base.rst,every clock target met: clk skew 0.369/0.249/0.172 latest 2.678 mean 2.559/1.097; ring_clk 0.052/0.033/0.023; spares-reach 17 of 2278 and 5 markers (g13 16; g10 1); kept
+R83,436768d,trial: R82 with 95% in place of 85% of Metal2 and Metal3 taken over the spare groups,,,,,,,second_base.rst,clk skew 0.413/0.279/0.194 mean 2.556/1.093; ring_clk 0.057/0.035/0.024; spares-reach 13 (g13 10); rejected
+R84,436768d,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (68 min on 6 threads),0.542,,0.097,0,0,650210,release_2_1.rst,SIGNOFF PASS kdf2 and kdf2_eco (30 checks each); views and clock-signoff of both revisions passed; own checks failed on spares-reach (17) and clock-tree-slow (which read release 1.1's database through the exported CLOCK_DATABASE; mended in c7a4eb5)

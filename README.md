@@ -35,54 +35,75 @@ record of each deciding run, and `signoff.csv`, which the sign-off's
 
 ## Status
 
-Release 2.0 (tag `v2.0`) is a second base of both revisions, levels `kdf2`
-and `kdf2_eco`, a drop-in for release 1.2 at the chip top: the same outline,
-pins, pin order, port budgets and spare plan, with 44 clock gates where
-release 1.2 had 16, a planned clock tree and a power recovery stage after
-routing. `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit
-1a89e96 gave `SIGNOFF PASS` at `kdf2` and `kdf2_eco` (run R76,
-[runs/release_2_0.rst](runs/release_2_0.rst)), after rebuilding release
-1.2's layouts equal to their checksums. The kit's extra DRC rules passed
-on both GDS (R75). The run's make still failed, on these open items, which
-are listed in the record:
+Release 2.1 (tag `v2.1`) closes three of the four items that release 2.0
+left open, on the same second base of both revisions (levels `kdf2` and
+`kdf2_eco`), a drop-in for release 1.2 at the chip top. The flow now holds
+the registers that the spare plan reaches in place through the repairs
+after the tree, keeps Metal2 off free spare outputs in the recovery's
+routing, and balances the `ring_clk` tree after the recovery, planned in
+the static timer on sign-off's extraction at all three corners. A leak in
+the Makefile, which gave the second base's flow-parasitic clock check
+release 1.1's database, is mended. `make signoff SIGNOFF_FLAGS=--release`
+in a clean clone of commit c7a4eb5 gave `SIGNOFF PASS` at `kdf2` and
+`kdf2_eco` (run R86, [runs/release_2_1.rst](runs/release_2_1.rst)), after
+rebuilding release 1.2's layouts equal to their checksums, with every
+clock target met on sign-off's inputs, the views built and checked, and
+every own check passing but one:
 
-* one listed register (`u_ring.ring_out_valid`) stands 103.2 µm from its
-  nearest spare group, over the 100 µm reach, so the spare checks and the
-  spare list view fail, and the views' planted-fault check was not run;
-* 8 of 2,278 spare pins are not reached by a trial route with all other
-  wires held;
-* `ring_clk` skew at slow is 0.073 ns against release 1.2's 0.066 ns;
-* the flow's own clock check reads 0.476 ns of `clk` skew at slow on the
-  flow's parasitics (0.424 ns on sign-off's).
+* open: `spares-reach`, 17 of 2,278 spare pins not reached by a trial route
+  with all other wires held on the layers of a metal fix (16 in group 13,
+  which lies spread among 46 other cells in the first lane's band and needs
+  Metal4; 1 in group 10), and 5 router markers of the trial inside group 13.
+  Release 2.0 left 8 pins; the trials that closed the other items moved the
+  routing, and no trial reached group 13 on Metal1 to Metal3 (runs
+  R80 to R83 in [runs/second_base.rst](runs/second_base.rst)).
 
-Figures are from the record runs R74 (commit 645cc26, layouts equal byte
-for byte to R76's) and the clock check on sign-off's inputs in R76.
+The kit's extra DRC rules passed on both GDS of release 2.1 (R85). Figures
+are from the release run R86 and the record runs R87 (commit c7a4eb5,
+layouts equal byte for byte to R86's).
 
 <img src="doc/kdf2_layout.png" alt="routed layout of the second base" width="420">
 
-| target | specification | `kdf2` | `kdf2_eco` | release 1.2 (`kdf_fix`) | run |
-|---|---|---|---|---|---|
-| power on the workload, typical, sign-off | ≤ 46.0 mW | 34.97 mW | 34.97 mW | 51.5 mW (R62) | R74 |
-| power with the macros' reads accounted by hand | | about 40.2 mW | about 40.2 mW | 56.5 mW (R64) | R74 |
-| `clk` skew slow / typical / fast, sign-off's inputs | ≤ 0.45 ns | 0.424 / 0.287 / 0.206 ns | the same | 0.546 / 0.373 / 0.267 ns (R62) | R76 |
-| latest `clk` sink, slow | ≤ 2.8 ns | 2.742 ns | 2.742 ns | 2.667 ns (R62) | R76 |
-| mean `clk` insertion slow / fast | within 0.1 ns of 2.552 / 1.110 ns | 2.615 / 1.125 ns | 2.616 / 1.125 ns | 2.552 / 1.110 ns (R64) | R76 |
-| `ring_clk` skew slow / typical / fast | ≤ 0.066 / 0.046 / 0.030 ns | 0.073 (open) / 0.042 / 0.020 ns | the same | 0.066 / 0.046 / 0.030 ns (R62) | R76 |
-| setup slack slow, hold slack fast | ≥ 0 | +0.454 / +0.064 ns | +0.454 / +0.064 ns | +0.565 / +0.067 ns (R60) | R74 |
-| throughput, latency | ≥ 130 Mpairs/s, ≤ 12 cycles | 137.3 Mpairs/s, 10 cycles | same RTL | 137.3 Mpairs/s, 10 cycles | R74 |
-| ECO instances added, resized or moved | ≤ 1,500 | | 0 | | R74 |
-| pins, pin order, die area against release 1.2 | equal | equal | equal | | own check, R76 |
-| spare pins reached with other wires held | all | 2,270 of 2,278 (open) | | | own check, R76 |
-| DRC with the extra rules, LVS, antennas | clean | clean | clean | | R74, R75 |
+| target | specification | `kdf2` | `kdf2_eco` | release 2.0 | release 1.2 (`kdf_fix`) | run |
+|---|---|---|---|---|---|---|
+| power on the workload, typical, sign-off | ≤ 46.0 mW | 34.55 mW | 34.55 mW | 34.97 mW (R74) | 51.5 mW (R62) | R87 |
+| power with the macros' reads accounted by hand | | about 39.8 mW | about 39.8 mW | about 40.2 mW | 56.5 mW (R64) | R87 |
+| `clk` skew slow / typical / fast, sign-off's inputs | ≤ 0.45 ns | 0.369 / 0.249 / 0.172 ns | the same | 0.424 / 0.287 / 0.206 ns (R76) | 0.546 / 0.373 / 0.267 ns (R62) | R86 |
+| latest `clk` sink, slow | ≤ 2.8 ns | 2.678 ns | 2.678 ns | 2.742 ns | 2.667 ns (R62) | R86 |
+| mean `clk` insertion slow / fast | within 0.1 ns of 2.552 / 1.110 ns | 2.559 / 1.097 ns | 2.559 / 1.097 ns | 2.615 / 1.125 ns | 2.552 / 1.110 ns (R64) | R86 |
+| `ring_clk` skew slow / typical / fast | ≤ 0.066 / 0.046 / 0.030 ns | 0.052 / 0.033 / 0.023 ns | the same | 0.073 / 0.042 / 0.020 ns | 0.066 / 0.046 / 0.030 ns (R62) | R86 |
+| setup slack slow, hold slack fast | ≥ 0 | +0.542 / +0.097 ns | +0.542 / +0.097 ns | +0.454 / +0.064 ns | +0.565 / +0.067 ns (R60) | R87 |
+| throughput, latency | ≥ 130 Mpairs/s, ≤ 12 cycles | 137.3 Mpairs/s, 10 cycles | same RTL | the same | 137.3 Mpairs/s, 10 cycles | R87 |
+| coverage, mutants (locked bench) | ≥ 90%; ≥ 26 of 30, ≥ 14 of 20 | 100% / 100%; 29 of 30, 18 of 20 | same bench | the same | the same | R87 |
+| ECO instances added, resized or moved | ≤ 1,500 | | 0 | 0 | | R87 |
+| pins, pin order, die area against release 1.2 | equal | equal | equal | equal | | own check, R86 |
+| listed registers within 100 µm of a spare group of their clock | all | all, farthest 98.4 µm | all | one at 103.2 µm | | own check, R86 |
+| spare pins reached with other wires held | all | 2,261 of 2,278 (open) | | 2,270 of 2,278 | | own check, R86 |
+| views against sign-off's timing | within 12 ps | 2.2 ps worst | 2.2 ps worst | 2.3 ps | 4.3 ps | own check, R86 |
+| DRC with the extra rules, LVS, antennas | clean | clean | clean | clean | | R86, R85 |
 
 The plan and its result are in [doc/plan.rst](doc/plan.rst) (section
-"Release 2.0: second base"), the power report in
-[runs/power_2_0.rst](runs/power_2_0.rst) and the tree by level in
-[runs/clock_levels_2_0.rst](runs/clock_levels_2_0.rst). Release 1.2 stays
-buildable: `make release-1-2` rebuilds both its changed layouts and checks
-them against `runs/release_1_2.sha256` (R68, and again as the first step of
-R76); it is tagged `v1.2`, release 1.1 `v1.1` and release 1.0 `v1.0`.
+"Release 2.0: second base"), the power report of release 2.0 in
+[runs/power_2_0.rst](runs/power_2_0.rst) and its tree by level in
+[runs/clock_levels_2_0.rst](runs/clock_levels_2_0.rst); release 2.1 adds
+one resized `ring_clk` buffer and 14 repair cells to that tree's
+surroundings and was not reported by level again. Release 2.0 stays
+buildable at tag `v2.0`. Release 1.2 stays buildable: `make release-1-2`
+rebuilds both its changed layouts and checks them against
+`runs/release_1_2.sha256` (again as the first step of R86); it is tagged
+`v1.2`, release 1.1 `v1.1` and release 1.0 `v1.0`.
 
+### Release 2.0
+
+Release 2.0 (tag `v2.0`, release run R76 on commit 1a89e96) built the
+second base: 44 clock gates where release 1.2 had 16, a planned clock tree
+with the `clk` spare flops on ungated leaves, and a power recovery stage
+after routing, with `SIGNOFF PASS` at `kdf2` and `kdf2_eco`. Its make
+failed on four items ([runs/release_2_0.rst](runs/release_2_0.rst)): a
+listed register 103.2 µm from its spare group, 8 spare pins not reached,
+`ring_clk` skew 0.073 ns at slow against 0.066 ns, and the flow-parasitic
+clock check at 0.476 ns. Release 2.1 found that the last figure was release
+1.1's layout, read through the Makefile leak, and closed the other two.
 
 ### Release 1.2
 
@@ -197,7 +218,9 @@ are read where they are installed.
 |---|---|
 | `make gds` | RTL to routed GDS of the base in `build/kdf/`, one saved database a stage |
 | `make north` | the interface revision in `build/kdf_north/`, by the ECO stage on a copy of the base's routed database |
-| `make signoff` | both revisions of release 1.1 and both changes from a clean build, their own checks, the sign-off runs of `kdf_fix` and `kdf_eco_fix` and the views (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | release 1.2's layouts rebuilt against their checksums, then both revisions of the second base from a clean build, their own checks, the sign-off runs of `kdf2` and `kdf2_eco`, the views and the clock check on sign-off's inputs (`SIGNOFF_FLAGS=--release` for a release) |
+| `make LAYOUT=kdf2 build/kdf2/final.gds`, `make LAYOUT=kdf2 north` | the second base and its interface revision in `build/kdf2/` and `build/kdf2_north/` |
+| `make release-1-2` | both changed layouts of release 1.2, checked against that release's checksums |
 | `make function` | the sign-off's function checks (lock, design, bench, coverage, mutants) |
 | `make unit` | the unit testbenches of the lane and the kinematics |
 | `make own-checks`, `make north-checks` | floorplan, layout, equivalence, spare, scan shift, reset, clock tree, latency and directed-run checks of the base; spare, scan, reset, clock tree and pin sides of the revision |
