@@ -51,6 +51,20 @@ notes).
        ``-D layout=build/kdf2_north``)
      - ``PASS drc 3 of 3 items``, no marker
      - 3,109 s
+   * - R85
+     - the second base of release 2.1 (``signoff/kdf2_extra_rules.toml``,
+       GDS built in the working tree at commit 436768d, equal byte for byte
+       to the one that the release runs R84 and R86 built)
+     - ``PASS drc 3 of 3 items``, no marker
+     - 5,833 s
+   * - R85
+     - the interface revision of release 2.1 (the same configuration with
+       ``-D layout=build/kdf2_north``)
+     - ``PASS drc 3 of 3 items``, no marker
+     - 5,959 s
+
+The runs of R85 took longer than R75's because they shared the machine
+with two release runs and the record runs.
 
 .. code-block:: text
 
