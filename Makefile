@@ -532,7 +532,7 @@ $(CLOCK_CORNERS:%=clock-tree-%): clock-tree-%: | $(CHECKS_DIR)
 # One clk flop is moved to the core corner farthest from its clock leaf.
 # Its parasitics are estimated, because the SPEF knows the old place only.
 clock-tree-bad: tests/cases/long_clock_leaf.tcl | $(CHECKS_DIR)
-	CLOCK_BAD_DATABASE=$(CHECKS_DIR)/long_clock_leaf.odb \
+	CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_BAD_DATABASE=$(CHECKS_DIR)/long_clock_leaf.odb \
 	  $(PNR_RUN) -log $(CHECKS_DIR)/long_clock_leaf.log tests/cases/long_clock_leaf.tcl
 	if CLOCK_CORNER=slow CLOCK_LIBS='$(LIB_SLOW)' CLOCK_DATABASE=$(CHECKS_DIR)/long_clock_leaf.odb \
 	  CLOCK_SPEF= $(PNR_RUN) -log $(CHECKS_DIR)/clock_tree_bad.log scripts/clock_tree.tcl; then \
