@@ -703,7 +703,7 @@ and the trials of release 2.1; no separate review was held for them.
        slow; and the flow-parasitic clock check read release 1.1's
        database, exported by the parent make. Three are closed in release
        2.1; the unreached spare pins stay open.
-     - R80 to R83, R86
+     - R80 to R83, R89
    * - DR-81
      - minor
      - A clock balance on the router's own extraction need not hold on

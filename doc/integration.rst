@@ -21,10 +21,10 @@ and ``north2``, levels ``kdf2`` and ``kdf2_eco``), with the RTL, outline,
 pins, pin order, port budgets and spare plan of release 2.0. For the chip
 top:
 
-* No pin changes (``make pins-same``, run R86).
+* No pin changes (``make pins-same``, run R89).
 * New GDS, LEF abstracts, timing models, netlists and parasitics for both
   revisions (``make views LAYOUT=kdf2``, checked against sign-off's timing
-  within 2.2 ps in R86). The mean ``clk`` insertion is 2.559 ns at slow and
+  within 2.2 ps in R89). The mean ``clk`` insertion is 2.559 ns at slow and
   1.097 ns at fast (release 1.2: 2.552 and 1.110 ns; release 2.0: 2.615 and
   1.125 ns), the latest sink 2.678 ns at slow. The mean ``ring_clk``
   insertion is 1.371 ns at slow and 0.599 ns at fast.

@@ -488,7 +488,7 @@ buffer, the leaf above the latest clock gate, from drive 8 to drive 16. The
 repairs after the tree then place cells a little differently, and the tree
 builder's result moved with them (trials R80 to R83).
 
-.. list-table:: Release 2.1 against release 2.0 (release runs R86 and R76, record runs R87 and R74)
+.. list-table:: Release 2.1 against release 2.0 (release runs R89 and R76, record runs R87 and R74)
    :header-rows: 1
 
    * - figure

@@ -84,3 +84,8 @@ R81,fd2830b,trial: R80 with Metal2 kept off free spare outputs in the recovery a
 R82,436768d,trial: R81 with the balance planned in the static timer on sign-off's extraction at three corners,0.408,,0.100,,,,second_base.rst,every clock target met: clk skew 0.369/0.249/0.172 latest 2.678 mean 2.559/1.097; ring_clk 0.052/0.033/0.023; spares-reach 17 of 2278 and 5 markers (g13 16; g10 1); kept
 R83,436768d,trial: R82 with 95% in place of 85% of Metal2 and Metal3 taken over the spare groups,,,,,,,second_base.rst,clk skew 0.413/0.279/0.194 mean 2.556/1.093; ring_clk 0.057/0.035/0.024; spares-reach 13 (g13 10); rejected
 R84,436768d,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (68 min on 6 threads),0.542,,0.097,0,0,650210,release_2_1.rst,SIGNOFF PASS kdf2 and kdf2_eco (30 checks each); views and clock-signoff of both revisions passed; own checks failed on spares-reach (17) and clock-tree-slow (which read release 1.1's database through the exported CLOCK_DATABASE; mended in c7a4eb5)
+R85,436768d,the kit's extra DRC rules on both GDS of release 2.1 (signoff/kdf2_extra_rules.toml),,,,,,extra_rules.rst,PASS drc 3 of 3 items on the base (5833 s) and on the interface revision (5959 s); GDS equal to R84/R86/R89's
+R86,c7a4eb5,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (74 min on 6 threads),0.542,,0.097,0,0,650210,release_2_1.rst,same layouts as R84; SIGNOFF PASS kdf2 and kdf2_eco; flow clock check now on build/kdf2 (clk skew 0.328 at slow); own checks failed on spares-reach (17) and clock-tree-bad (its fault copy read no database; mended in 07c4038)
+R87,c7a4eb5,sign-off record runs of kdf2 and kdf2_eco (--record) on the layouts of R84/R86,0.542,,0.097,,0,650210,signoff.csv,SIGNOFF PASS at both; power 34.553 mW (clock 7.35 registers 13.40 combinational 9.14 macros 4.67); eco_cells_changed 0
+R88,da11e54,CI (.ci/run) in a clean clone,,,,,,,13 passed 0 failed in 14 min 15 s on 6 threads (partly beside R89)
+R89,07c4038,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (78 min on 6 threads),0.542,,0.097,0,0,650210,release_2_1.rst,release 1.2 and 1.1 rebuilt equal to their checksums; layouts equal to runs/release_2_1.sha256; SIGNOFF PASS kdf2 and kdf2_eco (30 checks each); every own check and planted fault passed but spares-reach (17 of 2278 pins; 5 router markers); views and clock-signoff of both revisions passed; clk skew 0.369/0.249/0.172 latest 2.678 mean 2.559/1.097; ring_clk 0.052/0.033/0.023

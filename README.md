@@ -44,8 +44,8 @@ routing, and balances the `ring_clk` tree after the recovery, planned in
 the static timer on sign-off's extraction at all three corners. A leak in
 the Makefile, which gave the second base's flow-parasitic clock check
 release 1.1's database, is mended. `make signoff SIGNOFF_FLAGS=--release`
-in a clean clone of commit c7a4eb5 gave `SIGNOFF PASS` at `kdf2` and
-`kdf2_eco` (run R86, [runs/release_2_1.rst](runs/release_2_1.rst)), after
+in a clean clone of commit 07c4038 gave `SIGNOFF PASS` at `kdf2` and
+`kdf2_eco` (run R89, [runs/release_2_1.rst](runs/release_2_1.rst)), after
 rebuilding release 1.2's layouts equal to their checksums, with every
 clock target met on sign-off's inputs, the views built and checked, and
 every own check passing but one:
@@ -59,8 +59,9 @@ every own check passing but one:
   R80 to R83 in [runs/second_base.rst](runs/second_base.rst)).
 
 The kit's extra DRC rules passed on both GDS of release 2.1 (R85). Figures
-are from the release run R86 and the record runs R87 (commit c7a4eb5,
-layouts equal byte for byte to R86's).
+are from the release run R89 and the record runs R87 (layouts equal byte
+for byte to R89's; the earlier release runs R84 and R86 built the same
+layouts and failed on check rules mended since).
 
 <img src="doc/kdf2_layout.png" alt="routed layout of the second base" width="420">
 
@@ -68,19 +69,19 @@ layouts equal byte for byte to R86's).
 |---|---|---|---|---|---|---|
 | power on the workload, typical, sign-off | ≤ 46.0 mW | 34.55 mW | 34.55 mW | 34.97 mW (R74) | 51.5 mW (R62) | R87 |
 | power with the macros' reads accounted by hand | | about 39.8 mW | about 39.8 mW | about 40.2 mW | 56.5 mW (R64) | R87 |
-| `clk` skew slow / typical / fast, sign-off's inputs | ≤ 0.45 ns | 0.369 / 0.249 / 0.172 ns | the same | 0.424 / 0.287 / 0.206 ns (R76) | 0.546 / 0.373 / 0.267 ns (R62) | R86 |
-| latest `clk` sink, slow | ≤ 2.8 ns | 2.678 ns | 2.678 ns | 2.742 ns | 2.667 ns (R62) | R86 |
-| mean `clk` insertion slow / fast | within 0.1 ns of 2.552 / 1.110 ns | 2.559 / 1.097 ns | 2.559 / 1.097 ns | 2.615 / 1.125 ns | 2.552 / 1.110 ns (R64) | R86 |
-| `ring_clk` skew slow / typical / fast | ≤ 0.066 / 0.046 / 0.030 ns | 0.052 / 0.033 / 0.023 ns | the same | 0.073 / 0.042 / 0.020 ns | 0.066 / 0.046 / 0.030 ns (R62) | R86 |
+| `clk` skew slow / typical / fast, sign-off's inputs | ≤ 0.45 ns | 0.369 / 0.249 / 0.172 ns | the same | 0.424 / 0.287 / 0.206 ns (R76) | 0.546 / 0.373 / 0.267 ns (R62) | R89 |
+| latest `clk` sink, slow | ≤ 2.8 ns | 2.678 ns | 2.678 ns | 2.742 ns | 2.667 ns (R62) | R89 |
+| mean `clk` insertion slow / fast | within 0.1 ns of 2.552 / 1.110 ns | 2.559 / 1.097 ns | 2.559 / 1.097 ns | 2.615 / 1.125 ns | 2.552 / 1.110 ns (R64) | R89 |
+| `ring_clk` skew slow / typical / fast | ≤ 0.066 / 0.046 / 0.030 ns | 0.052 / 0.033 / 0.023 ns | the same | 0.073 / 0.042 / 0.020 ns | 0.066 / 0.046 / 0.030 ns (R62) | R89 |
 | setup slack slow, hold slack fast | ≥ 0 | +0.542 / +0.097 ns | +0.542 / +0.097 ns | +0.454 / +0.064 ns | +0.565 / +0.067 ns (R60) | R87 |
 | throughput, latency | ≥ 130 Mpairs/s, ≤ 12 cycles | 137.3 Mpairs/s, 10 cycles | same RTL | the same | 137.3 Mpairs/s, 10 cycles | R87 |
 | coverage, mutants (locked bench) | ≥ 90%; ≥ 26 of 30, ≥ 14 of 20 | 100% / 100%; 29 of 30, 18 of 20 | same bench | the same | the same | R87 |
 | ECO instances added, resized or moved | ≤ 1,500 | | 0 | 0 | | R87 |
-| pins, pin order, die area against release 1.2 | equal | equal | equal | equal | | own check, R86 |
-| listed registers within 100 µm of a spare group of their clock | all | all, farthest 98.4 µm | all | one at 103.2 µm | | own check, R86 |
-| spare pins reached with other wires held | all | 2,261 of 2,278 (open) | | 2,270 of 2,278 | | own check, R86 |
-| views against sign-off's timing | within 12 ps | 2.2 ps worst | 2.2 ps worst | 2.3 ps | 4.3 ps | own check, R86 |
-| DRC with the extra rules, LVS, antennas | clean | clean | clean | clean | | R86, R85 |
+| pins, pin order, die area against release 1.2 | equal | equal | equal | equal | | own check, R89 |
+| listed registers within 100 µm of a spare group of their clock | all | all, farthest 98.4 µm | all | one at 103.2 µm | | own check, R89 |
+| spare pins reached with other wires held | all | 2,261 of 2,278 (open) | | 2,270 of 2,278 | | own check, R89 |
+| views against sign-off's timing | within 12 ps | 2.2 ps worst | 2.2 ps worst | 2.3 ps | 4.3 ps | own check, R89 |
+| DRC with the extra rules, LVS, antennas | clean | clean | clean | clean | | R87, R85 |
 
 The plan and its result are in [doc/plan.rst](doc/plan.rst) (section
 "Release 2.0: second base"), the power report of release 2.0 in
@@ -90,7 +91,7 @@ one resized `ring_clk` buffer and 14 repair cells to that tree's
 surroundings and was not reported by level again. Release 2.0 stays
 buildable at tag `v2.0`. Release 1.2 stays buildable: `make release-1-2`
 rebuilds both its changed layouts and checks them against
-`runs/release_1_2.sha256` (again as the first step of R86); it is tagged
+`runs/release_1_2.sha256` (again as the first step of R89); it is tagged
 `v1.2`, release 1.1 `v1.1` and release 1.0 `v1.0`.
 
 ### Release 2.0
