@@ -435,6 +435,38 @@ $(B)/11_balance.odb: $(B)/balance.vars $(BALANCE_DIR)/plan.txt
 	$(call check_stage_log,$(B)/11_balance.log)
 	cat $(B)/reports/balance.txt
 
+# Planted faults of the checks of the recovery and the balance: each stage
+# runs in a scratch folder from this layout's database ahead of it, with one
+# clk buffer and one spare resized after its repairs (tests/cases/stage_fault.tcl),
+# and must fail on the changed tree and the changed spare.
+.PHONY: recover-bad balance-bad
+STAGE_FAULT_DIR ?= $(CHECKS_DIR)/stage_fault
+recover-bad: $(B)/11_route_detail.odb tests/cases/stage_fault.tcl | $(CHECKS_DIR)
+	rm -rf $(STAGE_FAULT_DIR)/recover
+	mkdir -p $(STAGE_FAULT_DIR)/recover
+	ln -s $(abspath $(B)/11_route_detail.odb) $(STAGE_FAULT_DIR)/recover/11_route_detail.odb
+	if BUILD_DIR=$(STAGE_FAULT_DIR)/recover STAGE_FAULT=tests/cases/stage_fault.tcl \
+	  $(PNR_RUN) -log $(STAGE_FAULT_DIR)/recover/11_recover.log flow/recover.tcl \
+	  > $(STAGE_FAULT_DIR)/recover/run.log 2>&1 && ! grep -q 'power recovery failed' $(STAGE_FAULT_DIR)/recover/11_recover.log; then \
+	  echo "the recovery with a resized clock buffer and spare passed"; exit 1; fi
+	grep '^planted fault: clock buffer .*, spare spare_g01_buf_0' $(STAGE_FAULT_DIR)/recover/11_recover.log
+	grep 'power recovery failed: .*the clock tree changed in [0-9]* lines; [0-9]* spare cells changed' \
+	  $(STAGE_FAULT_DIR)/recover/11_recover.log
+	@echo "the recovery with a resized clock buffer and spare failed as it should"
+
+balance-bad: $(B)/$(BALANCE_INPUT).odb $(BALANCE_DIR)/plan.txt tests/cases/stage_fault.tcl | $(CHECKS_DIR)
+	rm -rf $(STAGE_FAULT_DIR)/balance
+	mkdir -p $(STAGE_FAULT_DIR)/balance
+	ln -s $(abspath $(B)/$(BALANCE_INPUT).odb) $(STAGE_FAULT_DIR)/balance/$(BALANCE_INPUT).odb
+	if BUILD_DIR=$(STAGE_FAULT_DIR)/balance BALANCE_DIR=$(BALANCE_DIR) STAGE_FAULT=tests/cases/stage_fault.tcl \
+	  $(PNR_RUN) -log $(STAGE_FAULT_DIR)/balance/11_balance.log flow/clock_balance.tcl \
+	  > $(STAGE_FAULT_DIR)/balance/run.log 2>&1 && ! grep -q 'clock balance failed' $(STAGE_FAULT_DIR)/balance/11_balance.log; then \
+	  echo "the balance with a resized clock buffer and spare passed"; exit 1; fi
+	grep '^planted fault: clock buffer .*, spare spare_g01_buf_0' $(STAGE_FAULT_DIR)/balance/11_balance.log
+	grep 'clock balance failed: .*the clock tree changed beyond the resized buffers in [0-9]* lines; [0-9]* spare cells changed' \
+	  $(STAGE_FAULT_DIR)/balance/11_balance.log
+	@echo "the balance with a resized clock buffer and spare failed as it should"
+
 # filled database, DEF and netlist, then the checks and timing of the
 # routed design
 final: $(B)/final.def
@@ -630,7 +662,8 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS_2 := check-floorplan check-floorplan-bad flow-check check-layout-bad equiv spares-check spares-bad \
   spares-leaves spares-leaves-bad spares-reach spares-reach-bad pins-same pins-same-bad \
   gates-test-enable gates-test-enable-bad scan-shift scan-shift-bad reset-x reset-x-bad clock-tree \
-  clock-tree-bad latency latency-bad stage-abort-bad test-mode-bad unit lockstep lockstep-bad fix-mutants
+  clock-tree-bad latency latency-bad stage-abort-bad test-mode-bad unit lockstep lockstep-bad fix-mutants \
+  recover-bad balance-bad
 
 signoff: release-1-2
 	failed=""; \

@@ -388,8 +388,15 @@ clock tree changes beyond what they are allowed (nothing for the recovery;
 for the balance, the planned buffers' cells and the legalizer's moves of
 them), when a spare cell changes, on an antenna violation and on a negative
 slack. The balance's plan fails when a corner has no Liberty file or a goal
-that is not a positive number, and when a sink has no rising arrival. These
-stage checks have no planted fault; the skew that the balance reaches is
+that is not a positive number, and when a sink has no rising arrival.
+``recover-bad`` and ``balance-bad`` run each stage in a scratch folder from
+the layout's database ahead of it, with ``tests/cases/stage_fault.tcl``
+sourced after the stage's repairs: one ``clk`` buffer that the stage did not
+resize takes the next larger size, and the spare ``spare_g01_buf_0`` takes
+``sg13g2_buf_8``. Each stage must stop with both the changed tree and the
+changed spare among its faults; both did on release 2.1's databases (R90).
+The antenna and slack parts of these stage checks have no planted fault, and
+the plan's checks have none either; the skew that the balance reaches is
 judged by ``clock-signoff``.
 
 Layers of a metal fix

@@ -59,6 +59,12 @@ repair_timing -setup -setup_margin $::env(RECOVER_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(RECOVER_HOLD_MARGIN) -hold_missed_only
 release_clock_tree $held
 
+# A planted fault of the stage's own checks edits the database here, in a
+# scratch copy of the stage (make recover-bad, balance-bad).
+if {[info exists ::env(STAGE_FAULT)]} {
+  source $::env(STAGE_FAULT)
+}
+
 set keepouts [spare_keepouts_free]
 set routed [route_changes $cells_before $nets_before $out]
 remove_keepouts $keepouts
