@@ -89,3 +89,17 @@ R86,c7a4eb5,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (
 R87,c7a4eb5,sign-off record runs of kdf2 and kdf2_eco (--record) on the layouts of R84/R86,0.542,,0.097,,0,650210,signoff.csv,SIGNOFF PASS at both; power 34.553 mW (clock 7.35 registers 13.40 combinational 9.14 macros 4.67); eco_cells_changed 0
 R88,da11e54,CI (.ci/run) in a clean clone,,,,,,,13 passed 0 failed in 14 min 15 s on 6 threads (partly beside R89)
 R89,07c4038,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (78 min on 6 threads),0.542,,0.097,0,0,650210,release_2_1.rst,release 1.2 and 1.1 rebuilt equal to their checksums; layouts equal to runs/release_2_1.sha256; SIGNOFF PASS kdf2 and kdf2_eco (30 checks each); every own check and planted fault passed but spares-reach (17 of 2278 pins; 5 router markers); views and clock-signoff of both revisions passed; clk skew 0.369/0.249/0.172 latest 2.678 mean 2.559/1.097; ring_clk 0.052/0.033/0.023
+R90,d2f0dd2,planted faults of the recovery and the balance (make recover-bad balance-bad) on release 2.1's databases,,,,,,,checks.rst,both stages failed as they should: the clock tree changed in 2 lines and 2 spare cells changed
+R91,d2f0dd2,trial: no spare site within 40 um of a macro's left or right side,,,,,,,second_base.rst,clk skew 0.392/0.257/0.209 latest 2.420 mean 2.298/0.990 (under 2.452); ring_clk 0.067/0.055/0.043; rejected
+R92,d2f0dd2,trial: gates and ties of side groups laid out 23-24 um off the side with flops on the site; root chain grown to a goal of 2.632 ns,,,,,,,second_base.rst,clk skew 0.394/0.267/0.200 latest 2.583 mean 2.454/1.086; ring_clk 0.050/0.032/0.018; spares-reach 2 of 2278 not reached and no marker
+R93,d2f0dd2,trial: R92 with diode inputs kept out and keep-outs of 0.4/0.2/0 um in the re-routing stages; root goal 2.652 ns,,,,,,,second_base.rst,the recovery's routing left 118 spacing markers and 2 antenna violations; stage failed
+R94,d2f0dd2,trial: R93 with the keep-outs tested against Metal2 spacing,0.589,,0.101,,,663655,second_base.rst,clk skew 0.359/0.257/0.202 latest 2.662 mean 2.554/1.127; ring_clk 0.054/0.029/0.023; spares-reach all 2278; recovery taken back whole (0.399 against 0.4)
+R95,d2f0dd2,trial: R94 with the recovery run again at +0.05 ns when it changed no cell,0.489,,0.101,,,650755,second_base.rst,clk skew 0.371/0.274/0.212 latest 2.655 mean 2.547/1.124; ring_clk 0.051/0.029/0.023; spares-reach all 2278; spares-check FAIL cfg0[62] 102.3 um and staging[108] 100.3 um; rejected
+R96,d2f0dd2,trial: the site rule of R91 with the rest of R95 and the listed registers held in the tree stage,,,,,,,second_base.rst,spares-check PASS 97.4 um; tree 20 levels: clk skew 0.508/0.388/0.310 latest 3.117 mean 2.941/1.316; ring_clk 0.088/0.056/0.043; rejected
+R97,d2f0dd2,trial: shift bounded by the reach of the group's registers; registers held in the tree's last legalization,,,,,,,second_base.rst,legalizer stopped on an overlap (DPL-0033)
+R98,d2f0dd2,trial: R97 without holding registers in the tree stage,,,,,,,second_base.rst,clk skew 0.365/0.263/0.214 latest 2.634 mean 2.527/1.101; ring_clk 0.051/0.032/0.024; spares-reach 10 not reached (g13); spares-check FAIL 101.0 um; rejected
+R99,d2f0dd2,trial: the site rule of R91 with the rest of R95 and no hold in the tree stage,,,,,,,second_base.rst,recovery failed on 2 slew violations (one net at 1.03 ns from detailed routing)
+R100,d2f0dd2,trial: R99 with a slew repair after the recovery,,,,,,,second_base.rst,recovery failed on 2 slew violations
+R101,d2f0dd2,trial: R99 with the slew repair after the hold repair at the global route's margins,,,,,,,second_base.rst,recovery failed on 2 slew violations (a new repair net at 1.04 ns once routed)
+R102,d2f0dd2,trial: R101 with the limits repaired again on the recovery's routes (runs/second_base_trials.patch without the R103 plan),0.425,,0.078,,,651058,second_base.rst,clk skew 0.393/0.262/0.209 latest 2.744 mean 2.619/1.148; ring_clk 0.062/0.050/0.039; spares-reach all 2316; spares-check FAIL staging[108] 100.3 um; rejected
+R103,d2f0dd2,trial: the balance plan with moves of all leaves near the earliest or latest sink on R102's database,,,,,,,second_base.rst,planned ring_clk 0.070/0.036/0.030 (1.213 of the goal); rejected

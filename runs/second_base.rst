@@ -147,3 +147,163 @@ other cells among its 18. In every layout since R80 most of its pins are
 reached only with new wire on Metal4, above the layers of a metal fix
 (R80, R81, R82, R83). Its cells stand where the spare stage put them, which
 the spare check holds; moving them would rebuild the tree. This stays open.
+
+Spare group 13 after release 2.1
+--------------------------------
+
+The trials below start from the flow of release 2.1 and were judged as
+above (6 threads, sign-off's parasitics, ``make clock-signoff`` at every
+corner, ``spares-check`` and ``spares-reach``). None of them was adopted:
+release 2.1's layouts stay those of record. The flow of the last trials is
+kept, not applied, as ``runs/second_base_trials.patch`` against commit
+d2f0dd2 (it holds the site rule of R99 to R102 and the balance moves of
+R103; the other trials differ from it as the table says).
+
+Cause. Group g13 of release 2.1 stands 5 µm left of the downstream
+ingest's half-1 position macro (``u_ingest_sp.u_half1_pos``), at the macro's
+top left corner. The routes that pass the macro row run down the channel
+beside the macro's left side. Over a 33 by 34 µm box round g13, 146 nets
+have Metal2 and 154 have Metal3, where the boxes round groups g10, g12 and
+g26 hold 57 to 116 and 59 to 115; Metal2 covers 19% of the box against 8 to
+10% round those groups, and Metal4 34% against 4 to 15%
+(``scripts/route_occupancy.py`` on release 2.1's final DEF, boxes
+g13,352,638,385,672 g26,278,778,323,808 g12,592,676,634,722
+g10,997,1613,1032,1640). Groups g43 and g58 also stand beside a macro's
+side, with all their pins reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - ``clk`` skew slow / typ / fast (ns)
+     - latest slow, mean slow / fast (ns)
+     - ``ring_clk`` skew slow / typ / fast (ns)
+     - spare pins not reached; farthest listed register
+     - decision
+   * - R91
+     - no spare site within 40 µm of a macro's left or right side
+     - 0.392 / 0.257 / 0.209
+     - 2.420; 2.298 / 0.990
+     - 0.067 / 0.055 / 0.043
+     - not run
+     - rejected: the tree came out 0.26 ns earlier, and the fixed root
+       chain of two buffers left the mean under 2.452 ns
+   * - R92
+     - sites as in release 2.1; the gates and ties of groups beside a
+       macro's side laid out 24 µm (g13, g43) and 23 µm (g58) off it, their
+       flops on the site; the root chain grown, one buffer at a time, until
+       the flow's mean estimate after the tree reaches 2.632 ns (three)
+     - 0.394 / 0.267 / 0.200
+     - 2.583; 2.454 / 1.086
+     - 0.050 / 0.032 / 0.018
+     - 2 (g13 diode input, g42 unused output), no router marker
+     - kept on: the mean only 2 ps inside its bound
+   * - R93
+     - R92 with Metal2 also kept off the diodes' inputs, the recovery's and
+       the balance's keep-outs at 0.4, 0.2 or 0 µm, and a root goal of
+       2.652 ns (four buffers)
+     -
+     -
+     -
+     -
+     - the recovery's routing left 118 spacing markers between tie wires
+       and the new half-margin keep-outs, and two antenna violations
+   * - R94
+     - R93 with each keep-out tested against Metal2 spacing
+     - 0.359 / 0.257 / 0.202
+     - 2.662; 2.554 / 1.127
+     - 0.054 / 0.029 / 0.023
+     - 0 of 2,278, no router marker
+     - kept on: the recovery was taken back whole (0.399 ns against its
+       0.4 ns margin), so the power would be release 2.0's
+   * - R95
+     - R94 with the recovery run again at a margin 0.05 ns larger when it
+       changed no cell (3,307 cells at 0.45 ns)
+     - 0.371 / 0.274 / 0.212
+     - 2.655; 2.547 / 1.124
+     - 0.051 / 0.029 / 0.023
+     - 0 of 2,278; ``spares-check`` fails: u_cfg_cdc.cfg0[62] 102.3 µm,
+       u_cfg_cdc.staging[108] 100.3 µm
+     - rejected: g13's centre moved 23 µm from a register that only it
+       served, and staging[108] moved 2.9 µm in the tree's legalization
+   * - R96
+     - the site rule of R91 with the rest of R95, and the listed registers
+       held through the tree's legalization
+     - 0.508 / 0.388 / 0.310
+     - 3.117; 2.941 / 1.316
+     - 0.088 / 0.056 / 0.043
+     - ``spares-check`` passes (97.4 µm)
+     - rejected: with the registers held, the clock gates were legalized
+       aside and the tree was 20 levels deep, 0.5 ns later
+   * - R97
+     - R95's shift bounded by the reach of the registers that the group
+       serves (g13: 9.4 µm across, one row down), registers held in the
+       tree's last legalization only
+     -
+     -
+     -
+     -
+     - the legalizer stopped on an overlap (DPL-0033)
+   * - R98
+     - R97 without holding registers in the tree's stage
+     - 0.365 / 0.263 / 0.214
+     - 2.634; 2.527 / 1.101
+     - 0.051 / 0.032 / 0.024
+     - 10, all in g13; ``spares-check`` fails at 101.0 µm (cfg0[62])
+     - rejected: a bounded shift does not take g13 out of the channel
+   * - R99 to R101
+     - the site rule of R91 with the rest of R95, no hold in the tree's
+       stage; then a slew repair after the recovery, then after its hold
+       repair with the global route's margins
+     -
+     -
+     -
+     -
+     - the recovery stopped on two slew violations each time: one net at
+       1.03 ns from detailed routing, then a new repair net at 1.04 ns
+       once routed, against 1.0 ns
+   * - R102
+     - R101 with the limits repaired again on the recovery's new routes
+       (one round)
+     - 0.393 / 0.262 / 0.209
+     - 2.744; 2.619 / 1.148
+     - 0.062 / 0.050 / 0.039
+     - 0 of 2,316; ``spares-check`` fails: staging[108] 100.3 µm
+     - rejected: ``ring_clk`` over release 1.2's at typical and fast; the
+       balance found one resize
+   * - R103
+     - the balance plan on R102's database with moves of all leaves near
+       the earliest or the latest sink together
+     -
+     -
+     - planned 0.070 / 0.036 / 0.030
+     -
+     - rejected: slow rises over 0.066 ns as fast falls to 0.030 ns
+
+What the trials show. Every pin of g13 is reached once its gates leave
+the channel beside the macro (R94, R95, and R102 with its site moved). Two
+things stand in the way of a layout that also keeps the other targets:
+
+* Reach. With the sites of release 2.1, g13 alone serves
+  u_cfg_cdc.cfg0[62], which allows its gates no shift that clears the
+  channel (R95, R98). With the site rule the greedy plan covers every
+  register, but u_cfg_cdc.staging[108], 98.4 µm from its group in release
+  2.1, moves 2.9 µm in the tree stage's legalization and ends 100.3 µm away
+  (R95, R102); holding it there moved the clock gates and the tree (R96,
+  R97).
+* The tree. Any change ahead of the tree rebuilds it: its levels ran from
+  14 to 20 and its raw mean insertion at slow from 2.15 to 2.82 ns in these
+  trials. A root chain grown to a goal kept the mean within 0.1 ns of
+  release 1.2's whenever the tree was not already too late (R92 to R95,
+  R98, R102), but the ``ring_clk`` balance by resizes does not recover the
+  typical and fast skew of a rebuilt ``ring_clk`` tree (R91, R102, R103),
+  whose early sinks are ungated leaves and whose late ones sit behind
+  clock gates that scale differently between corners.
+
+The steps that held up (the root chain grown to a goal, the recovery run
+again when taken back, the limits repaired on the recovery's routes, the
+keep-outs on the diodes' inputs tested against spacing) would go into a
+next base together with a spare plan that keeps sites off the macros'
+sides and registers off the reach limit, and a ``ring_clk`` tree whose
+ungated leaves match the gated ones. Group g13 stays open in release 2.1.
