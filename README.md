@@ -52,16 +52,30 @@ every own check passing but one:
 
 * open: `spares-reach`, 17 of 2,278 spare pins not reached by a trial route
   with all other wires held on the layers of a metal fix (16 in group 13,
-  which lies spread among 46 other cells in the first lane's band and needs
-  Metal4; 1 in group 10), and 5 router markers of the trial inside group 13.
-  Release 2.0 left 8 pins; the trials that closed the other items moved the
-  routing, and no trial reached group 13 on Metal1 to Metal3 (runs
-  R80 to R83 in [runs/second_base.rst](runs/second_base.rst)).
+  1 in group 10), and 5 router markers of the trial inside group 13.
+  Group 13 stands at the top left corner of the downstream ingest's half-1
+  position macro, in the channel where the routes that pass the macro row
+  run, with Metal2 about twice as full as round other groups. Trials after
+  release 2.1 (R91 to R103, [runs/second_base.rst](runs/second_base.rst),
+  section "Spare group 13 after release 2.1") reached every spare pin once
+  the group left that channel, but none of them kept every other target:
+  moving only the group's gates put a listed register over the 100 µm reach
+  (R95, R98); moving its site rebuilt the clock tree with a `ring_clk` skew
+  over release 1.2's at typical and fast (R91, R102); and in both, a
+  register that the tree's legalization moves 2.9 µm ended 100.3 µm from its
+  group (R95, R102). No trial was adopted; the flow of the last ones is
+  kept, not applied, in `runs/second_base_trials.patch`.
 
 The kit's extra DRC rules passed on both GDS of release 2.1 (R85). Figures
 are from the release run R89 and the record runs R87 (layouts equal byte
 for byte to R89's; the earlier release runs R84 and R86 built the same
 layouts and failed on check rules mended since).
+
+Main after release 2.1 (commit d2f0dd2 and the records after it) builds the
+same layouts and adds the planted faults of the recovery's and the
+balance's own checks (`make recover-bad balance-bad`, R90, in
+[doc/checks.rst](doc/checks.rst)), both among the own checks of `make
+signoff`, and the power and clock-tree reports of release 2.1.
 
 <img src="doc/kdf2_layout.png" alt="routed layout of the second base" width="420">
 
@@ -84,11 +98,13 @@ layouts and failed on check rules mended since).
 | DRC with the extra rules, LVS, antennas | clean | clean | clean | clean | | R87, R85 |
 
 The plan and its result are in [doc/plan.rst](doc/plan.rst) (section
-"Release 2.0: second base"), the power report of release 2.0 in
-[runs/power_2_0.rst](runs/power_2_0.rst) and its tree by level in
-[runs/clock_levels_2_0.rst](runs/clock_levels_2_0.rst); release 2.1 adds
-one resized `ring_clk` buffer and 14 repair cells to that tree's
-surroundings and was not reported by level again. Release 2.0 stays
+"Release 2.0: second base"). The power of release 2.1 by group and unit is
+in [runs/power_2_1.rst](runs/power_2_1.rst), its macros by access in
+[runs/macros_2_1.rst](runs/macros_2_1.rst) and its `clk` tree by level in
+[runs/clock_levels_2_1.rst](runs/clock_levels_2_1.rst), all made by `make
+power-report` and `make clock-levels` from the record run R87; those of
+release 2.0 are [runs/power_2_0.rst](runs/power_2_0.rst) and
+[runs/clock_levels_2_0.rst](runs/clock_levels_2_0.rst). Release 2.0 stays
 buildable at tag `v2.0`. Release 1.2 stays buildable: `make release-1-2`
 rebuilds both its changed layouts and checks them against
 `runs/release_1_2.sha256` (again as the first step of R89); it is tagged
