@@ -103,3 +103,5 @@ R100,d2f0dd2,trial: R99 with a slew repair after the recovery,,,,,,,second_base.
 R101,d2f0dd2,trial: R99 with the slew repair after the hold repair at the global route's margins,,,,,,,second_base.rst,recovery failed on 2 slew violations (a new repair net at 1.04 ns once routed)
 R102,d2f0dd2,trial: R101 with the limits repaired again on the recovery's routes (runs/second_base_trials.patch without the R103 plan),0.425,,0.078,,,651058,second_base.rst,clk skew 0.393/0.262/0.209 latest 2.744 mean 2.619/1.148; ring_clk 0.062/0.050/0.039; spares-reach all 2316; spares-check FAIL staging[108] 100.3 um; rejected
 R103,d2f0dd2,trial: the balance plan with moves of all leaves near the earliest or latest sink on R102's database,,,,,,,second_base.rst,planned ring_clk 0.070/0.036/0.030 (1.213 of the goal); rejected
+R104,d2f0dd2,release run as a check of main: make signoff SIGNOFF_FLAGS=--release in a clean clone (77 min on 6 threads),0.542,,0.097,0,0,650210,,release 1.2 and 1.1 rebuilt equal to their checksums; kdf2 and kdf2_north equal to runs/release_2_1.sha256; SIGNOFF PASS kdf2 and kdf2_eco (30 checks each); every own check and planted fault passed (recover-bad and balance-bad included) but spares-reach (17 of 2278; 5 router markers); views and clock-signoff of both revisions passed
+R105,71d129a,CI (.ci/run) in a clean clone,,,,,,,,13 passed 0 failed in about 16 min on 6 threads (beside R104)

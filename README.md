@@ -75,7 +75,11 @@ Main after release 2.1 (commit d2f0dd2 and the records after it) builds the
 same layouts and adds the planted faults of the recovery's and the
 balance's own checks (`make recover-bad balance-bad`, R90, in
 [doc/checks.rst](doc/checks.rst)), both among the own checks of `make
-signoff`, and the power and clock-tree reports of release 2.1.
+signoff`, and the power and clock-tree reports of release 2.1. `make
+signoff SIGNOFF_FLAGS=--release` in a clean clone of d2f0dd2 (run R104)
+rebuilt both layouts equal to release 2.1's checksums, gave `SIGNOFF PASS`
+at `kdf2` and `kdf2_eco`, and passed every own check and planted fault,
+the two new ones included, but `spares-reach`; CI passed 13 of 13 (R105).
 
 <img src="doc/kdf2_layout.png" alt="routed layout of the second base" width="420">
 
