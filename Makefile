@@ -185,11 +185,29 @@ SPARES_CHECK = python3 scripts/spares_check.py --lef $(CELL_LEF) --mix $(SPARE_M
 spares-placed: $(B)/placed.def
 	$(SPARES_CHECK) --plan $(B)/spares.txt --def $(B)/placed.def
 
+# A layout with a spare access stage names the spares that it laid out
+# again, which stand where its list says.
+SPARES_MOVED = $(if $(SPARE_ACCESS_INPUT),--moved $(B)/spares_moved.txt)
+
 # the routed layout, where every spare stands as it was placed; make writes
 # the list of groups and cells for the chip top here
 spares-check: $(B)/final.def
 	$(SPARES_CHECK) --plan $(B)/spares.txt --def $(B)/final.def --same-as $(B)/placed.def \
-	  --list $(B)/spares_list.txt
+	  $(SPARES_MOVED) --list $(B)/spares_list.txt
+
+# the list of spares laid out again, with one of them a site off, must fail
+.PHONY: spares-moved-bad
+spares-moved-bad: $(B)/final.def
+	mkdir -p $(B)/spares_bad
+	awk '!done && $$1 !~ /^#/ {$$3 = sprintf("%.3f", $$3 + 0.48); done = 1} {print}' $(B)/spares_moved.txt \
+	  > $(B)/spares_bad/moved_off.txt
+	if $(SPARES_CHECK) --plan $(B)/spares.txt --def $(B)/final.def --same-as $(B)/placed.def \
+	  --moved $(B)/spares_bad/moved_off.txt > $(B)/spares_bad/moved_off.log; then \
+	  echo "the spare a site off its list passed"; exit 1; fi
+	cat $(B)/spares_bad/moved_off.log
+	grep -q '^FAIL spare_g[0-9]*_[a-z0-9_]* stands at .* here and at .* in $(B)/spares_bad/moved_off.txt' \
+	  $(B)/spares_bad/moved_off.log
+	@echo "the spare a site off its list failed as it should"
 
 # The second base's clk spare flops, each on a leaf that no clock gate feeds
 # and within reach of another cell of that leaf, with the list of leaves.
@@ -467,6 +485,35 @@ balance-bad: $(B)/$(BALANCE_INPUT).odb $(BALANCE_DIR)/plan.txt tests/cases/stage
 	  $(STAGE_FAULT_DIR)/balance/11_balance.log
 	@echo "the balance with a resized clock buffer and spare failed as it should"
 
+# Spare access on the routed database, in the second base alone: the logic
+# spares of the named groups are laid out again in free sites beside them,
+# and the nets over open spare pins and over those spares are routed again
+# with Metal2 kept off the open pins and Metal3 off the spares' rows.
+spare-access: $(B)/11_spare_access.odb
+$(B)/spare_access.vars: $(B)/$(SPARE_ACCESS_INPUT).odb flow/spare_access.tcl flow/eco_report.tcl \
+  flow/spare_keepout.tcl $(STAGE_TCL) $(LAYOUT_SDC)
+$(B)/11_spare_access.odb: $(B)/spare_access.vars
+	$(PNR_RUN) -log $(B)/11_spare_access.log flow/spare_access.tcl
+	$(call check_stage_log,$(B)/11_spare_access.log)
+	cat $(B)/reports/spare_access.txt
+
+# Planted fault of the checks of the spare access: the stage runs in a
+# scratch folder from this layout's database ahead of it with one clk buffer
+# and one spare outside its groups resized, and must fail on both.
+.PHONY: access-bad
+access-bad: $(B)/$(SPARE_ACCESS_INPUT).odb tests/cases/stage_fault.tcl | $(CHECKS_DIR)
+	rm -rf $(STAGE_FAULT_DIR)/access
+	mkdir -p $(STAGE_FAULT_DIR)/access
+	ln -s $(abspath $(B)/$(SPARE_ACCESS_INPUT).odb) $(STAGE_FAULT_DIR)/access/$(SPARE_ACCESS_INPUT).odb
+	if BUILD_DIR=$(STAGE_FAULT_DIR)/access STAGE_FAULT=tests/cases/stage_fault.tcl \
+	  $(PNR_RUN) -log $(STAGE_FAULT_DIR)/access/11_spare_access.log flow/spare_access.tcl \
+	  > $(STAGE_FAULT_DIR)/access/run.log 2>&1 && ! grep -q 'spare access failed' $(STAGE_FAULT_DIR)/access/11_spare_access.log; then \
+	  echo "the spare access with a resized clock buffer and spare passed"; exit 1; fi
+	grep '^planted fault: clock buffer .*, spare spare_g01_buf_0' $(STAGE_FAULT_DIR)/access/11_spare_access.log
+	grep 'spare access failed: .*the clock tree changed in [0-9]* lines; [0-9]* other cells changed (.*resized spare_g01_buf_0' \
+	  $(STAGE_FAULT_DIR)/access/11_spare_access.log
+	@echo "the spare access with a resized clock buffer and spare failed as it should"
+
 # filled database, DEF and netlist, then the checks and timing of the
 # routed design
 final: $(B)/final.def
@@ -663,7 +710,7 @@ OWN_CHECKS_2 := check-floorplan check-floorplan-bad flow-check check-layout-bad 
   spares-leaves spares-leaves-bad spares-reach spares-reach-bad pins-same pins-same-bad \
   gates-test-enable gates-test-enable-bad scan-shift scan-shift-bad reset-x reset-x-bad clock-tree \
   clock-tree-bad latency latency-bad stage-abort-bad test-mode-bad unit lockstep lockstep-bad fix-mutants \
-  recover-bad balance-bad
+  recover-bad balance-bad access-bad spares-moved-bad
 
 signoff: release-1-2
 	failed=""; \
@@ -1059,7 +1106,7 @@ north-checks: north-pins north-pins-bad north-spares north-netlist-checks north-
 # every spare of the revision where the base placed it
 north-spares: $(NORTH_DIR)/final.def
 	$(SPARES_CHECK) --plan $(NORTH_BASE)/spares.txt --def $< --same-as $(NORTH_BASE)/final.def \
-	  --same-as $(NORTH_BASE)/placed.def
+	  --same-as $(NORTH_BASE)/placed.def $(if $(SPARE_ACCESS_INPUT),--moved $(NORTH_BASE)/spares_moved.txt)
 
 north-netlist-checks: $(NORTH_DIR)/final.def
 	$(MAKE) scan-shift scan-shift-bad reset-x reset-x-bad clock-tree $(NORTH_ON)

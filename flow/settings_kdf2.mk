@@ -69,7 +69,6 @@ STAGE_VARS_recover := RECOVER_POWER_PERCENT RECOVER_SETUP_MARGIN RECOVER_HOLD_MA
 # three corners, because a balance on the router's own extraction read
 # 0.018 ns at fast where sign-off's read 0.040 ns. Its goals keep 8, 6 and
 # 5 ps of margin.
-export FINISH_INPUT := 11_balance
 export BALANCE_INPUT := 11_recover
 export BALANCE_CLOCK := ring_clk
 export BALANCE_GATE_CELL := sg13g2_slgcp_1
@@ -81,6 +80,20 @@ export BALANCE_MAX_ROUNDS := 12
 STAGE_VARS_balance := BALANCE_INPUT BALANCE_CLOCK BALANCE_GATE_CELL BALANCE_SIZES BALANCE_MAX_SKEW_SLOW \
   BALANCE_MAX_SKEW_TYP BALANCE_MAX_SKEW_FAST BALANCE_MAX_ROUNDS RECOVER_SETUP_MARGIN RECOVER_HOLD_MARGIN \
   SPARE_OUTPUT_KEEPOUT
+
+# spare access after the balance
+# Group g13's logic spares are laid out again in the free sites of row
+# 665.28 um at the top left corner of u_ingest_sp.u_half1_pos, between
+# x 345 and 386 um: the group stood spread over 29 by 30 um among 46 other
+# cells there, and 16 of its pins were reached only on Metal4 (release 2.1,
+# R89). Its center moves 10.7 um, and the farthest register that it alone
+# serves is 91.4 um from it against the 100 um reach. The finish takes the
+# stage's database.
+export SPARE_ACCESS_INPUT := 11_balance
+export FINISH_INPUT := 11_spare_access
+export SPARE_ACCESS_MOVES := 13:345:664:386:673
+STAGE_VARS_spare_access := SPARE_ACCESS_INPUT SPARE_ACCESS_MOVES SPARE_OUTPUT_KEEPOUT ANTENNA_DIODE \
+  ANTENNA_MARGIN
 
 # clock targets on sign-off's parasitics and libraries over every sink: a
 # quarter of the skew limit kept as margin, the latest sink at 2.8 ns, the

@@ -47,6 +47,30 @@ def read_plan(path):
     return plan
 
 
+def read_moved(path):
+    """NAME MASTER X_UM Y_UM ORIENT a line, as the spare access stage writes it."""
+    moved = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 5:
+            raise SystemExit(f"FAIL {path}:{number}: unparsed line: {line.strip()}")
+        try:
+            moved[words[0]] = (words[1], float(words[2]), float(words[3]), words[4])
+        except ValueError:
+            raise SystemExit(f"FAIL {path}:{number}: unparsed line: {line.strip()}")
+    return moved
+
+
+def place_nm(component):
+    """master, place to the nanometre and orientation, or None"""
+    if component is None:
+        return None
+    master, x, y, orient = component
+    return (master, None if x is None else round(x * 1000), None if y is None else round(y * 1000), orient)
+
+
 def read_mix(words):
     mix = Counter()
     for word in words:
@@ -142,6 +166,8 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="um from a register to a group's center")
     parser.add_argument("--same-as", action="append", default=[],
                         help="a DEF of an earlier stage or of the base, where every spare stands as here")
+    parser.add_argument("--moved", help="a list (NAME MASTER X_UM Y_UM ORIENT) of spares that a stage after "
+                        "--same-as laid out again on purpose; each stands there in place of where --same-as has it")
     parser.add_argument("--list", help="writes the groups and their cells for the chip team")
     parser.add_argument("--used", help="an edit list (INSTANCE PIN NET) that wires spares into the logic")
     parser.add_argument("--ungated", nargs="+", default=[],
@@ -154,6 +180,8 @@ def main():
         parser.error("--ungated needs --leaf-reach")
     if args.used and not args.same_as:
         parser.error("--used needs --same-as, the layout before the edits")
+    if args.moved and not args.same_as:
+        parser.error("--moved needs --same-as, the layout before the spares were laid out again")
 
     cells = lef_cells(args.lef)
     plan = read_plan(args.plan)
@@ -184,12 +212,20 @@ def main():
     for name in design.components:
         if SPARE_NAME.match(name) and name not in plan:
             fail(f"{name} stands in the layout but not in the plan")
+    moved = read_moved(args.moved) if args.moved else {}
+    for name in sorted(set(moved) - set(plan)):
+        fail(f"the moved list {args.moved} names {name}, which the plan does not hold")
     for path in args.same_as:
         earlier = Def(path)
         for name in plan:
-            if name in design.components and design.components[name] != earlier.components.get(name):
+            if name not in design.components:
+                continue
+            expected, where = earlier.components.get(name), path
+            if name in moved:
+                expected, where = moved[name], args.moved
+            if place_nm(design.components[name]) != place_nm(expected):
                 fail(f"{name} stands at {design.components[name][1:]} here and at "
-                     f"{earlier.components.get(name, (None,))[1:]} in {path}")
+                     f"{(expected or (None,))[1:]} in {where}")
 
     # ties, open outputs and the flops' clocks
     drivers = connect(design, cells)
