@@ -497,6 +497,22 @@ $(B)/11_spare_access.odb: $(B)/spare_access.vars
 	$(call check_stage_log,$(B)/11_spare_access.log)
 	cat $(B)/reports/spare_access.txt
 
+# Planted fault of the route check that the stages routing with keep-outs
+# run once the keep-outs are gone: a Metal2 obstruction over a routed wire
+# on a copy of the spare access stage's database must be counted, and a
+# report with a line of an unknown form must stop the check.
+.PHONY: route-check-bad
+route-check-bad: $(B)/11_spare_access.odb flow/spare_keepout.tcl tests/cases/route_check_fault.tcl | $(CHECKS_DIR)
+	rm -rf $(CHECKS_DIR)/route_check_bad
+	mkdir -p $(CHECKS_DIR)/route_check_bad
+	ROUTE_CHECK_DB=$(B)/11_spare_access.odb ROUTE_CHECK_OUT=$(CHECKS_DIR)/route_check_bad \
+	  $(PNR_RUN) -log $(CHECKS_DIR)/route_check_bad/run.log tests/cases/route_check_fault.tcl > /dev/null
+	grep '^route check found [1-9][0-9]* violations with the planted obstruction over net ' \
+	  $(CHECKS_DIR)/route_check_bad/run.log
+	grep '^the report with an unread line stopped the check: route check: unread line' \
+	  $(CHECKS_DIR)/route_check_bad/run.log
+	@echo "the planted obstruction and the unread line failed the route check as they should"
+
 # Planted fault of the checks of the spare access: the stage runs in a
 # scratch folder from this layout's database ahead of it with one clk buffer
 # and one spare outside its groups resized, and must fail on both.
@@ -710,7 +726,7 @@ OWN_CHECKS_2 := check-floorplan check-floorplan-bad flow-check check-layout-bad 
   spares-leaves spares-leaves-bad spares-reach spares-reach-bad pins-same pins-same-bad \
   gates-test-enable gates-test-enable-bad scan-shift scan-shift-bad reset-x reset-x-bad clock-tree \
   clock-tree-bad latency latency-bad stage-abort-bad test-mode-bad unit lockstep lockstep-bad fix-mutants \
-  recover-bad balance-bad access-bad spares-moved-bad
+  recover-bad balance-bad access-bad spares-moved-bad route-check-bad
 
 signoff: release-1-2
 	failed=""; \

@@ -68,6 +68,10 @@ if {[info exists ::env(STAGE_FAULT)]} {
 set keepouts [spare_keepouts_free]
 set routed [route_changes $cells_before $nets_before $out]
 remove_keepouts $keepouts
+set route_check [route_check_clean $out]
+if {[dict get $route_check cured]} {
+  dict set routed antennas [check_antennas -report_file $out/antennas_check.txt]
+}
 global_connect
 save_stage 11_balance
 
@@ -110,6 +114,9 @@ if {[llength $spares_touched]} {
 if {[dict get $routed antennas] > 0} {
   lappend faults "[dict get $routed antennas] antenna violations"
 }
+if {[dict get $route_check left] > 0} {
+  lappend faults "[dict get $route_check left] router violations left"
+}
 foreach {side corner} {max slow min slow min fast} {
   set slack [worst_slack_at $side $corner]
   if {$slack < 0} {
@@ -133,6 +140,7 @@ foreach label {added resized moved removed} {
 }
 puts $channel "nets rerouted: [dict size [dict get $routed rerouted]]"
 puts $channel "antenna violations: [dict get $routed antennas]"
+puts $channel "router violations once the keep-outs were gone: [dict get $route_check found], left: [dict get $route_check left]"
 puts $channel [format "setup WNS slow %.3f, hold WNS slow %.3f, fast %.3f" [worst_slack_at max slow] \
   [worst_slack_at min slow] [worst_slack_at min fast]]
 close $channel

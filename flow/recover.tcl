@@ -79,6 +79,10 @@ if {[info exists ::env(STAGE_FAULT)]} {
 set keepouts [spare_keepouts_free]
 set routed [route_changes $cells_before $nets_before $out]
 remove_keepouts $keepouts
+set route_check [route_check_clean $out]
+if {[dict get $route_check cured]} {
+  dict set routed antennas [check_antennas -report_file $out/antennas_check.txt]
+}
 global_connect
 save_stage 11_recover
 
@@ -105,6 +109,9 @@ if {[llength $spares_touched]} {
 if {[dict get $routed antennas] > 0} {
   lappend faults "[dict get $routed antennas] antenna violations"
 }
+if {[dict get $route_check left] > 0} {
+  lappend faults "[dict get $route_check left] router violations left"
+}
 
 set channel [open $reports/recover.txt w]
 puts $channel [format "%-26s %10s %10s" figure before after]
@@ -118,6 +125,7 @@ foreach label {added resized moved removed} {
 puts $channel "nets rerouted: [dict size [dict get $routed rerouted]]"
 puts $channel "clock tree: [expr {[llength $tree_changes] ? "changed" : "unchanged"}]"
 puts $channel "antenna violations: [dict get $routed antennas]"
+puts $channel "router violations once the keep-outs were gone: [dict get $route_check found], left: [dict get $route_check left]"
 close $channel
 
 set cells_after [cells]

@@ -502,6 +502,15 @@ proc access_route {cells_before nets_before out} {
 
 set routed [access_route $cells_before $nets_marked $out]
 remove_keepouts $keepouts
+set route_check [route_check_clean $out]
+if {[dict get $route_check cured]} {
+  # the router ran once more: its diodes and moves count with the rest
+  set changes [cell_changes $cells_before [cells]]
+  foreach label {added resized moved removed} {
+    dict set routed $label [dict get $changes $label]
+  }
+  dict set routed antennas [check_antennas -report_file $out/antennas.txt]
+}
 set wires_after [clock_wires]
 set clock_wires_changed 0
 dict for {name shapes} $wires_before {
@@ -547,6 +556,9 @@ if {[llength $others]} {
 if {[dict get $routed antennas] > 0} {
   lappend faults "[dict get $routed antennas] antenna violations"
 }
+if {[dict get $route_check left] > 0} {
+  lappend faults "[dict get $route_check left] router violations left"
+}
 
 set channel [open $reports/spare_access.txt w]
 puts $channel [format "%-26s %10s %10s" figure before after]
@@ -563,6 +575,7 @@ puts $channel "nets rerouted: [dict size [dict get $routed rerouted]]"
 puts $channel "clock tree: [expr {[llength $tree_changes] ? "changed" : "unchanged"}]"
 puts $channel "clock nets with changed wires: $clock_wires_changed"
 puts $channel "antenna violations: [dict get $routed antennas]"
+puts $channel "router violations once the keep-outs were gone: [dict get $route_check found], left: [dict get $route_check left]"
 close $channel
 
 if {[llength $faults]} {

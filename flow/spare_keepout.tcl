@@ -31,6 +31,53 @@ proc remove_keepouts {keepouts} {
   }
 }
 
+# The router works round the keep-outs, and where a keep-out leaves no room
+# for a patch it can leave a short piece of metal under the minimum area,
+# which it reports against the keep-out and sign-off finds once the
+# keep-out is gone. So once the keep-outs are taken away the design is
+# checked again; where violations are left the router runs once more,
+# with no keep-out, and the design is checked a last time. Returns a dict:
+# found (before any cure), left (after it) and cured (1 when the router ran
+# again). A report that is missing or holds a line of an unknown form fails
+# the stage.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    error "route check: no report $report"
+  }
+  set channel [open $report]
+  set count 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type: } $line]} {
+      incr count
+    } elseif {![regexp {^\s+(srcs:|bbox =)} $line] && [string trim $line] ne ""} {
+      close $channel
+      error "route check: unread line in $report: $line"
+    }
+  }
+  close $channel
+  return $count
+}
+
+proc route_check_clean {out} {
+  set report $out/route_check.rpt
+  file delete -force $report
+  detailed_route -check_only -output_drc $report
+  set found [route_violations $report]
+  set cured 0
+  set left $found
+  if {$found > 0} {
+    puts "route check: $found violations once the keep-outs are gone; the router runs again"
+    file copy -force $report $out/route_check_found.rpt
+    detailed_route -output_drc $out/route_cure.rpt -top_routing_layer $::env(TOP_ROUTING_LAYER)
+    set cured 1
+    file delete -force $report
+    detailed_route -check_only -output_drc $report
+    set left [route_violations $report]
+  }
+  puts "route check: $found violations found, $left left"
+  dict create found $found left $left cured $cured
+}
+
 # After detailed routing the tie wires and other nets already lie near some
 # spare outputs. A stage that routes again keeps Metal2 off each unused
 # spare output whose margin no routed Metal2 enters yet, so that its new
