@@ -19,14 +19,14 @@ kdf2,core_area_um2,3.18243e+06
 kdf2,die_area_um2,3.26037e+06
 kdf2,excepted_endpoints,3480
 kdf2,exceptions,16
-kdf2,hold_slack_ns,0.097114
+kdf2,hold_slack_ns,0.096875
 kdf2,max_delays_ns,7.27
 kdf2,period_ns,7.27
-kdf2,power_mw,34.5529
-kdf2,setup_slack_ns,0.541834
+kdf2,power_mw,34.5581
+kdf2,setup_slack_ns,0.53836
 kdf2,synth_cells,28854
 kdf2,timed_endpoints,23141
-kdf2,wire_length_um,2.9437e+06
+kdf2,wire_length_um,2.94404e+06
 kdf2_eco,bench_mpairs_per_s,137.3
 kdf2_eco,cell_area_um2,650210
 kdf2_eco,core_area_um2,3.18243e+06
@@ -34,14 +34,14 @@ kdf2_eco,die_area_um2,3.26037e+06
 kdf2_eco,eco_cells_changed,0
 kdf2_eco,excepted_endpoints,3480
 kdf2_eco,exceptions,16
-kdf2_eco,hold_slack_ns,0.097114
+kdf2_eco,hold_slack_ns,0.096875
 kdf2_eco,max_delays_ns,7.27
 kdf2_eco,period_ns,7.27
-kdf2_eco,power_mw,34.5537
-kdf2_eco,setup_slack_ns,0.541834
+kdf2_eco,power_mw,34.5589
+kdf2_eco,setup_slack_ns,0.53836
 kdf2_eco,synth_cells,28854
 kdf2_eco,timed_endpoints,23141
-kdf2_eco,wire_length_um,2.95561e+06
+kdf2_eco,wire_length_um,2.95595e+06
 kdf_eco,bench_mpairs_per_s,137.3
 kdf_eco,cell_area_um2,687817
 kdf_eco,core_area_um2,3.18243e+06
