@@ -399,6 +399,46 @@ The antenna and slack parts of these stage checks have no planted fault, and
 the plan's checks have none either; the skew that the balance reaches is
 judged by ``clock-signoff``.
 
+From release 2.2 the spare access stage (``flow/spare_access.tcl``, after
+the balance) checks its own result the same way. It stops when the clock
+tree's cells or connections change, when a cell other than the spares that
+it lays out again or a new antenna diode is added, removed, resized or
+moved, on a negative setup slack at slow or hold slack at slow or fast,
+on a slew, capacitance or fanout violation and on an antenna violation. Its report
+(``reports/spare_access.txt``) gives the figures before and after, the
+counts of moved spares, cleared pins and rerouted nets, and the clock nets
+whose wires the router moved, which is allowed and judged by
+``clock-signoff``. ``access-bad`` runs the stage in a scratch folder from
+the balanced database with ``tests/cases/stage_fault.tcl`` sourced after
+the spares are laid out again and before the stage routes: it must stop
+with the changed tree and the changed spare among its faults, and it did
+in the release run R111. Its slack, limit and antenna parts have no
+planted fault.
+
+The three stages that route with keep-outs (the recovery, the balance and
+the spare access) check the routed design again once the keep-outs are
+taken away (``route_check_clean`` in ``flow/spare_keepout.tcl``). Where a
+keep-out left no room for a patch, the router can leave a piece of metal
+under the minimum area that it reported against the keep-out, and that
+sign-off's routing check finds in the final layout; this happened on four
+spare tie nets in the release run R111. Where the check finds violations,
+the router runs once more without keep-outs and the design is checked a
+last time; the stage stops on any violation left, on a missing report and
+on a report line of an unknown form, and its report gives the violations
+found and left. ``route-check-bad`` lays a Metal2 obstruction over the
+first routed Metal2 wire of a signal net, in name order, on a copy of the
+spare access stage's database: the check must count it with that net
+named, and a copy of its report with an added line of an unknown form must
+stop it.
+
+A layout with this stage names the spares that it laid out again in
+``spares_moved.txt`` (name, cell, place and orientation). ``spares-check``
+reads that list with ``--moved``: each listed spare must stand at its
+listed place, in place of its place in the placed layout, and every other
+spare stays where it was placed. ``spares-moved-bad`` moves the first
+listed spare one site (0.48 µm) east in a copy of the list and must fail
+with that spare named.
+
 Layers of a metal fix
 ---------------------
 

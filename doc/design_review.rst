@@ -21,6 +21,8 @@ of the second base (runs R65 and R67). Test names are runs of the top-level
 testbench (``+test=NAME``) unless they name a check.
 DR-80 and DR-81 come from the record of release 2.0's release run (R76)
 and the trials of release 2.1; no separate review was held for them.
+DR-82 comes from the record of release 2.1's release run (R89) and the
+trials after it; no separate review was held for it either.
 
 .. list-table::
    :header-rows: 1
@@ -712,6 +714,18 @@ and the trials of release 2.1; no separate review was held for them.
        at all three corners; the router's extraction had read 0.018 ns at
        fast where sign-off read 0.040 ns.
      - R81, R82, ``clock-signoff``
+   * - DR-82
+     - major
+     - 17 of 2,278 spare pins, 16 of them in group 13, could be reached
+       only above the layers of a metal fix, and every trial that moved the
+       group before the tree rebuilt the tree or put a listed register over
+       its reach.
+     - A stage after the balance lays the group's logic spares out again
+       in one row beside its ties and routes again only the nets on open
+       spare pins, with the clock tree and every other cell held; the spare
+       check holds the moved spares to the stage's list.
+     - R106 to R110, R111, ``spares-reach``, ``access-bad``,
+       ``spares-moved-bad``
    * - DR-79
      - minor
      - The interface specification had no revision row for release 2.0,

@@ -417,6 +417,23 @@ held and routes only the changed nets. On the router's own extraction the
 same balance read 0.018 ns at fast where sign-off read 0.040 ns, which is
 why the plan uses sign-off's.
 
+From release 2.2 a spare access stage follows the balance. Group g13
+stood spread among 46 other cells in the routing channel beside the left
+side of the downstream ingest's half-1 position macro, where the wires
+that pass the macro row run, and most of its pins could be reached only
+on Metal4, above the layers of a metal fix. The stage lays the group's 13
+logic spares out again side by side in the free sites of the row at
+665.28 µm, beside the group's ties, and keeps its flop and ties where they
+are. It then routes again only the nets that stand on an open spare pin
+on Metal2 (in every group), on an input or in the place of a moved spare,
+or on Metal3 over its row, with Metal2 kept off the open spare pins and a
+Metal3 lane kept over the row for the wires of a later change. No clock
+net is taken up and no other cell moves, so the tree is that of the
+balanced layout; the stage stops on any change to the tree's cells or
+connections. The group's centre moves from (368.25, 657.30) to (363.21,
+666.75) µm, and the spare check measures the reach of the listed registers
+from there.
+
 History by release
 ------------------
 
@@ -441,3 +458,8 @@ History by release
        after the tree, Metal2 kept off free spare outputs in the recovery's
        routing, and the ``ring_clk`` balance after the recovery; outline,
        pins, rows, grid and spare groups unchanged
+   * - 2.2
+     - the second base of 2.1 with the spare access stage after the
+       balance: group g13's logic spares laid out again in one row beside
+       their ties, and the nets over open spare pins routed again; outline,
+       pins, rows, grid, the clock tree and every other cell unchanged

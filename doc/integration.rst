@@ -10,8 +10,36 @@ that port to the east half of the north edge, and the mission mode is
 ``kdf``, so the chip top takes one set of views whole. Release 1.2 delivers
 both revisions after a change of function on the metal and via layers alone
 (``base_fix`` and ``north_fix``), with the same cells, pins, clock tree and
-base layers as release 1.1. Releases 2.0 and 2.1 deliver a second base of
-both revisions with the same pins.
+base layers as release 1.1. Releases 2.0, 2.1 and 2.2 deliver a second
+base of both revisions with the same pins.
+
+Release 2.2
+-----------
+
+Release 2.2 delivers the second base of both revisions again (``base2``
+and ``north2``, levels ``kdf2`` and ``kdf2_eco``), with the RTL, outline,
+pins, pin order, port budgets, clock tree cells and spare plan of release
+2.1. For the chip top:
+
+* No pin changes (``make pins-same``, release run R115).
+* New GDS, LEF abstracts, timing models, netlists and parasitics for both
+  revisions (``make views LAYOUT=kdf2``, checked against sign-off's timing
+  in R115). The mean ``clk`` insertion is 2.561 ns at slow and 1.098 ns at
+  fast (release 1.2: 2.552 and 1.110 ns; release 2.1: 2.559 and 1.097 ns),
+  the latest sink 2.683 ns at slow. The mean ``ring_clk`` insertion is
+  1.371 ns at slow and 0.599 ns at fast, as in release 2.1.
+* Power: 34.56 mW on the workload at typical (sign-off, record run R113),
+  against 34.55 mW in release 2.1.
+* A new spare list (``kdf_spares.txt`` in the views). Group 13's 13 logic
+  spares (two each of INV, NAND2 and NOR2, and A21OI, O21AI, XNOR2, MUX2, BUF and two
+  antenna diodes) stand side by side in the row at y = 665.28 µm, x =
+  345.12 to 383 µm, beside the group's ties; its flop and ties and every
+  other group are where release 2.1 put them. The group's centre is now
+  (363.21, 666.75) µm, and every listed register is within 100 µm of a
+  group of its clock (farthest 98.4 µm). All 2,278 spare pins are reached
+  by the router on Metal1 to Metal3 with every other wire held (R115), and
+  Metal3 over group 13's row was kept free of signal wires when the stage
+  routed, as a lane for a change's wires.
 
 Release 2.1
 -----------

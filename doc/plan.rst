@@ -519,3 +519,58 @@ builder's result moved with them (trials R80 to R83).
    * - spare pins not reached with other wires held
      - 8 of 2,278
      - 17 of 2,278 (open: 16 in group 13)
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 keeps the RTL freeze, the tree and every stage of release 2.1
+and adds one stage after the ``ring_clk`` balance, the spare access
+(floorplan, section Clock tree of the second base). It closes the one
+item that release 2.1 left open: 17 of 2,278 spare pins, 16 of them in
+group 13, could be reached only above the layers of a metal fix. Trials
+that moved group 13 before the tree rebuilt the tree or took a listed
+register over its reach (runs R91 to R103), so the stage works on the
+balanced database instead: it lays the group's 13 logic spares out again in
+one row beside its ties and routes again only the nets that cover open
+spare pins, with the clock tree and every other cell held (trials R106 to
+R110). The recovery, the balance and the spare access now also check the
+routed design again once their keep-outs are gone and clear what the
+router left there, after the release run R111 found four short pieces of
+Metal2 on spare tie nets in the spare access's result.
+
+.. list-table:: Release 2.2 against release 2.1 (release runs R115 and R89, record runs R113 and R87)
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 2.2
+   * - power on the workload, sign-off
+     - 34.55 mW
+     - 34.56 mW (clock network 7.35, registers 13.40, combinational 9.14,
+       macros 4.67)
+   * - ``clk`` skew slow / typical / fast
+     - 0.369 / 0.249 / 0.172 ns
+     - 0.373 / 0.252 / 0.175 ns
+   * - latest ``clk`` sink, slow
+     - 2.678 ns
+     - 2.683 ns
+   * - mean ``clk`` insertion slow / fast
+     - 2.559 / 1.097 ns
+     - 2.561 / 1.098 ns
+   * - ``ring_clk`` skew slow / typical / fast
+     - 0.052 / 0.033 / 0.023 ns
+     - 0.051 / 0.033 / 0.023 ns
+   * - setup slack slow, hold slack fast
+     - +0.542 / +0.097 ns
+     - +0.538 / +0.097 ns
+   * - farthest listed register from its spare group
+     - 98.4 µm
+     - 98.4 µm
+   * - spare pins not reached with other wires held
+     - 17 of 2,278 (open)
+     - 0 of 2,278, no router marker
+
+The router moves some clock wires when it routes the nets beside them
+again (12 clock nets); the clock figures above are measured on the final
+layout with sign-off's parasitics and libraries, and the clock tree's
+cells and connections are those of release 2.1.

@@ -96,7 +96,7 @@ R93,d2f0dd2,trial: R92 with diode inputs kept out and keep-outs of 0.4/0.2/0 um 
 R94,d2f0dd2,trial: R93 with the keep-outs tested against Metal2 spacing,0.589,,0.101,,,663655,second_base.rst,clk skew 0.359/0.257/0.202 latest 2.662 mean 2.554/1.127; ring_clk 0.054/0.029/0.023; spares-reach all 2278; recovery taken back whole (0.399 against 0.4)
 R95,d2f0dd2,trial: R94 with the recovery run again at +0.05 ns when it changed no cell,0.489,,0.101,,,650755,second_base.rst,clk skew 0.371/0.274/0.212 latest 2.655 mean 2.547/1.124; ring_clk 0.051/0.029/0.023; spares-reach all 2278; spares-check FAIL cfg0[62] 102.3 um and staging[108] 100.3 um; rejected
 R96,d2f0dd2,trial: the site rule of R91 with the rest of R95 and the listed registers held in the tree stage,,,,,,,second_base.rst,spares-check PASS 97.4 um; tree 20 levels: clk skew 0.508/0.388/0.310 latest 3.117 mean 2.941/1.316; ring_clk 0.088/0.056/0.043; rejected
-R97,d2f0dd2,trial: shift bounded by the reach of the group's registers; registers held in the tree's last legalization,,,,,,,second_base.rst,legalizer stopped on an overlap (DPL-0033)
+R97,d2f0dd2,trial: shift bounded by the reach of the group's registers; registers held in the tree's last legalization,,,,,,,second_base.rst,legalizer stopped on an overlap
 R98,d2f0dd2,trial: R97 without holding registers in the tree stage,,,,,,,second_base.rst,clk skew 0.365/0.263/0.214 latest 2.634 mean 2.527/1.101; ring_clk 0.051/0.032/0.024; spares-reach 10 not reached (g13); spares-check FAIL 101.0 um; rejected
 R99,d2f0dd2,trial: the site rule of R91 with the rest of R95 and no hold in the tree stage,,,,,,,second_base.rst,recovery failed on 2 slew violations (one net at 1.03 ns from detailed routing)
 R100,d2f0dd2,trial: R99 with a slew repair after the recovery,,,,,,,second_base.rst,recovery failed on 2 slew violations
@@ -105,3 +105,12 @@ R102,d2f0dd2,trial: R101 with the limits repaired again on the recovery's routes
 R103,d2f0dd2,trial: the balance plan with moves of all leaves near the earliest or latest sink on R102's database,,,,,,,second_base.rst,planned ring_clk 0.070/0.036/0.030 (1.213 of the goal); rejected
 R104,d2f0dd2,release run as a check of main: make signoff SIGNOFF_FLAGS=--release in a clean clone (77 min on 6 threads),0.542,,0.097,0,0,650210,,release 1.2 and 1.1 rebuilt equal to their checksums; kdf2 and kdf2_north equal to runs/release_2_1.sha256; SIGNOFF PASS kdf2 and kdf2_eco (30 checks each); every own check and planted fault passed (recover-bad and balance-bad included) but spares-reach (17 of 2278; 5 router markers); views and clock-signoff of both revisions passed
 R105,71d129a,CI (.ci/run) in a clean clone,,,,,,,,13 passed 0 failed in about 16 min on 6 threads (beside R104)
+R106,c57ede9,trial: spare access stage after the balance with the whole box of every open spare output cleared on Metal2 (tie nets included),,,,,,,second_base.rst,the stage's routing left 781 router markers and 3 antenna violations; stage stopped; rejected
+R107,c57ede9,trial: g13's 13 logic spares laid out again in free sites of row 665.28 um beside their ties; Metal2 kept off the open pins' shapes,,,,,,,second_base.rst,stage passed (48 nets routed again); clk skew 0.393/0.270/0.188 latest 2.700 mean 2.558/1.097; ring_clk 0.051/0.033/0.023; spares-reach 5 of 2278 not reached (g13) and 1 marker
+R108,c57ede9,trial: R107 with a Metal3 lane over the row and the keep-out margin round the moved spares' open pins (88 nets routed again),,,,,,,second_base.rst,clk skew 0.381/0.258/0.176 latest 2.688 mean 2.558/1.097; ring_clk 0.051/0.033/0.023; spares-reach 1 of 2278 not reached (spare_g10_nor2_1/Y) and no marker
+R109,c57ede9,trial: R108 with every other net held as special wiring while the stage routes,,,,,,,second_base.rst,310584 router markers and a short found by the extraction; rejected
+R110,c57ede9,trial: R108 with Metal2 kept off the shapes of every open spare pin whose margin holds routed Metal2 (the flow of commit 71b1020),,,,,,,second_base.rst,clk skew 0.373/0.252/0.175 latest 2.683 mean 2.561/1.098; ring_clk 0.051/0.033/0.023; spares-reach all 2278 and no marker; adopted
+R111,71b1020,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (46 min on 6 threads; its kdf2_eco run was stopped partway and not judged),,,,,,,release_2_2.rst,kdf2 SIGNOFF FAIL on routing: 4 Metal2 pieces under the minimum area on spare tie nets (spare_g02_low_1 spare_g33_low_0 spare_g43_low_1 spare_g45_low_0) left by the spare access where its keep-outs gave no room for a patch; every own check and planted fault passed (spares-reach 2278 of 2278 and no marker; access-bad and spares-moved-bad failed as they should); clk skew 0.373/0.252/0.175 latest 2.683 mean 2.561/1.098; ring_clk 0.051/0.033/0.023; mended in d5934c8
+R112,71b1020,CI (.ci/run) in a clean clone beside R111,,,,,,,,13 passed 0 failed in about 9 min on 6 threads
+R113,d5934c8,sign-off record runs of kdf2 and kdf2_eco (--record) on the layouts built in the working tree at d5934c8 (6 threads),0.538,,0.097,,0,650210,signoff.csv,SIGNOFF PASS at both (30 checks each; routing 6 of 6 with 0 router violations); power 34.558 mW (clock 7.35 registers 13.40 combinational 9.14 macros 4.67); eco_cells_changed 0; clock check on its parasitics: clk skew 0.373/0.252/0.175 latest 2.683 mean 2.561/1.098; ring_clk 0.051/0.033/0.023; layouts equal to runs/release_2_2.sha256
+R115,d5934c8,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (52 min on 6 threads),0.538,,0.097,0,0,650210,release_2_2.rst,release 1.2 and 1.1 rebuilt equal to their checksums; kdf2 and kdf2_north equal to runs/release_2_2.sha256; SIGNOFF PASS kdf2 and kdf2_eco (30 checks each); every own check and planted fault passed (spares-reach 2278 of 2278 and no marker; route-check-bad; access-bad; spares-moved-bad); views within 2.2 ps; clk skew 0.373/0.252/0.175 latest 2.683 mean 2.561/1.098; ring_clk 0.051/0.033/0.023; make exit 0

@@ -244,7 +244,7 @@ side, with all their pins reached.
      -
      -
      -
-     - the legalizer stopped on an overlap (DPL-0033)
+     - the legalizer stopped on an overlap
    * - R98
      - R97 without holding registers in the tree's stage
      - 0.365 / 0.263 / 0.214
@@ -307,3 +307,116 @@ keep-outs on the diodes' inputs tested against spacing) would go into a
 next base together with a spare plan that keeps sites off the macros'
 sides and registers off the reach limit, and a ``ring_clk`` tree whose
 ungated leaves match the gated ones. Group g13 stays open in release 2.1.
+
+Spare access stage (release 2.2)
+--------------------------------
+
+Release 2.2 leaves every stage of release 2.1 as it was and adds one stage
+after the ``ring_clk`` balance, ``flow/spare_access.tcl``, a placement and
+metal change on the balanced database. The stage lays group g13's logic
+spares out again and routes again only the nets that stand in the way of
+an open spare pin. The clock tree, every other cell and the places of the
+listed registers stay as they are, so none of the troubles of the trials
+above (a rebuilt tree, a register drifting over its reach) can arise. The
+trials ran on the balanced database of release 2.1, 6 threads, and were
+judged as above.
+
+What the stage does, in the flow of commit 71b1020:
+
+* The 13 logic spares of g13 (two each of INV, NAND2 and NOR2, and A21OI,
+  O21AI, XNOR2, MUX2, BUF and two antenna diodes) are laid out side by side in the
+  free sites of row 665.28 µm, x 345.12 to 383 µm, beside the group's ties
+  (``SPARE_ACCESS_MOVES``, box 345 to 386 by 664 to 673 µm). The group's
+  flop and ties stay. The list of spares laid out again,
+  ``spares_moved.txt``, goes to the spare check (``--moved``).
+* The nets routed again are those with Metal2 on an open spare pin (every
+  group), on an input of a moved spare or within the 0.4 µm keep-out margin
+  of a moved spare's open pin, with Metal1 where a moved spare now stands,
+  and with Metal3 over its row. Clock nets are never taken up.
+* While the router runs, Metal2 is kept off each open spare pin, with the
+  0.4 µm margin where no routed Metal2 enters it (spacing included) and on
+  the pin's own shapes elsewhere, and Metal3 is kept off the row of the
+  moved spares as a lane for the wires of a later change.
+* The stage stops when the clock tree's cells or connections change, when
+  any cell but the moved spares and new antenna diodes changes, on a setup
+  or hold violation at any corner, on a slew, capacitance or fanout
+  violation and on an antenna violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - ``clk`` skew slow / typ / fast (ns)
+     - latest slow, mean slow / fast (ns)
+     - ``ring_clk`` skew slow / typ / fast (ns)
+     - spare pins not reached
+     - decision
+   * - R106
+     - the whole box of every open spare output cleared on Metal2, the
+       spares' tie nets included, g13 in place
+     -
+     -
+     -
+     -
+     - rejected: the routing left 781 router markers and three antenna
+       violations, and the stage stopped
+   * - R107
+     - g13's logic spares laid out again in row 665.28 µm; Metal2 kept off
+       the open pins' shapes (48 nets routed again)
+     - 0.393 / 0.270 / 0.188
+     - 2.700; 2.558 / 1.097
+     - 0.051 / 0.033 / 0.023
+     - 5 of 2,278 (g13) and one router marker
+     - kept on
+   * - R108
+     - R107 with the Metal3 lane over the row and the 0.4 µm margin round
+       the moved spares' open pins (88 nets routed again)
+     - 0.381 / 0.258 / 0.176
+     - 2.688; 2.558 / 1.097
+     - 0.051 / 0.033 / 0.023
+     - 1 of 2,278 (``spare_g10_nor2_1/Y``), no marker
+     - kept on
+   * - R109
+     - R108 with every other net held as special wiring while the stage
+       routes
+     -
+     -
+     -
+     -
+     - rejected: 310,584 router markers and a short in the extraction
+   * - R110
+     - R108 with Metal2 kept off the shapes of every open spare pin whose
+       margin holds routed Metal2 (the flow of commit 71b1020)
+     - 0.373 / 0.252 / 0.175
+     - 2.683; 2.561 / 1.098
+     - 0.051 / 0.033 / 0.023
+     - 0 of 2,278, no marker
+     - adopted
+
+In R110 group g13's centre moved from (368.25, 657.30) to (363.21,
+666.75) µm; the farthest listed register that it alone serves
+(``u_cfg_cdc.packed0_cand[48]``) is 91.4 µm from it. Release 2.1's figures
+for comparison: ``clk`` 0.369 / 0.249 / 0.172 ns, latest 2.678 ns, mean
+2.559 / 1.097 ns, ``ring_clk`` 0.052 / 0.033 / 0.023 ns (R89). The router
+moves some clock wires when the nets beside them are routed again (12 clock
+nets in R110); the clock check on sign-off's inputs judges the result.
+
+The release run R111 of commit 71b1020 built R110's layout again (the
+same clock figures) and passed every own check, ``spares-reach`` with all
+2,278 pins and no marker among them, but sign-off's routing check failed
+on four pieces of Metal2 under the minimum area, on the tie nets
+``spare_g02_low_1``, ``spare_g33_low_0``, ``spare_g43_low_1`` and
+``spare_g45_low_0``. Each was a Via1 and Via2 stack that the router had
+left without a patch where a keep-out on a neighbouring open spare pin
+took the room; the router reported them against the keep-outs, and the
+stage did not look at the router's markers once the keep-outs were gone.
+From commit d5934c8 the recovery, the balance and the spare access check
+the routed design again without keep-outs, let the router run once more
+where violations are left, and stop on any that remain. On the second
+base the recovery and the balance find none, and the balanced database
+writes the same DEF as R111's; the spare access finds these four, and the
+router clears them by routing the four tie nets again and adding short
+pieces to three nets nearby (``net34547``, ``net35019``, ``net44152``); no
+other net's wires change. Its layout is the one of record of
+release 2.2 (``runs/release_2_2.rst``).
