@@ -61,7 +61,7 @@ proc route_violations {report} {
 proc route_check_clean {out} {
   set report $out/route_check.rpt
   file delete -force $report
-  detailed_route -check_only -output_drc $report
+  drt::check_drc -output_file $report
   set found [route_violations $report]
   set cured 0
   set left $found
@@ -71,7 +71,7 @@ proc route_check_clean {out} {
     detailed_route -output_drc $out/route_cure.rpt -top_routing_layer $::env(TOP_ROUTING_LAYER)
     set cured 1
     file delete -force $report
-    detailed_route -check_only -output_drc $report
+    drt::check_drc -output_file $report
     set left [route_violations $report]
   }
   puts "route check: $found violations found, $left left"

@@ -39,7 +39,7 @@ lassign $planted name x0 y0 x1 y1
 odb::dbObstruction_create $block $layer2 $x0 $y0 $x1 $y1
 set report $out/planted.rpt
 file delete -force $report
-detailed_route -check_only -output_drc $report
+drt::check_drc -output_file $report
 set count [route_violations $report]
 set channel [open $report]
 set text [read $channel]
