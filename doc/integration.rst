@@ -21,10 +21,10 @@ and ``north2``, levels ``kdf2`` and ``kdf2_eco``), with the RTL, outline,
 pins, pin order, port budgets, clock tree cells and spare plan of release
 2.1. For the chip top:
 
-* No pin changes (``make pins-same``, release run R115).
+* No pin changes (``make pins-same``, release run R117).
 * New GDS, LEF abstracts, timing models, netlists and parasitics for both
   revisions (``make views LAYOUT=kdf2``, checked against sign-off's timing
-  in R115). The mean ``clk`` insertion is 2.561 ns at slow and 1.098 ns at
+  in R117). The mean ``clk`` insertion is 2.561 ns at slow and 1.098 ns at
   fast (release 1.2: 2.552 and 1.110 ns; release 2.1: 2.559 and 1.097 ns),
   the latest sink 2.683 ns at slow. The mean ``ring_clk`` insertion is
   1.371 ns at slow and 0.599 ns at fast, as in release 2.1.
@@ -37,7 +37,7 @@ pins, pin order, port budgets, clock tree cells and spare plan of release
   other group are where release 2.1 put them. The group's centre is now
   (363.21, 666.75) µm, and every listed register is within 100 µm of a
   group of its clock (farthest 98.4 µm). All 2,278 spare pins are reached
-  by the router on Metal1 to Metal3 with every other wire held (R115), and
+  by the router on Metal1 to Metal3 with every other wire held (R117), and
   Metal3 over group 13's row was kept free of signal wires when the stage
   routed, as a lane for a change's wires.
 

@@ -538,7 +538,7 @@ routed design again once their keep-outs are gone and clear what the
 router left there, after the release run R111 found four short pieces of
 Metal2 on spare tie nets in the spare access's result.
 
-.. list-table:: Release 2.2 against release 2.1 (release runs R115 and R89, record runs R113 and R87)
+.. list-table:: Release 2.2 against release 2.1 (release runs R117 and R89, record runs R113 and R87)
    :header-rows: 1
 
    * - figure

@@ -63,8 +63,27 @@ notes).
      - ``PASS drc 3 of 3 items``, no marker
      - 5,959 s
 
+   * - R114
+     - the second base of release 2.2 (``signoff/kdf2_extra_rules.toml``,
+       GDS built in the working tree at commit d5934c8, equal byte for byte
+       to the one that the release runs R115 and R117 built)
+     - ``PASS drc 3 of 3 items``, no marker
+     - 6,592 s
+   * - R114
+     - the interface revision of release 2.2 (the same configuration with
+       ``-D layout=build/kdf2_north``)
+     - ``PASS drc 3 of 3 items``, no marker
+     - 6,107 s
+
 The runs of R85 took longer than R75's because they shared the machine
-with two release runs and the record runs.
+with two release runs and the record runs, and those of R114 shared it
+with the record runs R113 and the release runs R115 and R117. Only the
+``drc`` check of these runs is taken from them. The configuration holds
+the limits, macros and modes but not the crossing, equivalence and
+constraint entries of the main configurations, so in R114 its
+``crossings``, ``equiv``, ``rtl`` and ``sdc`` checks failed on entries that
+only the main configurations list; those checks passed in the release and
+record runs of the same layouts.
 
 .. code-block:: text
 

@@ -10,8 +10,8 @@ trials are R106 to R110 and its first release run R111
 Release runs
 ------------
 
-Both ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone on 6
-threads.
+All three ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
+on 6 threads.
 
 .. list-table::
    :header-rows: 1
@@ -37,19 +37,27 @@ threads.
        every own check and planted fault passed; views and the clock check
        on sign-off's inputs passed for both revisions; make ended with
        exit 0
+   * - R117
+     - c58b374
+     - 54 min, partly beside the extra-rules runs R114
+     - as R115, with the route check made by the layout tool's design-rule
+       check in place of the router's check-only mode (the same report);
+       the same layouts, ``SIGNOFF PASS`` at ``kdf2`` and ``kdf2_eco``,
+       every own check and planted fault passed, make ended with exit 0
 
-What passed (R115)
-------------------
+What passed (R117, and the same in R115)
+---------------------------------------
 
 * Release 1.2 rebuilt from committed files: both layouts of release 1.1
   and both changed layouts of release 1.2 equal their checksums (``make
   release-1-2``, the first step).
 * Both layouts of release 2.2 equal ``runs/release_2_2.sha256``, the
-  layouts of the record runs R113 and of the extra-rules runs R114.
+  layouts of R115, of the record runs R113 and of the extra-rules runs
+  R114.
 * ``SIGNOFF PASS kdf2: 30 passed`` and ``SIGNOFF PASS kdf2_eco: 30 passed``,
-  against the record of R87 (within its 2%) and the locked power goal. The
-  record runs R113 of the same layouts passed too and renewed
-  ``runs/signoff.csv``.
+  against the record in ``runs/signoff.csv`` (within 2%; R113's in R117,
+  R87's in R115) and the locked power goal. The record runs R113 of the
+  same layouts passed too and renewed that file.
 * Own checks with their planted faults: floorplan, layout, equivalence,
   spare placement and reach of the listed registers (farthest 98.4 µm),
   the moved spares against the stage's list (``spares-moved-bad``),
@@ -73,7 +81,7 @@ What passed (R115)
   1.098 ns at fast (2.552 and 1.110 ± 0.1), ``ring_clk`` skew 0.051 / 0.033 /
   0.023 ns (at most 0.066 / 0.046 / 0.030).
 
-Nothing failed in R115.
+Nothing failed in R115 or R117.
 
 Checksums of both layouts (``runs/release_2_2.sha256``):
 
@@ -113,8 +121,10 @@ slow, hold slack +0.097 ns at fast and +0.321 ns at slow, shift setup
 coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 in
 control, 137.3 Mpairs/s, ECO instances changed 0 in the revision.
 
-The kit's extra DRC rules on both GDS: R114 (``runs/extra_rules.rst``).
+The kit's extra DRC rules on both GDS (R114, ``runs/extra_rules.rst``):
+``PASS drc 3 of 3 items`` with no marker on the base (6,592 s) and on the
+interface revision (6,107 s).
 
 CI: R112 (``.ci/run`` in a clean clone of 71b1020, beside R111) passed 13
-of 13 steps in about 9 minutes; R116 is the run on the commit that records
-this release.
+of 13 steps in about 9 minutes, R116 (9674c5b) in about 10 minutes, and
+R118 is the run on the commit that records this release.

@@ -113,4 +113,7 @@ R110,c57ede9,trial: R108 with Metal2 kept off the shapes of every open spare pin
 R111,71b1020,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (46 min on 6 threads; its kdf2_eco run was stopped partway and not judged),,,,,,,release_2_2.rst,kdf2 SIGNOFF FAIL on routing: 4 Metal2 pieces under the minimum area on spare tie nets (spare_g02_low_1 spare_g33_low_0 spare_g43_low_1 spare_g45_low_0) left by the spare access where its keep-outs gave no room for a patch; every own check and planted fault passed (spares-reach 2278 of 2278 and no marker; access-bad and spares-moved-bad failed as they should); clk skew 0.373/0.252/0.175 latest 2.683 mean 2.561/1.098; ring_clk 0.051/0.033/0.023; mended in d5934c8
 R112,71b1020,CI (.ci/run) in a clean clone beside R111,,,,,,,,13 passed 0 failed in about 9 min on 6 threads
 R113,d5934c8,sign-off record runs of kdf2 and kdf2_eco (--record) on the layouts built in the working tree at d5934c8 (6 threads),0.538,,0.097,,0,650210,signoff.csv,SIGNOFF PASS at both (30 checks each; routing 6 of 6 with 0 router violations); power 34.558 mW (clock 7.35 registers 13.40 combinational 9.14 macros 4.67); eco_cells_changed 0; clock check on its parasitics: clk skew 0.373/0.252/0.175 latest 2.683 mean 2.561/1.098; ring_clk 0.051/0.033/0.023; layouts equal to runs/release_2_2.sha256
+R114,d5934c8,the kit's extra DRC rules on both GDS of release 2.2 (signoff/kdf2_extra_rules.toml; the interface revision with -D layout=build/kdf2_north),,,,,,,extra_rules.rst,PASS drc 3 of 3 items on the base (6592 s) and on the interface revision (6107 s); GDS equal to runs/release_2_2.sha256; the configuration's crossings equiv rtl and sdc checks fail on entries that only the main configurations hold and are not taken from these runs
 R115,d5934c8,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (52 min on 6 threads),0.538,,0.097,0,0,650210,release_2_2.rst,release 1.2 and 1.1 rebuilt equal to their checksums; kdf2 and kdf2_north equal to runs/release_2_2.sha256; SIGNOFF PASS kdf2 and kdf2_eco (30 checks each); every own check and planted fault passed (spares-reach 2278 of 2278 and no marker; route-check-bad; access-bad; spares-moved-bad); views within 2.2 ps; clk skew 0.373/0.252/0.175 latest 2.683 mean 2.561/1.098; ring_clk 0.051/0.033/0.023; make exit 0
+R116,9674c5b,CI (.ci/run) in a clean clone,,,,,,,,13 passed 0 failed in about 10 min on 6 threads
+R117,c58b374,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (54 min on 6 threads),0.538,,0.097,0,0,650210,release_2_2.rst,release 1.2 and 1.1 rebuilt equal to their checksums; kdf2 and kdf2_north equal to runs/release_2_2.sha256 and to R115's; route check by the design-rule check (4 found and cured in the spare access; 0 in the recovery and the balance); SIGNOFF PASS kdf2 and kdf2_eco (30 checks each); every own check and planted fault passed; views within 2.2 ps; clk skew 0.373/0.252/0.175 latest 2.683 mean 2.561/1.098; ring_clk 0.051/0.033/0.023; make exit 0

@@ -35,84 +35,87 @@ record of each deciding run, and `signoff.csv`, which the sign-off's
 
 ## Status
 
-Release 2.1 (tag `v2.1`) closes three of the four items that release 2.0
-left open, on the same second base of both revisions (levels `kdf2` and
-`kdf2_eco`), a drop-in for release 1.2 at the chip top. The flow now holds
-the registers that the spare plan reaches in place through the repairs
-after the tree, keeps Metal2 off free spare outputs in the recovery's
-routing, and balances the `ring_clk` tree after the recovery, planned in
-the static timer on sign-off's extraction at all three corners. A leak in
-the Makefile, which gave the second base's flow-parasitic clock check
-release 1.1's database, is mended. `make signoff SIGNOFF_FLAGS=--release`
-in a clean clone of commit 07c4038 gave `SIGNOFF PASS` at `kdf2` and
-`kdf2_eco` (run R89, [runs/release_2_1.rst](runs/release_2_1.rst)), after
-rebuilding release 1.2's layouts equal to their checksums, with every
-clock target met on sign-off's inputs, the views built and checked, and
-every own check passing but one:
+Release 2.2 (tag `v2.2`) closes the last item that release 2.1 left open,
+on the same second base of both revisions (levels `kdf2` and `kdf2_eco`),
+a drop-in for release 1.2 at the chip top. A spare access stage after the
+`ring_clk` balance lays spare group 13's logic spares out again in one row
+beside its ties and routes again only the nets that covered open spare
+pins, with the clock tree's cells and connections and every other cell
+held. The three stages that route with keep-outs now check the routed
+design again once the keep-outs are gone and clear what the router left.
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit c58b374
+gave `SIGNOFF PASS` at `kdf2` and `kdf2_eco` (run R117,
+[runs/release_2_2.rst](runs/release_2_2.rst)), after rebuilding release
+1.2's layouts equal to their checksums, with every clock target met on
+sign-off's inputs, the views built and checked, and every own check and
+planted fault passing, `spares-reach` included: all 2,278 spare pins are
+reached by a trial route on the layers of a metal fix with every other
+wire held, with no router marker.
 
-* open: `spares-reach`, 17 of 2,278 spare pins not reached by a trial route
-  with all other wires held on the layers of a metal fix (16 in group 13,
-  1 in group 10), and 5 router markers of the trial inside group 13.
-  Group 13 stands at the top left corner of the downstream ingest's half-1
-  position macro, in the channel where the routes that pass the macro row
-  run, with Metal2 about twice as full as round other groups. Trials after
-  release 2.1 (R91 to R103, [runs/second_base.rst](runs/second_base.rst),
-  section "Spare group 13 after release 2.1") reached every spare pin once
-  the group left that channel, but none of them kept every other target:
-  moving only the group's gates put a listed register over the 100 µm reach
-  (R95, R98); moving its site rebuilt the clock tree with a `ring_clk` skew
-  over release 1.2's at typical and fast (R91, R102); and in both, a
-  register that the tree's legalization moves 2.9 µm ended 100.3 µm from its
-  group (R95, R102). No trial was adopted; the flow of the last ones is
-  kept, not applied, in `runs/second_base_trials.patch`.
+Open: nothing of the targets below. The kit's extra DRC rules passed on
+both GDS of release 2.2 with no marker (R114,
+[runs/extra_rules.rst](runs/extra_rules.rst)). The earlier release run R115
+of commit d5934c8 built the same layouts and passed the same way; R117
+differs from it only in the command that the route check uses. The first
+release run of this flow (R111, commit 71b1020) failed
+sign-off's routing check on four Metal2 pieces under the minimum area,
+which the spare access had left on spare tie nets; that is mended in
+d5934c8 and recorded in [runs/second_base.rst](runs/second_base.rst),
+section "Spare access stage (release 2.2)", with the trials R106 to R110.
 
-The kit's extra DRC rules passed on both GDS of release 2.1 (R85). Figures
-are from the release run R89 and the record runs R87 (layouts equal byte
-for byte to R89's; the earlier release runs R84 and R86 built the same
-layouts and failed on check rules mended since).
-
-Main after release 2.1 (commit d2f0dd2 and the records after it) builds the
-same layouts and adds the planted faults of the recovery's and the
-balance's own checks (`make recover-bad balance-bad`, R90, in
-[doc/checks.rst](doc/checks.rst)), both among the own checks of `make
-signoff`, and the power and clock-tree reports of release 2.1. `make
-signoff SIGNOFF_FLAGS=--release` in a clean clone of d2f0dd2 (run R104)
-rebuilt both layouts equal to release 2.1's checksums, gave `SIGNOFF PASS`
-at `kdf2` and `kdf2_eco`, and passed every own check and planted fault,
-the two new ones included, but `spares-reach`; CI passed 13 of 13 (R105).
+Figures are from the release run R117 and the record runs R113 (layouts
+equal byte for byte to R117's and R115's, checksums in
+`runs/release_2_2.sha256`); CI passed 13 of 13 steps (R116, and R118 on
+the commit that records this release). The figures below were written at
+that commit, tagged `v2.2`.
 
 <img src="doc/kdf2_layout.png" alt="routed layout of the second base" width="420">
 
-| target | specification | `kdf2` | `kdf2_eco` | release 2.0 | release 1.2 (`kdf_fix`) | run |
+| target | specification | `kdf2` | `kdf2_eco` | release 2.1 | release 1.2 (`kdf_fix`) | run |
 |---|---|---|---|---|---|---|
-| power on the workload, typical, sign-off | ≤ 46.0 mW | 34.55 mW | 34.55 mW | 34.97 mW (R74) | 51.5 mW (R62) | R87 |
-| power with the macros' reads accounted by hand | | about 39.8 mW | about 39.8 mW | about 40.2 mW | 56.5 mW (R64) | R87 |
-| `clk` skew slow / typical / fast, sign-off's inputs | ≤ 0.45 ns | 0.369 / 0.249 / 0.172 ns | the same | 0.424 / 0.287 / 0.206 ns (R76) | 0.546 / 0.373 / 0.267 ns (R62) | R89 |
-| latest `clk` sink, slow | ≤ 2.8 ns | 2.678 ns | 2.678 ns | 2.742 ns | 2.667 ns (R62) | R89 |
-| mean `clk` insertion slow / fast | within 0.1 ns of 2.552 / 1.110 ns | 2.559 / 1.097 ns | 2.559 / 1.097 ns | 2.615 / 1.125 ns | 2.552 / 1.110 ns (R64) | R89 |
-| `ring_clk` skew slow / typical / fast | ≤ 0.066 / 0.046 / 0.030 ns | 0.052 / 0.033 / 0.023 ns | the same | 0.073 / 0.042 / 0.020 ns | 0.066 / 0.046 / 0.030 ns (R62) | R89 |
-| setup slack slow, hold slack fast | ≥ 0 | +0.542 / +0.097 ns | +0.542 / +0.097 ns | +0.454 / +0.064 ns | +0.565 / +0.067 ns (R60) | R87 |
-| throughput, latency | ≥ 130 Mpairs/s, ≤ 12 cycles | 137.3 Mpairs/s, 10 cycles | same RTL | the same | 137.3 Mpairs/s, 10 cycles | R87 |
-| coverage, mutants (locked bench) | ≥ 90%; ≥ 26 of 30, ≥ 14 of 20 | 100% / 100%; 29 of 30, 18 of 20 | same bench | the same | the same | R87 |
-| ECO instances added, resized or moved | ≤ 1,500 | | 0 | 0 | | R87 |
-| pins, pin order, die area against release 1.2 | equal | equal | equal | equal | | own check, R89 |
-| listed registers within 100 µm of a spare group of their clock | all | all, farthest 98.4 µm | all | one at 103.2 µm | | own check, R89 |
-| spare pins reached with other wires held | all | 2,261 of 2,278 (open) | | 2,270 of 2,278 | | own check, R89 |
-| views against sign-off's timing | within 12 ps | 2.2 ps worst | 2.2 ps worst | 2.3 ps | 4.3 ps | own check, R89 |
-| DRC with the extra rules, LVS, antennas | clean | clean | clean | clean | | R87, R85 |
+| power on the workload, typical, sign-off | ≤ 46.0 mW | 34.56 mW | 34.56 mW | 34.55 mW (R87) | 51.5 mW (R62) | R113 |
+| power with the macros' reads accounted by hand | | about 39.8 mW | about 39.8 mW | about 39.8 mW | 56.5 mW (R64) | R113 |
+| `clk` skew slow / typical / fast, sign-off's inputs | ≤ 0.45 ns | 0.373 / 0.252 / 0.175 ns | the same | 0.369 / 0.249 / 0.172 ns (R89) | 0.546 / 0.373 / 0.267 ns (R62) | R117 |
+| latest `clk` sink, slow | ≤ 2.8 ns | 2.683 ns | 2.683 ns | 2.678 ns | 2.667 ns (R62) | R117 |
+| mean `clk` insertion slow / fast | within 0.1 ns of 2.552 / 1.110 ns | 2.561 / 1.098 ns | 2.561 / 1.098 ns | 2.559 / 1.097 ns | 2.552 / 1.110 ns (R64) | R117 |
+| `ring_clk` skew slow / typical / fast | ≤ 0.066 / 0.046 / 0.030 ns | 0.051 / 0.033 / 0.023 ns | the same | 0.052 / 0.033 / 0.023 ns | 0.066 / 0.046 / 0.030 ns (R62) | R117 |
+| setup slack slow, hold slack fast | ≥ 0 | +0.538 / +0.097 ns | +0.538 / +0.097 ns | +0.542 / +0.097 ns | +0.565 / +0.067 ns (R60) | R113 |
+| throughput, latency | ≥ 130 Mpairs/s, ≤ 12 cycles | 137.3 Mpairs/s, 10 cycles | same RTL | the same | 137.3 Mpairs/s, 10 cycles | R113 |
+| coverage, mutants (locked bench) | ≥ 90%; ≥ 26 of 30, ≥ 14 of 20 | 100% / 100%; 29 of 30, 18 of 20 | same bench | the same | the same | R113 |
+| ECO instances added, resized or moved | ≤ 1,500 | | 0 | 0 | | R113 |
+| pins, pin order, die area against release 1.2 | equal | equal | equal | equal | | own check, R117 |
+| listed registers within 100 µm of a spare group of their clock | all | all, farthest 98.4 µm | all | all, farthest 98.4 µm | | own check, R117 |
+| spare pins reached with other wires held | all | 2,278 of 2,278, no marker | | 2,261 of 2,278 | | own check, R117 |
+| views against sign-off's timing | within 12 ps | 2.2 ps worst | 2.2 ps worst | 2.2 ps | 4.3 ps | own check, R117 |
+| DRC with the extra rules, LVS, antennas | clean | clean | clean | clean | | R113, R114 |
 
-The plan and its result are in [doc/plan.rst](doc/plan.rst) (section
-"Release 2.0: second base"). The power of release 2.1 by group and unit is
-in [runs/power_2_1.rst](runs/power_2_1.rst), its macros by access in
-[runs/macros_2_1.rst](runs/macros_2_1.rst) and its `clk` tree by level in
-[runs/clock_levels_2_1.rst](runs/clock_levels_2_1.rst), all made by `make
-power-report` and `make clock-levels` from the record run R87; those of
-release 2.0 are [runs/power_2_0.rst](runs/power_2_0.rst) and
-[runs/clock_levels_2_0.rst](runs/clock_levels_2_0.rst). Release 2.0 stays
-buildable at tag `v2.0`. Release 1.2 stays buildable: `make release-1-2`
-rebuilds both its changed layouts and checks them against
-`runs/release_1_2.sha256` (again as the first step of R89); it is tagged
+The plan and its result are in [doc/plan.rst](doc/plan.rst) (sections
+"Release 2.0: second base", "Release 2.1" and "Release 2.2"). The power of
+release 2.1 by group and unit is in [runs/power_2_1.rst](runs/power_2_1.rst),
+its macros by access in [runs/macros_2_1.rst](runs/macros_2_1.rst) and its
+`clk` tree by level in [runs/clock_levels_2_1.rst](runs/clock_levels_2_1.rst),
+all made by `make power-report` and `make clock-levels` from the record run
+R87. Release 2.2 changes no cell but the 13 moved spares; its power by
+group and unit is [runs/power_2_2.rst](runs/power_2_2.rst) and its macros
+[runs/macros_2_2.rst](runs/macros_2_2.rst), made by `make power-report` from
+the record run R113 (clock network 7.35, registers 13.40, combinational
+9.14, macros 4.67 mW; the hand account of the macros adds 5.26 mW). Release 2.1 stays buildable at tag
+`v2.1` and release 2.0 at `v2.0`. Release 1.2 stays buildable: `make
+release-1-2` rebuilds both its changed layouts and checks them against
+`runs/release_1_2.sha256` (again as the first step of R117); it is tagged
 `v1.2`, release 1.1 `v1.1` and release 1.0 `v1.0`.
+
+### Release 2.1
+
+Release 2.1 (tag `v2.1`, release run R89 on commit 07c4038) built the
+second base again with the listed registers held through the repairs
+after the tree, Metal2 kept off free spare outputs in the recovery's
+routing, and a `ring_clk` balance after the recovery, planned in the
+static timer on sign-off's extraction at all three corners, with `SIGNOFF
+PASS` at `kdf2` and `kdf2_eco` ([runs/release_2_1.rst](runs/release_2_1.rst)).
+Its one open item was `spares-reach`: 17 of 2,278 spare pins not reached,
+16 of them in group 13, which stood in the routing channel beside a
+macro's side. The kit's extra DRC rules passed on both its GDS (R85).
 
 ### Release 2.0
 
