@@ -127,4 +127,4 @@ interface revision (6,107 s).
 
 CI: R112 (``.ci/run`` in a clean clone of 71b1020, beside R111) passed 13
 of 13 steps in about 9 minutes, R116 (9674c5b) in about 10 minutes, and
-R118 is the run on the commit that records this release.
+R118 (0b4ab3f) in about 11 minutes.

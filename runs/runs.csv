@@ -117,3 +117,4 @@ R114,d5934c8,the kit's extra DRC rules on both GDS of release 2.2 (signoff/kdf2_
 R115,d5934c8,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (52 min on 6 threads),0.538,,0.097,0,0,650210,release_2_2.rst,release 1.2 and 1.1 rebuilt equal to their checksums; kdf2 and kdf2_north equal to runs/release_2_2.sha256; SIGNOFF PASS kdf2 and kdf2_eco (30 checks each); every own check and planted fault passed (spares-reach 2278 of 2278 and no marker; route-check-bad; access-bad; spares-moved-bad); views within 2.2 ps; clk skew 0.373/0.252/0.175 latest 2.683 mean 2.561/1.098; ring_clk 0.051/0.033/0.023; make exit 0
 R116,9674c5b,CI (.ci/run) in a clean clone,,,,,,,,13 passed 0 failed in about 10 min on 6 threads
 R117,c58b374,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (54 min on 6 threads),0.538,,0.097,0,0,650210,release_2_2.rst,release 1.2 and 1.1 rebuilt equal to their checksums; kdf2 and kdf2_north equal to runs/release_2_2.sha256 and to R115's; route check by the design-rule check (4 found and cured in the spare access; 0 in the recovery and the balance); SIGNOFF PASS kdf2 and kdf2_eco (30 checks each); every own check and planted fault passed; views within 2.2 ps; clk skew 0.373/0.252/0.175 latest 2.683 mean 2.561/1.098; ring_clk 0.051/0.033/0.023; make exit 0
+R118,0b4ab3f,CI (.ci/run) in a clean clone,,,,,,,,13 passed 0 failed in about 11 min on 6 threads

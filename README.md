@@ -52,7 +52,27 @@ planted fault passing, `spares-reach` included: all 2,278 spare pins are
 reached by a trial route on the layers of a metal fix with every other
 wire held, with no router marker.
 
-Open: nothing of the targets below. The kit's extra DRC rules passed on
+Open: nothing of the targets below. Limits that stand, as in earlier
+releases, each written down with its reason:
+
+* The block's GDS has no fill and its density rules were not run; the
+  chip's fill meets density ([doc/integration.rst](doc/integration.rst)).
+* IR drop (0.076%, R113) is the block's own share, fed at its TopMetal1
+  pins.
+* Sign-off's `rtl` check rests on 20,000 random cycles for 431 of 18,208
+  compare points, the lane's squares (R113).
+* Three mutants survive the locked bench, each a removed reset that no port
+  can show (`u_bcast.copy[0].valid`, `u_sched.bt_discard`,
+  `u_cfg_cdc.u_snapshot_ack_sync.meta`), listed as misses in
+  [doc/verification.rst](doc/verification.rst), section Known misses.
+* The spare access lets the router move clock wires beside the nets that
+  it routes again (12 clock nets); the clock targets are judged on the
+  final layout with sign-off's inputs. The route check's planted fault
+  covers its count of violations and its stop on an unread report line;
+  the router's second run and the stage's stop on violations left have no
+  planted fault of their own.
+
+The kit's extra DRC rules passed on
 both GDS of release 2.2 with no marker (R114,
 [runs/extra_rules.rst](runs/extra_rules.rst)). The earlier release run R115
 of commit d5934c8 built the same layouts and passed the same way; R117
@@ -66,8 +86,9 @@ section "Spare access stage (release 2.2)", with the trials R106 to R110.
 Figures are from the release run R117 and the record runs R113 (layouts
 equal byte for byte to R117's and R115's, checksums in
 `runs/release_2_2.sha256`); CI passed 13 of 13 steps (R116, and R118 on
-the commit that records this release). The figures below were written at
-that commit, tagged `v2.2`.
+commit 0b4ab3f). The figures below were written at the commit tagged
+`v2.2`, which adds to 0b4ab3f only this README's limits and the run
+table's last row and the CI line of the release record.
 
 <img src="doc/kdf2_layout.png" alt="routed layout of the second base" width="420">
 
