@@ -561,45 +561,51 @@ BENCH_FILES := tb/kdf_model.sv tb/kdf_stimulus.sv tb/kdf_tb.sv
 $(CHECKS_DIR):
 	mkdir -p $@
 
+# clk period of the scan and reset benches, named in their logs
+BENCH_PERIOD ?= 7.27
+
 # scan shift through every chain, against the stitching's chain list
 scan-shift scan-shift-bad: SIM_TOP := kdf_scan_tb
 SCAN_SHIFT = python3 scripts/scan_shift.py \
   --simulator '$(SIM_RUN) rtl/kdf_pkg.sv tb/scan/kdf_macro_idle.sv tb/scan/kdf_scan_tb.sv $(SIM_MODELS)' \
-  --chain-list $(B)/6_scan.log --chains $(SCAN_CHAINS) --ring-chains $(SCAN_RING_CHAINS)
+  --chain-list $(B)/6_scan.log --chains $(SCAN_CHAINS) --ring-chains $(SCAN_RING_CHAINS) \
+  --period-ns $(BENCH_PERIOD)
 
 scan-shift: | $(CHECKS_DIR)
-	$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --log $(CHECKS_DIR)/scan_shift.log
+	$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --log $(CHECKS_DIR)/scan_shift_$(BENCH_PERIOD).log
 
 # Chains 3 and 15 take each other's scan input in one copy, and in another
 # test_mode is held low inside, so that shifting resets both domains.
 scan-shift-bad: tests/cases/bad_scan.sed tests/cases/no_reset_bypass.sed | $(CHECKS_DIR)
 	sed -f tests/cases/bad_scan.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/bad_scan.v
-	if $(SCAN_SHIFT) --netlist $(CHECKS_DIR)/bad_scan.v --log $(CHECKS_DIR)/bad_scan.log; then \
+	if $(SCAN_SHIFT) --netlist $(CHECKS_DIR)/bad_scan.v --log $(CHECKS_DIR)/bad_scan_$(BENCH_PERIOD).log; then \
 	  echo "the swapped chains passed"; exit 1; fi
-	grep -q 'FAIL chain 3: its one came out of scan_out\[15\]' $(CHECKS_DIR)/bad_scan.log
-	grep -q 'FAIL chain 15: its one came out of scan_out\[3\]' $(CHECKS_DIR)/bad_scan.log
+	grep -q 'FAIL chain 3: its one came out of scan_out\[15\]' $(CHECKS_DIR)/bad_scan_$(BENCH_PERIOD).log
+	grep -q 'FAIL chain 15: its one came out of scan_out\[3\]' $(CHECKS_DIR)/bad_scan_$(BENCH_PERIOD).log
 	sed -f tests/cases/no_reset_bypass.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/no_reset_bypass.v
-	if $(SCAN_SHIFT) --netlist $(CHECKS_DIR)/no_reset_bypass.v --log $(CHECKS_DIR)/no_reset_bypass.log; then \
+	if $(SCAN_SHIFT) --netlist $(CHECKS_DIR)/no_reset_bypass.v \
+	  --log $(CHECKS_DIR)/no_reset_bypass_$(BENCH_PERIOD).log; then \
 	  echo "the missing reset bypass passed"; exit 1; fi
-	grep -q 'FAIL chain 15: its one never came out' $(CHECKS_DIR)/no_reset_bypass.log
+	grep -q 'FAIL chain 15: its one never came out' $(CHECKS_DIR)/no_reset_bypass_$(BENCH_PERIOD).log
 	@echo "the swapped chains and the missing reset bypass failed as they should"
 
 # both resets from an unknown start, on the netlist and on the rtl
 reset-x reset-x-bad: SIM_TOP := kdf_reset_tb
-RESET_X = python3 scripts/reset_x.py --simulator '$(SIM_RUN) tb/reset/kdf_reset_tb.sv $(SIM_MODELS)'
+RESET_X = python3 scripts/reset_x.py --simulator '$(SIM_RUN) tb/reset/kdf_reset_tb.sv $(SIM_MODELS)' \
+  --period-ns $(BENCH_PERIOD)
 
 reset-x: | $(CHECKS_DIR)
-	$(RESET_X) --name $(CHECK_NETLIST) --log $(CHECKS_DIR)/reset_x_netlist.log \
+	$(RESET_X) --name $(CHECK_NETLIST) --log $(CHECKS_DIR)/reset_x_netlist_$(BENCH_PERIOD).log \
 	  rtl/kdf_pkg.sv $(CHECK_NETLIST)
-	$(RESET_X) --name rtl --log $(CHECKS_DIR)/reset_x_rtl.log $(RTL_FILES)
+	$(RESET_X) --name rtl --log $(CHECKS_DIR)/reset_x_rtl_$(BENCH_PERIOD).log $(RTL_FILES)
 
 # the flop behind bt_ready loses its reset
 reset-x-bad: tests/cases/bad_reset.sed | $(CHECKS_DIR)
 	sed -f tests/cases/bad_reset.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/bad_reset.v
-	if $(RESET_X) --name $(CHECKS_DIR)/bad_reset.v --log $(CHECKS_DIR)/bad_reset.log \
+	if $(RESET_X) --name $(CHECKS_DIR)/bad_reset.v --log $(CHECKS_DIR)/bad_reset_$(BENCH_PERIOD).log \
 	  rtl/kdf_pkg.sv $(CHECKS_DIR)/bad_reset.v; then \
 	  echo "the cut reset passed"; exit 1; fi
-	grep -q 'bt_ready x, .* as the main reset is asserted' $(CHECKS_DIR)/bad_reset.log
+	grep -q 'bt_ready x, .* as the main reset is asserted' $(CHECKS_DIR)/bad_reset_$(BENCH_PERIOD).log
 	@echo "the cut reset failed as it should"
 
 # insertion delay and skew at each corner, one corner a session

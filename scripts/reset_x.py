@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import re
 import shlex
 import subprocess
@@ -8,7 +9,8 @@ import sys
 
 PHASES = ["power-up", "main reset", "both resets"]
 READY_LINE = re.compile(r"READY (.+): ([\d.]+) ns after the main release, (-?[\d.]+) ns after the ring release$")
-OWN_WORDS = ("READY", "RESET", "FAIL")
+PERIODS_LINE = re.compile(r"PERIODS clk ([\d.e+-]+) ns, ring_clk ([\d.e+-]+) ns$")
+OWN_WORDS = ("READY", "RESET", "FAIL", "PERIODS")
 
 
 def main():
@@ -16,16 +18,18 @@ def main():
     parser.add_argument("--simulator", required=True, help="command and files ahead of the design")
     parser.add_argument("--log", required=True)
     parser.add_argument("--name", required=True, help="what the design files are, for the messages")
+    parser.add_argument("--period-ns", type=float, default=7.27, help="clk period of the bench")
     parser.add_argument("design", nargs="+", help="netlist, or the rtl files")
     args = parser.parse_args()
 
-    command = shlex.split(args.simulator) + args.design
+    command = shlex.split(args.simulator) + args.design + [f"+period_ns={args.period_ns:g}"]
     with open(args.log, "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
 
     failures = []
     ready = {}
     result = None
+    period = None
     for line in open(args.log):
         line = line.strip()
         # the simulator puts its own prefix ahead of an $error
@@ -34,6 +38,8 @@ def main():
             continue
         if match := READY_LINE.match(line):
             ready[match.group(1)] = float(match.group(2))
+        elif match := PERIODS_LINE.match(line):
+            period = float(match.group(1))
         elif line == "RESET PASS":
             result = "PASS"
         elif line.startswith("RESET FAIL"):
@@ -45,6 +51,10 @@ def main():
 
     if status != 0:
         failures.append(f"the simulation ended with status {status}")
+    if period is None:
+        failures.append("the bench did not report its clk period")
+    elif not math.isclose(period, args.period_ns, rel_tol=1e-5):
+        failures.append(f"the bench ran clk at {period:g} ns, not {args.period_ns:g} ns")
     if result != "PASS":
         failures.append(f"the simulation gave {result or 'no result'}")
     for phase in PHASES:
@@ -53,7 +63,7 @@ def main():
 
     for failure in failures:
         print(failure)
-    design = args.name
+    design = f"{args.name} at clk {args.period_ns:g} ns"
     if failures:
         sys.exit(f"reset check failed on {design}, see {args.log}")
     print(f"reset check passed on {design}: no unknown control output, readies back in "

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import re
 import shlex
 import subprocess
@@ -10,7 +11,8 @@ CHAIN_LINE = re.compile(r"chain (\d+): (\d+) flops, ends at (\S+)$")
 RESULT_LINE = re.compile(r"CHAIN (\d+): (\d+) flops on (clk|ring_clk), passed$")
 MACRO_LINE = re.compile(r"MACRO (\S+): (\d+) edges, (\d+) enabled$")
 SUMMARY_LINE = re.compile(r"SCAN (PASS|FAIL): .*$")
-OWN_WORDS = ("CHAIN", "MACRO", "SCAN", "FAIL", "chain")
+PERIODS_LINE = re.compile(r"PERIODS shift ([\d.e+-]+) ns, clk ([\d.e+-]+) ns, ring_clk ([\d.e+-]+) ns$")
+OWN_WORDS = ("CHAIN", "MACRO", "SCAN", "FAIL", "PERIODS", "chain")
 
 
 def stitched_chains(path, count):
@@ -39,6 +41,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--ring-chains", type=int, required=True)
     parser.add_argument("--log", required=True)
+    parser.add_argument("--period-ns", type=float, default=7.27, help="clk period of the mission mode")
     args = parser.parse_args()
 
     lengths = stitched_chains(args.chain_list, args.chains)
@@ -46,8 +49,8 @@ def main():
     if ports == 0:
         sys.exit(f"no macros in {args.netlist}")
 
-    plusargs = [f"+ring_chains={args.ring_chains}"] + [f"+length{chain}={length}"
-                                                       for chain, length in sorted(lengths.items())]
+    plusargs = [f"+ring_chains={args.ring_chains}", f"+period_ns={args.period_ns:g}"]
+    plusargs += [f"+length{chain}={length}" for chain, length in sorted(lengths.items())]
     command = shlex.split(args.simulator) + [args.netlist] + plusargs
     with open(args.log, "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
@@ -56,6 +59,7 @@ def main():
     passed = {}
     macros = {}
     summary = None
+    period = None
     for line in open(args.log):
         line = line.strip()
         if not line.startswith(OWN_WORDS):
@@ -66,6 +70,8 @@ def main():
             macros[match.group(1)] = (int(match.group(2)), int(match.group(3)))
         elif match := SUMMARY_LINE.match(line):
             summary = match.group(1)
+        elif match := PERIODS_LINE.match(line):
+            period = float(match.group(2))
         elif line.startswith("FAIL"):
             failures.append(line)
         elif not re.match(r"chain \d+: one out after \d+ shifts$", line):
@@ -75,6 +81,10 @@ def main():
         failures.append(f"the simulation ended with status {status}")
     if summary != "PASS":
         failures.append(f"the simulation gave {summary or 'no result'}")
+    if period is None:
+        failures.append("the bench did not report its clk period")
+    elif not math.isclose(period, args.period_ns, rel_tol=1e-5):
+        failures.append(f"the bench took clk at {period:g} ns, not {args.period_ns:g} ns")
     for chain, length in sorted(lengths.items()):
         clock = "ring_clk" if chain >= args.chains - args.ring_chains else "clk"
         if passed.get(chain) != (length, clock):
@@ -87,9 +97,10 @@ def main():
 
     for failure in failures:
         print(failure)
+    design = f"{args.netlist} for clk {args.period_ns:g} ns"
     if failures:
-        sys.exit(f"scan shift failed on {args.netlist}, see {args.log}")
-    print(f"scan shift passed on {args.netlist}: {len(lengths)} chains of {min(lengths.values())} to "
+        sys.exit(f"scan shift failed on {design}, see {args.log}")
+    print(f"scan shift passed on {design}: {len(lengths)} chains of {min(lengths.values())} to "
           f"{max(lengths.values())} flops, {sum(lengths.values())} in all, {ports} macro ports held off")
 
 

@@ -4,30 +4,44 @@ module kdf_reset_tb;
 
   import kdf_pkg::*;
 
-  localparam real CLK_PERIOD = 7.27;
-  localparam real RING_PERIOD = 50.0;
+  function automatic real period_arg(string name, real fallback);
+    real value;
+    if ($value$plusargs({name, "=%f"}, value))
+      return value;
+    return fallback;
+  endfunction
 
-  // The reload after a release ends within 40 clk and 10 ring_clk cycles.
-  // The bound here adds the two, as it only has to catch a reload that hangs.
-  localparam real READY_BOUND = 40 * CLK_PERIOD + 10 * RING_PERIOD;
+  real clk_period = period_arg("period_ns", 7.27);
+  real ring_period = period_arg("ring_period_ns", 50.0);
+  real ready_bound;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 
-  initial
-    forever
-      #(CLK_PERIOD / 2) clk = ~clk;
+  // Edges are placed from time zero, so that rounding each half period to
+  // 1 ps does not add up over the run.
+  initial begin
+    realtime clk_edge;
+    clk_edge = 0;
+    forever begin
+      clk_edge += clk_period / 2;
+      #(clk_edge - $realtime) clk = ~clk;
+    end
+  end
 
   // asynchronous to clk, from an odd start
   initial begin
-    #3.1;
-    forever
-      #(RING_PERIOD / 2) ring_clk = ~ring_clk;
+    realtime ring_edge;
+    ring_edge = 3 * clk_period / 16;
+    forever begin
+      ring_edge += ring_period / 2;
+      #(ring_edge - $realtime) ring_clk = ~ring_clk;
+    end
   end
 
-  // Both reset pins start unknown, like the state, and fall at 0.5 ns, before
-  // the first clock edge. A pin that starts low would give the rtl's flops no
-  // edge to reset on. Inputs stay idle.
+  // Both reset pins start unknown, like the state, and fall a sixteenth of a
+  // clk period in, before the first clock edge. A pin that starts low would
+  // give the rtl's flops no edge to reset on. Inputs stay idle.
   logic rst_n = 1'bx;
   logic ring_rst_n = 1'bx;
   logic bt_ready;
@@ -91,7 +105,7 @@ module kdf_reset_tb;
       ready_seen = 1'b1;
       $display("READY %s: %0.1f ns after the main release, %0.1f ns after the ring release", phase,
         $realtime - main_release, $realtime - ring_release);
-      if ($realtime - (main_release > ring_release ? main_release : ring_release) > READY_BOUND)
+      if ($realtime - (main_release > ring_release ? main_release : ring_release) > ready_bound)
         fail("the readies rose later than the reload bound");
     end
   end
@@ -130,6 +144,18 @@ module kdf_reset_tb;
     ring_release = $realtime;
   endtask
 
+  // Each pin changes a quarter period after a rising edge of the clock that
+  // releases it, so that it falls between the same two edges at any period.
+  task automatic clk_phase();
+    @(posedge clk);
+    #(clk_period / 4);
+  endtask
+
+  task automatic ring_phase();
+    @(posedge ring_clk);
+    #(ring_period / 4);
+  endtask
+
   // the readies must come back once the reload has had its time
   task automatic settle(real time_ns);
     #(time_ns);
@@ -139,49 +165,66 @@ module kdf_reset_tb;
   endtask
 
   initial begin
+    if (clk_period <= 0 || ring_period <= 0)
+      $fatal(1, "periods of %g and %g ns", clk_period, ring_period);
+    $display("PERIODS clk %g ns, ring_clk %g ns", clk_period, ring_period);
+
+    // The reload after a release ends within 40 clk and 10 ring_clk cycles.
+    // The bound here adds the two, as it only has to catch a reload that hangs.
+    ready_bound = 40 * clk_period + 10 * ring_period;
+
     // both resets from power-up, main released first
-    #0.5;
+    #(clk_period / 16);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     fork
       check_main_reset();
       check_ring_reset();
     join
-    #(4 * RING_PERIOD + 1.3);
+    #(4 * ring_period);
+    clk_phase();
     release_main();
-    #(2.5 * RING_PERIOD);
+    #(2 * ring_period);
+    ring_phase();
     release_ring();
-    settle(READY_BOUND + RING_PERIOD);
+    settle(ready_bound + ring_period);
 
     // main reset alone
     phase = "main reset";
+    clk_phase();
     rst_n = 1'b0;
     check_main_reset();
-    #(5 * CLK_PERIOD);
+    #(5 * clk_period);
     release_main();
-    settle(READY_BOUND + RING_PERIOD);
+    settle(ready_bound + ring_period);
 
     // ring reset alone
     phase = "ring reset";
+    ring_phase();
     ring_rst_n = 1'b0;
     check_ring_reset();
-    #(3 * RING_PERIOD);
+    #(3 * ring_period);
     release_ring();
-    settle(20 * RING_PERIOD);
+    settle(20 * ring_period);
 
-    // both again, ring released first
+    // Both again, ring released first. The pins fall a quarter ring period
+    // past a ring_clk edge and then a quarter clk period past the next clk
+    // edge, so that neither clock rises before the checks.
     phase = "both resets";
+    ring_phase();
+    clk_phase();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     fork
       check_main_reset();
       check_ring_reset();
     join
-    #(3 * RING_PERIOD + 0.7);
+    #(3 * ring_period);
     release_ring();
-    #(1.5 * RING_PERIOD);
+    #(1.5 * ring_period);
+    clk_phase();
     release_main();
-    settle(READY_BOUND + RING_PERIOD);
+    settle(ready_bound + ring_period);
 
     if (failures)
       $error("RESET FAIL: %0d samples", failures);

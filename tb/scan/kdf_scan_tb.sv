@@ -7,6 +7,18 @@ module kdf_scan_tb;
   localparam real PERIOD = 40.0;
   localparam int MARGIN = 64;
 
+  function automatic real period_arg(string name, real fallback);
+    real value;
+    if ($value$plusargs({name, "=%f"}, value))
+      return value;
+    return fallback;
+  endfunction
+
+  // Both clocks run at the shift period here, so the mission periods are only
+  // checked and reported, to name the mission mode that a run belongs to.
+  real clk_period = period_arg("period_ns", 7.27);
+  real ring_period = period_arg("ring_period_ns", 50.0);
+
   // shift clocks
   // Both run at 25 MHz. ring_clk rises 10 ns after clk, and the bench samples
   // and drives the chains at 25 ns into each period, between the edges.
@@ -23,7 +35,7 @@ module kdf_scan_tb;
     end
 
   initial begin
-    #10;
+    #(PERIOD / 4);
     forever begin
       ring_clk = ring_running;
       #(PERIOD / 2) ring_clk = 1'b0;
@@ -167,8 +179,11 @@ module kdf_scan_tb;
       longest = length[chain] > longest ? length[chain] : longest;
     end
     void'($urandom(1));
+    if (clk_period <= 0 || ring_period <= 0)
+      $fatal(1, "periods of %g and %g ns", clk_period, ring_period);
+    $display("PERIODS shift %g ns, clk %g ns, ring_clk %g ns", PERIOD, clk_period, ring_period);
 
-    #25;
+    #(5 * PERIOD / 8);
 
     // flush, then one chain at a time
     repeat (longest + MARGIN)
