@@ -691,6 +691,26 @@ test-mode-bad: tests/cases/test_mode_released.patch | $(CHECKS_DIR)
 	grep -m 1 'a reset pin rose .* after test_mode changed' $(CHECKS_DIR)/test_mode_released.log
 	@echo "the broken test_mode rule failed as it should"
 
+# A copy of the bench whose sweeps miss their aim: the commands of set C go
+# out eight ring_clk edges late, after window two has started in every
+# round, and the second main resets stop two ring_clk cycles after the
+# release, before the reload completes. Each sweep must fail on its own
+# check.
+.PHONY: sweep-miss-bad
+sweep-miss-bad: SIM_TOP := kdf_tb
+sweep-miss-bad: tests/cases/sweep_miss.patch | $(CHECKS_DIR)
+	rm -rf $(CHECKS_DIR)/sweep_miss
+	mkdir -p $(CHECKS_DIR)/sweep_miss
+	cp -r tb $(CHECKS_DIR)/sweep_miss/
+	patch -s -d $(CHECKS_DIR)/sweep_miss -p1 < tests/cases/sweep_miss.patch
+	$(SIM_RUN) $(RTL_FILES) $(addprefix $(CHECKS_DIR)/sweep_miss/,$(BENCH_FILES)) $(SIM_MODELS) \
+	  +test=main_reset,apply,copy_at_start +seed=15 > $(CHECKS_DIR)/sweep_miss.log 2>&1 || true
+	if grep -q '^BENCH PASS' $(CHECKS_DIR)/sweep_miss.log; then echo "the bench with its sweeps off their aim passed"; exit 1; fi
+	grep 'the second main resets did not fall across the reload handshake' $(CHECKS_DIR)/sweep_miss.log
+	grep 'the applies of C did not cross the start of window two (0 rounds with C' $(CHECKS_DIR)/sweep_miss.log
+	grep 'the copies of C did not cross the start of window two (0 rounds with C' $(CHECKS_DIR)/sweep_miss.log
+	@echo "the sweeps off their aim failed as they should"
+
 # unit testbenches of the lane and the kinematics, against the formulas
 .PHONY: unit unit-lane unit-kin
 unit: unit-lane unit-kin
@@ -712,12 +732,43 @@ function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out build/signoff/function
 
+# Sign-off's bench on the rtl at other clk periods, ring_clk at its own, each
+# from a copy of the design file with only the clk period changed, and the
+# reset and scan benches at the periods of the mission modes on this layout's
+# netlist. A failing period leaves the others run, and make fails at the end.
+BENCH_PERIODS ?= 6.25 6.667 7.27 8.0
+NETLIST_PERIODS ?= 6.667 7.27
+PERIODS_DIR := build/periods
+
+.PHONY: bench-periods netlist-periods periods
+periods: bench-periods netlist-periods
+
+bench-periods: design.json scripts/design_period.py signoff/kdf_period.toml
+	mkdir -p $(PERIODS_DIR)
+	failed=""; \
+	for period in $(BENCH_PERIODS); do \
+	  python3 scripts/design_period.py design.json --clock clk --period-ns $$period \
+	    -o $(PERIODS_DIR)/design_$$period.json; \
+	  signoff run signoff/kdf_period.toml -D period=$$period --only design,bench -j $(THREADS) \
+	    --out build/signoff/period_$$period || failed="$$failed $$period"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench failed at clk periods:$$failed ns"; exit 1; fi
+	@echo "the bench passed at clk periods of $(BENCH_PERIODS) ns"
+
+netlist-periods: $(B)/placed.def
+	failed=""; \
+	for period in $(NETLIST_PERIODS); do \
+	  $(MAKE) BENCH_PERIOD=$$period reset-x reset-x-bad scan-shift scan-shift-bad || failed="$$failed $$period"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reset or scan bench failed at clk periods:$$failed ns"; exit 1; fi
+	@echo "the reset and scan benches passed at clk periods of $(NETLIST_PERIODS) ns"
+
 # both revisions from a clean build to GDS, their sign-off and their own
 # checks
 .PHONY: signoff own-checks
 own-checks: check-floorplan check-floorplan-bad flow-check check-layout-bad equiv spares-check spares-bad \
   scan-shift scan-shift-bad reset-x reset-x-bad clock-tree clock-tree-bad latency latency-bad \
-  stage-abort-bad test-mode-bad unit
+  stage-abort-bad test-mode-bad sweep-miss-bad unit
 
 # Release 2.0 signs off the second base and its interface revision.
 # Release 1.2's changed layouts are rebuilt first and must equal their
@@ -731,8 +782,8 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS_2 := check-floorplan check-floorplan-bad flow-check check-layout-bad equiv spares-check spares-bad \
   spares-leaves spares-leaves-bad spares-reach spares-reach-bad pins-same pins-same-bad \
   gates-test-enable gates-test-enable-bad scan-shift scan-shift-bad reset-x reset-x-bad clock-tree \
-  clock-tree-bad latency latency-bad stage-abort-bad test-mode-bad unit lockstep lockstep-bad fix-mutants \
-  recover-bad balance-bad access-bad spares-moved-bad route-check-bad
+  clock-tree-bad latency latency-bad stage-abort-bad test-mode-bad sweep-miss-bad unit lockstep lockstep-bad \
+  fix-mutants recover-bad balance-bad access-bad spares-moved-bad route-check-bad
 
 signoff: release-1-2
 	failed=""; \

@@ -18,16 +18,29 @@ module kdf_tb;
   // cycles, and readies during it, in clk cycles after it came
   localparam int RELOAD_AFTER_RING_RESET = 8;
   localparam int RELOAD_LATE_READY = 5;
-  localparam real RING_PERIOD_NS = 50.0;
 
-  // sweeps of a ring reset across an apply's acknowledge and across the reload
+  // sweeps of a ring reset across an apply's acknowledge and across the reload, the first
+  // in ring_clk cycles from the command's edge and steps of clk cycles, the second in
+  // steps of ring_clk cycles
   localparam int APPLY_RESET_STEPS = 24;
-  localparam real APPLY_RESET_FIRST_NS = 60.0;
-  localparam real APPLY_RESET_STEP_NS = 3.7;
-  localparam int WINDOW_END_EDGE = 56;
-  localparam int WINDOW_END_STEPS = 56;
+  localparam real APPLY_RESET_FIRST_RING = 1.2;
+  localparam real APPLY_RESET_STEP_CYCLES = 0.509;
   localparam int RELOAD_RESET_STEPS = 16;
-  localparam real RELOAD_RESET_STEP_NS = 10.0;
+  localparam real RELOAD_RESET_STEP_RING = 0.2;
+
+  // A second main reset at points of the first one's reload, in steps of four clk cycles
+  // over this many ring_clk cycles from the release.
+  localparam real SECOND_RESET_RING = 6.0;
+
+  // the shortest main reset at points of an apply and a snapshot, over this many ring_clk cycles
+  localparam real SHORT_RESET_RING = 9.3;
+
+  // A ring reset at each ring_clk cycle of a snapshot, and both resets at each of the first
+  // cycles of an apply and a snapshot commanded together. The ring resets must reach the end
+  // of the snapshot and both resets must stay within the apply and the snapshot, each length
+  // measured before its sweep.
+  localparam int SNAPSHOT_RESET_POINTS = 8;
+  localparam int BOTH_RESET_POINTS = 4;
 
   // an apply whose idle bank is free clears within this many ring_clk cycles of its command
   localparam int APPLY_FREE_CLEAR = 24;
@@ -37,14 +50,27 @@ module kdf_tb;
 
   // under test_mode a main reset alone holds rst_n low across this many rising edges of ring_clk
   localparam int TEST_MODE_MAIN_EDGES = 2;
-  localparam int TEST_MODE_MAIN_POINTS = 48;
+  localparam real TEST_MODE_MAIN_RING = 7.0;
 
   // windows of one pair driven past the 16-bit range of WINDOWS_PAIRED and PRIMITIVES_SENT
   localparam int SATURATION_PAIRS = 8;
 
-  // copies of set C swept across the start of a long window two, three times over
-  localparam int START_COPY_EDGE = 56;
-  localparam int START_COPY_ROUNDS = 24;
+  // Set C is commanded across the start of window two in apply_at_window_end and
+  // copy_at_window_start. With the windows pushed at once, a command of C meets the start
+  // of window two when it goes out CROSSING_CYCLES clk cycles plus CROSSING_RING ring_clk
+  // cycles into a round, a fit to the crossings seen at main periods of 6.0 to 8.5 ns.
+  // The copy sweep is centred on it, three times over, and the window-end sweep starts
+  // there and moves on over seven ring_clk cycles.
+  localparam real CROSSING_CYCLES = 384.0;
+  localparam real CROSSING_RING = -0.3;
+  localparam int WINDOW_END_EDGES = 7;
+  localparam int START_COPY_TIMES = 3;
+
+  // watchdog of each run, the longer of the two; counters takes longer
+  localparam real RUN_LIMIT_CYCLES = 412000.0;
+  localparam real RUN_LIMIT_RING = 60000.0;
+  localparam real COUNTERS_LIMIT_CYCLES = 2200000.0;
+  localparam real COUNTERS_LIMIT_RING = 320000.0;
 
   // ring word handling
   localparam int RING_STRICT = 0;
@@ -69,6 +95,7 @@ module kdf_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   real period_ns = 7.27;
+  real ring_period_ns = 50.0;
   string run_names[$];
   real time_limit_ns = 0.0;
   bit trace = 0;
@@ -190,6 +217,7 @@ module kdf_tb;
   int candidate_length[$];
   bit candidate_alive[$];
   logic [63:0] candidate_words[$];
+  int closed_set[int];
 
   function automatic void reset_scoreboard(cfg_t first);
     set_values.delete();
@@ -207,6 +235,7 @@ module kdf_tb;
     matched = 0;
     window_open = 0;
     lowest_set = 0;
+    closed_set.delete();
   endfunction
 
   function automatic int add_set(cfg_t cfg, real issue);
@@ -273,6 +302,7 @@ module kdf_tb;
       $display("%0.1f ns window %0d tag %0d (%0d x %0d) closed with set %0d after %0d primitives", $realtime, current_window,
         model.paired[current_window].tag, model.paired[current_window].up_count, model.paired[current_window].down_count, best, matched);
     lowest_set = best;
+    closed_set[current_window] = best;
     current_window++;
     window_open = 0;
     return 1;
@@ -1271,6 +1301,24 @@ module kdf_tb;
     data = result[15:0];
   endtask
 
+  // ring_clk cycles from a command to the first CONTROL read that shows its busy bits clear
+  task automatic busy_length(logic [15:0] command, output int length);
+    int reads[$];
+    logic [32:0] result;
+    ring_sync();
+    void'(ring_send(ring_word(1'b1, NODE_ID, ADDR_CONTROL, command)));
+    for (int k = 0; k < 40; k++)
+      reads.push_back(ring_send(ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)));
+    length = -1;
+    foreach (reads[k]) begin
+      ring_wait(reads[k], result);
+      if (length < 0 && (result[1:0] & command[1:0]) == 2'b00)
+        length = k + 1;
+    end
+    if (length < 0)
+      fail($sformatf("CONTROL busy bits %b still set 40 ring_clk cycles after their command", command[1:0]));
+  endtask
+
   task automatic ring_sync();
     int last;
     last = ring_next_id - 1;
@@ -1336,6 +1384,40 @@ module kdf_tb;
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
   endtask
+
+  function automatic real max_real(real a, real b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // clk cycles in a ring_clk cycle
+  function automatic real ring_ratio();
+    return ring_period_ns / period_ns;
+  endfunction
+
+  function automatic int ring_in_cycles(real ring_cycles);
+    return int'(ring_cycles * ring_ratio());
+  endfunction
+
+  // Steps of one clk cycle against the start of window two: the command of C goes out one
+  // ring_clk edge later for every steps_per_edge steps, and the windows start one cycle earlier
+  // for each step within them. steps_per_edge cycles are a little more than a ring_clk cycle,
+  // so no point is skipped as the edge moves on. The first steps_per_edge steps are centred
+  // on the crossing, and the command goes out at least one whole edge after it, so that the
+  // windows are never pushed early.
+  function automatic int copy_steps_per_edge();
+    return int'($ceil(ring_ratio())) + 1;
+  endfunction
+
+  function automatic void copy_aim(int step, output longint edge_offset, output int delay);
+    real crossing;
+    longint whole;
+    int steps;
+    steps = copy_steps_per_edge();
+    crossing = CROSSING_CYCLES / ring_ratio() + CROSSING_RING;
+    whole = longint'($ceil(crossing)) + 1;
+    edge_offset = whole + step / steps;
+    delay = int'((real'(whole) - crossing) * ring_ratio() + real'(steps - 1) / 2.0) - step % steps;
+  endfunction
 
   task automatic wait_ring_cycles(int count);
     repeat (count) @(negedge ring_clk);
@@ -1456,8 +1538,8 @@ module kdf_tb;
   // the same at a time after a falling edge of ring_clk, which may be several ring cycles
   task automatic ring_reset_after(longint ring_edge, real after_ns, int hold);
     longint whole;
-    whole = longint'($floor(after_ns / RING_PERIOD_NS));
-    ring_reset_at(ring_edge + whole, after_ns - real'(whole) * RING_PERIOD_NS, hold);
+    whole = longint'($floor(after_ns / ring_period_ns));
+    ring_reset_at(ring_edge + whole, after_ns - real'(whole) * ring_period_ns, hold);
   endtask
 
   task automatic push_window(int side, logic [7:0] tag, seg_t segments[$], int marker_percent);
@@ -1982,6 +2064,12 @@ module kdf_tb;
     cfg_t applied;
     cfg_t edited;
     logic [31:0] words[$];
+    int before_request;
+    int after_request;
+    int after_reload;
+    int applies;
+    int snapshots;
+    int apply_points;
 
     // apply a set, traffic, counters
     applied = stimulus.random_set();
@@ -2055,12 +2143,21 @@ module kdf_tb;
     drain();
     check_counters();
 
-    // a second main reset at points of the first one's reload handshake
+    // a second main reset at points of the first one's reload handshake and after it
     words = '{ring_word(1'b0, NODE_ID, ADDR_ID, 16'h0)};
-    for (int offset = 1; offset <= 41; offset += 4) begin
+    before_request = 0;
+    after_request = 0;
+    after_reload = 0;
+    for (int offset = 1; offset <= ring_in_cycles(SECOND_RESET_RING); offset += 4) begin
       main_reset(4);
       main_release(words);
       wait_cycles(offset);
+      if (!reload_pending)
+        after_reload++;
+      else if (release_posedges_left > 0 || ring_posedges - domain_release_edge < 3)
+        before_request++;
+      else
+        after_request++;
       main_reset(2 + offset % 7);
       main_release(words);
       while (bt_ready !== 1'b1)
@@ -2068,6 +2165,11 @@ module kdf_tb;
       tag = tag + 8'd1;
       push_pair(tag, STYLE_DENSE, 6, 6, 5);
     end
+    $display("main_reset: second resets %0d before the reload request left the ring side, %0d after, %0d after the reload",
+      before_request, after_request, after_reload);
+    if (before_request == 0 || after_request == 0 || after_reload == 0)
+      fail($sformatf("the second main resets did not fall across the reload handshake (%0d before its request, %0d after, %0d after the reload)",
+        before_request, after_request, after_reload));
     drain();
     check_counters();
 
@@ -2100,23 +2202,35 @@ module kdf_tb;
     // apply in progress must complete as the reload, and a snapshot in progress must return the
     // counters as they are after the reset.
     tag = 8'(stimulus.random_word());
-    for (int offset = 0; offset < 64; offset++) begin
+    applies = 0;
+    snapshots = 0;
+    apply_points = 0;
+    for (int offset = 0; offset < ring_in_cycles(SHORT_RESET_RING); offset++) begin
       tag = tag + 8'd1;
       push_pair(tag, STYLE_CLUSTER, 3, 3);
       drain(300);
       write_set(stimulus.random_set());
       ring_sync();
       ring_write(ADDR_CONTROL, (offset % 2 == 0) ? 16'h0003 : 16'h0002);
+      apply_points += (offset % 2 == 0);
       for (int k = 0; k < 40; k++)
         void'(ring_send(ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)));
       wait_cycles(offset);
+      apply_at_reset = AT_RESET_UNKNOWN;
+      snapshot_at_reset = AT_RESET_UNKNOWN;
       main_pulse();
       ring_sync();
+      applies += (offset % 2 == 0 && apply_at_reset == AT_RESET_BUSY);
+      snapshots += (snapshot_at_reset == AT_RESET_BUSY);
       wait_snapshot_clear();
       wait_apply_clear();
       for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
         ring_read(8'(a), data);
     end
+    $display("main_reset: an apply in progress at %0d of %0d and a snapshot at %0d of %0d shortest resets", applies, apply_points,
+      snapshots, ring_in_cycles(SHORT_RESET_RING));
+    if (applies == 0 || snapshots == 0 || applies == apply_points || snapshots == ring_in_cycles(SHORT_RESET_RING))
+      fail("the shortest main resets did not cross the apply and snapshot handshakes");
     tag = tag + 8'd1;
     push_pair(tag, STYLE_CLUSTER, 4, 4);
     drain();
@@ -2208,7 +2322,11 @@ module kdf_tb;
     int used;
     int completed;
     real after_ns;
+    real first_ns;
+    real step_ns;
     completed = 0;
+    first_ns = APPLY_RESET_FIRST_RING * ring_period_ns;
+    step_ns = APPLY_RESET_STEP_CYCLES * period_ns;
     for (int step = 0; step < APPLY_RESET_STEPS; step++) begin
       apply_set(masses_set());
       masses_window(tag);
@@ -2218,7 +2336,7 @@ module kdf_tb;
       while (ring_sent_id != id)
         @(negedge clk);
       applied = apply_set_index[apply_sequence];
-      after_ns = APPLY_RESET_FIRST_NS + real'(step) * APPLY_RESET_STEP_NS;
+      after_ns = first_ns + real'(step) * step_ns;
       ring_reset_after(ring_sent_edge, after_ns, 2);
       wait_ring_cycles(4);
       masses_window(tag);
@@ -2234,7 +2352,7 @@ module kdf_tb;
     $display("ring_reset: %0d of %0d applies completed across a ring reset", completed, APPLY_RESET_STEPS);
     if (completed == 0 || completed == APPLY_RESET_STEPS)
       fail($sformatf("ring resets from %0.1f to %0.1f ns after an apply command did not cross its acknowledge (%0d of %0d completed)",
-        APPLY_RESET_FIRST_NS, APPLY_RESET_FIRST_NS + real'(APPLY_RESET_STEPS - 1) * APPLY_RESET_STEP_NS, completed,
+        first_ns, first_ns + real'(APPLY_RESET_STEPS - 1) * step_ns, completed,
         APPLY_RESET_STEPS));
   endtask
 
@@ -2255,7 +2373,7 @@ module kdf_tb;
       masses_window(tag);
       main_reset(10);
       main_release(words);
-      after_ns = real'(step) * RELOAD_RESET_STEP_NS;
+      after_ns = real'(step) * RELOAD_RESET_STEP_RING * ring_period_ns;
       ring_reset_after(ring_negedges + 1, after_ns, 2 + step % 3);
       tag = tag + 8'd1;
       push_boundary(tag, DEFAULT_CONSTANTS);
@@ -2273,6 +2391,7 @@ module kdf_tb;
     logic [15:0] data;
     logic [31:0] words[$];
     cfg_t sets[4];
+    int length;
 
     for (int k = 0; k < 4; k++)
       sets[k] = stimulus.wide_set();
@@ -2328,7 +2447,13 @@ module kdf_tb;
     check_counters();
 
     // ring reset during a snapshot leaves the status registers at their defaults
-    for (int k = 0; k < 8; k++) begin
+    busy_length(16'h0002, length);
+    $display("ring_reset: a snapshot takes %0d ring_clk cycles, the ring resets fall in the first %0d", length,
+      SNAPSHOT_RESET_POINTS);
+    if (length <= 1 || length > SNAPSHOT_RESET_POINTS)
+      fail($sformatf("ring resets in the first %0d ring_clk cycles of a snapshot of %0d cycles do not cross its end",
+        SNAPSHOT_RESET_POINTS, length));
+    for (int k = 0; k < SNAPSHOT_RESET_POINTS; k++) begin
       ring_write(ADDR_CONTROL, 16'h0002);
       wait_ring_cycles(k);
       words = '{ring_word(1'b0, NODE_ID, 8'h00, 16'h0)};
@@ -2480,6 +2605,9 @@ module kdf_tb;
     logic [15:0] data;
     cfg_t sets[4];
     cfg_t late;
+    int used;
+    int with_c;
+    int with_b;
 
     // applies at random points of continuous traffic
     tag = 8'(stimulus.random_word());
@@ -2586,8 +2714,16 @@ module kdf_tb;
     check_counters();
 
     // an apply copied at each point of the end of a window, on both banks
-    for (int step = 0; step < WINDOW_END_STEPS; step++)
-      apply_at_window_end(tag, step, step % 2 != 0);
+    with_c = 0;
+    with_b = 0;
+    for (int step = 0; step < WINDOW_END_EDGES * copy_steps_per_edge(); step++) begin
+      apply_at_window_end(tag, step, step % 2 != 0, used);
+      with_c += (used == 1);
+      with_b += (used == 0);
+    end
+    $display("apply: window two cut with C in %0d and with B in %0d rounds of the window-end sweep", with_c, with_b);
+    if (with_c == 0 || with_b == 0)
+      fail($sformatf("the applies of C did not cross the start of window two (%0d rounds with C, %0d with B)", with_c, with_b));
     drain();
     check_counters();
   endtask
@@ -2598,7 +2734,7 @@ module kdf_tb;
   // of A, which must wait until the last pairs of window one are cut and finished with A.
   // The sets share their cuts and differ in masses, so every pair passes or fails alike and
   // a primitive shows the set that finished it.
-  task automatic apply_at_window_end(ref logic [7:0] tag, input int step, input bit swap_banks);
+  task automatic apply_at_window_end(ref logic [7:0] tag, input int step, input bit swap_banks, output int used);
     cfg_t sets[3];
     seg_t ups[$];
     seg_t downs[$];
@@ -2606,19 +2742,22 @@ module kdf_tb;
     longint taken;
     longint start_edge;
     longint command_edge;
+    longint edge_offset;
+    int delay;
+    int first;
+    int found;
+    int c_index;
     for (int k = 0; k < 3; k++)
       sets[k] = masses_set();
     apply_set(sets[0]);
     write_set(sets[1]);
 
-    // The command of C goes out on a falling edge of ring_clk, one edge later for every eight
-    // steps, and the windows start one cycle earlier for each step within the eight. Eight
-    // cycles span a little more than a ring_clk cycle (6.9 clk cycles), so C moves against the
-    // start of window two in steps of about one cycle.
     ring_sync();
+    first = model.paired.size();
     start_edge = ring_negedges;
-    command_edge = start_edge + WINDOW_END_EDGE + step / 8;
-    wait_cycles(7 - step % 8);
+    copy_aim(step, edge_offset, delay);
+    command_edge = start_edge + edge_offset;
+    wait_cycles(delay);
 
     // one upstream segment against 192 downstream ones, every 48th a daughter at a small angle,
     // so that each candidate is finished before the next and only the last is on its way at the end
@@ -2659,8 +2798,9 @@ module kdf_tb;
     ring_write(ADDR_CONTROL, 16'h0001);
     if (trace)
       $display("%0.1f ns set C commanded at ring_clk edge %0d after the round began, windows %0d cycles late", $realtime,
-        command_edge - start_edge, 7 - step % 8);
+        command_edge - start_edge, delay);
     wait_apply_clear();
+    c_index = apply_set_index[apply_sequence];
 
     // a window that takes up C, so that the next round uses the other bank for A
     if (swap_banks) begin
@@ -2668,6 +2808,10 @@ module kdf_tb;
       push_pair(tag, STYLE_CLUSTER, 2, 3);
     end
     drain(300);
+    found = closed_set.exists(first + 1) ? closed_set[first + 1] : window_set();
+    used = (found == c_index) ? 1 : (found == c_index - 1) ? 0 : -1;
+    if (trace)
+      $display("%0.1f ns window two cut with set %0d, C is set %0d", $realtime, found, c_index);
   endtask
 
   // As in apply_at_window_end, C is commanded at a point that moves across the start of window
@@ -2688,6 +2832,8 @@ module kdf_tb;
     longint target;
     longint start_edge;
     longint command_edge;
+    longint edge_offset;
+    int delay;
     for (int k = 0; k < 4; k++)
       sets[k] = masses_set();
     apply_set(sets[0]);
@@ -2697,8 +2843,9 @@ module kdf_tb;
 
     ring_sync();
     start_edge = ring_negedges;
-    command_edge = start_edge + START_COPY_EDGE;
-    wait_cycles(7 - step % 8);
+    copy_aim(step % copy_steps_per_edge(), edge_offset, delay);
+    command_edge = start_edge + edge_offset;
+    wait_cycles(delay);
 
     // window one as in apply_at_window_end, window two of 8 x 100 pairs with four daughters
     ups.delete();
@@ -2762,7 +2909,7 @@ module kdf_tb;
     used = window_set();
     if (trace)
       $display("%0.1f ns copy of C %0d cycles late: window two cut with set %0d, D cleared after %0d ring_clk cycles", $realtime,
-        7 - step % 8, used, cleared);
+        delay, used, cleared);
   endtask
 
   task automatic run_copy_at_start();
@@ -2776,7 +2923,7 @@ module kdf_tb;
     with_c = 0;
     with_b = 0;
     latest = 0;
-    for (int step = 0; step < START_COPY_ROUNDS; step++) begin
+    for (int step = 0; step < START_COPY_TIMES * copy_steps_per_edge(); step++) begin
       copy_at_window_start(tag, step, used, cleared);
       if (used == set_values.size() - 2)
         with_c++;
@@ -2846,6 +2993,7 @@ module kdf_tb;
     logic [31:0] main_words[$];
     logic [32:0] result;
     int id;
+    int length;
     ring_words = '{ring_word(1'b0, NODE_ID, ADDR_ID, 16'h0), ring_word(1'b0, NODE_ID, 8'h04, 16'h0),
                    ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)};
     main_words = '{ring_word(1'b0, NODE_ID, 8'h0B, 16'h0), ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)};
@@ -2882,8 +3030,15 @@ module kdf_tb;
     both_resets_release(ring_words, main_words);
     check_after_both(tag);
 
-    // both resets at points of an apply and a snapshot commanded together
-    for (int offset = 0; offset < 4; offset++) begin
+    // both resets at points of an apply and a snapshot commanded together, all within both
+    write_set(stimulus.random_set());
+    busy_length(16'h0003, length);
+    $display("test_mode: an apply and a snapshot together take %0d ring_clk cycles, both resets fall in the first %0d",
+      length, BOTH_RESET_POINTS);
+    if (length <= BOTH_RESET_POINTS)
+      fail($sformatf("both resets in the first %0d ring_clk cycles of an apply and a snapshot of %0d cycles do not stay within them",
+        BOTH_RESET_POINTS, length));
+    for (int offset = 0; offset < BOTH_RESET_POINTS; offset++) begin
       write_set(stimulus.random_set());
       ring_sync();
       ring_write(ADDR_CONTROL, 16'h0003);
@@ -3246,6 +3401,8 @@ module kdf_tb;
     cfg_t applied;
     int applies;
     int snapshots;
+    int apply_points;
+    int snapshot_points;
     ring_words = '{ring_word(1'b0, NODE_ID, ADDR_ID, 16'h0), ring_word(1'b0, NODE_ID, 8'h04, 16'h0),
                    ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)};
     main_words = '{ring_word(1'b0, NODE_ID, 8'h0B, 16'h0), ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)};
@@ -3311,13 +3468,17 @@ module kdf_tb;
     // the shortest reset at every point of an apply, a snapshot or both
     applies = 0;
     snapshots = 0;
-    for (int offset = 0; offset < TEST_MODE_MAIN_POINTS; offset++) begin
+    apply_points = 0;
+    snapshot_points = 0;
+    for (int offset = 0; offset < ring_in_cycles(TEST_MODE_MAIN_RING); offset++) begin
       tag = tag + 8'd1;
       push_pair(tag, STYLE_CLUSTER, 3, 3);
       drain(300);
       write_set(stimulus.random_set());
       ring_sync();
       ring_write(ADDR_CONTROL, (offset % 3 == 0) ? 16'h0003 : (offset % 3 == 1) ? 16'h0001 : 16'h0002);
+      apply_points += (offset % 3 != 2);
+      snapshot_points += (offset % 3 != 1);
       for (int k = 0; k < 40; k++)
         void'(ring_send(ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)));
       wait_cycles(offset);
@@ -3332,9 +3493,9 @@ module kdf_tb;
       for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
         ring_read(8'(a), data);
     end
-    $display("test_mode_main: an apply in progress at %0d and a snapshot at %0d of %0d main resets", applies, snapshots,
-      TEST_MODE_MAIN_POINTS);
-    if (applies == 0 || snapshots == 0 || applies == 2 * TEST_MODE_MAIN_POINTS / 3 || snapshots == 2 * TEST_MODE_MAIN_POINTS / 3)
+    $display("test_mode_main: an apply in progress at %0d of %0d and a snapshot at %0d of %0d main resets", applies, apply_points,
+      snapshots, snapshot_points);
+    if (applies == 0 || snapshots == 0 || applies == apply_points || snapshots == snapshot_points)
       fail("the main resets under test_mode did not cross the apply and snapshot handshakes");
     tag = tag + 8'd1;
     push_boundary(tag, holding);
@@ -3351,8 +3512,11 @@ module kdf_tb;
 
   // start-up and dispatch
 
+  // The reset at time zero is a main reset too, so the reload after it may show apply busy.
   task automatic start_up();
     logic [31:0] words[$];
+    reload_window = 1;
+    reload_ready_seen = 0;
     while (ring_rst_n !== 1'b1)
       @(negedge ring_clk);
     wait_ring_cycles(3);
@@ -3365,6 +3529,7 @@ module kdf_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     trace = $test$plusargs("trace");
 
     // +test may name several runs, separated by commas, which follow each other
@@ -3378,7 +3543,10 @@ module kdf_tb;
         end
     end
     foreach (run_names[r])
-      time_limit_ns += (run_names[r] == "counters") ? 1.6e7 : 3.0e6;
+      if (run_names[r] == "counters")
+        time_limit_ns += max_real(COUNTERS_LIMIT_CYCLES * period_ns, COUNTERS_LIMIT_RING * ring_period_ns);
+      else
+        time_limit_ns += max_real(RUN_LIMIT_CYCLES * period_ns, RUN_LIMIT_RING * ring_period_ns);
     stimulus = new(seed);
     for (int a = 0; a < 16; a++) begin
       register_value[a] = 16'd0;
@@ -3390,19 +3558,25 @@ module kdf_tb;
     main_reset_hold = 20;
     start_epoch();
 
+    // clk edges are placed from time zero, so that rounding to 1 ps does not add up
     fork
-      forever begin
-        #(period_ns / 2.0);
-        clk = ~clk;
-      end
-      // ring clock near 50 ns, its phase drifting against clk
       begin
-        #3.1416;
+        realtime clk_edge;
+        clk_edge = 0.0;
+        forever begin
+          clk_edge += period_ns / 2.0;
+          #(clk_edge - $realtime);
+          clk = ~clk;
+        end
+      end
+      // ring clock within 0.6% of its period, its phase drifting against clk
+      begin
+        #(0.062832 * ring_period_ns);
         forever begin
           ring_drift = ring_drift + 0.6180339887;
           if (ring_drift >= 1.0)
             ring_drift = ring_drift - 1.0;
-          #(24.85 + 0.3 * ring_drift);
+          #(ring_period_ns * (0.497 + 0.006 * ring_drift));
           ring_clk = ~ring_clk;
         end
       end
