@@ -513,6 +513,44 @@ route-check-bad: $(B)/11_spare_access.odb flow/spare_keepout.tcl tests/cases/rou
 	  $(CHECKS_DIR)/route_check_bad/run.log
 	@echo "the planted obstruction and the unread line failed the route check as they should"
 
+# Planted faults of the router's second run in that check and of the stop
+# on violations left. A floating piece of Metal2 under the minimum area on a
+# copy of the spare access stage's database must be left when the router's
+# run is made idle and cleared when it runs again. The spare access stage
+# then runs in a scratch folder from this layout's database ahead of it,
+# with a Metal2 obstruction over a routed input pin that no route can clear,
+# and must stop on the violation left. Neither target names a database as a
+# prerequisite, because that would start the layout stages ahead of it.
+# Each fails when its database is missing.
+.PHONY: route-rerun-bad route-left-bad
+route-rerun-bad: flow/spare_keepout.tcl tests/cases/route_rerun_fault.tcl
+	test -f $(B)/11_spare_access.odb || { echo "no $(B)/11_spare_access.odb"; exit 1; }
+	rm -rf $(CHECKS_DIR)/route_rerun_bad
+	mkdir -p $(CHECKS_DIR)/route_rerun_bad
+	ROUTE_CHECK_DB=$(B)/11_spare_access.odb ROUTE_CHECK_OUT=$(CHECKS_DIR)/route_rerun_bad \
+	  $(PNR_RUN) -log $(CHECKS_DIR)/route_rerun_bad/run.log tests/cases/route_rerun_fault.tcl > /dev/null
+	grep '^with the router run made idle the route check left [1-9][0-9]* of [1-9][0-9]* violations' \
+	  $(CHECKS_DIR)/route_rerun_bad/run.log
+	grep '^the router ran again and cleared [1-9][0-9]* violations of the planted piece on net .*, 0 left' \
+	  $(CHECKS_DIR)/route_rerun_bad/run.log
+	@echo "the planted piece was left by the idle run and cleared by the router as it should"
+
+route-left-bad: flow/spare_access.tcl flow/spare_keepout.tcl tests/cases/route_left_fault.tcl
+	test -f $(B)/$(SPARE_ACCESS_INPUT).odb || { echo "no $(B)/$(SPARE_ACCESS_INPUT).odb"; exit 1; }
+	rm -rf $(CHECKS_DIR)/route_left_bad
+	mkdir -p $(CHECKS_DIR)/route_left_bad
+	ln -s $(abspath $(B)/$(SPARE_ACCESS_INPUT).odb) $(CHECKS_DIR)/route_left_bad/$(SPARE_ACCESS_INPUT).odb
+	if BUILD_DIR=$(CHECKS_DIR)/route_left_bad STAGE_FAULT=tests/cases/route_left_fault.tcl \
+	  $(PNR_RUN) -log $(CHECKS_DIR)/route_left_bad/11_spare_access.log flow/spare_access.tcl \
+	  > $(CHECKS_DIR)/route_left_bad/run.log 2>&1 && ! grep -q 'spare access failed' $(CHECKS_DIR)/route_left_bad/11_spare_access.log; then \
+	  echo "the spare access with an obstruction over a routed pin passed"; exit 1; fi
+	grep '^planted fault: Metal2 obstruction over pin ' $(CHECKS_DIR)/route_left_bad/11_spare_access.log
+	grep '^route check: [1-9][0-9]* violations found, [1-9][0-9]* left' $(CHECKS_DIR)/route_left_bad/11_spare_access.log
+	grep "srcs: net:$$(sed -n 's/^planted fault: .* of net //p' $(CHECKS_DIR)/route_left_bad/11_spare_access.log) obstruction:" \
+	  $(CHECKS_DIR)/route_left_bad/reports/spare_access/route_check.rpt
+	grep 'spare access failed: .*[1-9][0-9]* router violations left' $(CHECKS_DIR)/route_left_bad/11_spare_access.log
+	@echo "the spare access with an obstruction over a routed pin stopped on the violation left as it should"
+
 # Planted fault of the checks of the spare access: the stage runs in a
 # scratch folder from this layout's database ahead of it with one clk buffer
 # and one spare outside its groups resized, and must fail on both.
@@ -783,7 +821,7 @@ OWN_CHECKS_2 := check-floorplan check-floorplan-bad flow-check check-layout-bad 
   spares-leaves spares-leaves-bad spares-reach spares-reach-bad pins-same pins-same-bad \
   gates-test-enable gates-test-enable-bad scan-shift scan-shift-bad reset-x reset-x-bad clock-tree \
   clock-tree-bad latency latency-bad stage-abort-bad test-mode-bad sweep-miss-bad unit lockstep lockstep-bad \
-  fix-mutants recover-bad balance-bad access-bad spares-moved-bad route-check-bad
+  fix-mutants recover-bad balance-bad access-bad spares-moved-bad route-check-bad route-rerun-bad route-left-bad
 
 signoff: release-1-2
 	failed=""; \

@@ -431,6 +431,25 @@ spare access stage's database: the check must count it with that net
 named, and a copy of its report with an added line of an unknown form must
 stop it.
 
+``route-rerun-bad`` adds a floating piece of Metal2 of 0.2 by 0.3 µm
+(0.06 µm², under the minimum area of 0.144 µm²) to the same net, 1.4 µm
+beyond the end of that wire, on a copy of the same database
+(``tests/cases/route_rerun_fault.tcl``). The check must first find a Min
+Area violation on that net. With ``detailed_route`` made idle in the test
+script, the second run must leave it. With the router it must run again,
+write its report and leave no violation. ``route-left-bad`` runs the spare
+access stage in a scratch folder from the balanced database with
+``tests/cases/route_left_fault.tcl`` sourced before the stage routes. That
+fault lays a Metal2 obstruction over the whole of one routed input pin (the
+first logic cell in name order that is not a spare), so every Via1 onto the
+pin shorts it and no route can clear it. The stage must stop with router
+violations left among its faults and with the short on that pin's net in its
+last report. On the second base of release 2.2 the stage found 6
+violations, the router cleared the 5 of minimum area and left the short on
+``_1754_/A``, and the stage stopped on that alone. Neither target names a
+database as a prerequisite, so neither starts the layout stages ahead of it,
+and each fails when its database is missing.
+
 A layout with this stage names the spares that it laid out again in
 ``spares_moved.txt`` (name, cell, place and orientation). ``spares-check``
 reads that list with ``--moved``: each listed spare must stand at its
