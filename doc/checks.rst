@@ -156,7 +156,9 @@ resets its domain in mid-shift, and the patterns fail (``no_reset_bypass.sed``
 shows this). A checker bound into every macro model counts the clock edges
 of each port and fails if its memory enable is anything but 0 at one of
 them, and the script requires one such count for every macro port of the
-netlist.
+netlist. The chains shift at 40 ns at every ``BENCH_PERIOD``, which the
+bench only reports, and the script fails when the report names another
+``clk`` period than it was given.
 
 The check does not test capture (``scan_en`` low for one cycle), the chain
 order against the placement, or the timing of the shift paths, which
@@ -169,8 +171,13 @@ Reset from an unknown state
 ---------------------------
 
 The bench starts with every flop and both reset pins unknown, asserts both
-resets at 0.5 ns, before the first clock edge, and runs ``clk`` at 7.27 ns
-and ``ring_clk`` at 50 ns with a phase of its own. The inputs stay idle:
+resets a sixteenth of a ``clk`` period in, before the first clock edge, and
+runs ``clk`` at ``+period_ns`` (7.27 ns unless ``BENCH_PERIOD`` gives
+another) and ``ring_clk`` at ``+ring_period_ns`` (50 ns) with a phase of its
+own, the clock edges placed from time zero. Each reset pin changes a quarter
+period after a rising edge of its own clock, so that it falls between the
+same two edges at any period, and the script fails when the bench reports
+another ``clk`` period than it was given. The inputs stay idle:
 ``bt_valid``, ``sp_valid`` and ``ring_in_valid`` at 0, ``tp_ready`` at 1, and
 ``scan_en`` and ``test_mode`` at 0. The resets are then worked in this order.
 
@@ -181,7 +188,7 @@ and ``ring_clk`` at 50 ns with a phase of its own. The inputs stay idle:
      - resets
    * - power-up
      - both asserted, ``rst_n`` released after 4 ring cycles, ``ring_rst_n``
-       2.5 ring cycles later
+       2.25 to 3.25 ring cycles later
    * - main reset
      - ``rst_n`` alone, 5 ``clk`` cycles
    * - ring reset

@@ -150,10 +150,12 @@ Copies around the start of a window. In ``apply`` one round applies set
 A, which cuts window one (one upstream segment against 192 downstream
 segments, a passing pair every 48th), and set B while window one runs, so
 that window two starts with B. The command of set C goes out at a
-``ring_clk`` edge that moves by one edge every eight rounds, and the
-windows start one cycle earlier for each round within the eight. Over 56
-rounds the copy of C therefore moves against the start of window two in
-steps of about one cycle. Before window two starts, C goes to the bank of
+``ring_clk`` edge that moves by one edge every S rounds, where S is one
+more than the ``clk`` cycles in a ring period rounded up (8 at 7.27 ns),
+and the windows start one cycle earlier for each round within the S. Over
+7 S rounds (56 at 7.27 ns) the copy of C therefore moves against the start
+of window two in steps of about one cycle, from the crossing (see Main
+periods) to seven ring periods after it. Before window two starts, C goes to the bank of
 B, which waits to be switched in, and the copy is dropped if window two
 starts while it is staged. After that C goes to the bank of A, while the
 last pair of window one may still be in the pipeline. The three sets share
@@ -162,16 +164,19 @@ finished it. Every primitive of window one must be finished with A, and
 window two with B or C. Set B must also be copied while window one still
 runs, because no pair or candidate uses its bank. Rounds of odd number add
 a window that takes up C, so that A falls on the other bank in the next
-round. A copy of the run that also printed internal signals, made outside
-the repository, showed the copy of C starting at every cycle from eight
+round. The run fails unless window two is cut with C in some rounds and
+with B in others. A copy of release 2.2's run that also printed internal
+signals, made outside the repository, showed the copy of C starting at every
+cycle from eight
 cycles to one cycle before window two starts, so that window two starts in
 each of the four cycles of the staging. In one round the copy was due in
 the very cycle in which window two starts, where the window's first word
 marks the bank in use and holds the copy back until the bank of A is free.
 
 Ring reset across an apply. In ``ring_reset`` an apply command is followed
-by a ring reset 60 to 145 ns after the ``ring_clk`` edge that sent it, in
-24 steps of 3.7 ns, which moves the reset across the main side's copy and
+by a ring reset from 1.2 ``ring_clk`` periods after the edge that sent it,
+in 24 steps of 0.509 ``clk`` periods (60 to 145 ns in steps of 3.7 ns at
+7.27 ns), which moves the reset across the main side's copy and
 acknowledge. The old and the new set share the default cuts and differ in
 their masses, and the window after the reset must be cut and finished with
 exactly one of them. Both outcomes must occur in the sweep. The copy of the
@@ -180,8 +185,9 @@ more before the acknowledge cancelling the apply and every reset 1.7 cycles
 or less before it completing the apply.
 
 Ring reset during the reload. The same run applies a set, resets the main
-domain and lowers ``ring_rst_n`` at 16 points from 0 to 150 ns after the
-first ``ring_clk`` edge that follows the release, for two to four
+domain and lowers ``ring_rst_n`` at 16 points from 0 to 3 ``ring_clk``
+periods after the first ``ring_clk`` edge that follows the release, in steps
+of a fifth of a period, for two to four
 ``ring_clk`` cycles. Where the readies rise while ``ring_rst_n`` is low,
 they must do so within 5 ``clk`` cycles of its fall, and the windows after
 it must use the applied set. Where they rise after it, they must do so
@@ -204,12 +210,21 @@ apply busy where nothing was in progress, must not show before the third
 ``ring_clk`` edge after it. With ``test_mode`` high the readies are held to
 this only where no apply was in progress at the reset or commanded since,
 because an apply in progress restarts its request at the first edge.
+In ``main_reset`` the shortest main reset falls at every ``clk`` cycle over
+9.3 ``ring_clk`` periods after an apply and snapshot or a snapshot alone
+(64 points at 7.27 ns), and the run fails unless some of these resets find
+the apply in progress and some find it done, and the same for the snapshot.
+A second main reset falls in steps of four ``clk`` cycles over six
+``ring_clk`` periods after the release of the first, and the run fails
+unless some fall before the reload's request leaves the ring side, some
+after it and some after the reload.
 
 Copy at the start of a window. ``copy_at_start`` plays the rounds of
 ``apply`` with a window two of 8 upstream and 100 downstream segments, and
-its command of C goes out at one ``ring_clk`` edge with the windows from
-seven cycles to none late, three times over, so that the copy of C into the
-bank of B runs into the start of window two. Once every primitive of window
+its command of C goes out at one ``ring_clk`` edge with the windows pushed
+late by S - 1 cycles down to none, centred on the crossing, three times
+over (3 S rounds, 24 at 7.27 ns), so that the copy of C into the bank of B
+runs into the start of window two. Once every primitive of window
 one has been transferred, the bank of A is idle and free, whichever set
 window two took. Set D is then commanded with 24 reads of ``CONTROL`` behind
 it, one a ``ring_clk`` cycle, and must clear by the last of them. The copy
@@ -221,10 +236,13 @@ C, which the specification allows, but the switch gives way to the bank
 load, so ``active`` keeps the bank of A while window two runs on the bank of
 B, which now holds C. The block then takes window two's bank for the idle
 one, and D waits until window two has left the block, about 100 ``ring_clk``
-cycles. A copy of the run that printed internal signals, made outside the
-repository, showed window two starting in that cycle in 2 of the 24 rounds.
-The copy of the RTL without the term (``tests/cases/no_window_abort.patch``,
-``make stage-abort-bad``) fails in exactly those two. The run also fails
+cycles. A copy of release 2.2's run that printed internal signals, made
+outside the repository, showed window two starting in that cycle in 2 of the
+24 rounds, and the copy of the RTL without the term
+(``tests/cases/no_window_abort.patch``, ``make stage-abort-bad``) failed in
+exactly those two. With the sweep placed from both periods it fails in 3 of
+24 rounds at 7.27 ns, and in 3 of 27, 4 of 27 and 5 of 24 at 6.25, 6.667
+and 8.0 ns (R123). The run also fails
 unless window two is cut with C in some rounds and with B in others, so that
 a change of timing that moves the sweep off the start of window two shows.
 
@@ -372,10 +390,11 @@ fix-mutants``):
 Benches of the second base
 --------------------------
 
-The locked bench under ``tb/`` is unchanged since release 1.2, so the
-function, workload, coverage and mutant checks of the second base are
+The bench under ``tb/`` was unchanged from release 1.2 to release 2.2, so
+the function, workload, coverage and mutant checks of the second base are
 sign-off's own runs of that bench on the RTL as it stands (levels ``kdf2``
-and ``kdf2_eco``). A further bench stands in ``tests/lockstep/``: it runs
+and ``kdf2_eco``). After release 2.2 it was changed to run at any main
+period (see Main periods), with the RTL unchanged. A further bench stands in ``tests/lockstep/``: it runs
 release 1.2's RTL, with every module and package name prefixed, beside the
 RTL as it stands, on random traffic drawn with the locked bench's stimulus
 package (300 phases of 4,000 cycles at seed 1), and compares every output of
@@ -385,6 +404,99 @@ spare is empty must fail (``make lockstep-bad``). Both run in CI. The
 lockstep bench does not reach states that the stimulus does not reach, and
 it says nothing of a change that both releases share. No coverage or mutant
 figure of the lockstep bench itself is measured.
+
+Main periods
+------------
+
+``ring_clk`` is asynchronous to ``clk``, so the bench must hold at any ratio
+of the two periods that the block may run at. Sign-off gives the bench
+``+period_ns`` from the first clock of the design file, and
+``+ring_period_ns`` sets ``ring_clk`` (50 ns by default). Every delay,
+sweep and bound of the bench follows the two periods, and each sweep checks
+that it reached its aim. ``make bench-periods`` runs sign-off's bench on the
+RTL at ``clk`` periods of 6.25, 6.667, 7.27 and 8.0 ns (``BENCH_PERIODS``),
+each from a copy of the design file with only that period changed and with
+its own output folder, and ``make netlist-periods`` runs the reset and scan
+benches with their planted faults at 6.667 and 7.27 ns on the layout's
+netlist (``NETLIST_PERIODS``). CI runs both at 6.667 and 7.27 ns. The runs,
+the causes of the failures of release 2.2's bench at other periods and the
+figures are recorded in ``runs/bench_periods.rst`` (R119 to R123).
+
+The changes of ``tb/`` after release 2.2, each with its reason. No check was
+removed, and no bound was widened.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - reason
+   * - The start-up opens the reload window, as every main reset task does.
+     - The reset at time zero is a main reset too, and its reload sets apply
+       busy. The bench took that for apply busy with nothing in progress
+       when the first ``CONTROL`` read came before the clear, at main
+       periods under about 7 ns.
+   * - The command edge and window delay of the window-end and copy sweeps
+       of set C are placed from both periods around a crossing fitted at
+       6.0 to 8.5 ns (384 ``clk`` cycles less 0.3 ``ring_clk`` cycles into
+       the round), with S steps an edge and 7 S and 3 S rounds.
+     - The crossing lies a fixed number of ``clk`` cycles into the round,
+       and the fixed edge 56 reached it at 7.27 ns alone.
+   * - The window-end sweep records the set that cut window two in each round
+       and fails unless both B and C occur.
+     - It had no check of its aim and lost it at other periods without
+       failing.
+   * - The ring resets across an apply start 1.2 ``ring_clk`` periods after
+       the command's edge and step by 0.509 ``clk`` periods; those in the
+       reload step by 0.2 ``ring_clk`` periods.
+     - They were 60 ns and steps of 3.7 ns and of 10 ns, the same values at
+       7.27 and 50 ns.
+   * - The shortest main resets span 9.3 ``ring_clk`` periods of ``clk``
+       cycles, the second main resets six, and the resets of
+       ``test_mode_main`` seven (64, 41 and 48 cycles at 7.27 ns).
+     - They covered handshakes that are timed mostly in ``ring_clk`` cycles
+       with fixed counts of ``clk`` cycles.
+   * - The shortest main resets fail unless an apply and a snapshot are
+       found both in progress and done. The second main resets fail unless
+       they fall before the reload's request leaves the ring side, after it
+       and after the reload. ``test_mode_main`` counts the points at which
+       each command was given instead of taking two thirds of a fixed
+       count.
+     - These sweeps had no check of their aim, and the count of
+       ``test_mode_main`` is no longer a multiple of three at every period.
+   * - The lengths of a snapshot and of an apply with a snapshot are measured
+       by back-to-back reads of ``CONTROL`` before the ring resets at each
+       cycle of a snapshot and the resets of both domains in an apply and a
+       snapshot. The first fails unless its eight points reach the end of
+       the snapshot, the second unless its four points stay within both.
+     - These sweeps stood in ``ring_clk`` cycles with no check that they
+       reached their aim.
+   * - The watchdog of a run is the longer of 412,000 ``clk`` and 60,000
+       ``ring_clk`` cycles (2,200,000 and 320,000 for ``counters``).
+     - It was 3 ms (16 ms), the same at 7.27 ns.
+   * - ``clk`` edges are placed from time zero, and ``ring_clk`` keeps its
+       drift within 0.6% of its period from ``+ring_period_ns``.
+     - Half periods rounded to 1 ps added up at 6.667 ns, and the ring
+       clock's half periods were literals.
+   * - The reset bench takes ``+period_ns`` and ``+ring_period_ns`` and places
+       each reset change a quarter period after an edge of its own clock.
+     - It fixed the main period at 7.27 ns, and at 6.667 ns a reset fell
+       5 ps after a ``clk`` edge.
+   * - The scan bench takes and reports both plusargs.
+     - It shifts at its own 40 ns, so the mission periods are only named in
+       its log, and its script fails when the bench ran at another period.
+
+``make sweep-miss-bad`` runs a copy of the bench whose commands of C go out
+eight ``ring_clk`` cycles late and whose second main resets stop two
+``ring_clk`` periods after the release (``tests/cases/sweep_miss.patch``).
+The window-end sweep, the copy sweep and the second main resets must each
+fail on their own check.
+
+The crossing of the copy sweeps is a fit to the design's timing, not a
+figure of the specification. A change of latency of a few cycles ahead of
+window two moves it, and the sweeps' own checks then fail rather than pass
+off their aim. The gate-level runs, the coverage and the mutants are judged
+at 7.27 ns alone.
 
 Results
 -------
@@ -429,6 +541,14 @@ of one pair, and the entry of ``main_reset``, ``test_mode`` and
 check were not part of that run. The ``test_mode`` arm of the reset
 synchronizer, the one branch that earlier runs left out, is reached by
 ``test_mode``.
+
+On release 2.2's RTL (816 lines and 344 branches) with the bench changed
+for other main periods, sign-off of ``kdf2`` with ``--only
+lock,design,bench,coverage,mutants`` (R122) gave 100% of lines and
+branches, 29 of 30 and 18 of 20 mutants with the same three survivors, and
+137.3 million pairs per second. At 7.27 ns its ``copy_at_start`` cut window
+two with C in 12 and with B in 12 of 24 rounds, its ring resets completed
+10 of 24 applies, and 12 reloads were sent again with the defaults.
 
 Known misses
 ------------
