@@ -729,24 +729,39 @@ test-mode-bad: tests/cases/test_mode_released.patch | $(CHECKS_DIR)
 	grep -m 1 'a reset pin rose .* after test_mode changed' $(CHECKS_DIR)/test_mode_released.log
 	@echo "the broken test_mode rule failed as it should"
 
-# A copy of the bench whose sweeps miss their aim: the commands of set C go
-# out eight ring_clk edges late, after window two has started in every
-# round, and the second main resets stop two ring_clk cycles after the
-# release, before the reload completes. Each sweep must fail on its own
-# check.
+# Copies of the bench whose sweeps miss their aim, each of which must fail on
+# its own check: the second main resets end before the reload does, the
+# shortest main resets and those of test_mode_main come after the
+# handshakes, the ring resets of a snapshot stop halfway, those near the
+# reload's acknowledge come far ahead of it, the resets of both domains
+# outlast the apply and the snapshot, the window-end sweep of C starts eight
+# ring_clk edges after the crossing and the copy sweep two edges ahead of it.
+# In a second copy the search for the crossing begins 100 clk cycles late.
 .PHONY: sweep-miss-bad
 sweep-miss-bad: SIM_TOP := kdf_tb
-sweep-miss-bad: tests/cases/sweep_miss.patch | $(CHECKS_DIR)
-	rm -rf $(CHECKS_DIR)/sweep_miss
-	mkdir -p $(CHECKS_DIR)/sweep_miss
-	cp -r tb $(CHECKS_DIR)/sweep_miss/
-	patch -s -d $(CHECKS_DIR)/sweep_miss -p1 < tests/cases/sweep_miss.patch
-	$(SIM_RUN) $(RTL_FILES) $(addprefix $(CHECKS_DIR)/sweep_miss/,$(BENCH_FILES)) $(SIM_MODELS) \
-	  +test=main_reset,apply,copy_at_start +seed=15 > $(CHECKS_DIR)/sweep_miss.log 2>&1 || true
-	if grep -q '^BENCH PASS' $(CHECKS_DIR)/sweep_miss.log; then echo "the bench with its sweeps off their aim passed"; exit 1; fi
-	grep 'the second main resets did not fall across the reload handshake' $(CHECKS_DIR)/sweep_miss.log
-	grep 'the applies of C did not cross the start of window two (0 rounds with C' $(CHECKS_DIR)/sweep_miss.log
-	grep 'the copies of C did not cross the start of window two (0 rounds with C' $(CHECKS_DIR)/sweep_miss.log
+SWEEP_MISS := $(CHECKS_DIR)/sweep_miss
+sweep-miss-bad: tests/cases/sweep_miss.patch tests/cases/crossing_miss.patch | $(CHECKS_DIR)
+	rm -rf $(SWEEP_MISS)
+	mkdir -p $(SWEEP_MISS)/sweeps $(SWEEP_MISS)/crossing
+	cp -r tb $(SWEEP_MISS)/sweeps/
+	cp -r tb $(SWEEP_MISS)/crossing/
+	patch -s -d $(SWEEP_MISS)/sweeps -p1 < tests/cases/sweep_miss.patch
+	patch -s -d $(SWEEP_MISS)/crossing -p1 < tests/cases/crossing_miss.patch
+	$(SIM_RUN) $(RTL_FILES) $(addprefix $(SWEEP_MISS)/sweeps/,$(BENCH_FILES)) $(SIM_MODELS) \
+	  +test=main_reset,ring_reset,apply,copy_at_start,test_mode,test_mode_main +seed=15 > $(SWEEP_MISS)/sweeps.log 2>&1 || true
+	$(SIM_RUN) $(RTL_FILES) $(addprefix $(SWEEP_MISS)/crossing/,$(BENCH_FILES)) $(SIM_MODELS) \
+	  +test=copy_at_start +seed=16 > $(SWEEP_MISS)/crossing.log 2>&1 || true
+	if grep -q '^BENCH PASS' $(SWEEP_MISS)/sweeps.log $(SWEEP_MISS)/crossing.log; then \
+	  echo "a bench with its sweeps off their aim passed"; exit 1; fi
+	grep 'the second main resets did not fall across the reload handshake' $(SWEEP_MISS)/sweeps.log
+	grep 'the shortest main resets did not cross the apply and snapshot handshakes' $(SWEEP_MISS)/sweeps.log
+	grep 'ring resets at the first 4 ring_clk edges of a snapshot of [0-9]* cycles do not cross its end' $(SWEEP_MISS)/sweeps.log
+	grep 'ring resets from 10 clk cycles before the readies of a reload did not cross its acknowledge' $(SWEEP_MISS)/sweeps.log
+	grep 'the applies of C did not cross the start of window two (0 rounds with C' $(SWEEP_MISS)/sweeps.log
+	grep 'the copies of C did not cross the start of window two ([0-9]* rounds with C, 0 with B)' $(SWEEP_MISS)/sweeps.log
+	grep 'both resets at the first 8 ring_clk edges of an apply and a snapshot.* do not stay within them' $(SWEEP_MISS)/sweeps.log
+	grep 'the main resets under test_mode did not cross the apply and snapshot handshakes' $(SWEEP_MISS)/sweeps.log
+	grep 'clk cycles into the round did not meet window two before its start' $(SWEEP_MISS)/crossing.log
 	@echo "the sweeps off their aim failed as they should"
 
 # unit testbenches of the lane and the kinematics, against the formulas

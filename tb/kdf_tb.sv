@@ -28,9 +28,18 @@ module kdf_tb;
   localparam int RELOAD_RESET_STEPS = 16;
   localparam real RELOAD_RESET_STEP_RING = 0.2;
 
-  // A second main reset at points of the first one's reload, in steps of four clk cycles
-  // over this many ring_clk cycles from the release.
+  // A ring reset in steps of half a clk cycle from RELOAD_NEAR_CYCLES clk cycles before the
+  // earliest readies of RELOAD_MEASURES undisturbed reloads to the latest, which takes it
+  // across the reload's acknowledge. The reload may take a ring_clk cycle more from one
+  // release to the next.
+  localparam int RELOAD_NEAR_CYCLES = 10;
+  localparam int RELOAD_MEASURES = 4;
+
+  // A second main reset at points of the first one's reload, in steps of two clk cycles
+  // over this many ring_clk cycles from the release, at least SECOND_RESET_LEAST points
+  // before the reload's request leaves the ring side, after it and after the reload.
   localparam real SECOND_RESET_RING = 6.0;
+  localparam int SECOND_RESET_LEAST = 2;
 
   // the shortest main reset at points of an apply and a snapshot, over this many ring_clk cycles
   localparam real SHORT_RESET_RING = 9.3;
@@ -56,14 +65,18 @@ module kdf_tb;
   localparam int SATURATION_PAIRS = 8;
 
   // Set C is commanded across the start of window two in apply_at_window_end and
-  // copy_at_window_start. With the windows pushed at once, a command of C meets the start
-  // of window two when it goes out CROSSING_CYCLES clk cycles plus CROSSING_RING ring_clk
-  // cycles into a round, a fit to the crossings seen at main periods of 6.0 to 8.5 ns.
-  // The copy sweep is centred on it, three times over, and the window-end sweep starts
-  // there and moves on over seven ring_clk cycles.
-  localparam real CROSSING_CYCLES = 384.0;
-  localparam real CROSSING_RING = -0.3;
-  localparam int WINDOW_END_EDGES = 7;
+  // copy_at_window_start. The point of a round at which a command of C meets that start
+  // depends on the design's latency, so it is found by halving, in rounds of
+  // apply_at_window_end, an interval of CROSSING_SEARCH_CYCLES clk cycles either side of
+  // CROSSING_GUESS_CYCLES (382 cycles at main periods of 6.0 to 8.5 ns in release 2.2).
+  // The copy sweep is centred on it, three times over, and the window-end sweep starts a
+  // ring_clk cycle ahead of it and moves on over eight. The search leaves the split of a
+  // centred pass within about a fifth of its rounds of the middle, so each sweep must see
+  // window two cut with C and with B in at least CROSSING_LEAST rounds each.
+  localparam real CROSSING_GUESS_CYCLES = 382.0;
+  localparam real CROSSING_SEARCH_CYCLES = 48.0;
+  localparam int CROSSING_LEAST = 2;
+  localparam int WINDOW_END_EDGES = 8;
   localparam int START_COPY_TIMES = 3;
 
   // watchdog of each run, the longer of the two; counters takes longer
@@ -638,8 +651,14 @@ module kdf_tb;
       reload_ready_seen = 1;
   end
 
+  // where the reload of the last release stood as rst_n fell
+  bit fall_reload_pending = 0;
+  bit fall_before_request = 0;
+
   function automatic void start_epoch();
     int now[6];
+    fall_reload_pending = reload_pending;
+    fall_before_request = release_posedges_left > 0 || ring_posedges - domain_release_edge < 3;
     main_reset_edge = ring_posedges;
     apply_at_reset = AT_RESET_UNKNOWN;
     reset_apply_sequence = apply_sequence;
@@ -864,6 +883,7 @@ module kdf_tb;
   int ring_checked_id = -1;
   bit ring_tx_hold = 0;
   real ring_drift = 0.0;
+  real ring_negedge_ns = 0.0;
 
   function automatic void ring_reset_model();
     reload_busy = RELOAD_BUSY_OFF;
@@ -1205,6 +1225,7 @@ module kdf_tb;
   always @(negedge ring_clk) begin
     ring_entry_t entry;
     ring_negedges++;
+    ring_negedge_ns = $realtime;
 
     if (ring_pipe.size() >= 2)
       ring_check(ring_pipe.pop_front());
@@ -1301,7 +1322,7 @@ module kdf_tb;
     data = result[15:0];
   endtask
 
-  // ring_clk cycles from a command to the first CONTROL read that shows its busy bits clear
+  // ring_clk cycles from a command to the first CONTROL read that shows one of its busy bits clear
   task automatic busy_length(logic [15:0] command, output int length);
     int reads[$];
     logic [32:0] result;
@@ -1312,11 +1333,12 @@ module kdf_tb;
     length = -1;
     foreach (reads[k]) begin
       ring_wait(reads[k], result);
-      if (length < 0 && (result[1:0] & command[1:0]) == 2'b00)
+      if (length < 0 && (result[1:0] & command[1:0]) != command[1:0])
         length = k + 1;
     end
     if (length < 0)
       fail($sformatf("CONTROL busy bits %b still set 40 ring_clk cycles after their command", command[1:0]));
+    ring_sync();
   endtask
 
   task automatic ring_sync();
@@ -1345,6 +1367,22 @@ module kdf_tb;
     for (int guard = 0; guard < 4000; guard++) begin
       ring_read(ADDR_CONTROL, control);
       if (!control[0])
+        return;
+    end
+    fail("apply busy never cleared");
+  endtask
+
+  // the same, giving the falling edge of ring_clk that sent the first read to show it clear
+  task automatic wait_apply_clear_edge(output longint sent_edge);
+    logic [32:0] result;
+    int id;
+    for (int guard = 0; guard < 4000; guard++) begin
+      id = ring_send(ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'(stimulus.random_word())));
+      while (ring_sent_id < id)
+        @(negedge ring_clk);
+      sent_edge = ring_sent_edge;
+      ring_wait(id, result);
+      if (!result[0])
         return;
     end
     fail("apply busy never cleared");
@@ -1413,11 +1451,59 @@ module kdf_tb;
     longint whole;
     int steps;
     steps = copy_steps_per_edge();
-    crossing = CROSSING_CYCLES / ring_ratio() + CROSSING_RING;
+    crossing = crossing_cycles / ring_ratio();
     whole = longint'($ceil(crossing)) + 1;
     edge_offset = whole + step / steps;
     delay = int'((real'(whole) - crossing) * ring_ratio() + real'(steps - 1) / 2.0) - step % steps;
   endfunction
+
+  // edge and window delay that put the command of C the given clk cycles into a round
+  function automatic void offset_aim(real offset, output longint edge_offset, output int delay);
+    edge_offset = longint'($ceil(offset / ring_ratio()));
+    delay = int'(real'(edge_offset) * ring_ratio() - offset);
+  endfunction
+
+  // clk cycles into a round at which a command of C meets the start of window two
+  real crossing_cycles = -1.0;
+
+  task automatic find_crossing(ref logic [7:0] tag);
+    real low;
+    real high;
+    real middle;
+    longint edge_offset;
+    int delay;
+    int used;
+    int probes;
+    if (crossing_cycles >= 0.0)
+      return;
+    low = CROSSING_GUESS_CYCLES - CROSSING_SEARCH_CYCLES;
+    high = CROSSING_GUESS_CYCLES + CROSSING_SEARCH_CYCLES;
+    probes = 0;
+    offset_aim(low, edge_offset, delay);
+    apply_at_window_end(tag, edge_offset, delay, probes++ % 2 != 0, used);
+    if (used != 1)
+      fail($sformatf("a command of C %0.1f clk cycles into the round did not meet window two before its start", low));
+    offset_aim(high, edge_offset, delay);
+    apply_at_window_end(tag, edge_offset, delay, probes++ % 2 != 0, used);
+    if (used != 0)
+      fail($sformatf("a command of C %0.1f clk cycles into the round did not come after the start of window two", high));
+    while (high - low > 1.0) begin
+      middle = (low + high) / 2.0;
+      offset_aim(middle, edge_offset, delay);
+      apply_at_window_end(tag, edge_offset, delay, probes++ % 2 != 0, used);
+      if (used == 1) begin
+        low = middle;
+      end else if (used == 0) begin
+        high = middle;
+      end else begin
+        fail("window two cut with neither B nor C");
+        break;
+      end
+    end
+    crossing_cycles = (low + high) / 2.0;
+    $display("apply: a command of C meets the start of window two %0.1f clk cycles into the round, found in %0d rounds",
+      crossing_cycles, probes);
+  endtask
 
   task automatic wait_ring_cycles(int count);
     repeat (count) @(negedge ring_clk);
@@ -1535,11 +1621,30 @@ module kdf_tb;
       @(negedge ring_clk);
   endtask
 
+  // ring reset at falling edge number ring_edge of ring_clk, words sent once it is asserted
+  task automatic ring_reset_at_edge(longint ring_edge, int hold, logic [31:0] first_words[$]);
+    ring_tx_hold = 1;
+    apply_cancel_certain = 0;
+    ring_release_allowed = 0;
+    ring_reset_edge = ring_edge;
+    ring_reset_request = hold;
+    while (ring_rst_n !== 1'b0)
+      @(negedge ring_clk);
+    ring_reset_edge = -1;
+    foreach (first_words[i])
+      void'(ring_send(first_words[i]));
+    ring_release_allowed = 1;
+    while (ring_rst_n !== 1'b1)
+      @(negedge ring_clk);
+  endtask
+
   // the same at a time after a falling edge of ring_clk, which may be several ring cycles
   task automatic ring_reset_after(longint ring_edge, real after_ns, int hold);
     longint whole;
-    whole = longint'($floor(after_ns / ring_period_ns));
-    ring_reset_at(ring_edge + whole, after_ns - real'(whole) * ring_period_ns, hold);
+    // A delay within 1% of a period would race the next falling edge, which the jitter of
+    // ring_clk may bring first, so it goes to that edge.
+    whole = longint'($floor(after_ns / ring_period_ns + 0.01));
+    ring_reset_at(ring_edge + whole, max_real(0.0, after_ns - real'(whole) * ring_period_ns), hold);
   endtask
 
   task automatic push_window(int side, logic [7:0] tag, seg_t segments[$], int marker_percent);
@@ -2148,17 +2253,17 @@ module kdf_tb;
     before_request = 0;
     after_request = 0;
     after_reload = 0;
-    for (int offset = 1; offset <= ring_in_cycles(SECOND_RESET_RING); offset += 4) begin
+    for (int offset = 1; offset <= ring_in_cycles(SECOND_RESET_RING); offset += 2) begin
       main_reset(4);
       main_release(words);
       wait_cycles(offset);
-      if (!reload_pending)
+      main_reset(2 + offset % 7);
+      if (!fall_reload_pending)
         after_reload++;
-      else if (release_posedges_left > 0 || ring_posedges - domain_release_edge < 3)
+      else if (fall_before_request)
         before_request++;
       else
         after_request++;
-      main_reset(2 + offset % 7);
       main_release(words);
       while (bt_ready !== 1'b1)
         @(negedge clk);
@@ -2167,7 +2272,7 @@ module kdf_tb;
     end
     $display("main_reset: second resets %0d before the reload request left the ring side, %0d after, %0d after the reload",
       before_request, after_request, after_reload);
-    if (before_request == 0 || after_request == 0 || after_reload == 0)
+    if (before_request < SECOND_RESET_LEAST || after_request < SECOND_RESET_LEAST || after_reload < SECOND_RESET_LEAST)
       fail($sformatf("the second main resets did not fall across the reload handshake (%0d before its request, %0d after, %0d after the reload)",
         before_request, after_request, after_reload));
     drain();
@@ -2363,6 +2468,12 @@ module kdf_tb;
   task automatic ring_reset_in_reload(ref logic [7:0] tag);
     logic [31:0] words[$];
     real after_ns;
+    real first_ns;
+    real ready_ns;
+    real earliest_ns;
+    real latest_ns;
+    longint first_edge;
+    int points;
     int completed_before;
     int defaulted_before;
     completed_before = reloads_completed;
@@ -2384,6 +2495,52 @@ module kdf_tb;
     if (reloads_defaulted - defaulted_before < RELOAD_RESET_STEPS / 2)
       fail($sformatf("only %0d of %0d ring resets fell in the reload after a main reset", reloads_defaulted - defaulted_before,
         RELOAD_RESET_STEPS));
+
+    // The same in steps of half a clk cycle ahead of the readies of an undisturbed reload,
+    // from the falling edge of ring_clk after the first rising edge that follows the main
+    // domain's release, to which the reload's request is timed.
+    earliest_ns = 1.0e9;
+    latest_ns = 0.0;
+    for (int measure = 0; measure < RELOAD_MEASURES; measure++) begin
+      apply_set(masses_set());
+      masses_window(tag);
+      main_reset(10);
+      main_release(words);
+      while (release_posedges_left > 0 || ring_posedges <= domain_release_edge)
+        @(negedge clk);
+      first_edge = ring_negedges + 1;
+      first_ns = -1.0;
+      while (bt_ready !== 1'b1 || sp_ready !== 1'b1) begin
+        @(negedge clk);
+        if (first_ns < 0.0 && ring_negedges >= first_edge)
+          first_ns = ring_negedge_ns;
+      end
+      ready_ns = $realtime - first_ns;
+      earliest_ns = (ready_ns < earliest_ns) ? ready_ns : earliest_ns;
+      latest_ns = max_real(latest_ns, ready_ns);
+      wait_reload_done();
+    end
+    completed_before = reloads_completed;
+    defaulted_before = reloads_defaulted;
+    points = int'($ceil((latest_ns - earliest_ns) / (0.5 * period_ns))) + 2 * RELOAD_NEAR_CYCLES;
+    for (int step = 0; step < points; step++) begin
+      apply_set(masses_set());
+      masses_window(tag);
+      main_reset(10);
+      main_release(words);
+      while (release_posedges_left > 0 || ring_posedges <= domain_release_edge)
+        @(negedge clk);
+      after_ns = earliest_ns - real'(RELOAD_NEAR_CYCLES) * period_ns + real'(step) * 0.5 * period_ns;
+      ring_reset_after(ring_negedges + 1, after_ns, 2 + step % 3);
+      tag = tag + 8'd1;
+      push_boundary(tag, DEFAULT_CONSTANTS);
+      masses_window(tag);
+    end
+    $display("ring_reset: readies %0.1f to %0.1f ns after the reload's reference edge; of %0d ring resets ahead of them %0d sent the defaults again and %0d let the reload complete",
+      earliest_ns, latest_ns, points, reloads_defaulted - defaulted_before, reloads_completed - completed_before);
+    if (reloads_defaulted == defaulted_before || reloads_completed == completed_before)
+      fail($sformatf("ring resets from %0d clk cycles before the readies of a reload did not cross its acknowledge (%0d sent the defaults again, %0d completed)",
+        RELOAD_NEAR_CYCLES, reloads_defaulted - defaulted_before, reloads_completed - completed_before));
   endtask
 
   task automatic run_ring_reset();
@@ -2392,6 +2549,7 @@ module kdf_tb;
     logic [31:0] words[$];
     cfg_t sets[4];
     int length;
+    int id;
 
     for (int k = 0; k < 4; k++)
       sets[k] = stimulus.wide_set();
@@ -2450,14 +2608,16 @@ module kdf_tb;
     busy_length(16'h0002, length);
     $display("ring_reset: a snapshot takes %0d ring_clk cycles, the ring resets fall in the first %0d", length,
       SNAPSHOT_RESET_POINTS);
-    if (length <= 1 || length > SNAPSHOT_RESET_POINTS)
-      fail($sformatf("ring resets in the first %0d ring_clk cycles of a snapshot of %0d cycles do not cross its end",
+    if (length < 2 || length > SNAPSHOT_RESET_POINTS - 1)
+      fail($sformatf("ring resets at the first %0d ring_clk edges of a snapshot of %0d cycles do not cross its end",
         SNAPSHOT_RESET_POINTS, length));
     for (int k = 0; k < SNAPSHOT_RESET_POINTS; k++) begin
-      ring_write(ADDR_CONTROL, 16'h0002);
-      wait_ring_cycles(k);
+      ring_sync();
+      id = ring_send(ring_word(1'b1, NODE_ID, ADDR_CONTROL, 16'h0002));
+      while (ring_sent_id < id)
+        @(negedge clk);
       words = '{ring_word(1'b0, NODE_ID, 8'h00, 16'h0)};
-      ring_reset(stimulus.random_range(1, 3), words);
+      ring_reset_at_edge(ring_sent_edge + k + 1, stimulus.random_range(1, 3), words);
       wait_ring_cycles(3);
       for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
         ring_read(8'(a), data);
@@ -2608,6 +2768,8 @@ module kdf_tb;
     int used;
     int with_c;
     int with_b;
+    longint edge_offset;
+    int delay;
 
     // applies at random points of continuous traffic
     tag = 8'(stimulus.random_word());
@@ -2714,18 +2876,32 @@ module kdf_tb;
     check_counters();
 
     // an apply copied at each point of the end of a window, on both banks
+    find_crossing(tag);
     with_c = 0;
     with_b = 0;
     for (int step = 0; step < WINDOW_END_EDGES * copy_steps_per_edge(); step++) begin
-      apply_at_window_end(tag, step, step % 2 != 0, used);
+      copy_aim(step, edge_offset, delay);
+      apply_at_window_end(tag, edge_offset - 1, delay, step % 2 != 0, used);
       with_c += (used == 1);
       with_b += (used == 0);
     end
     $display("apply: window two cut with C in %0d and with B in %0d rounds of the window-end sweep", with_c, with_b);
-    if (with_c == 0 || with_b == 0)
+    if (with_c < CROSSING_LEAST || with_b < CROSSING_LEAST)
       fail($sformatf("the applies of C did not cross the start of window two (%0d rounds with C, %0d with B)", with_c, with_b));
     drain();
     check_counters();
+  endtask
+
+  // The command of B, the values of C written behind it, and the edges of B's command and of
+  // the first read that shows it clear
+  task automatic b_command(cfg_t next, output longint command_edge, output longint clear_edge);
+    int id;
+    id = ring_send(ring_word(1'b1, NODE_ID, ADDR_CONTROL, 16'h0001));
+    write_set(next);
+    while (ring_sent_id < id)
+      @(negedge ring_clk);
+    command_edge = ring_negedges;
+    wait_apply_clear_edge(clear_edge);
   endtask
 
   // Set A cuts window one and set B, applied while it runs, starts with window two. Set C is
@@ -2734,7 +2910,8 @@ module kdf_tb;
   // of A, which must wait until the last pairs of window one are cut and finished with A.
   // The sets share their cuts and differ in masses, so every pair passes or fails alike and
   // a primitive shows the set that finished it.
-  task automatic apply_at_window_end(ref logic [7:0] tag, input int step, input bit swap_banks, output int used);
+  task automatic apply_at_window_end(ref logic [7:0] tag, input longint edge_offset, input int delay, input bit swap_banks,
+    output int used);
     cfg_t sets[3];
     seg_t ups[$];
     seg_t downs[$];
@@ -2742,8 +2919,8 @@ module kdf_tb;
     longint taken;
     longint start_edge;
     longint command_edge;
-    longint edge_offset;
-    int delay;
+    longint b_edge;
+    longint b_clear;
     int first;
     int found;
     int c_index;
@@ -2755,7 +2932,6 @@ module kdf_tb;
     ring_sync();
     first = model.paired.size();
     start_edge = ring_negedges;
-    copy_aim(step, edge_offset, delay);
     command_edge = start_edge + edge_offset;
     wait_cycles(delay);
 
@@ -2783,12 +2959,13 @@ module kdf_tb;
     while (beats_accepted[1] < target)
       @(negedge clk);
     taken = cycle;
-    ring_write(ADDR_CONTROL, 16'h0001);
-    write_set(sets[2]);
-    wait_apply_clear();
+    b_command(sets[2], b_edge, b_clear);
     if (trace)
       $display("%0.1f ns set B applied in %0d cycles", $realtime, cycle - taken);
     // the idle bank is free, so the copy must not wait for the pairs of window one
+    if (b_clear - b_edge > APPLY_FREE_CLEAR)
+      fail($sformatf("set B still applying %0d ring_clk cycles after its command, with no pair or candidate on the idle bank",
+        b_clear - b_edge));
     if (ring_negedges >= command_edge - 1)
       fail($sformatf("set B was still being applied %0d cycles after its command, with no pair or candidate on the idle bank",
         cycle - taken));
@@ -2820,7 +2997,8 @@ module kdf_tb;
   // clear within APPLY_FREE_CLEAR ring_clk cycles. A copy of C that lands in the bank of B as
   // window two starts on that bank leaves the block taking window two's bank for the idle one,
   // and D then waits for window two to end.
-  task automatic copy_at_window_start(ref logic [7:0] tag, input int step, output int used, output int cleared);
+  task automatic copy_at_window_start(ref logic [7:0] tag, input longint edge_offset, input int delay, output int used,
+    output int cleared);
     cfg_t sets[4];
     seg_t ups[$];
     seg_t downs[$];
@@ -2832,8 +3010,8 @@ module kdf_tb;
     longint target;
     longint start_edge;
     longint command_edge;
-    longint edge_offset;
-    int delay;
+    longint b_edge;
+    longint b_clear;
     for (int k = 0; k < 4; k++)
       sets[k] = masses_set();
     apply_set(sets[0]);
@@ -2843,7 +3021,6 @@ module kdf_tb;
 
     ring_sync();
     start_edge = ring_negedges;
-    copy_aim(step % copy_steps_per_edge(), edge_offset, delay);
     command_edge = start_edge + edge_offset;
     wait_cycles(delay);
 
@@ -2875,9 +3052,10 @@ module kdf_tb;
 
     while (beats_accepted[1] < target)
       @(negedge clk);
-    ring_write(ADDR_CONTROL, 16'h0001);
-    write_set(sets[2]);
-    wait_apply_clear();
+    b_command(sets[2], b_edge, b_clear);
+    if (b_clear - b_edge > APPLY_FREE_CLEAR)
+      fail($sformatf("set B still applying %0d ring_clk cycles after its command, with no pair or candidate on the idle bank",
+        b_clear - b_edge));
     if (ring_negedges >= command_edge - 1)
       fail("set B was still being applied at the command of set C, with no pair or candidate on the idle bank");
     while (ring_negedges < command_edge - 1)
@@ -2919,12 +3097,16 @@ module kdf_tb;
     int with_c;
     int with_b;
     int latest;
+    longint edge_offset;
+    int delay;
     tag = 8'(stimulus.random_word());
+    find_crossing(tag);
     with_c = 0;
     with_b = 0;
     latest = 0;
     for (int step = 0; step < START_COPY_TIMES * copy_steps_per_edge(); step++) begin
-      copy_at_window_start(tag, step, used, cleared);
+      copy_aim(step % copy_steps_per_edge(), edge_offset, delay);
+      copy_at_window_start(tag, edge_offset, delay, used, cleared);
       if (used == set_values.size() - 2)
         with_c++;
       else if (used == set_values.size() - 3)
@@ -2934,7 +3116,7 @@ module kdf_tb;
     end
     $display("copy_at_start: window two cut with C in %0d rounds and with B in %0d, D cleared within %0d ring_clk cycles",
       with_c, with_b, latest);
-    if (with_c == 0 || with_b == 0)
+    if (with_c < CROSSING_LEAST || with_b < CROSSING_LEAST)
       fail($sformatf("the copies of C did not cross the start of window two (%0d rounds with C, %0d with B)", with_c, with_b));
     check_counters();
   endtask
@@ -2948,6 +3130,19 @@ module kdf_tb;
     ring_reset_request = 1;
     while (ring_rst_n !== 1'b0)
       @(negedge ring_clk);
+    main_reset(1);
+  endtask
+
+  // the same with the ring's pin falling at falling edge number ring_edge of ring_clk
+  task automatic both_resets_low_at(longint ring_edge);
+    ring_tx_hold = 1;
+    apply_cancel_certain = 0;
+    ring_release_allowed = 0;
+    ring_reset_edge = ring_edge;
+    ring_reset_request = 1;
+    while (ring_rst_n !== 1'b0)
+      @(negedge ring_clk);
+    ring_reset_edge = -1;
     main_reset(1);
   endtask
 
@@ -3036,14 +3231,15 @@ module kdf_tb;
     $display("test_mode: an apply and a snapshot together take %0d ring_clk cycles, both resets fall in the first %0d",
       length, BOTH_RESET_POINTS);
     if (length <= BOTH_RESET_POINTS)
-      fail($sformatf("both resets in the first %0d ring_clk cycles of an apply and a snapshot of %0d cycles do not stay within them",
+      fail($sformatf("both resets at the first %0d ring_clk edges of an apply and a snapshot, the first of which clears after %0d cycles, do not stay within them",
         BOTH_RESET_POINTS, length));
     for (int offset = 0; offset < BOTH_RESET_POINTS; offset++) begin
       write_set(stimulus.random_set());
       ring_sync();
-      ring_write(ADDR_CONTROL, 16'h0003);
-      wait_ring_cycles(offset);
-      both_resets_low(0);
+      id = ring_send(ring_word(1'b1, NODE_ID, ADDR_CONTROL, 16'h0003));
+      while (ring_sent_id < id)
+        @(negedge clk);
+      both_resets_low_at(ring_sent_edge + offset + 1);
       flip_test_mode(1'b1, offset + 1);
       flip_test_mode(1'b0, 2);
       both_resets_release(ring_words, main_words);
@@ -3512,6 +3708,19 @@ module kdf_tb;
 
   // start-up and dispatch
 
+  // both readies up, then apply busy clear, from reads that draw no stimulus
+  task automatic wait_reload_done();
+    logic [32:0] result;
+    while (bt_ready !== 1'b1 || sp_ready !== 1'b1)
+      @(negedge clk);
+    for (int guard = 0; guard < 400; guard++) begin
+      ring_wait(ring_send(ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'h0)), result);
+      if (!result[0])
+        return;
+    end
+    fail("apply busy never cleared after the reload");
+  endtask
+
   // The reset at time zero is a main reset too, so the reload after it may show apply busy.
   task automatic start_up();
     logic [31:0] words[$];
@@ -3522,7 +3731,7 @@ module kdf_tb;
     wait_ring_cycles(3);
     words = '{ring_word(1'b0, NODE_ID, ADDR_ID, 16'h0)};
     main_release(words);
-    wait_cycles(50);
+    wait_reload_done();
   endtask
 
   initial begin
@@ -3569,14 +3778,16 @@ module kdf_tb;
           clk = ~clk;
         end
       end
-      // ring clock within 0.6% of its period, its phase drifting against clk
+      // Ring clock within 0.6% of its period, its phase jittering against clk and walking
+      // against it by a thousandth of the period each cycle, so that a period that is a
+      // multiple of clk's still meets every phase.
       begin
         #(0.062832 * ring_period_ns);
         forever begin
           ring_drift = ring_drift + 0.6180339887;
           if (ring_drift >= 1.0)
             ring_drift = ring_drift - 1.0;
-          #(ring_period_ns * (0.497 + 0.006 * ring_drift));
+          #(ring_period_ns * (0.4975 + 0.006 * ring_drift));
           ring_clk = ~ring_clk;
         end
       end
