@@ -22,7 +22,13 @@ testbench (``+test=NAME``) unless they name a check.
 DR-80 and DR-81 come from the record of release 2.0's release run (R76)
 and the trials of release 2.1; no separate review was held for them.
 DR-82 comes from the record of release 2.1's release run (R89) and the
-trials after it; no separate review was held for it either.
+trials after it; no separate review was held for it either. DR-83 carries
+the finding on the testbench of the review of the speed grade's plan
+(section "Release 3.0: 150 MHz speed grade" of the plan, the review's row
+DR-24). DR-84 to DR-93 come from a review of the changes of ``tb/`` for
+other main periods against release 2.2, read after runs R119 to R123 by a
+reviewer with no part in the changes, who also ran the bench at main
+periods of 6.20 to 8.05 ns in steps of 0.01 ns.
 
 .. list-table::
    :header-rows: 1
@@ -733,4 +739,100 @@ trials after it; no separate review was held for it either.
        which, and quoted a read delay that no report gave.
      - Revision row added; the plan names the spare settings; the read
        delay is taken from sign-off's slack report or dropped.
+     - none needed
+   * - DR-83
+     - serious
+     - The testbench held ring-edge sweeps sized for 6.9 ``clk`` cycles a
+       ring cycle. At 6.25 and 6.667 ns ``apply,copy_at_start`` took B in
+       every round and ``ring,revision,defaults`` failed on apply busy with
+       no apply or reload in progress (803.2 ns); at 8.0 ns
+       ``copy_at_start`` took C in every round. ``apply_at_window_end`` lost
+       its aim without failing, and the reset bench fixed the main period
+       at 7.27 ns. Locked so, the bench would fail the speed grade.
+     - Each failure was found to be the bench's (R119). The bench follows
+       both periods, every sweep checks its aim, no check was removed or
+       loosened, and it passes over a range of main periods.
+     - R119, R127 (``make bench-periods``), R126, and R128 at 7.27 ns
+   * - DR-84
+     - serious
+     - At main periods of 6.533 to 6.548, 7.123 to 7.144 and 7.84 to
+       7.85 ns, ``ring_reset`` failed with ``ring_out_valid`` high for a lost
+       word: a ring reset placed 49.7 to 49.97 ns after a falling edge of
+       ``ring_clk`` raced the next one, which the clock's jitter can bring
+       first. The bench's steps of 0.1 ns had missed these periods.
+     - A delay within 1% of a ring period goes to the next edge.
+     - R126 (the failing periods with seeds 6, 21, 23 and 31, and every
+       period from 6.20 to 8.10 ns in steps of 0.01 ns)
+   * - DR-85
+     - serious
+     - The ring resets in the reload stepped in ``ring_clk`` cycles and
+       checked only that half were sent again with the defaults. Near 8 ns
+       none of them let the reload complete, so the rule that the readies
+       then rise within 5 ``clk`` cycles went unexercised without a failure.
+     - A second sweep in steps of half a ``clk`` cycle runs over the
+       reload's acknowledge, placed from four measured reloads, and fails
+       unless both outcomes occur.
+     - R126, R127, ``sweep-miss-bad``
+   * - DR-86
+     - minor
+     - The ring resets of a snapshot and the resets of both domains waited
+       for the command to come back through the ring, so their first
+       points fell at one edge, and the length of an apply with a snapshot
+       was taken to the later of the two to clear.
+     - The resets fall at exact edges after the command's, and the lengths
+       end at the first busy bit to clear.
+     - R127, ``sweep-miss-bad``
+   * - DR-87
+     - minor
+     - The crossing of the copy sweeps was a fit of the design's latency
+       with about three ``clk`` cycles of margin, and the sweeps passed with
+       a single round on one side.
+     - The crossing is found in every run by halving, each sweep needs at
+       least two rounds a side, and the window-end sweep starts one edge
+       ahead of the crossing. The search places the crossing within about
+       1.5 cycles, so the copy sweep is held to two rounds a side in all,
+       not in each of its passes.
+     - R127, ``sweep-miss-bad``
+   * - DR-88
+     - minor
+     - Set B's only bound was the command of C, which came 21 ``ring_clk``
+       cycles after B's at 6.25 ns and 28 at 8.0 ns.
+     - B must also clear within 24 ``ring_clk`` cycles of its command.
+     - R127
+   * - DR-89
+     - minor
+     - The start-up waited 50 ``clk`` cycles for a reload timed in
+       ``ring_clk`` cycles, so below about 7 ns the first map read of
+       ``ring`` saw apply busy and its check of ``CONTROL``'s reset value
+       was lost there.
+     - The start-up waits for both readies and for apply busy to clear.
+     - R127
+   * - DR-90
+     - minor
+     - The second main resets stepped four ``clk`` cycles, which left one
+       point between the reload's request and its completion at some
+       periods, and each point was judged a cycle before ``rst_n`` fell.
+     - Steps of two cycles, at least two points of each kind, judged as
+       ``rst_n`` falls.
+     - R127, ``sweep-miss-bad``
+   * - DR-91
+     - minor
+     - The aim checks of the shortest main resets, ``test_mode_main``, the
+       snapshot and both-reset lengths and the side of the C sweeps with no
+       round cut with B had no planted fault.
+     - Two patched copies of the bench show each aim check failing on its
+       own.
+     - ``sweep-miss-bad`` (R129)
+   * - DR-92
+     - remark
+     - At 6.25 ns, eight ``clk`` periods to a ring period, the two clocks
+       kept one phase for a whole run.
+     - ``ring_clk`` runs a thousandth of its period slow, so its phase walks.
+     - R126, R127
+   * - DR-93
+     - remark
+     - The verification plan said that every sweep checked its aim and that
+       the snapshot and both-reset points reached and stayed within their
+       handshakes before these rows were met.
+     - The plan lists each change with its reason as it now stands.
      - none needed

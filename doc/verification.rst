@@ -40,16 +40,17 @@ Runs
        last applied set rather than the edited one, counters cleared, a
        beat in the first cycle after the release, a reset while a primitive
        waits, an apply on the first ring word after the release, a second
-       main reset at eleven points of the first one's reload, and a main
-       reset of three cycles at 64 points of an apply with a snapshot, or
-       of a snapshot alone, with ``CONTROL`` read in every ``ring_clk``
-       cycle across it
+       main reset at points of the first one's reload and after it (21 at
+       7.27 ns), and a main reset of three cycles at points of an apply with
+       a snapshot, or of a snapshot alone (64 at 7.27 ns), with ``CONTROL``
+       read in every ``ring_clk`` cycle across it
    * - ``ring_reset``
      - ring reset in mid-traffic, during a held apply, just after an apply
        command and during a snapshot, with words in the three cycles after
-       the release and strict checks from the fourth, then at 24 points
-       across an apply's acknowledge and at 16 points of the reload after a
-       main reset
+       the release and strict checks from the fourth, at each of eight
+       edges of a snapshot, then at 24 points across an apply's
+       acknowledge, at 16 points of the reload after a main reset and in
+       steps of half a ``clk`` cycle across the reload's acknowledge
    * - ``ring``
      - every register read and written, unused bits, read-only registers,
        other addresses and nodes, words already done, random words,
@@ -67,8 +68,9 @@ Runs
    * - ``apply``
      - applies at random points of traffic and back to back, writes and
        commands while busy, a second apply that must wait while candidates
-       of the idle bank are queued behind a held port, and an apply at 56
-       points around the start of the next window, on both banks
+       of the idle bank are queued behind a held port, and an apply at
+       points across the start of the next window and after it (64 at
+       7.27 ns), on both banks, after the search for that start
    * - ``copy_at_start``
      - the copy of a set swept three times across the start of a window of
        eight passes, then an apply that must clear within 24 ``ring_clk``
@@ -85,15 +87,15 @@ Runs
    * - ``test_mode``
      - both resets with ``test_mode`` raised and lowered under them: with
        the handshakes idle, with an apply held by queued candidates and a
-       snapshot both in progress, at four points of an apply and a snapshot
-       commanded together, and once with ``test_mode`` left high across a
+       snapshot both in progress, at the first four edges of an apply and a
+       snapshot commanded together, and once with ``test_mode`` left high across a
        release; after each release every register is read, windows are
        checked against the defaults and a new set is applied
    * - ``test_mode_main``
      - ``test_mode`` raised under both resets, then main resets alone of two
        rising edges of ``ring_clk``: in mid-traffic with an edited set never
        applied, during an apply held by queued candidates and a snapshot, and
-       at 48 points of an apply, a snapshot or both, with ``CONTROL`` read in
+       at points of an apply, a snapshot or both (48 at 7.27 ns), with ``CONTROL`` read in
        every ``ring_clk`` cycle; ``test_mode`` lowered under both resets at
        the end
 
@@ -153,10 +155,13 @@ that window two starts with B. The command of set C goes out at a
 ``ring_clk`` edge that moves by one edge every S rounds, where S is one
 more than the ``clk`` cycles in a ring period rounded up (8 at 7.27 ns),
 and the windows start one cycle earlier for each round within the S. Over
-7 S rounds (56 at 7.27 ns) the copy of C therefore moves against the start
-of window two in steps of about one cycle, from the crossing (see Main
-periods) to seven ring periods after it. Before window two starts, C goes to the bank of
-B, which waits to be switched in, and the copy is dropped if window two
+8 S rounds (64 at 7.27 ns) the copy of C therefore moves against the start
+of window two in steps of about one cycle, from one ring period ahead of
+the crossing to seven after it. The crossing, the point of a round at which a command of
+C meets the start of window two, is found first in each run by halving an
+interval of 48 ``clk`` cycles either side of 382 cycles in rounds of the
+same kind (9 rounds, 381.6 cycles at 7.27 ns). Before window two starts, C
+goes to the bank of B, which waits to be switched in, and the copy is dropped if window two
 starts while it is staged. After that C goes to the bank of A, while the
 last pair of window one may still be in the pipeline. The three sets share
 their cuts and differ in their masses, so a primitive shows which set
@@ -164,8 +169,10 @@ finished it. Every primitive of window one must be finished with A, and
 window two with B or C. Set B must also be copied while window one still
 runs, because no pair or candidate uses its bank. Rounds of odd number add
 a window that takes up C, so that A falls on the other bank in the next
-round. The run fails unless window two is cut with C in some rounds and
-with B in others. A copy of release 2.2's run that also printed internal
+round. The run fails unless window two is cut with C in at least two rounds
+and with B in at least two (12 and 52 at 7.27 ns). Set B must clear within 24 ``ring_clk`` cycles
+of its command, judged at the first read that shows it clear, and before
+the command of C. A copy of release 2.2's run that also printed internal
 signals, made outside the repository, showed the copy of C starting at every
 cycle from eight
 cycles to one cycle before window two starts, so that window two starts in
@@ -192,7 +199,14 @@ of a fifth of a period, for two to four
 they must do so within 5 ``clk`` cycles of its fall, and the windows after
 it must use the applied set. Where they rise after it, they must do so
 within 8 ``ring_clk`` cycles of its rise, and the windows must use the
-defaults. More than half of the points must fall in the reload.
+defaults. More than half of the points must fall in the reload. A second
+sweep measures the readies of four undisturbed reloads from the falling
+edge of ``ring_clk`` after the first rising edge that follows the main
+domain's release (a reload may take one ``ring_clk`` cycle more than
+another), and lowers ``ring_rst_n`` in steps of half a ``clk`` cycle from 10
+``clk`` cycles before the earliest of them to the latest (34 points at
+7.27 ns). Some of these resets must send the defaults again and some must
+let the reload complete.
 
 Main reset against the handshakes. A ``CONTROL`` read sampled at the last
 ``ring_clk`` edge before ``rst_n`` falls shows whether an apply or a
@@ -214,17 +228,18 @@ In ``main_reset`` the shortest main reset falls at every ``clk`` cycle over
 9.3 ``ring_clk`` periods after an apply and snapshot or a snapshot alone
 (64 points at 7.27 ns), and the run fails unless some of these resets find
 the apply in progress and some find it done, and the same for the snapshot.
-A second main reset falls in steps of four ``clk`` cycles over six
+A second main reset falls in steps of two ``clk`` cycles over six
 ``ring_clk`` periods after the release of the first, and the run fails
-unless some fall before the reload's request leaves the ring side, some
-after it and some after the reload.
+unless at least two fall before the reload's request leaves the ring side,
+two after it and two after the reload, each judged as ``rst_n`` falls.
 
 Copy at the start of a window. ``copy_at_start`` plays the rounds of
 ``apply`` with a window two of 8 upstream and 100 downstream segments, and
 its command of C goes out at one ``ring_clk`` edge with the windows pushed
 late by S - 1 cycles down to none, centred on the crossing, three times
 over (3 S rounds, 24 at 7.27 ns), so that the copy of C into the bank of B
-runs into the start of window two. Once every primitive of window
+runs into the start of window two. Window two must be cut with C in at
+least two rounds and with B in at least two (10 and 14 at 7.27 ns). Once every primitive of window
 one has been transferred, the bank of A is idle and free, whichever set
 window two took. Set D is then commanded with 24 reads of ``CONTROL`` behind
 it, one a ``ring_clk`` cycle, and must clear by the last of them. The copy
@@ -420,7 +435,7 @@ its own output folder, and ``make netlist-periods`` runs the reset and scan
 benches with their planted faults at 6.667 and 7.27 ns on the layout's
 netlist (``NETLIST_PERIODS``). CI runs both at 6.667 and 7.27 ns. The runs,
 the causes of the failures of release 2.2's bench at other periods and the
-figures are recorded in ``runs/bench_periods.rst`` (R119 to R123).
+figures are recorded in ``runs/bench_periods.rst`` (R119 to R129).
 
 The changes of ``tb/`` after release 2.2, each with its reason. No check was
 removed, and no bound was widened.
@@ -431,53 +446,72 @@ removed, and no bound was widened.
 
    * - change
      - reason
-   * - The start-up opens the reload window, as every main reset task does.
+   * - The start-up opens the reload window, as every main reset task does,
+       and waits for both readies and for apply busy to clear, from reads of
+       ``CONTROL`` that draw no stimulus.
      - The reset at time zero is a main reset too, and its reload sets apply
        busy. The bench took that for apply busy with nothing in progress
-       when the first ``CONTROL`` read came before the clear, at main
-       periods under about 7 ns.
-   * - The command edge and window delay of the window-end and copy sweeps
-       of set C are placed from both periods around a crossing fitted at
-       6.0 to 8.5 ns (384 ``clk`` cycles less 0.3 ``ring_clk`` cycles into
-       the round), with S steps an edge and 7 S and 3 S rounds.
-     - The crossing lies a fixed number of ``clk`` cycles into the round,
-       and the fixed edge 56 reached it at 7.27 ns alone.
-   * - The window-end sweep records the set that cut window two in each round
-       and fails unless both B and C occur.
-     - It had no check of its aim and lost it at other periods without
-       failing.
+       when the first ``CONTROL`` read came before the clear, at main periods
+       under about 7 ns, and a wait of 50 ``clk`` cycles covered the reload
+       at 7.27 ns alone.
+   * - The window-end and copy sweeps of set C are placed around the point of
+       a round at which a command of C meets the start of window two, found
+       in each run by halving, with S steps an edge and 8 S and 3 S rounds,
+       the window-end sweep from one edge ahead of the crossing. Each fails
+       unless window two is cut with C and with B in at least two rounds
+       each, and the search fails unless its interval holds the crossing.
+     - The crossing lies a fixed number of ``clk`` cycles into the round, so
+       the fixed edge 56 reached it at 7.27 ns alone, and the window-end
+       sweep had no check of its aim. A fit of the crossing to the periods
+       would hold the design's latency in the bench.
+   * - Set B must also clear within 24 ``ring_clk`` cycles of its command.
+     - Its only bound was the command of C, which is placed from the periods
+       and came 28 ``ring_clk`` cycles after B's at 8.0 ns.
    * - The ring resets across an apply start 1.2 ``ring_clk`` periods after
        the command's edge and step by 0.509 ``clk`` periods; those in the
-       reload step by 0.2 ``ring_clk`` periods.
+       reload step by 0.2 ``ring_clk`` periods. A delay within 1% of a
+       ``ring_clk`` period after an edge goes to the next edge.
      - They were 60 ns and steps of 3.7 ns and of 10 ns, the same values at
-       7.27 and 50 ns.
+       7.27 and 50 ns. A point about 50 ns after an edge raced the next
+       falling edge, which the clock's jitter may bring first.
+   * - A second sweep of ring resets runs over the reload's acknowledge in
+       steps of half a ``clk`` cycle, placed from four measured reloads, and
+       fails unless both outcomes occur.
+     - The steps of the first sweep are in ``ring_clk`` cycles, and at main
+       periods near 8 ns none of its points let a reload complete, which
+       passed unnoticed.
    * - The shortest main resets span 9.3 ``ring_clk`` periods of ``clk``
-       cycles, the second main resets six, and the resets of
-       ``test_mode_main`` seven (64, 41 and 48 cycles at 7.27 ns).
+       cycles, the second main resets six in steps of two cycles, and the
+       resets of ``test_mode_main`` seven (64, 21 and 48 points at 7.27 ns).
      - They covered handshakes that are timed mostly in ``ring_clk`` cycles
-       with fixed counts of ``clk`` cycles.
+       with fixed counts of ``clk`` cycles, and steps of four cycles left one
+       point between the reload's request and its completion at some
+       periods.
    * - The shortest main resets fail unless an apply and a snapshot are
        found both in progress and done. The second main resets fail unless
-       they fall before the reload's request leaves the ring side, after it
-       and after the reload. ``test_mode_main`` counts the points at which
-       each command was given instead of taking two thirds of a fixed
-       count.
+       at least two fall before the reload's request leaves the ring side,
+       two after it and two after the reload, as ``rst_n`` falls.
+       ``test_mode_main`` counts the points at which each command was given.
      - These sweeps had no check of their aim, and the count of
        ``test_mode_main`` is no longer a multiple of three at every period.
-   * - The lengths of a snapshot and of an apply with a snapshot are measured
-       by back-to-back reads of ``CONTROL`` before the ring resets at each
-       cycle of a snapshot and the resets of both domains in an apply and a
-       snapshot. The first fails unless its eight points reach the end of
-       the snapshot, the second unless its four points stay within both.
-     - These sweeps stood in ``ring_clk`` cycles with no check that they
-       reached their aim.
+   * - The ring resets of a snapshot and the resets of both domains in an
+       apply and a snapshot fall at the first eight and four falling edges
+       of ``ring_clk`` after the command's own edge. The lengths of both are
+       measured before, up to the first busy bit to clear; the first sweep
+       fails unless it reaches the end of the snapshot, the second unless it
+       stays within both.
+     - Each reset waited for the command to come back through the ring, so
+       their first points fell at one edge, with no check that they reached
+       their aim.
    * - The watchdog of a run is the longer of 412,000 ``clk`` and 60,000
        ``ring_clk`` cycles (2,200,000 and 320,000 for ``counters``).
      - It was 3 ms (16 ms), the same at 7.27 ns.
-   * - ``clk`` edges are placed from time zero, and ``ring_clk`` keeps its
-       drift within 0.6% of its period from ``+ring_period_ns``.
-     - Half periods rounded to 1 ps added up at 6.667 ns, and the ring
-       clock's half periods were literals.
+   * - ``clk`` edges are placed from time zero. ``ring_clk`` comes from
+       ``+ring_period_ns``, jitters within 0.6% of its period and is a
+       thousandth of its period slow.
+     - Half periods rounded to 1 ps added up at 6.667 ns, the ring clock's
+       half periods were literals, and at 6.25 ns, eight ``clk`` periods to
+       a ring period, the two clocks kept one phase for a whole run.
    * - The reset bench takes ``+period_ns`` and ``+ring_period_ns`` and places
        each reset change a quarter period after an edge of its own clock.
      - It fixed the main period at 7.27 ns, and at 6.667 ns a reset fell
@@ -486,17 +520,26 @@ removed, and no bound was widened.
      - It shifts at its own 40 ns, so the mission periods are only named in
        its log, and its script fails when the bench ran at another period.
 
-``make sweep-miss-bad`` runs a copy of the bench whose commands of C go out
-eight ``ring_clk`` cycles late and whose second main resets stop two
-``ring_clk`` periods after the release (``tests/cases/sweep_miss.patch``).
-The window-end sweep, the copy sweep and the second main resets must each
-fail on their own check.
+``make sweep-miss-bad`` runs two copies of the bench whose sweeps miss their
+aim (``tests/cases/sweep_miss.patch``, ``tests/cases/crossing_miss.patch``),
+and each aim check must fail on its own. In the first, the second main
+resets end two ``ring_clk`` periods after the release, the shortest main
+resets and those of ``test_mode_main`` come 300 ``clk`` cycles late, the
+ring resets of a snapshot stop after four edges, the ring resets near the
+reload's acknowledge start 40 ``clk`` cycles ahead, the resets of both
+domains span eight edges, the window-end sweep starts eight edges after the
+crossing and the copy sweep two edges ahead of it. The window-end sweep is shown failing
+with no round cut with C and the copy sweep with none cut with B. In the
+second copy the search for the crossing starts 100 ``clk`` cycles late.
 
-The crossing of the copy sweeps is a fit to the design's timing, not a
-figure of the specification. A change of latency of a few cycles ahead of
-window two moves it, and the sweeps' own checks then fail rather than pass
-off their aim. The gate-level runs, the coverage and the mutants are judged
-at 7.27 ns alone.
+The crossing is found in every run, so a change of the design's latency
+ahead of window two moves the sweeps with it, and one beyond 48 ``clk``
+cycles fails the search. The search places it within about 1.5 ``clk``
+cycles, so the split of the centred copy sweep lies within about a fifth of
+its rounds of the middle from one period to the next, and the copy sweep is
+held to two rounds a side in all rather than in each pass. The reset bench's ``ring_clk`` has no jitter and
+starts at a fixed phase of ``clk`` (3/16 of a period). The gate-level runs,
+the coverage and the mutants are judged at 7.27 ns alone.
 
 Results
 -------
@@ -543,12 +586,13 @@ synchronizer, the one branch that earlier runs left out, is reached by
 ``test_mode``.
 
 On release 2.2's RTL (816 lines and 344 branches) with the bench changed
-for other main periods, sign-off of ``kdf2`` with ``--only
-lock,design,bench,coverage,mutants`` (R122) gave 100% of lines and
+for other main periods (commit ce391ce), sign-off of ``kdf2`` with
+``--only lock,design,bench,coverage,mutants`` (R128) gave 100% of lines and
 branches, 29 of 30 and 18 of 20 mutants with the same three survivors, and
-137.3 million pairs per second. At 7.27 ns its ``copy_at_start`` cut window
-two with C in 12 and with B in 12 of 24 rounds, its ring resets completed
-10 of 24 applies, and 12 reloads were sent again with the defaults.
+137.3 million pairs per second, with the twelve runs taking 8.3 s. At
+7.27 ns its ``copy_at_start`` cut window two with C in 10 and with B in 14
+of 24 rounds, its ring resets completed 11 of 24 applies, and 13 reloads
+were sent again with the defaults.
 
 Known misses
 ------------

@@ -123,55 +123,117 @@ fall after the crossing at edge 51, so none met the start of window two. The
 design is not at fault: window two starts on the main side, and C's command
 is placed in ``ring_clk`` edges.
 
-The bench now places both sweeps from the two periods: the crossing edge is
-384 ``clk`` cycles over the cycles in a ring period, less 0.3 ``ring_clk``
-cycles, a fit to the split edges above that gives the split seen at 6.0,
-7.27 and 8.5 ns within about one cycle. The copy sweep is centred on it and the
-window-end sweep starts there. Both fail unless window two takes C in some
-rounds and B in others. The list of every change of the bench is in the
-verification plan (section "Main periods").
+The bench now finds the crossing in every run and places both sweeps
+around it from the two periods, and both fail unless window two takes C in
+some rounds and B in others (see the two sections below).
 
-The bench after the change
---------------------------
+The first change (R120 to R125)
+------------------------------
 
-R120 (commit 633de77, the bench's commit) were probes outside sign-off: the
-twelve runs of ``design.json`` on one binary of sign-off's bench at main
-periods of 6.0 to 8.5 ns in steps of 0.1 ns, and at 6.667 and 7.27 ns with
-``+ring_period_ns`` of 45 and 55. All 312 and 48 runs passed. The split of
-the two copy sweeps, rounds with C / with B:
+The first change of the bench (commit 633de77) opened the reload window at
+the start-up, placed the copy sweeps around a crossing fitted to the split
+edges above (384 ``clk`` cycles less 0.3 ``ring_clk`` cycles), derived every
+other sweep and bound from the two periods and added aim checks. R120 ran
+its twelve runs outside sign-off at 6.0 to 8.5 ns in steps of 0.1 ns and at
+ring periods of 45 and 55 ns, and all passed. R121 was ``make
+bench-periods`` at 6.25, 6.667, 7.27 and 8.0 ns (16 of 16 items at each),
+R122 the function checks at 7.27 ns (100% of lines and branches, 29 of 30
+and 18 of 20 mutants), R123 the project's checks that run the bench, R124
+CI at 502e764 (15 of 15 steps in 9 min 15 s) and R125 ``make signoff`` in a
+clean clone of 502e764 (43 min on 6 threads): release 1.2's and 2.2's
+layouts rebuilt equal to their checksums, ``SIGNOFF PASS`` at ``kdf2`` and
+``kdf2_eco``, and every own check and planted fault passed, the new
+``route-rerun-bad`` and ``route-left-bad`` among them.
+
+A review of that change against release 2.2, by a reviewer with no part in
+it, ran about 1,100 single runs at 6.20 to 8.05 ns in steps of 0.01 ns and
+found two serious faults and eight lesser ones (design review, DR-84 to
+DR-93). ``ring_reset`` failed at 6.533 to 6.548, 7.123 to 7.144 and 7.84 to
+7.85 ns, which the steps of 0.1 ns had missed:
+
+.. code-block:: text
+
+   ERROR ... run ring_reset: ring_out_valid is high for an idle or lost ring cycle (word eb010001)
+
+A ring reset placed 49.7 to 49.97 ns after a falling edge of ``ring_clk``
+raced the next falling edge, which the clock's jitter of 0.3% can bring
+first, so the bench took a forwarded word for a lost one. The ring resets in
+the reload stepped in ``ring_clk`` cycles, and near 8 ns none of them let
+the reload complete, without a failure. The snapshot and both-reset sweeps
+waited for their command to come back through the ring, so their first
+points fell at one edge. The fitted crossing left about three cycles of
+margin, and set B's bound, the command of C, moved with the period.
+
+The bench as it stands (R126 to R130)
+-------------------------------------
+
+Commit ce391ce answers each finding (the verification plan, section "Main
+periods", lists every change with its reason). The crossing is now found in
+every run by halving, and the reload gets a second sweep across its
+acknowledge. Measuring the reload showed that it may take one ``ring_clk``
+cycle more from one release to the next (readies 131.8 to 182.3 ns after
+the reference edge at 7.27 ns), so that sweep is placed from four measured
+reloads.
+
+R126 were probes outside sign-off on one binary of sign-off's bench: the
+twelve runs of ``design.json`` at every ``clk`` period from 6.20 to 8.10 ns
+in steps of 0.01 ns (2,292 runs), and ``ring_reset`` with seeds 6, 21, 23
+and 31, the seeds of the failures above, at 6.20 to 8.10 ns in steps of
+0.05 ns and at the failing periods. All passed. The least and most that
+the aim checks saw over the 191 periods, against the least that they
+require:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` period (ns)
-     - 6.0
-     - 6.5
-     - 7.0
-     - 7.3
-     - 8.0
-     - 8.5
-   * - ``copy_at_start``
-     - 12 / 18
-     - 12 / 15
-     - 12 / 15
-     - 10 / 14
-     - 10 / 14
-     - 10 / 11
-   * - window-end sweep
-     - 4 / 66
-     - 5 / 58
-     - 4 / 59
-     - 3 / 53
-     - 4 / 52
-     - 3 / 46
+   * - aim
+     - least seen
+     - most seen
+     - required
+   * - crossing (``clk`` cycles into the round)
+     - 380.1
+     - 382.4
+     - within 334 to 430
+   * - window-end sweep, rounds with C / B
+     - 10 / 51
+     - 15 / 65
+     - 2 / 2
+   * - ``copy_at_start``, rounds with C / B
+     - 6 / 9
+     - 18 / 18
+     - 2 / 2
+   * - second main resets before the request / after it / after the reload
+     - 7 / 3 / 8
+     - 10 / 5 / 11
+     - 2 / 2 / 2
+   * - shortest main resets, apply in progress and done; snapshot
+     - 7 each side; 19 each side
+     -
+     - 1 each side
+   * - ``test_mode_main``, apply and snapshot, each side
+     - 7; 7
+     -
+     - 1
+   * - ring resets across an apply, completed of 24
+     - 9
+     - 12
+     - 1 to 23
+   * - ring resets in the reload, sent again with the defaults of 16
+     - 11
+     - 16
+     - 8
+   * - ring resets across the reload's acknowledge, defaults / completed
+     - 5 / 3
+     - 27 / 11
+     - 1 / 1
+   * - snapshot length, first busy bit of an apply with a snapshot
+       (``ring_clk`` cycles)
+     - 7, 7
+     - 7, 7
+     - 2 to 7, over 4
 
-A first fit (400 ``clk`` cycles less 2 ``ring_clk`` cycles, from the split
-edges alone) had moved the copy split from 21 / 9 at 6.0 ns to 0 / 21 at
-8.5 ns, where the window-end sweep failed its new check; the fit above
-replaced it.
-
-R121 is ``make bench-periods`` (sign-off's ``design`` and ``bench`` checks
-from copies of the design file, 6 threads), on the bench of 633de77:
+R127 is ``make bench-periods`` (6 threads, 3 min 53 s), on the bench of
+ce391ce:
 
 .. list-table::
    :header-rows: 1
@@ -179,85 +241,90 @@ from copies of the design file, 6 threads), on the bench of 633de77:
    * - ``clk`` period
      - bench items
      - ``bench_mpairs_per_s``
-     - check time
+     - twelve runs
    * - 6.25 ns
      - 16 of 16
      - 159.7
-     - 56 s
+     - 8.8 s
    * - 6.667 ns
      - 16 of 16
      - 149.7
-     - 52 s
+     - 7.7 s
    * - 7.27 ns
      - 16 of 16
      - 137.3
-     - 47 s
+     - 7.7 s
    * - 8.0 ns
      - 16 of 16
      - 124.8
-     - 44 s
+     - 7.4 s
 
-The aims that the runs print at those periods:
+The aims that those runs print:
 
 .. list-table::
    :header-rows: 1
 
-   * - sweep
+   * - aim
      - 6.25 ns
      - 6.667 ns
      - 7.27 ns
      - 8.0 ns
+   * - crossing (``clk`` cycles, rounds of the search)
+     - 380.9, 9
+     - 380.9, 9
+     - 381.6, 9
+     - 381.6, 9
    * - window-end sweep, rounds with C / B
-     - 3 / 60
-     - 3 / 60
-     - 4 / 52
-     - 4 / 52
+     - 13 / 59
+     - 13 / 59
+     - 12 / 52
+     - 12 / 52
    * - ``copy_at_start``, rounds with C / B
-     - 11 / 16
-     - 11 / 16
-     - 12 / 12
+     - 12 / 15
+     - 13 / 14
      - 10 / 14
-   * - second main reset: before the request / after it / after the reload
-     - 5 / 2 / 5
-     - 5 / 2 / 5
-     - 4 / 2 / 5
-     - 4 / 2 / 4
-   * - shortest main reset: applies in progress, snapshots in progress
+     - 13 / 11
+   * - second main resets: before the request / after it / after the reload
+     - 9 / 4 / 11
+     - 9 / 3 / 11
+     - 8 / 4 / 9
+     - 7 / 4 / 8
+   * - shortest main resets: applies, snapshots in progress
      - 24 of 37, 48 of 74
-     - 23 of 35, 45 of 70
-     - 22 of 32, 42 of 64
+     - 22 of 35, 45 of 70
+     - 21 of 32, 42 of 64
      - 21 of 29, 37 of 58
    * - ``test_mode_main``: applies, snapshots in progress
-     - 29 of 38, 28 of 37
+     - 28 of 38, 28 of 37
      - 27 of 35, 27 of 35
      - 24 of 32, 25 of 32
      - 23 of 30, 22 of 29
    * - ring resets across an apply: completed
-     - 9 of 24
-     - 9 of 24
-     - 10 of 24
+     - 11 of 24
+     - 11 of 24
+     - 11 of 24
      - 11 of 24
    * - ring resets in the reload: sent again with the defaults
      - 11 of 16
      - 11 of 16
-     - 12 of 16
-     - 12 of 16
-   * - snapshot length, apply and snapshot length (``ring_clk`` cycles)
-     - 7, 7
-     - 7, 7
-     - 7, 7
-     - 7, 8
+     - 13 of 16
+     - 14 of 16
+   * - across the reload's acknowledge: points, defaults / completed
+     - 22, 13 / 7
+     - 21, 14 / 5
+     - 34, 16 / 7
+     - 21, 8 / 9
 
-R122 is sign-off of ``kdf2`` with ``--only lock,design,bench,coverage,mutants``
-on 8 cores, on the bench of 633de77 and release 2.2's RTL, against release
-2.2's record run:
+R128 is sign-off of ``kdf2`` with ``--only lock,design,bench,coverage,mutants``
+on 10 cores, on the bench of ce391ce and release 2.2's RTL, against
+release 2.2's record run:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - R113 (release 2.2)
-     - R122
+     - R128
    * - lines, branches covered
      - 816 of 816, 344 of 344
      - 816 of 816, 344 of 344
@@ -274,21 +341,26 @@ on 8 cores, on the bench of 633de77 and release 2.2's RTL, against release
    * - ``bench_mpairs_per_s``
      - 137.3
      - 137.3
+   * - twelve runs (``rtl_simulation_s``)
+     - 6.7 s
+     - 8.3 s
 
-R123 are the project's checks that run the bench or its copies, on the
-working tree of 26d9144: ``stage-abort-bad``, ``test-mode-bad``,
-``latency``, ``latency-bad``, ``fix-mutants`` and ``sweep-miss-bad`` passed,
-and the reset and scan benches with their planted faults at 6.667 and
-7.27 ns on the routed netlist of the second base (``BENCH_PERIOD``). The
-copy of the RTL without the window-start term of the staged copy's abort
-(``tests/cases/no_window_abort.patch``) also failed ``copy_at_start`` at
-6.25, 6.667 and 8.0 ns (3, 4 and 5 rounds with set D still applying), run by
-hand with ``+period_ns``.
+R129 are the project's checks that run the bench or its copies, on the
+working tree of ce391ce: ``stage-abort-bad``, ``test-mode-bad``,
+``latency``, ``latency-bad``, ``fix-mutants`` and ``sweep-miss-bad`` passed.
+In ``sweep-miss-bad`` each of the eight aim checks of the first patched
+copy failed once and nothing else failed, and the search of the second
+failed at 434.0 ``clk`` cycles. The copy of the RTL without the window-start
+term of the staged copy's abort (``tests/cases/no_window_abort.patch``)
+failed ``copy_at_start`` in 5 rounds at 7.27 ns, and by hand with
+``+period_ns`` in 3, 2 and 4 rounds at 6.25, 6.667 and 8.0 ns.
 
 Not run
 -------
 
 The gate-level runs, the mutants and the coverage were run at 7.27 ns only.
 The scan bench shifts at its own 40 ns in every run, so its runs at 6.667
-and 7.27 ns differ only in the period they report. No layout was built, and
-nothing of the RTL changed.
+and 7.27 ns differ only in the period they report. The reset bench's
+``ring_clk`` has no jitter and starts at a fixed phase of ``clk``. No layout
+was built beyond R125's rebuild of release 2.2, and nothing of the RTL
+changed.

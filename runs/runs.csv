@@ -119,7 +119,13 @@ R116,9674c5b,CI (.ci/run) in a clean clone,,,,,,,,13 passed 0 failed in about 10
 R117,c58b374,release run: make signoff SIGNOFF_FLAGS=--release in a clean clone (54 min on 6 threads),0.538,,0.097,0,0,650210,release_2_2.rst,release 1.2 and 1.1 rebuilt equal to their checksums; kdf2 and kdf2_north equal to runs/release_2_2.sha256 and to R115's; route check by the design-rule check (4 found and cured in the spare access; 0 in the recovery and the balance); SIGNOFF PASS kdf2 and kdf2_eco (30 checks each); every own check and planted fault passed; views within 2.2 ps; clk skew 0.373/0.252/0.175 latest 2.683 mean 2.561/1.098; ring_clk 0.051/0.033/0.023; make exit 0
 R118,0b4ab3f,CI (.ci/run) in a clean clone,,,,,,,,13 passed 0 failed in about 11 min on 6 threads
 R119,4249777,sign-off's design and bench checks on release 2.2's RTL and bench from copies of design.json with clk at 6.25 6.667 and 8.0 ns (ring_clk 50 ns),,,,,,,bench_periods.rst,14 of 16 at 6.25 and 6.667 (ring revision defaults at 803.2 ns and apply copy_at_start with 0 rounds with C) and 15 of 16 at 8.0 (copy_at_start with 24 rounds with C); both faults of the bench: the start-up reset did not open the reload window and the copy sweeps stood at a fixed ring_clk edge; the split edge lies near 384 clk cycles at 6.0 to 8.5 ns
-R120,633de77,probes of the changed bench outside sign-off: the twelve runs at clk 6.0 to 8.5 ns in steps of 0.1 ns and at 6.667 and 7.27 ns with ring_clk 45 and 55 ns,,,,,,,bench_periods.rst,312 and 48 runs passed; copy sweep split 12/18 at 6.0 to 10/11 at 8.5 ns; a first fit of the crossing had failed the window-end sweep at 8.5 ns and was replaced
+R120,633de77,probes of the changed bench outside sign-off: the twelve runs at clk 6.0 to 8.5 ns in steps of 0.1 ns and at 6.667 and 7.27 ns with ring_clk 45 and 55 ns,,,,,,,bench_periods.rst,312 and 48 runs passed; copy sweep split 12/18 at 6.0 to 10/11 at 8.5 ns; a first fit of the crossing had failed the window-end sweep at 8.5 ns and was replaced; the review after R125 found ring_reset failing at 6.533 to 6.548 7.123 to 7.144 and 7.84 to 7.85 ns which these steps missed
 R121,633de77,make bench-periods (sign-off's design and bench checks at clk 6.25 6.667 7.27 8.0 ns from copies of design.json; 6 threads; 3 min 23 s),,,,,,,bench_periods.rst,16 of 16 items at each period; 159.7 149.7 137.3 124.8 Mpairs/s; every sweep reached its aim
 R122,633de77,signoff run signoff/kdf2.toml --only lock design bench coverage mutants (8 cores; 3 min 17 s),,,,,,,bench_periods.rst,PASS; lines 816 of 816 and branches 344 of 344; mutants 29 of 30 and 18 of 20 with the same three survivors as R113; 137.3 Mpairs/s
 R123,26d9144,own checks of the bench: stage-abort-bad test-mode-bad latency latency-bad fix-mutants sweep-miss-bad and the reset and scan benches with their faults at 6.667 and 7.27 ns on the second base's routed netlist,,,,,,,bench_periods.rst,all passed; the copy without the window-start abort also failed copy_at_start at 6.25 6.667 and 8.0 ns by hand
+R124,502e764,CI (.ci/run) in a clean clone,,,,,,,bench_periods.rst,15 passed 0 failed in 9 min 15 s on 6 threads (the bench at 6.667 and 7.27 ns and the reset and scan benches at both on the placed netlist among them)
+R125,502e764,make signoff in a clean clone (43 min on 6 threads),0.538,,0.097,0,0,650210,bench_periods.rst,release 1.2 and 1.1 rebuilt equal to their checksums; kdf2 and kdf2_north equal to runs/release_2_2.sha256; SIGNOFF PASS kdf2 and kdf2_eco (30 checks each); every own check and planted fault passed with route-rerun-bad route-left-bad and the first sweep-miss-bad; clk skew 0.373/0.252/0.175 mean 2.561/1.098; ring_clk 0.051/0.033/0.023
+R126,ce391ce,probes of the bench after its review outside sign-off: the twelve runs at clk 6.20 to 8.10 ns in steps of 0.01 ns and ring_reset with seeds 6 21 23 31 at 6.20 to 8.10 ns in steps of 0.05 ns and at the periods that had failed,,,,,,,bench_periods.rst,2292 and 156 runs passed plus the failing periods; crossing 380.1 to 382.4 clk cycles; least aims seen window-end 10/51 copy 6/9 second resets 7/3/8 reload acknowledge 5/3
+R127,ce391ce,make bench-periods (6 threads; 3 min 53 s),,,,,,,bench_periods.rst,16 of 16 items at 6.25 6.667 7.27 and 8.0 ns; 159.7 149.7 137.3 124.8 Mpairs/s; every aim reached
+R128,ce391ce,signoff run signoff/kdf2.toml --only lock design bench coverage mutants (10 cores; 2 min 44 s),,,,,,,bench_periods.rst,PASS; lines 816 of 816 and branches 344 of 344; mutants 29 of 30 and 18 of 20 with the same three survivors as R113; 137.3 Mpairs/s
+R129,ce391ce,own checks of the bench: stage-abort-bad test-mode-bad latency latency-bad fix-mutants sweep-miss-bad,,,,,,,bench_periods.rst,all passed; each aim check failed once on its patched copy; the copy without the window-start abort failed copy_at_start at 6.25 6.667 7.27 and 8.0 ns
