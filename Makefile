@@ -599,8 +599,10 @@ BENCH_FILES := tb/kdf_model.sv tb/kdf_stimulus.sv tb/kdf_tb.sv
 $(CHECKS_DIR):
 	mkdir -p $@
 
-# clk period of the scan and reset benches, named in their logs
-BENCH_PERIOD ?= 7.27
+# clk period that the benches take as +period_ns, the design file's unless
+# given, and that the scan and reset benches name in their logs
+DESIGN_PERIOD := $(shell python3 scripts/design_period.py design.json --clock clk --print)
+BENCH_PERIOD ?= $(DESIGN_PERIOD)
 
 # scan shift through every chain, against the stitching's chain list
 scan-shift scan-shift-bad: SIM_TOP := kdf_scan_tb
@@ -686,9 +688,9 @@ LATENCY = python3 scripts/latency.py --simulator '$(SIM_RUN)' --writes 1
 
 latency: | $(CHECKS_DIR)
 	$(LATENCY) --assertions rtl/kdf.sv --log $(CHECKS_DIR)/latency_allpass.log \
-	  $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) +test=allpass +seed=4
+	  $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) +test=allpass +seed=4 +period_ns=$(BENCH_PERIOD)
 	$(LATENCY) --assertions rtl/kdf.sv --log $(CHECKS_DIR)/latency_workload.log \
-	  $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) +test=workload +seed=1
+	  $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) +test=workload +seed=1 +period_ns=$(BENCH_PERIOD)
 
 # a copy of the rtl whose merge takes one stage too many
 latency-bad: tests/cases/late_write.patch | $(CHECKS_DIR)
@@ -697,7 +699,7 @@ latency-bad: tests/cases/late_write.patch | $(CHECKS_DIR)
 	cp -r rtl $(CHECKS_DIR)/late/
 	patch -s -d $(CHECKS_DIR)/late -p1 < tests/cases/late_write.patch
 	$(LATENCY) --late --assertions $(CHECKS_DIR)/late/rtl/kdf.sv --log $(CHECKS_DIR)/latency_late.log \
-	  $(addprefix $(CHECKS_DIR)/late/,$(RTL_FILES)) $(BENCH_FILES) $(SIM_MODELS) +test=allpass +seed=4
+	  $(addprefix $(CHECKS_DIR)/late/,$(RTL_FILES)) $(BENCH_FILES) $(SIM_MODELS) +test=allpass +seed=4 +period_ns=$(BENCH_PERIOD)
 
 # a copy of the rtl that keeps a staged copy when a window starts on its bank
 .PHONY: stage-abort-bad
@@ -708,7 +710,7 @@ stage-abort-bad: tests/cases/no_window_abort.patch | $(CHECKS_DIR)
 	cp -r rtl $(CHECKS_DIR)/no_window_abort/
 	patch -s -d $(CHECKS_DIR)/no_window_abort -p1 < tests/cases/no_window_abort.patch
 	$(SIM_RUN) $(addprefix $(CHECKS_DIR)/no_window_abort/,$(RTL_FILES)) $(BENCH_FILES) $(SIM_MODELS) \
-	  +test=copy_at_start +seed=13 > $(CHECKS_DIR)/no_window_abort.log 2>&1
+	  +test=copy_at_start +seed=13 +period_ns=$(BENCH_PERIOD) > $(CHECKS_DIR)/no_window_abort.log 2>&1
 	if grep -q '^BENCH PASS' $(CHECKS_DIR)/no_window_abort.log; then echo "the copy without the window abort passed"; exit 1; fi
 	grep 'set D still applying' $(CHECKS_DIR)/no_window_abort.log
 	@echo "the copy without the window abort failed as it should"
@@ -723,7 +725,7 @@ test-mode-bad: tests/cases/test_mode_released.patch | $(CHECKS_DIR)
 	cp -r tb $(CHECKS_DIR)/test_mode_released/
 	patch -s -d $(CHECKS_DIR)/test_mode_released -p1 < tests/cases/test_mode_released.patch
 	$(SIM_RUN) $(RTL_FILES) $(addprefix $(CHECKS_DIR)/test_mode_released/,$(BENCH_FILES)) $(SIM_MODELS) \
-	  +test=test_mode +seed=14 > $(CHECKS_DIR)/test_mode_released.log 2>&1
+	  +test=test_mode +seed=14 +period_ns=$(BENCH_PERIOD) > $(CHECKS_DIR)/test_mode_released.log 2>&1
 	if grep -q '^BENCH PASS' $(CHECKS_DIR)/test_mode_released.log; then echo "the broken test_mode rule passed"; exit 1; fi
 	grep 'test_mode changed to 0 while rst_n is 1' $(CHECKS_DIR)/test_mode_released.log
 	grep -m 1 'a reset pin rose .* after test_mode changed' $(CHECKS_DIR)/test_mode_released.log
@@ -748,9 +750,10 @@ sweep-miss-bad: tests/cases/sweep_miss.patch tests/cases/crossing_miss.patch | $
 	patch -s -d $(SWEEP_MISS)/sweeps -p1 < tests/cases/sweep_miss.patch
 	patch -s -d $(SWEEP_MISS)/crossing -p1 < tests/cases/crossing_miss.patch
 	$(SIM_RUN) $(RTL_FILES) $(addprefix $(SWEEP_MISS)/sweeps/,$(BENCH_FILES)) $(SIM_MODELS) \
-	  +test=main_reset,ring_reset,apply,copy_at_start,test_mode,test_mode_main +seed=15 > $(SWEEP_MISS)/sweeps.log 2>&1 || true
+	  +test=main_reset,ring_reset,apply,copy_at_start,test_mode,test_mode_main +seed=15 +period_ns=$(BENCH_PERIOD) \
+	  > $(SWEEP_MISS)/sweeps.log 2>&1 || true
 	$(SIM_RUN) $(RTL_FILES) $(addprefix $(SWEEP_MISS)/crossing/,$(BENCH_FILES)) $(SIM_MODELS) \
-	  +test=copy_at_start +seed=16 > $(SWEEP_MISS)/crossing.log 2>&1 || true
+	  +test=copy_at_start +seed=16 +period_ns=$(BENCH_PERIOD) > $(SWEEP_MISS)/crossing.log 2>&1 || true
 	if grep -q '^BENCH PASS' $(SWEEP_MISS)/sweeps.log $(SWEEP_MISS)/crossing.log; then \
 	  echo "a bench with its sweeps off their aim passed"; exit 1; fi
 	grep 'the second main resets did not fall across the reload handshake' $(SWEEP_MISS)/sweeps.log
@@ -1445,7 +1448,7 @@ mkdir -p $(CHECKS_DIR)/$(1)
 cp -r rtl $(CHECKS_DIR)/$(1)/
 patch -s -d $(CHECKS_DIR)/$(1) -p1 < tests/cases/$(1).patch
 $(SIM_RUN) $(addprefix $(CHECKS_DIR)/$(1)/,$(RTL_FILES)) $(BENCH_FILES) $(SIM_MODELS) \
-  +test=$(2) +seed=15 > $(CHECKS_DIR)/$(1).log 2>&1
+  +test=$(2) +seed=15 +period_ns=$(BENCH_PERIOD) > $(CHECKS_DIR)/$(1).log 2>&1
 if grep -q '^BENCH PASS' $(CHECKS_DIR)/$(1).log; then echo "the copy with $(1) passed"; exit 1; fi
 grep -m 1 '$(3)' $(CHECKS_DIR)/$(1).log
 endef

@@ -18,7 +18,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="command and files ahead of the design")
     parser.add_argument("--log", required=True)
     parser.add_argument("--name", required=True, help="what the design files are, for the messages")
-    parser.add_argument("--period-ns", type=float, default=7.27, help="clk period of the bench")
+    parser.add_argument("--period-ns", type=float, required=True, help="clk period of the bench")
     parser.add_argument("design", nargs="+", help="netlist, or the rtl files")
     args = parser.parse_args()
 

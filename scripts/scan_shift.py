@@ -41,7 +41,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--ring-chains", type=int, required=True)
     parser.add_argument("--log", required=True)
-    parser.add_argument("--period-ns", type=float, default=7.27, help="clk period of the mission mode")
+    parser.add_argument("--period-ns", type=float, required=True, help="clk period of the mission mode")
     args = parser.parse_args()
 
     lengths = stitched_chains(args.chain_list, args.chains)

@@ -107,7 +107,7 @@ module kdf_tb;
   // run settings
   string test_name = "workload";
   int unsigned seed = 1;
-  real period_ns = 7.27;
+  real period_ns = 0.0;
   real ring_period_ns = 50.0;
   string run_names[$];
   real time_limit_ns = 0.0;
@@ -3737,7 +3737,11 @@ module kdf_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", period_ns));
+    // the clk period comes from the caller, as sign-off gives it from the design file
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $display("BENCH FAIL: no +period_ns given");
+      $finish;
+    end
     void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     trace = $test$plusargs("trace");
 

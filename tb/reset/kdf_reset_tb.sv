@@ -11,7 +11,7 @@ module kdf_reset_tb;
     return fallback;
   endfunction
 
-  real clk_period = period_arg("period_ns", 7.27);
+  real clk_period = period_arg("period_ns", 0.0);
   real ring_period = period_arg("ring_period_ns", 50.0);
   real ready_bound;
 

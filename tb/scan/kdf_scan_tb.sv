@@ -16,7 +16,7 @@ module kdf_scan_tb;
 
   // Both clocks run at the shift period here, so the mission periods are only
   // checked and reported, to name the mission mode that a run belongs to.
-  real clk_period = period_arg("period_ns", 7.27);
+  real clk_period = period_arg("period_ns", 0.0);
   real ring_period = period_arg("ring_period_ns", 50.0);
 
   // shift clocks
