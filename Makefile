@@ -732,39 +732,59 @@ test-mode-bad: tests/cases/test_mode_released.patch | $(CHECKS_DIR)
 	@echo "the broken test_mode rule failed as it should"
 
 # Copies of the bench whose sweeps miss their aim, each of which must fail on
-# its own check: the second main resets end before the reload does, the
-# shortest main resets and those of test_mode_main come after the
-# handshakes, the ring resets of a snapshot stop halfway, those near the
-# reload's acknowledge come far ahead of it, the resets of both domains
-# outlast the apply and the snapshot, the window-end sweep of C starts eight
-# ring_clk edges after the crossing and the copy sweep two edges ahead of it.
-# In a second copy the search for the crossing begins 100 clk cycles late.
+# its own check, on one side in the first copy and on the other in the
+# second: the second main resets end before the reload does, or start after
+# it; the shortest main resets and those of test_mode_main come after the
+# handshakes, or all within them; the ring resets of a snapshot stop short of
+# its end, or start after it; those near the reload's acknowledge come far
+# ahead of it, or after it; the resets of both domains outlast the apply and
+# the snapshot; the window-end sweep of C starts eight ring_clk edges after
+# the crossing, or eight ahead of its usual start, and the copy sweep two
+# edges ahead of it. In three more copies the search for the crossing starts
+# 100 clk cycles late or 60 early, or takes a probe for one that matches
+# neither set, and set B's bound is two ring_clk cycles with the reads of
+# CONTROL sent before the values of C.
 .PHONY: sweep-miss-bad
 sweep-miss-bad: SIM_TOP := kdf_tb
 SWEEP_MISS := $(CHECKS_DIR)/sweep_miss
-sweep-miss-bad: tests/cases/sweep_miss.patch tests/cases/crossing_miss.patch | $(CHECKS_DIR)
+SWEEP_MISS_COPIES := sweep_miss sweep_other crossing_high crossing_low search_fault
+SWEEP_MISS_RUN_sweep_miss := +test=main_reset,ring_reset,apply,copy_at_start,test_mode,test_mode_main +seed=15
+SWEEP_MISS_RUN_sweep_other := +test=main_reset,ring_reset,apply,test_mode_main +seed=17
+SWEEP_MISS_RUN_crossing_high := +test=copy_at_start +seed=16
+SWEEP_MISS_RUN_crossing_low := +test=copy_at_start +seed=18
+SWEEP_MISS_RUN_search_fault := +test=copy_at_start +seed=19
+sweep-miss-bad: $(SWEEP_MISS_COPIES:%=tests/cases/%.patch) | $(CHECKS_DIR)
 	rm -rf $(SWEEP_MISS)
-	mkdir -p $(SWEEP_MISS)/sweeps $(SWEEP_MISS)/crossing
-	cp -r tb $(SWEEP_MISS)/sweeps/
-	cp -r tb $(SWEEP_MISS)/crossing/
-	patch -s -d $(SWEEP_MISS)/sweeps -p1 < tests/cases/sweep_miss.patch
-	patch -s -d $(SWEEP_MISS)/crossing -p1 < tests/cases/crossing_miss.patch
-	$(SIM_RUN) $(RTL_FILES) $(addprefix $(SWEEP_MISS)/sweeps/,$(BENCH_FILES)) $(SIM_MODELS) \
-	  +test=main_reset,ring_reset,apply,copy_at_start,test_mode,test_mode_main +seed=15 +period_ns=$(BENCH_PERIOD) \
-	  > $(SWEEP_MISS)/sweeps.log 2>&1 || true
-	$(SIM_RUN) $(RTL_FILES) $(addprefix $(SWEEP_MISS)/crossing/,$(BENCH_FILES)) $(SIM_MODELS) \
-	  +test=copy_at_start +seed=16 +period_ns=$(BENCH_PERIOD) > $(SWEEP_MISS)/crossing.log 2>&1 || true
-	if grep -q '^BENCH PASS' $(SWEEP_MISS)/sweeps.log $(SWEEP_MISS)/crossing.log; then \
+	for copy in $(SWEEP_MISS_COPIES); do \
+	  mkdir -p $(SWEEP_MISS)/$$copy && cp -r tb $(SWEEP_MISS)/$$copy/ && \
+	  patch -s -d $(SWEEP_MISS)/$$copy -p1 < tests/cases/$$copy.patch || exit 1; done
+	$(foreach copy,$(SWEEP_MISS_COPIES),$(SIM_RUN) $(RTL_FILES) $(addprefix $(SWEEP_MISS)/$(copy)/,$(BENCH_FILES)) \
+	  $(SIM_MODELS) $(SWEEP_MISS_RUN_$(copy)) +period_ns=$(BENCH_PERIOD) > $(SWEEP_MISS)/$(copy).log 2>&1 || true;)
+	if grep -q '^BENCH PASS' $(SWEEP_MISS_COPIES:%=$(SWEEP_MISS)/%.log); then \
 	  echo "a bench with its sweeps off their aim passed"; exit 1; fi
-	grep 'the second main resets did not fall across the reload handshake' $(SWEEP_MISS)/sweeps.log
-	grep 'the shortest main resets did not cross the apply and snapshot handshakes' $(SWEEP_MISS)/sweeps.log
-	grep 'ring resets at the first 4 ring_clk edges of a snapshot of [0-9]* cycles do not cross its end' $(SWEEP_MISS)/sweeps.log
-	grep 'ring resets from 10 clk cycles before the readies of a reload did not cross its acknowledge' $(SWEEP_MISS)/sweeps.log
-	grep 'the applies of C did not cross the start of window two (0 rounds with C' $(SWEEP_MISS)/sweeps.log
-	grep 'the copies of C did not cross the start of window two ([0-9]* rounds with C, 0 with B)' $(SWEEP_MISS)/sweeps.log
-	grep 'both resets at the first 8 ring_clk edges of an apply and a snapshot.* do not stay within them' $(SWEEP_MISS)/sweeps.log
-	grep 'the main resets under test_mode did not cross the apply and snapshot handshakes' $(SWEEP_MISS)/sweeps.log
-	grep 'clk cycles into the round did not meet window two before its start' $(SWEEP_MISS)/crossing.log
+	grep 'the second main resets did not fall across the reload handshake ([0-9]* before its request, 0 after, 0 after the reload)' \
+	  $(SWEEP_MISS)/sweep_miss.log
+	grep 'main_reset: an apply in progress at 0 of [0-9]* and a snapshot at 0 of' $(SWEEP_MISS)/sweep_miss.log
+	grep 'the shortest main resets did not cross the apply and snapshot handshakes' $(SWEEP_MISS)/sweep_miss.log
+	grep 'ring resets at edges 1 to 3 of a snapshot of [0-9]* cycles do not run from inside it to its end' $(SWEEP_MISS)/sweep_miss.log
+	grep 'did not cross its acknowledge ([0-9]* sent the defaults again, 0 completed)' $(SWEEP_MISS)/sweep_miss.log
+	grep 'the applies of C did not cross the start of window two (0 rounds with C' $(SWEEP_MISS)/sweep_miss.log
+	grep 'the copies of C did not cross the start of window two ([0-9]* rounds with C, 0 with B)' $(SWEEP_MISS)/sweep_miss.log
+	grep 'both resets at the first 8 ring_clk edges of an apply and a snapshot.* do not stay within them' $(SWEEP_MISS)/sweep_miss.log
+	grep 'test_mode_main: an apply in progress at 0 of [0-9]* and a snapshot at 0 of' $(SWEEP_MISS)/sweep_miss.log
+	grep 'the main resets under test_mode did not cross the apply and snapshot handshakes' $(SWEEP_MISS)/sweep_miss.log
+	grep 'the second main resets did not fall across the reload handshake (0 before its request, 0 after' \
+	  $(SWEEP_MISS)/sweep_other.log
+	grep 'main_reset: an apply in progress at \([0-9]*\) of \1 and a snapshot at \([0-9]*\) of \2 ' $(SWEEP_MISS)/sweep_other.log
+	grep 'ring resets at edges 8 to 8 of a snapshot of [0-9]* cycles do not run from inside it to its end' $(SWEEP_MISS)/sweep_other.log
+	grep 'did not cross its acknowledge (0 sent the defaults again' $(SWEEP_MISS)/sweep_other.log
+	grep 'the applies of C did not cross the start of window two ([0-9]* rounds with C, 0 with B)' $(SWEEP_MISS)/sweep_other.log
+	grep 'test_mode_main: an apply in progress at \([0-9]*\) of \1 and a snapshot at \([0-9]*\) of \2 ' $(SWEEP_MISS)/sweep_other.log
+	grep 'clk cycles into the round did not meet window two before its start' $(SWEEP_MISS)/crossing_high.log
+	grep 'the copies of C did not cross the start of window two (0 rounds with C' $(SWEEP_MISS)/crossing_high.log
+	grep 'clk cycles into the round did not come after the start of window two' $(SWEEP_MISS)/crossing_low.log
+	grep 'window two cut with neither B nor C' $(SWEEP_MISS)/search_fault.log
+	grep 'set B still applying [0-9]* ring_clk cycles after its command' $(SWEEP_MISS)/search_fault.log
 	@echo "the sweeps off their aim failed as they should"
 
 # unit testbenches of the lane and the kinematics, against the formulas

@@ -44,11 +44,11 @@ module kdf_tb;
   // the shortest main reset at points of an apply and a snapshot, over this many ring_clk cycles
   localparam real SHORT_RESET_RING = 9.3;
 
-  // A ring reset at each ring_clk cycle of a snapshot, and both resets at each of the first
-  // cycles of an apply and a snapshot commanded together. The ring resets must reach the end
-  // of the snapshot and both resets must stay within the apply and the snapshot, each length
-  // measured before its sweep.
-  localparam int SNAPSHOT_RESET_POINTS = 8;
+  // A ring reset at each falling edge of ring_clk of a snapshot from the SNAPSHOT_FIRST_EDGE
+  // after its command's to the one after it clears, and both resets at the first
+  // BOTH_RESET_POINTS edges of an apply and a snapshot commanded together, which must stay
+  // within both. Each length is measured before its sweep.
+  localparam int SNAPSHOT_FIRST_EDGE = 1;
   localparam int BOTH_RESET_POINTS = 4;
 
   // an apply whose idle bank is free clears within this many ring_clk cycles of its command
@@ -68,13 +68,15 @@ module kdf_tb;
   // copy_at_window_start. The point of a round at which a command of C meets that start
   // depends on the design's latency, so it is found by halving, in rounds of
   // apply_at_window_end, an interval of CROSSING_SEARCH_CYCLES clk cycles either side of
-  // CROSSING_GUESS_CYCLES (382 cycles at main periods of 6.0 to 8.5 ns in release 2.2).
+  // CROSSING_GUESS_CYCLES (380 to 383 cycles at main periods of 6.2 to 8.1 ns in release
+  // 2.2). The interval stays short, because the command of C at its low end must still
+  // come after set B has cleared.
   // The copy sweep is centred on it, three times over, and the window-end sweep starts a
   // ring_clk cycle ahead of it and moves on over eight. The search leaves the split of a
   // centred pass within about a fifth of its rounds of the middle, so each sweep must see
   // window two cut with C and with B in at least CROSSING_LEAST rounds each.
   localparam real CROSSING_GUESS_CYCLES = 382.0;
-  localparam real CROSSING_SEARCH_CYCLES = 48.0;
+  localparam real CROSSING_SEARCH_CYCLES = 32.0;
   localparam int CROSSING_LEAST = 2;
   localparam int WINDOW_END_EDGES = 8;
   localparam int START_COPY_TIMES = 3;
@@ -876,6 +878,7 @@ module kdf_tb;
   ring_entry_t ring_pipe[$];
   int ring_sent_id = -1;
   longint ring_sent_edge = 0;
+  longint ring_sent_edges[int];
   logic [31:0] ring_tx_word[$];
   int ring_tx_id[$];
   logic [32:0] ring_result[int];
@@ -883,6 +886,7 @@ module kdf_tb;
   int ring_checked_id = -1;
   bit ring_tx_hold = 0;
   real ring_drift = 0.0;
+  int ring_walk = 0;
   real ring_negedge_ns = 0.0;
 
   function automatic void ring_reset_model();
@@ -1271,6 +1275,7 @@ module kdf_tb;
       entry.id = ring_tx_id.pop_front();
       ring_sent_id = entry.id;
       ring_sent_edge = ring_negedges;
+      ring_sent_edges[entry.id] = ring_negedges;
       entry.kind = (ring_negedges - ring_release_negedge <= 2) ? RING_LENIENT : RING_STRICT;
       ring_expect(entry);
     end else begin
@@ -1294,6 +1299,14 @@ module kdf_tb;
     ring_tx_id.push_back(ring_next_id);
     ring_next_id++;
     return ring_next_id - 1;
+  endfunction
+
+  // the falling edge of ring_clk that sent a word, forgotten once asked
+  function automatic longint ring_sent_edge_of(int id);
+    longint found;
+    found = ring_sent_edges.exists(id) ? ring_sent_edges[id] : -1;
+    ring_sent_edges.delete(id);
+    return found;
   endfunction
 
   task automatic ring_wait(int id, output logic [32:0] result);
@@ -1372,18 +1385,20 @@ module kdf_tb;
     fail("apply busy never cleared");
   endtask
 
-  // the same, giving the falling edge of ring_clk that sent the first read to show it clear
-  task automatic wait_apply_clear_edge(output longint sent_edge);
+  // The same, giving the falling edge of ring_clk that sent the last read to show apply busy
+  // (-1 for none). A clk edge follows each ring_clk edge before the next word goes out.
+  task automatic wait_apply_clear_edge(output longint busy_edge);
     logic [32:0] result;
     int id;
+    busy_edge = -1;
     for (int guard = 0; guard < 4000; guard++) begin
       id = ring_send(ring_word(1'b0, NODE_ID, ADDR_CONTROL, 16'(stimulus.random_word())));
       while (ring_sent_id < id)
-        @(negedge ring_clk);
-      sent_edge = ring_sent_edge;
+        @(negedge clk);
       ring_wait(id, result);
       if (!result[0])
         return;
+      busy_edge = ring_sent_edge_of(id);
     end
     fail("apply busy never cleared");
   endtask
@@ -2549,6 +2564,7 @@ module kdf_tb;
     logic [31:0] words[$];
     cfg_t sets[4];
     int length;
+    int points;
     int id;
 
     for (int k = 0; k < 4; k++)
@@ -2606,18 +2622,19 @@ module kdf_tb;
 
     // ring reset during a snapshot leaves the status registers at their defaults
     busy_length(16'h0002, length);
-    $display("ring_reset: a snapshot takes %0d ring_clk cycles, the ring resets fall in the first %0d", length,
-      SNAPSHOT_RESET_POINTS);
-    if (length < 2 || length > SNAPSHOT_RESET_POINTS - 1)
-      fail($sformatf("ring resets at the first %0d ring_clk edges of a snapshot of %0d cycles do not cross its end",
-        SNAPSHOT_RESET_POINTS, length));
-    for (int k = 0; k < SNAPSHOT_RESET_POINTS; k++) begin
+    points = length - SNAPSHOT_FIRST_EDGE + 2;
+    $display("ring_reset: a snapshot takes %0d ring_clk cycles, the ring resets fall at edges %0d to %0d", length,
+      SNAPSHOT_FIRST_EDGE, SNAPSHOT_FIRST_EDGE + points - 1);
+    if (length <= SNAPSHOT_FIRST_EDGE || SNAPSHOT_FIRST_EDGE + points - 1 < length)
+      fail($sformatf("ring resets at edges %0d to %0d of a snapshot of %0d cycles do not run from inside it to its end",
+        SNAPSHOT_FIRST_EDGE, SNAPSHOT_FIRST_EDGE + points - 1, length));
+    for (int k = 0; k < points; k++) begin
       ring_sync();
       id = ring_send(ring_word(1'b1, NODE_ID, ADDR_CONTROL, 16'h0002));
       while (ring_sent_id < id)
         @(negedge clk);
       words = '{ring_word(1'b0, NODE_ID, 8'h00, 16'h0)};
-      ring_reset_at_edge(ring_sent_edge + k + 1, stimulus.random_range(1, 3), words);
+      ring_reset_at_edge(ring_sent_edge + SNAPSHOT_FIRST_EDGE + k, stimulus.random_range(1, 3), words);
       wait_ring_cycles(3);
       for (int a = ADDR_FIRST_STATUS; a <= ADDR_LAST_STATUS; a++)
         ring_read(8'(a), data);
@@ -2893,15 +2910,15 @@ module kdf_tb;
   endtask
 
   // The command of B, the values of C written behind it, and the edges of B's command and of
-  // the first read that shows it clear
-  task automatic b_command(cfg_t next, output longint command_edge, output longint clear_edge);
+  // the last read that shows it busy
+  task automatic b_command(cfg_t next, output longint command_edge, output longint busy_edge);
     int id;
     id = ring_send(ring_word(1'b1, NODE_ID, ADDR_CONTROL, 16'h0001));
     write_set(next);
     while (ring_sent_id < id)
-      @(negedge ring_clk);
-    command_edge = ring_negedges;
-    wait_apply_clear_edge(clear_edge);
+      @(negedge clk);
+    command_edge = ring_sent_edge_of(id);
+    wait_apply_clear_edge(busy_edge);
   endtask
 
   // Set A cuts window one and set B, applied while it runs, starts with window two. Set C is
@@ -2920,7 +2937,7 @@ module kdf_tb;
     longint start_edge;
     longint command_edge;
     longint b_edge;
-    longint b_clear;
+    longint b_busy;
     int first;
     int found;
     int c_index;
@@ -2959,13 +2976,13 @@ module kdf_tb;
     while (beats_accepted[1] < target)
       @(negedge clk);
     taken = cycle;
-    b_command(sets[2], b_edge, b_clear);
+    b_command(sets[2], b_edge, b_busy);
     if (trace)
       $display("%0.1f ns set B applied in %0d cycles", $realtime, cycle - taken);
     // the idle bank is free, so the copy must not wait for the pairs of window one
-    if (b_clear - b_edge > APPLY_FREE_CLEAR)
+    if (b_busy - b_edge >= APPLY_FREE_CLEAR)
       fail($sformatf("set B still applying %0d ring_clk cycles after its command, with no pair or candidate on the idle bank",
-        b_clear - b_edge));
+        b_busy - b_edge));
     if (ring_negedges >= command_edge - 1)
       fail($sformatf("set B was still being applied %0d cycles after its command, with no pair or candidate on the idle bank",
         cycle - taken));
@@ -3011,7 +3028,7 @@ module kdf_tb;
     longint start_edge;
     longint command_edge;
     longint b_edge;
-    longint b_clear;
+    longint b_busy;
     for (int k = 0; k < 4; k++)
       sets[k] = masses_set();
     apply_set(sets[0]);
@@ -3052,10 +3069,10 @@ module kdf_tb;
 
     while (beats_accepted[1] < target)
       @(negedge clk);
-    b_command(sets[2], b_edge, b_clear);
-    if (b_clear - b_edge > APPLY_FREE_CLEAR)
+    b_command(sets[2], b_edge, b_busy);
+    if (b_busy - b_edge >= APPLY_FREE_CLEAR)
       fail($sformatf("set B still applying %0d ring_clk cycles after its command, with no pair or candidate on the idle bank",
-        b_clear - b_edge));
+        b_busy - b_edge));
     if (ring_negedges >= command_edge - 1)
       fail("set B was still being applied at the command of set C, with no pair or candidate on the idle bank");
     while (ring_negedges < command_edge - 1)
@@ -3782,16 +3799,17 @@ module kdf_tb;
           clk = ~clk;
         end
       end
-      // Ring clock within 0.6% of its period, its phase jittering against clk and walking
-      // against it by a thousandth of the period each cycle, so that a period that is a
-      // multiple of clk's still meets every phase.
+      // Ring clock with its half periods within 0.6% of their mean, which rises and falls by
+      // 0.2% over 2,000 ring_clk cycles, so that at any ratio of the two periods its phase
+      // walks against clk as well as jittering.
       begin
         #(0.062832 * ring_period_ns);
         forever begin
           ring_drift = ring_drift + 0.6180339887;
           if (ring_drift >= 1.0)
             ring_drift = ring_drift - 1.0;
-          #(ring_period_ns * (0.4975 + 0.006 * ring_drift));
+          ring_walk = (ring_walk + 1) % 4000;
+          #(ring_period_ns * (0.497 + 0.006 * ring_drift) * (1.0 + 0.002 * (real'(ring_walk < 2000 ? ring_walk : 4000 - ring_walk) / 1000.0 - 1.0)));
           ring_clk = ~ring_clk;
         end
       end
