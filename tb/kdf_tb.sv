@@ -2119,7 +2119,9 @@ module kdf_tb;
       push_pair(tag, STYLE_ALLPASS, up_count, down_count);
       pairs += up_count * down_count;
     end
-    wait_primitives(100);
+    // The random windows may hold more pairs than the block can buffer, so enough of them are
+    // sent before the hold to leave the stall among the windows of one pair.
+    wait_primitives((pairs - (OUTPUT_SIDE + 255 - 60) > 100) ? int'(pairs - (OUTPUT_SIDE + 255 - 60)) : 100);
 
     // held output, then the inputs must stop
     // Windows of 144 pairs and one of one upstream segment come to 60 pairs short of the
