@@ -28,7 +28,11 @@ the finding on the testbench of the review of the speed grade's plan
 DR-24). DR-84 to DR-93 come from a review of the changes of ``tb/`` for
 other main periods against release 2.2, read after runs R119 to R123 by a
 reviewer with no part in the changes, who also ran the bench at main
-periods of 6.20 to 8.05 ns in steps of 0.01 ns.
+periods of 6.20 to 8.05 ns in steps of 0.01 ns. DR-94 to DR-99 come from a
+second review, by another reviewer with no part in the changes, of the bench
+as it stood after the first (commit 1a39511); it found DR-84 to DR-90
+fixed, DR-91 and DR-92 fixed in part, and no false failure in 3,995 runs at
+main periods of 6.20 to 8.10 ns and ring periods of 45 to 55 ns.
 
 .. list-table::
    :header-rows: 1
@@ -821,13 +825,13 @@ periods of 6.20 to 8.05 ns in steps of 0.01 ns.
        snapshot and both-reset lengths and the side of the C sweeps with no
        round cut with B had no planted fault.
      - Two patched copies of the bench show each aim check failing on its
-       own.
+       own (completed in DR-94).
      - ``sweep-miss-bad`` (R129)
    * - DR-92
      - remark
      - At 6.25 ns, eight ``clk`` periods to a ring period, the two clocks
        kept one phase for a whole run.
-     - ``ring_clk`` runs a thousandth of its period slow, so its phase walks.
+     - ``ring_clk`` ran a thousandth of its period slow (replaced in DR-95).
      - R126, R127
    * - DR-93
      - remark
@@ -835,4 +839,54 @@ periods of 6.20 to 8.05 ns in steps of 0.01 ns.
        the snapshot and both-reset points reached and stayed within their
        handshakes before these rows were met.
      - The plan lists each change with its reason as it now stands.
+     - none needed
+   * - DR-94
+     - minor
+     - The planted faults of the sweeps showed each aim check failing on one
+       side only, and the search's high bracket, its probe that matches
+       neither set and set B's bound were never seen failing.
+     - Five patched copies of the bench: each sweep missing on one side in
+       one copy and on the other side in a second, the search starting late
+       and early, a probe that matches neither set, and a bound on B of two
+       cycles.
+     - ``sweep-miss-bad``
+   * - DR-95
+     - minor
+     - With ``ring_clk`` a thousandth slow, the phase lock of DR-92 moved to
+       main periods of 50.05 ns over a whole number (6.256 and 7.15 ns),
+       where every ring edge fell within a tenth of a ``clk`` period.
+     - The mean ring period rises and falls by 0.2% over 2,000 cycles, so
+       the phase walks at every ratio.
+     - R132
+   * - DR-96
+     - minor
+     - The low end of the search, 48 ``clk`` cycles ahead of the guess, is
+       fixed in ``clk`` cycles, while set B clears in ``ring_clk`` cycles: at
+       6.2 ns with ``ring_clk`` at 56 ns the command of C came while B was
+       still applying, a false failure.
+     - The search spans 32 cycles either side; at 6.2 and 6.4 ns it passes
+       with ``ring_clk`` up to 60 ns.
+     - R132
+   * - DR-97
+     - remark
+     - Set B's bound was judged at the first read that showed it clear,
+       sent every three edges behind the ten writes of C, so a B that
+       cleared in time could read over the bound.
+     - The check fails on a read sent 24 or more edges after the command
+       that still shows busy.
+     - ``sweep-miss-bad``
+   * - DR-98
+     - remark
+     - The ring resets of a snapshot stood at eight fixed edges against a
+       measured length of seven, with no room for a longer handshake.
+     - They run from the first edge after the command's to the one after
+       the measured length.
+     - R133, ``sweep-miss-bad``
+   * - DR-99
+     - minor
+     - The run record named runs that had not been made, gave the ring
+       clock's jitter as 0.3% where it is 0.6%, and the verification plan
+       claimed the phase walk, the failing of every aim check and the end of
+       the snapshot sweep before these rows were met.
+     - Both documents state the bench as it stands and the runs made on it.
      - none needed

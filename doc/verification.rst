@@ -47,8 +47,8 @@ Runs
    * - ``ring_reset``
      - ring reset in mid-traffic, during a held apply, just after an apply
        command and during a snapshot, with words in the three cycles after
-       the release and strict checks from the fourth, at each of eight
-       edges of a snapshot, then at 24 points across an apply's
+       the release and strict checks from the fourth, at each edge of a
+       snapshot to the one after it clears, then at 24 points across an apply's
        acknowledge, at 16 points of the reload after a main reset and in
        steps of half a ``clk`` cycle across the reload's acknowledge
    * - ``ring``
@@ -157,12 +157,12 @@ more than the ``clk`` cycles in a ring period rounded up (8 at 7.27 ns),
 and the windows start one cycle earlier for each round within the S. Over
 8 S rounds (64 at 7.27 ns) the copy of C therefore moves against the start
 of window two in steps of about one cycle, from one ring period ahead of
-the crossing to seven after it. The crossing, the point of a round at which a command of
-C meets the start of window two, is found first in each run by halving an
-interval of 48 ``clk`` cycles either side of 382 cycles in rounds of the
-same kind (9 rounds, 381.6 cycles at 7.27 ns). Before window two starts, C
-goes to the bank of B, which waits to be switched in, and the copy is dropped if window two
-starts while it is staged. After that C goes to the bank of A, while the
+the crossing to seven after it. The crossing, the point of a round at which
+a command of C meets the start of window two, is found first in each run by
+halving an interval of 32 ``clk`` cycles either side of 382 cycles in
+rounds of the same kind (8 rounds, 382.5 cycles at 7.27 ns, R133). Before window
+two starts, C goes to the bank of B, which waits to be switched in, and the
+copy is dropped if window two starts while it is staged. After that C goes to the bank of A, while the
 last pair of window one may still be in the pipeline. The three sets share
 their cuts and differ in their masses, so a primitive shows which set
 finished it. Every primitive of window one must be finished with A, and
@@ -170,12 +170,12 @@ window two with B or C. Set B must also be copied while window one still
 runs, because no pair or candidate uses its bank. Rounds of odd number add
 a window that takes up C, so that A falls on the other bank in the next
 round. The run fails unless window two is cut with C in at least two rounds
-and with B in at least two (12 and 52 at 7.27 ns). Set B must clear within 24 ``ring_clk`` cycles
-of its command, judged at the first read that shows it clear, and before
-the command of C. A copy of release 2.2's run that also printed internal
-signals, made outside the repository, showed the copy of C starting at every
-cycle from eight
-cycles to one cycle before window two starts, so that window two starts in
+and with B in at least two (10 and 54 at 7.27 ns). No read of ``CONTROL``
+sent 24 or more ``ring_clk`` cycles after B's command may show it busy, and
+B must clear before the command of C. A copy of release 2.2's run that also
+printed internal signals, made outside the repository, showed the copy of C
+starting at every cycle from eight cycles to one cycle before window two
+starts, so that window two starts in
 each of the four cycles of the staging. In one round the copy was due in
 the very cycle in which window two starts, where the window's first word
 marks the bank in use and holds the copy back until the bank of A is free.
@@ -435,7 +435,7 @@ its own output folder, and ``make netlist-periods`` runs the reset and scan
 benches with their planted faults at 6.667 and 7.27 ns on the layout's
 netlist (``NETLIST_PERIODS``). CI runs both at 6.667 and 7.27 ns. The runs,
 the causes of the failures of release 2.2's bench at other periods and the
-figures are recorded in ``runs/bench_periods.rst`` (R119 to R129).
+figures are recorded in ``runs/bench_periods.rst`` (R119 to R138).
 
 The changes of ``tb/`` after release 2.2, each with its reason. No check was
 removed, and no bound was widened.
@@ -456,7 +456,8 @@ removed, and no bound was widened.
        at 7.27 ns alone.
    * - The window-end and copy sweeps of set C are placed around the point of
        a round at which a command of C meets the start of window two, found
-       in each run by halving, with S steps an edge and 8 S and 3 S rounds,
+       in each run by halving, with S steps an edge (one more than the
+       ``clk`` cycles in a ring period, rounded up) and 8 S and 3 S rounds,
        the window-end sweep from one edge ahead of the crossing. Each fails
        unless window two is cut with C and with B in at least two rounds
        each, and the search fails unless its interval holds the crossing.
@@ -464,7 +465,8 @@ removed, and no bound was widened.
        the fixed edge 56 reached it at 7.27 ns alone, and the window-end
        sweep had no check of its aim. A fit of the crossing to the periods
        would hold the design's latency in the bench.
-   * - Set B must also clear within 24 ``ring_clk`` cycles of its command.
+   * - No read of ``CONTROL`` sent 24 or more ``ring_clk`` cycles after set
+       B's command may show it busy.
      - Its only bound was the command of C, which is placed from the periods
        and came 28 ``ring_clk`` cycles after B's at 8.0 ns.
    * - The ring resets across an apply start 1.2 ``ring_clk`` periods after
@@ -494,12 +496,13 @@ removed, and no bound was widened.
        ``test_mode_main`` counts the points at which each command was given.
      - These sweeps had no check of their aim, and the count of
        ``test_mode_main`` is no longer a multiple of three at every period.
-   * - The ring resets of a snapshot and the resets of both domains in an
-       apply and a snapshot fall at the first eight and four falling edges
-       of ``ring_clk`` after the command's own edge. The lengths of both are
-       measured before, up to the first busy bit to clear; the first sweep
-       fails unless it reaches the end of the snapshot, the second unless it
-       stays within both.
+   * - The ring resets of a snapshot fall at every falling edge of
+       ``ring_clk`` from the first after the command's own edge to the one
+       after the snapshot clears, and the resets of both domains in an apply
+       and a snapshot at the first four. The lengths of both are measured
+       before, up to the first busy bit to clear; the first sweep fails
+       unless it starts inside the snapshot, the second unless it stays
+       within both.
      - Each reset waited for the command to come back through the ring, so
        their first points fell at one edge, with no check that they reached
        their aim.
@@ -507,11 +510,12 @@ removed, and no bound was widened.
        ``ring_clk`` cycles (2,200,000 and 320,000 for ``counters``).
      - It was 3 ms (16 ms), the same at 7.27 ns.
    * - ``clk`` edges are placed from time zero. ``ring_clk`` comes from
-       ``+ring_period_ns``, jitters within 0.6% of its period and is a
-       thousandth of its period slow.
+       ``+ring_period_ns``, its half periods jitter within 0.6% of their
+       mean, and the mean rises and falls by 0.2% over 2,000 cycles.
      - Half periods rounded to 1 ps added up at 6.667 ns, the ring clock's
-       half periods were literals, and at 6.25 ns, eight ``clk`` periods to
-       a ring period, the two clocks kept one phase for a whole run.
+       half periods were literals, and where a whole number of ``clk``
+       periods made a ring period (8 at 6.25 ns), the two clocks kept one
+       phase for a whole run.
    * - The reset bench takes ``+period_ns`` and ``+ring_period_ns`` and places
        each reset change a quarter period after an edge of its own clock.
      - It fixed the main period at 7.27 ns, and at 6.667 ns a reset fell
@@ -520,26 +524,37 @@ removed, and no bound was widened.
      - It shifts at its own 40 ns, so the mission periods are only named in
        its log, and its script fails when the bench ran at another period.
 
-``make sweep-miss-bad`` runs two copies of the bench whose sweeps miss their
-aim (``tests/cases/sweep_miss.patch``, ``tests/cases/crossing_miss.patch``),
-and each aim check must fail on its own. In the first, the second main
-resets end two ``ring_clk`` periods after the release, the shortest main
-resets and those of ``test_mode_main`` come 300 ``clk`` cycles late, the
-ring resets of a snapshot stop after four edges, the ring resets near the
-reload's acknowledge start 40 ``clk`` cycles ahead, the resets of both
-domains span eight edges, the window-end sweep starts eight edges after the
-crossing and the copy sweep two edges ahead of it. The window-end sweep is shown failing
-with no round cut with C and the copy sweep with none cut with B. In the
-second copy the search for the crossing starts 100 ``clk`` cycles late.
+``make sweep-miss-bad`` runs five copies of the bench whose sweeps miss
+their aim (``tests/cases/sweep_miss.patch``, ``sweep_other.patch``,
+``crossing_high.patch``, ``crossing_low.patch`` and ``search_fault.patch``),
+and each aim check must fail on its own. In the first copy each sweep misses
+on one side, in the second on the other: the second main resets end two
+``ring_clk`` periods after the release, or start ten after it; the
+shortest main resets and those of ``test_mode_main`` come 300 ``clk`` cycles
+late, or all three ``ring_clk`` cycles after the command; the ring resets
+of a snapshot stop after three edges, or start at the eighth; the ring
+resets near the reload's acknowledge start 40 ``clk`` cycles ahead of the
+readies, or after the latest; the window-end sweep of C starts eight edges
+after the crossing, or eight ahead of its usual start; and the copy sweep
+stands two edges ahead of the crossing. The resets of both domains span
+eight edges in the first copy, which the apply and the snapshot do not
+last. The third and fourth copies start the search for the crossing 100
+``clk`` cycles late and 60 early, and the fifth takes one of its probes for
+a window cut with neither set and holds set B to two ``ring_clk`` cycles,
+with the reads of ``CONTROL`` sent ahead of the values of C.
 
 The crossing is found in every run, so a change of the design's latency
-ahead of window two moves the sweeps with it, and one beyond 48 ``clk``
-cycles fails the search. The search places it within about 1.5 ``clk``
-cycles, so the split of the centred copy sweep lies within about a fifth of
-its rounds of the middle from one period to the next, and the copy sweep is
-held to two rounds a side in all rather than in each pass. The reset bench's ``ring_clk`` has no jitter and
-starts at a fixed phase of ``clk`` (3/16 of a period). The gate-level runs,
-the coverage and the mutants are judged at 7.27 ns alone.
+ahead of window two moves the sweeps with it, and one beyond 32 ``clk``
+cycles fails the search. The search interval stays short because the
+command of C at its low end must still come after set B has cleared: at
+6.2 ns its low end passed with ``ring_clk`` at up to 60 ns. The search
+places the crossing within about 1.5 ``clk`` cycles, so the split of the
+centred copy sweep lies within about a fifth of its rounds of the middle
+from one period to the next, and the copy sweep is held to two rounds a
+side in all rather than in each pass. The reset bench's ``ring_clk`` has no
+jitter and starts at a fixed phase of ``clk`` (3/16 of a period). The
+gate-level runs, the coverage and the mutants are judged at 7.27 ns, and
+the gate-level runs also at 6.667 ns.
 
 Results
 -------
@@ -586,13 +601,11 @@ synchronizer, the one branch that earlier runs left out, is reached by
 ``test_mode``.
 
 On release 2.2's RTL (816 lines and 344 branches) with the bench changed
-for other main periods (commit ce391ce), sign-off of ``kdf2`` with
-``--only lock,design,bench,coverage,mutants`` (R128) gave 100% of lines and
+for other main periods (commit b433ec7), sign-off of ``kdf2`` with
+``--only lock,design,bench,coverage,mutants`` (R135) gave 100% of lines and
 branches, 29 of 30 and 18 of 20 mutants with the same three survivors, and
-137.3 million pairs per second, with the twelve runs taking 8.3 s. At
-7.27 ns its ``copy_at_start`` cut window two with C in 10 and with B in 14
-of 24 rounds, its ring resets completed 11 of 24 applies, and 13 reloads
-were sent again with the defaults.
+137.3 million pairs per second, with the twelve runs taking 6.9 s. The
+gate-level runs passed at 7.27 and 6.667 ns (R136).
 
 Known misses
 ------------

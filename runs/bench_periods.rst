@@ -156,7 +156,7 @@ DR-93). ``ring_reset`` failed at 6.533 to 6.548, 7.123 to 7.144 and 7.84 to
    ERROR ... run ring_reset: ring_out_valid is high for an idle or lost ring cycle (word eb010001)
 
 A ring reset placed 49.7 to 49.97 ns after a falling edge of ``ring_clk``
-raced the next falling edge, which the clock's jitter of 0.3% can bring
+raced the next falling edge, which the clock's jitter of 0.6% can bring
 first, so the bench took a forwarded word for a lost one. The ring resets in
 the reload stepped in ``ring_clk`` cycles, and near 8 ns none of them let
 the reload complete, without a failure. The snapshot and both-reset sweeps
@@ -164,7 +164,7 @@ waited for their command to come back through the ring, so their first
 points fell at one edge. The fitted crossing left about three cycles of
 margin, and set B's bound, the command of C, moved with the period.
 
-The bench as it stands (R126 to R130)
+After the first review (R126 to R131)
 -------------------------------------
 
 Commit ce391ce answers each finding (the verification plan, section "Main
@@ -355,10 +355,143 @@ term of the staged copy's abort (``tests/cases/no_window_abort.patch``)
 failed ``copy_at_start`` in 5 rounds at 7.27 ns, and by hand with
 ``+period_ns`` in 3, 2 and 4 rounds at 6.25, 6.667 and 8.0 ns.
 
+A second review of commit 1a39511, by another reviewer with no part in the
+changes, found no false failure in 3,995 runs at 6.20 to 8.10 ns and ring
+periods of 45 to 55 ns, but the planted faults showed each aim check failing
+on one side only, the phase lock had moved to 6.256 and 7.15 ns, the low end
+of the crossing's search could come before set B had cleared (a false
+failure at 6.2 ns with ``ring_clk`` at 56 ns), and set B's bound was judged
+coarsely (design review, DR-94 to DR-99). R130 was CI at ce391ce (15 of 15,
+9 min 42 s), and R131 the gate-level runs of sign-off on release 2.2's
+netlists at 7.27 ns and, from a scratch configuration, at 6.667 ns (24 of 24
+items each).
+
+The bench as it stands (R132 to R138)
+-------------------------------------
+
+Commit a20af01 answers the second review, and b433ec7 the one failure of
+R132: at 7.86 ns the random stream drew three windows for ``allpass`` that
+held more pairs than the block buffers, so the inputs stalled before the
+windows of one pair. The run now sends enough primitives before it holds
+``tp_ready``; at 7.27 ns its stimulus is unchanged. The bench of b433ec7 is
+the one to be held for the speed grade.
+
+R132 (a20af01) ran the twelve runs at every ``clk`` period from 6.20 to
+8.10 ns in steps of 0.01 ns (2,291 of 2,292 passed, ``allpass`` failing at
+7.86 ns), at 6.2 to 8.1 ns in steps of 0.1 ns with ``ring_clk`` at 45, 47.5,
+52.5 and 55 ns (960 of 960), and ``apply,copy_at_start`` at 6.2 and 6.4 ns
+with ``ring_clk`` at 55 to 60 ns (all passed). R134 (b433ec7) ran the twelve
+runs at every period from 6.20 to 8.10 ns in steps of 0.01 ns again (2,292
+of 2,292), and ``allpass`` with seeds 20 to 40 at 6.667, 7.27 and 8.0 ns (63
+of 63). Over the 191 periods of R134:
+
+.. list-table::
+   :header-rows: 1
+
+   * - aim
+     - least seen
+     - most seen
+     - required
+   * - crossing (``clk`` cycles into the round)
+     - 379.5
+     - 383.5
+     - within 350 to 414
+   * - window-end sweep, rounds with C / B
+     - 10 / 50
+     - 16 / 66
+     - 2 / 2
+   * - ``copy_at_start``, rounds with C / B
+     - 6 / 6
+     - 21 / 21
+     - 2 / 2
+   * - second main resets before the request / after it / after the reload
+     - 7 / 3 / 8
+     - 9 / 5 / 11
+     - 2 / 2 / 2
+   * - ring resets across the reload's acknowledge, defaults / completed
+     - 5 / 3
+     - 22 / 10
+     - 1 / 1
+   * - ring resets across an apply, completed of 24
+     - 9
+     - 12
+     - 1 to 23
+   * - ring resets in the reload, sent again with the defaults of 16
+     - 11
+     - 16
+     - 8
+
+R133 is ``make bench-periods`` on b433ec7 (8 threads, 3 min 18 s): 16 of 16
+items at 6.25, 6.667, 7.27 and 8.0 ns, at 159.7, 149.7, 137.3 and 124.8
+million pairs a second. The aims that those runs print:
+
+.. list-table::
+   :header-rows: 1
+
+   * - aim
+     - 6.25 ns
+     - 6.667 ns
+     - 7.27 ns
+     - 8.0 ns
+   * - crossing (``clk`` cycles, rounds of the search)
+     - 381.5, 8
+     - 381.5, 8
+     - 382.5, 8
+     - 382.5, 8
+   * - window-end sweep, rounds with C / B
+     - 14 / 58
+     - 13 / 59
+     - 10 / 54
+     - 11 / 53
+   * - ``copy_at_start``, rounds with C / B
+     - 15 / 12
+     - 12 / 15
+     - 9 / 15
+     - 12 / 12
+   * - second main resets: before the request / after it / after the reload
+     - 9 / 4 / 11
+     - 9 / 3 / 11
+     - 8 / 3 / 10
+     - 7 / 4 / 8
+   * - shortest main resets: applies, snapshots in progress
+     - 24 of 37, 49 of 74
+     - 23 of 35, 46 of 70
+     - 21 of 32, 42 of 64
+     - 21 of 29, 38 of 58
+   * - ring resets in the reload: defaults, completed during it
+     - 11, 2
+     - 11, 2
+     - 11, 3
+     - 16, 0
+   * - across the reload's acknowledge: points, defaults / completed
+     - 22, 15 / 6
+     - 22, 13 / 8
+     - 21, 14 / 7
+     - 34, 21 / 6
+
+At 8.0 ns no ring reset of the first reload sweep let the reload complete,
+and the second sweep reached both outcomes, as DR-85 asks.
+
+R135 is sign-off of ``kdf2`` with ``--only lock,design,bench,coverage,mutants``
+on b433ec7 (12 cores, 2 min 15 s): ``PASS``, 816 of 816 lines and 344 of 344
+branches, 29 of 30 and 18 of 20 mutants with release 2.2's three survivors,
+137.3 million pairs a second, the twelve runs in 6.9 s. R136 are the
+gate-level runs on release 2.2's netlists, 24 of 24 items at 7.27 ns
+(``signoff/kdf2.toml``) and at 6.667 ns (a scratch configuration with the
+design copy of ``make bench-periods``). R137 are the bench's own checks on
+b433ec7: ``stage-abort-bad``, ``test-mode-bad``, ``latency``,
+``latency-bad``, ``fix-mutants`` and ``sweep-miss-bad`` (every aim check
+failing on both sides in its five copies) passed, and the reset and scan
+benches with their planted faults at 6.667 and 7.27 ns. The RTL copy without
+the window-start abort failed ``copy_at_start`` in 3, 3, 2 and 3 rounds at
+7.27, 6.25, 6.667 and 8.0 ns. R138 is CI at b433ec7: 15 of 15 steps in
+8 min 25 s.
+
 Not run
 -------
 
-The gate-level runs, the mutants and the coverage were run at 7.27 ns only.
+The mutants and the coverage were run at 7.27 ns only, and the gate-level
+runs at 7.27 and 6.667 ns.
 The scan bench shifts at its own 40 ns in every run, so its runs at 6.667
 and 7.27 ns differ only in the period they report. The reset bench's
 ``ring_clk`` has no jitter and starts at a fixed phase of ``clk``. No layout

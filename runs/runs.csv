@@ -129,3 +129,12 @@ R126,ce391ce,probes of the bench after its review outside sign-off: the twelve r
 R127,ce391ce,make bench-periods (6 threads; 3 min 53 s),,,,,,,bench_periods.rst,16 of 16 items at 6.25 6.667 7.27 and 8.0 ns; 159.7 149.7 137.3 124.8 Mpairs/s; every aim reached
 R128,ce391ce,signoff run signoff/kdf2.toml --only lock design bench coverage mutants (10 cores; 2 min 44 s),,,,,,,bench_periods.rst,PASS; lines 816 of 816 and branches 344 of 344; mutants 29 of 30 and 18 of 20 with the same three survivors as R113; 137.3 Mpairs/s
 R129,ce391ce,own checks of the bench: stage-abort-bad test-mode-bad latency latency-bad fix-mutants sweep-miss-bad,,,,,,,bench_periods.rst,all passed; each aim check failed once on its patched copy; the copy without the window-start abort failed copy_at_start at 6.25 6.667 7.27 and 8.0 ns
+R130,ce391ce,CI (.ci/run) in a clean clone,,,,,,,bench_periods.rst,15 passed 0 failed in 9 min 42 s on 6 threads
+R131,1a39511,gate-level runs of sign-off on release 2.2's netlists at clk 7.27 ns (signoff/kdf2.toml) and 6.667 ns (a scratch configuration),,,,,,,bench_periods.rst,24 of 24 items at each period
+R132,a20af01,probes of the bench after its second review: the twelve runs at clk 6.20 to 8.10 ns in steps of 0.01 ns; at 6.2 to 8.1 ns in steps of 0.1 ns with ring_clk 45 47.5 52.5 and 55 ns; apply copy_at_start at 6.2 and 6.4 ns with ring_clk 55 to 60 ns,,,,,,,bench_periods.rst,2291 of 2292 (allpass failed at 7.86 ns on random windows larger than the block buffers; fixed in b433ec7); 960 of 960; all passed
+R133,b433ec7,make bench-periods (8 threads; 3 min 18 s),,,,,,,bench_periods.rst,16 of 16 items at 6.25 6.667 7.27 and 8.0 ns; 159.7 149.7 137.3 124.8 Mpairs/s; every aim reached
+R134,b433ec7,probes: the twelve runs at clk 6.20 to 8.10 ns in steps of 0.01 ns; allpass with seeds 20 to 40 at 6.667 7.27 and 8.0 ns,,,,,,,bench_periods.rst,2292 of 2292 and 63 of 63; crossing 379.5 to 383.5 clk cycles
+R135,b433ec7,signoff run signoff/kdf2.toml --only lock design bench coverage mutants (12 cores; 2 min 15 s),,,,,,,bench_periods.rst,PASS; lines 816 of 816 and branches 344 of 344; mutants 29 of 30 and 18 of 20 with the three survivors of R113; 137.3 Mpairs/s
+R136,b433ec7,gate-level runs of sign-off on release 2.2's netlists at clk 7.27 and 6.667 ns,,,,,,,bench_periods.rst,24 of 24 items at each period
+R137,b433ec7,own checks of the bench: stage-abort-bad test-mode-bad latency latency-bad fix-mutants sweep-miss-bad and the reset and scan benches with their faults at 6.667 and 7.27 ns,,,,,,,bench_periods.rst,all passed; every aim check failed on both sides in the five patched copies
+R138,b433ec7,CI (.ci/run) in a clean clone,,,,,,,bench_periods.rst,15 passed 0 failed in 8 min 25 s on 6 threads

@@ -70,17 +70,17 @@ planted fault passing, these two among them. No release was made of it.
 The testbench runs at any main clock period: sign-off gives it the period
 of `design.json` (7.27 ns), and every delay, sweep and bound follows that
 period and `ring_clk`'s, with each sweep checking that it reached its aim.
-On release 2.2's RTL, the bench of commit ce391ce, the one to be held for
+On release 2.2's RTL, the bench of commit b433ec7, the one to be held for
 the speed grade, passes sign-off's bench at `clk` periods of 6.25, 6.667,
-7.27 and 8.0 ns (`make bench-periods`, R127) and all twelve runs at every
-period from 6.20 to 8.10 ns in steps of 0.01 ns (R126). At 7.27 ns it keeps
-release 2.2's bars: 100% of lines and branches, 29 of 30 and 18 of 20
-mutants with the same three survivors (R128). Release 2.2's bench had failed
-at 6.25, 6.667 and 8.0 ns on two faults of its own, not of the design
-(R119, [runs/bench_periods.rst](runs/bench_periods.rst)). The gate-level
-runs, coverage and mutants are judged at 7.27 ns alone, the scan bench
-shifts at its own 40 ns at every period, and the reset bench's `ring_clk`
-has no jitter.
+7.27 and 8.0 ns (`make bench-periods`, R133), all twelve runs at every
+period from 6.20 to 8.10 ns in steps of 0.01 ns (R134), and the gate-level
+runs at 7.27 and 6.667 ns (R136). At 7.27 ns it keeps release 2.2's bars:
+100% of lines and branches, 29 of 30 and 18 of 20 mutants with the same
+three survivors (R135). Release 2.2's bench had failed at 6.25, 6.667 and
+8.0 ns on two faults of its own, not of the design (R119,
+[runs/bench_periods.rst](runs/bench_periods.rst)). Coverage and mutants are
+judged at 7.27 ns alone, the scan bench shifts at its own 40 ns at every
+period, and the reset bench's `ring_clk` has no jitter.
 
 ## Building
 
@@ -97,7 +97,7 @@ where they are installed.
 | `make LAYOUT=kdf2 periods` | sign-off's bench at the `clk` periods of `BENCH_PERIODS` (`make bench-periods`), and the reset and scan benches at those of `NETLIST_PERIODS` on the layout's netlist (`make netlist-periods`) | `signoff`, the simulator, and the placed layout |
 | `make LAYOUT=kdf2 build/kdf2/final.gds`, `make LAYOUT=kdf2 north` | the second base in `build/kdf2/` and its interface revision in `build/kdf2_north/` | synthesis, the router and the kit, and for `north` the base's routed database |
 | `make LAYOUT=kdf2 views`, `views-arcs`, `clock-signoff` | hand-off views of both revisions in `build/kdf2/views/`, their check against sign-off's timing, and the clock targets on sign-off's libraries and parasitics (`CLOCK_SIGNOFF_REVISION=north2` for the revision) | both routed layouts, for `views-arcs` the parasitics of both sign-off runs in `build/signoff/`, and for `clock-signoff` the views |
-| `bash .ci/run` | what CI runs in 15 steps: function checks, unit testbenches (`make unit`), the lockstep bench against release 1.2 (`make lockstep`), the planted faults of the bench's sweeps, the second base through placement with its floorplan, spare and layout checks, the proof against the RTL, the bench at 6.667 and 7.27 ns with the reset and scan benches (`make LAYOUT=kdf2 periods`), and the early sign-off of every level | every tool and `signoff`, about 9 min (R124) |
+| `bash .ci/run` | what CI runs in 15 steps: function checks, unit testbenches (`make unit`), the lockstep bench against release 1.2 (`make lockstep`), the planted faults of the bench's sweeps, the second base through placement with its floorplan, spare and layout checks, the proof against the RTL, the bench at 6.667 and 7.27 ns with the reset and scan benches (`make LAYOUT=kdf2 periods`), and the early sign-off of every level | every tool and `signoff`, about 9 min (R138) |
 
 A stage is rebuilt when the content of one of its inputs or settings
 changes. `THREADS` sets the thread count of every tool (6 by default), and
