@@ -128,7 +128,7 @@ around it from the two periods, and both fail unless window two takes C in
 some rounds and B in others (see the two sections below).
 
 The first change (R120 to R125)
-------------------------------
+-------------------------------
 
 The first change of the bench (commit 633de77) opened the reload window at
 the start-up, placed the copy sweeps around a crossing fitted to the split
