@@ -574,3 +574,274 @@ The router moves some clock wires when it routes the nets beside them
 again (12 clock nets); the clock figures above are measured on the final
 layout with sign-off's parasitics and libraries, and the clock tree's
 cells and connections are those of release 2.1.
+
+Release 3.0: 150 MHz speed grade
+--------------------------------
+
+Release 3.0 is a faster grade of release 2.2 for the experiment's
+higher-rate runs: ``clk`` at 150 MHz (6.667 ns) at the slow corner, with the
+same 5% OCV, uncertainty (setup 0.22 ns, hold 0.05 ns), function, outline,
+pins, pin order, spare plan and port percentages. ``ring_clk`` stays at
+20 MHz and scan shift at 25 MHz. It is a new base of both revisions, levels
+``kdf150`` and ``kdf150_eco``, and replaces release 2.2 at the chip top.
+Throughput must reach 142.5 Mpairs/s on the workload and power stay at
+46.0 mW at the typical corner, now clocked at 150 MHz.
+
+The grade has its own design file (``design_150.json``), constraints
+(``constraints/kdf150_*.sdc``), flow settings (``flow/settings_kdf150.mk``,
+build folders ``build/kdf150`` and ``build/kdf150_north``) and sign-off
+configurations. The files that build releases 1.x and 2.2 stay at 7.27 ns,
+so that those layouts still rebuild to their checksums.
+
+Budgets at 6.667 ns
+~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path has 6.667 − 0.22 = 6.447 ns, less the setup
+time of its capture flop and the 5% late derate on its cells and wires. The
+port budgets count from the mean ``clk`` arrival at the registers and keep
+the percentages of the interface specification. Only the spectrometer
+inputs and the primitive outputs move in the revision.
+
+.. list-table:: Port budgets at 6.667 ns
+   :header-rows: 1
+
+   * - port
+     - revision
+     - outside the block
+     - inside, less the setup uncertainty
+   * - ``bt_*`` in, ``bt_ready`` out
+     - both
+     - 45%, 3.000 ns
+     - 3.447 ns
+   * - ``sp_*`` in
+     - base
+     - 40%, 2.667 ns
+     - 3.780 ns
+   * - ``sp_*`` in
+     - revision
+     - 50%, 3.333 ns
+     - 3.113 ns
+   * - ``sp_ready`` out, ``tp_ready`` in
+     - both
+     - 40%, 2.667 ns
+     - 3.780 ns
+   * - ``tp_valid``, ``tp_data`` out
+     - base
+     - 40%, 2.667 ns
+     - 3.780 ns
+   * - ``tp_valid``, ``tp_data`` out
+     - revision
+     - 52%, 3.467 ns
+     - 2.980 ns
+   * - ``ring_*``
+     - both
+     - 45% of ``ring_clk``, 22.5 ns
+     - 27.28 ns
+
+The reset pins and the crossings keep a bound of one mission-mode main
+period, 6.667 ns, in scan shift as well. In ``shift`` the clocks run at
+40 ns, so the worst shift path is set by those bounds and not by the shift
+clock.
+
+Macro read floor
+~~~~~~~~~~~~~~~~
+
+The kit's slow Liberty gives the read data of each macro a clock-to-output
+over its whole table of clock transition (up to 0.595 ns) and output load
+(up to 64 fF):
+
+.. list-table:: Macro clock-to-output at the slow corner
+   :header-rows: 1
+
+   * - macro
+     - clock-to-output
+     - worst with the 5% late derate
+     - left of 6.447 ns
+   * - 256x32 two-port (candidate and output FIFOs)
+     - 5.15 to 5.57 ns
+     - 5.85 ns
+     - 0.60 ns
+   * - 256x64 (positions and slopes)
+     - 5.04 to 5.46 ns
+     - 5.73 ns
+     - 0.71 ns
+   * - 256x16 (momenta)
+     - 4.88 to 5.30 ns
+     - 5.57 ns
+     - 0.88 ns
+
+The rest pays for the capture wire, the capture flop's setup and any
+lateness of the macro's clock pin against the flop's. The second base
+advances every macro clock by 0.2 ns, which adds to it. Every read is
+therefore captured by a flop at the macro's pins with no logic and no long
+wire before it, and the macro clock pins keep a sharp transition (0.05 to
+0.08 ns at slow in release 2.2). The read floor caps this block near
+160 MHz.
+
+Release 2.2 at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2's synthesized netlist and routed base were timed at 6.667 ns
+with the speed grade's constraints, at the slow, typical and fast corners
+(run R139). The routed base was timed on sign-off's parasitics and
+libraries (``signoff run --only slack``) and every endpoint below 1.0 ns was
+listed with ``scripts/endpoint_slack.tcl`` and grouped by unit and cause
+with ``scripts/endpoint_groups.py``.
+
+.. list-table:: Routed release 2.2 at 6.667 ns, slow corner, endpoints by setup slack (R139)
+   :header-rows: 1
+
+   * - group
+     - worst
+     - below 0
+     - 0 to 0.1
+     - 0.1 to 0.3
+     - 0.3 to 1.0 ns
+   * - lane arithmetic (stage 6 products)
+     - −0.065 ns
+     - 8
+     - 28
+     - 71
+     - 119
+   * - kinematics phases
+     - +0.146 ns
+     - 0
+     - 0
+     - 10
+     - 136
+   * - reset fanout (recovery at the FIFOs)
+     - +0.198 ns
+     - 0
+     - 0
+     - 3
+     - 26
+   * - broadcast fanout
+     - +0.270 ns
+     - 0
+     - 0
+     - 1
+     - 18
+   * - macro capture, ``kdf_bcast``
+     - +0.316 ns
+     - 0
+     - 0
+     - 0
+     - 160
+   * - ports (``tp_ready`` into the output FIFO)
+     - +0.514 ns
+     - 0
+     - 0
+     - 0
+     - 65
+   * - macro capture, output FIFO, candidate FIFO, scheduler
+     - +0.587 ns
+     - 0
+     - 0
+     - 0
+     - 347
+   * - macro enables of the ingest buffers
+     - +0.109 ns
+     - 0
+     - 0
+     - 2
+     - 13
+   * - scheduler's upstream load, output FIFO's pointer
+     - +0.481 ns
+     - 0
+     - 0
+     - 0
+     - 3
+   * - crossings
+     - over 1.0 ns
+     - 0
+     - 0
+     - 0
+     - 0
+
+Eight endpoints miss, by 0.215 ns in all, every one in the lane's stage 6
+(``DCA2``·S and ``ZMIN``·S). Hold at the fast corner is +0.097 ns and the
+typical and fast corners have no endpoint below 1.0 ns. The interface
+revision's routed layout gives the same worst path.
+
+The synthesized netlist, timed with ideal clocks and no wires, has no
+endpoint below 1.0 ns at the slow corner but the macro captures (0.73 to
+0.84 ns) and the main reset: the lane's stage 6 has more than 1.0 ns there. Its only misses are the
+main reset's unbuffered fanout of about 700 pins, which the layout buffers
+(+0.198 ns on the routed base). The lane group therefore loses its margin in
+the layout, to wires and fanout buffers across the lane band and to a repair
+that targeted 7.27 ns and stopped once the group met there. The worst
+macro capture of release 2.2 at 6.667 ns is the broadcast's capture of the
+spectrometer buffer, which passes through a 0.33 ns buffer that the repair
+put on its long wire; every other read goes straight from the macro pin to
+its flop.
+
+Fixes
+~~~~~
+
+No group needs the RTL: every unit meets 6.667 ns by more than 0.7 ns
+before layout, and the RTL already captures each read at the macro's pins
+in its own wrapper. The fixes are in the layout.
+
+A layout made again from synthesis at 6.667 ns with the second base's flow
+was tried first (runs R140 and R141). It met setup (+0.431 ns) and hold
+(+0.094 ns) on sign-off's parasitics, but its tree missed the drop-in
+targets: ``clk`` skew 0.527 ns, the latest sink at 2.934 ns and the mean
+insertion 2.753 ns at slow, against 0.373, 2.683 and 2.561 ns in release
+2.2. The registers' own spread rose from 0.161 to 0.295 ns once routed, and
+five data pins of long lane nets broke the 1.0 ns slew limit. The spare
+access stage, whose moves are given for release 2.2's placement of group
+g13, would also have to be planned again. The speed grade therefore keeps
+release 2.2's routed layout and closes the eight failing endpoints there.
+
+.. list-table:: Fixes of the speed grade and their estimated gains
+   :header-rows: 1
+
+   * - group
+     - fix
+     - estimated gain
+   * - lane arithmetic
+     - a timing repair stage at 6.667 ns on release 2.2's routed layout
+       (``flow/speed.tcl``): cells of failing paths are resized or
+       buffered to 0.15 ns of setup margin on the layout's own extraction,
+       legalized alone and routed again, with the clock tree, the spare
+       cells and every other cell held
+     - 0.2 ns or more on the stage 6 products, which need 0.065 ns; the
+       same repair at 6.667 ns gave the relaid layout +0.431 ns (R141)
+   * - macro capture
+     - in the same stage, each capture flop that release 2.2 reached
+       through a buffer (8 of the 704 read-data nets, all in the
+       broadcast's capture of the spectrometer buffer's half 0) is placed
+       beside its macro pin and the buffer removed; an own check on the
+       final layout (``macro-capture``) fails on any cell between a read
+       pin and its flop
+     - 0.33 ns on those captures
+   * - kinematics, reset fanout, broadcast, ports, macro enables
+     - none beyond the repair stage
+     - margins of 0.11 to 0.51 ns stand
+   * - crossings and reset pins
+     - bounds follow the main period (6.667 ns)
+     - none needed: over 3.6 ns to spare
+
+No stage is added, so the read-to-candidate latency stays 10 cycles, the
+upstream load path, the scheduler's candidate credit and the latency
+assertion are unchanged, and no latency at the ports moves. The kinematics
+keeps its interval of one candidate every 10 cycles.
+
+The second base's floorplan, clock tree and spare cells are kept as
+release 2.2 laid them, so its clock figures carry over: ``clk`` skew
+0.373, 0.252 and 0.175 ns (limit 0.45 ns), the latest sink 2.683 ns at
+slow (limit 2.8 ns), the mean insertion 2.561 and 1.098 ns (within 0.1 ns
+of release 1.2's 2.552 and 1.110 ns), and ``ring_clk`` skew 0.051, 0.033
+and 0.023 ns. The interface revision is made by the same ECO stage on the
+routed speed grade.
+
+Power scales with the clock: about 37.7 mW on sign-off's figure from
+release 2.2's 34.56 mW, and about 43.4 mW with the macro reads accounted by
+hand. The repair stage adds little area on top.
+
+RTL freeze of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 keeps the RTL of release 2.2 unchanged, the freeze of release
+2.0 at commit c046446. The locked testbench runs on it at 6.667 ns, and
+coverage and mutants are measured there by ``kdf150``'s sign-off.
