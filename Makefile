@@ -15,6 +15,14 @@ ifeq ($(LAYOUT),kdf2)
 include flow/settings_kdf2.mk
 endif
 
+# The speed grade of release 3.0 (LAYOUT=kdf150) starts from the second
+# base's routed layout of release 2.2 and takes its own period, constraints
+# and folders.
+ifeq ($(LAYOUT),kdf150)
+include flow/settings_kdf2.mk
+include flow/settings_kdf150.mk
+endif
+
 export BUILD_DIR ?= build/kdf
 export SYNTH_DIR := $(BUILD_DIR)
 B := $(BUILD_DIR)
@@ -83,7 +91,7 @@ rtl-patches:
 
 # synthesis
 synth: $(B)/synth.v
-$(B)/synth.vars: $(LAYOUT_RTL) $(SDC_FUNC) constraints/kdf_common.sdc constraints/kdf_scan_ports.sdc \
+$(B)/synth.vars: $(LAYOUT_RTL) $(SDC_FUNC) $(SDC_COMMON) constraints/kdf_scan_ports.sdc \
   tools/synth.tcl
 $(B)/synth.v: $(B)/synth.vars
 	RTL_FILES='$(LAYOUT_RTL)' $(SYNTH_RUN) 2>&1 | tee $(B)/synth.log
@@ -96,7 +104,7 @@ counts: $(B)/synth.v
 	python3 scripts/cell_count.py $(B)/synth.v --lef $(CELL_LEF) $(MACRO_LEF) --scan $(SCAN_PAIRS)
 
 # layout stages, one database each
-LAYOUT_SDC := $(SDC_FUNC) constraints/kdf_common.sdc constraints/kdf_scan_ports.sdc
+LAYOUT_SDC := $(SDC_FUNC) $(SDC_COMMON) constraints/kdf_scan_ports.sdc
 
 floorplan: $(B)/1_floorplan.odb
 $(B)/floorplan.vars: $(B)/synth.v flow/floorplan.tcl flow/scan_replace.tcl flow/common.tcl \
@@ -182,6 +190,8 @@ check-floorplan-bad: $(B)/placed.def tests/cases/bad_floorplan.sed
 SPARES_CHECK = python3 scripts/spares_check.py --lef $(CELL_LEF) --mix $(SPARE_MIX) --flop $(SPARE_FLOP) \
   --diode $(SPARE_DIODE) --targets $(foreach target,$(SPARE_TARGETS),'$(target)') --reach $(SPARE_REACH)
 
+SPARES_SAME_AS ?= $(B)/placed.def
+
 spares-placed: $(B)/placed.def
 	$(SPARES_CHECK) --plan $(B)/spares.txt --def $(B)/placed.def
 
@@ -192,7 +202,7 @@ SPARES_MOVED = $(if $(SPARE_ACCESS_INPUT),--moved $(B)/spares_moved.txt)
 # the routed layout, where every spare stands as it was placed; make writes
 # the list of groups and cells for the chip top here
 spares-check: $(B)/final.def
-	$(SPARES_CHECK) --plan $(B)/spares.txt --def $(B)/final.def --same-as $(B)/placed.def \
+	$(SPARES_CHECK) --plan $(B)/spares.txt --def $(B)/final.def --same-as $(SPARES_SAME_AS) \
 	  $(SPARES_MOVED) --list $(B)/spares_list.txt
 
 # the list of spares laid out again, with one of them a site off, must fail
@@ -201,7 +211,7 @@ spares-moved-bad: $(B)/final.def
 	mkdir -p $(B)/spares_bad
 	awk '!done && $$1 !~ /^#/ {$$3 = sprintf("%.3f", $$3 + 0.48); done = 1} {print}' $(B)/spares_moved.txt \
 	  > $(B)/spares_bad/moved_off.txt
-	if $(SPARES_CHECK) --plan $(B)/spares.txt --def $(B)/final.def --same-as $(B)/placed.def \
+	if $(SPARES_CHECK) --plan $(B)/spares.txt --def $(B)/final.def --same-as $(SPARES_SAME_AS) \
 	  --moved $(B)/spares_bad/moved_off.txt > $(B)/spares_bad/moved_off.log; then \
 	  echo "the spare a site off its list passed"; exit 1; fi
 	cat $(B)/spares_bad/moved_off.log
@@ -235,18 +245,53 @@ spares-leaves-bad: $(B)/final.def tests/cases/spare_gated_leaf.py
 .PHONY: pins-same pins-same-bad
 PINS_COMPARE = python3 scripts/pins_compare.py
 
+PINS_REFERENCE ?= $(FIX_DIR)
+PINS_REFERENCE_NORTH ?= $(NORTH_FIX_DIR)
+
 pins-same: $(B)/final.def $(NORTH_DIR)/final.def
-	$(PINS_COMPARE) $(FIX_DIR)/final.def $(B)/final.def
-	$(PINS_COMPARE) $(NORTH_FIX_DIR)/final.def $(NORTH_DIR)/final.def
+	$(PINS_COMPARE) $(PINS_REFERENCE)/final.def $(B)/final.def
+	$(PINS_COMPARE) $(PINS_REFERENCE_NORTH)/final.def $(NORTH_DIR)/final.def
 
 pins-same-bad: $(B)/final.def
 	mkdir -p $(B)/checks
 	sed '/^ *- bt_data\[0\] + NET/,/;/s/PLACED ( 360 1701420 )/PLACED ( 360 1701840 )/' $< > $(B)/checks/pin_moved.def
-	if $(PINS_COMPARE) $(FIX_DIR)/final.def $(B)/checks/pin_moved.def > $(B)/checks/pin_moved.log; then \
+	if $(PINS_COMPARE) $(PINS_REFERENCE)/final.def $(B)/checks/pin_moved.def > $(B)/checks/pin_moved.log; then \
 	  echo "the moved pin passed"; exit 1; fi
 	cat $(B)/checks/pin_moved.log
 	grep -q 'FAIL pin bt_data\[0\] differs' $(B)/checks/pin_moved.log
 	@echo "the moved pin failed as it should"
+
+# The speed grade holds every spare cell of release 2.2 where it stood, and
+# a copy with one spare a site off must fail.
+.PHONY: spares-same spares-same-bad
+spares-same: $(B)/final.def scripts/spares_same.py
+	python3 scripts/spares_same.py $(PINS_REFERENCE)/final.def $<
+
+spares-same-bad: $(B)/final.def scripts/spares_same.py tests/cases/spare_shifted.sed
+	mkdir -p $(B)/checks
+	sed -f tests/cases/spare_shifted.sed $< > $(B)/checks/spare_shifted.def
+	if python3 scripts/spares_same.py $(PINS_REFERENCE)/final.def $(B)/checks/spare_shifted.def \
+	  > $(B)/checks/spare_shifted.log; then echo "the shifted spare passed"; exit 1; fi
+	cat $(B)/checks/spare_shifted.log
+	grep -q 'moved spare_g13_inv_0' $(B)/checks/spare_shifted.log
+	@echo "the shifted spare failed as it should"
+
+# Every macro read goes straight to the D pins of its capture flops, and a
+# copy with a buffer put before one capture flop must fail.
+.PHONY: macro-capture macro-capture-bad
+macro-capture: $(B)/final.def scripts/macro_capture.py
+	mkdir -p $(B)/checks
+	python3 scripts/macro_capture.py $< --report $(B)/checks/macro_capture.txt
+
+macro-capture-bad: $(B)/final.def scripts/macro_capture.py tests/cases/capture_buffer.py
+	mkdir -p $(B)/checks
+	python3 tests/cases/capture_buffer.py $< $(B)/checks/capture_buffer.def
+	if python3 scripts/macro_capture.py $(B)/checks/capture_buffer.def > $(B)/checks/capture_buffer.log; then \
+	  echo "the buffered capture passed"; exit 1; fi
+	cat $(B)/checks/capture_buffer.log
+	grep -q 'FAIL macro-capture: 1 of .* (capture_fault_buf sg13g2_buf_1)' $(B)/checks/capture_buffer.log
+	rm $(B)/checks/capture_buffer.def
+	@echo "the buffered capture failed as it should"
 
 # every spare pin reached by the router with all other wires held
 .PHONY: spares-reach spares-reach-bad
@@ -568,6 +613,39 @@ access-bad: $(B)/$(SPARE_ACCESS_INPUT).odb tests/cases/stage_fault.tcl | $(CHECK
 	  $(STAGE_FAULT_DIR)/access/11_spare_access.log
 	@echo "the spare access with a resized clock buffer and spare failed as it should"
 
+# Timing repair at the speed grade's period on release 2.2's routed layout,
+# in the speed grade alone, with the clock tree, the spares and every other
+# cell held. The start is copied only when its contents change.
+.PHONY: speed
+speed: $(B)/11_speed.odb
+$(B)/11_start.odb: FORCE
+	$(MAKE) LAYOUT=kdf2 $(SPEED_START)
+	mkdir -p $(B)
+	cmp -s $(SPEED_START) $@ || cp $(SPEED_START) $@
+	for plan in spares.txt spares_moved.txt; do \
+	  cmp -s $(dir $(SPEED_START))$$plan $(B)/$$plan || cp $(dir $(SPEED_START))$$plan $(B)/$$plan; done
+$(B)/speed.vars: $(B)/11_start.odb flow/speed.tcl flow/eco_report.tcl flow/spare_keepout.tcl \
+  $(STAGE_TCL) $(LAYOUT_SDC)
+$(B)/11_speed.odb: $(B)/speed.vars
+	$(PNR_RUN) -log $(B)/11_speed.log flow/speed.tcl
+	$(call check_stage_log,$(B)/11_speed.log)
+	cat $(B)/reports/speed.txt
+
+# planted fault of the stage's checks, as for the recovery
+.PHONY: speed-bad
+speed-bad: $(B)/11_start.odb tests/cases/stage_fault.tcl | $(CHECKS_DIR)
+	rm -rf $(STAGE_FAULT_DIR)/speed
+	mkdir -p $(STAGE_FAULT_DIR)/speed
+	ln -s $(abspath $(B)/11_start.odb) $(STAGE_FAULT_DIR)/speed/11_start.odb
+	if BUILD_DIR=$(STAGE_FAULT_DIR)/speed STAGE_FAULT=tests/cases/stage_fault.tcl \
+	  $(PNR_RUN) -log $(STAGE_FAULT_DIR)/speed/11_speed.log flow/speed.tcl \
+	  > $(STAGE_FAULT_DIR)/speed/run.log 2>&1 && ! grep -q 'speed repair failed' $(STAGE_FAULT_DIR)/speed/11_speed.log; then \
+	  echo "the speed repair with a resized clock buffer and spare passed"; exit 1; fi
+	grep '^planted fault: clock buffer .*, spare spare_g01_buf_0' $(STAGE_FAULT_DIR)/speed/11_speed.log
+	grep 'speed repair failed: .*the clock tree changed in [0-9]* lines; [0-9]* spare cells changed' \
+	  $(STAGE_FAULT_DIR)/speed/11_speed.log
+	@echo "the speed repair with a resized clock buffer and spare failed as it should"
+
 # filled database, DEF and netlist, then the checks and timing of the
 # routed design
 final: $(B)/final.def
@@ -601,7 +679,7 @@ $(CHECKS_DIR):
 
 # clk period that the benches take as +period_ns, the design file's unless
 # given, and that the scan and reset benches name in their logs
-DESIGN_PERIOD := $(shell python3 scripts/design_period.py design.json --clock clk --print)
+DESIGN_PERIOD := $(shell python3 scripts/design_period.py $(DESIGN_FILE) --clock clk --print)
 BENCH_PERIOD ?= $(DESIGN_PERIOD)
 
 # scan shift through every chain, against the stitching's chain list
@@ -846,14 +924,10 @@ own-checks: check-floorplan check-floorplan-bad flow-check check-layout-bad equi
   scan-shift scan-shift-bad reset-x reset-x-bad clock-tree clock-tree-bad latency latency-bad \
   stage-abort-bad test-mode-bad sweep-miss-bad unit
 
-# Release 2.0 signs off the second base and its interface revision.
-# Release 1.2's changed layouts are rebuilt first and must equal their
-# checksums, because sign-off holds the second base to their outline, pins
-# and pin order. A failure of one step leaves the others built and judged,
-# and make fails at the end if anything failed. The two sign-off runs go one
-# after the other; the views come after them, because their checks read the
-# parasitics of both.
-# SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
+# The own checks of release 2.2's levels, which its tag runs with its sign-off.
+# SIGNOFF_FLAGS passes --record or --release to both sign-off runs; the two
+# runs go one after the other, and the views come after them, because their
+# checks read the parasitics of both.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS_2 := check-floorplan check-floorplan-bad flow-check check-layout-bad equiv spares-check spares-bad \
   spares-leaves spares-leaves-bad spares-reach spares-reach-bad pins-same pins-same-bad \
@@ -861,21 +935,44 @@ OWN_CHECKS_2 := check-floorplan check-floorplan-bad flow-check check-layout-bad 
   clock-tree-bad latency latency-bad stage-abort-bad test-mode-bad sweep-miss-bad unit lockstep lockstep-bad \
   fix-mutants recover-bad balance-bad access-bad spares-moved-bad route-check-bad route-rerun-bad route-left-bad
 
-signoff: release-1-2
+# Release 3.0 signs off the speed grade and its interface revision. Release
+# 2.2's layouts are rebuilt first and must equal their checksums, because
+# the speed grade starts from its routed base and sign-off holds it to that
+# base's outline, pins and pin order; the checks of the placed layout are
+# those of that start. A failure of one step leaves the others built and
+# judged, and make fails at the end if anything failed.
+OWN_CHECKS_START := check-floorplan check-floorplan-bad flow-check check-layout-bad equiv spares-placed spares-bad \
+  recover-bad balance-bad access-bad route-check-bad route-rerun-bad route-left-bad
+OWN_CHECKS_150 := spares-check spares-moved-bad spares-leaves spares-leaves-bad spares-reach spares-reach-bad \
+  spares-same spares-same-bad macro-capture macro-capture-bad pins-same pins-same-bad \
+  gates-test-enable gates-test-enable-bad scan-shift scan-shift-bad reset-x reset-x-bad clock-tree \
+  clock-tree-bad latency latency-bad stage-abort-bad test-mode-bad sweep-miss-bad unit lockstep lockstep-bad \
+  fix-mutants speed-bad
+
+signoff: release-2-2
 	failed=""; \
-	if $(MAKE) LAYOUT=kdf2 build/kdf2/final.gds north; then \
-	  $(MAKE) -k LAYOUT=kdf2 $(OWN_CHECKS_2) north-checks || failed="$$failed own-checks"; \
-	  signoff run signoff/$(TOP)2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)2 \
-	    || failed="$$failed $(TOP)2"; \
-	  signoff run signoff/$(TOP)2_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)2_eco \
-	    || failed="$$failed $(TOP)2_eco"; \
-	  $(MAKE) -k LAYOUT=kdf2 views views-bad views-arcs views-arcs-bad || failed="$$failed views"; \
-	  $(MAKE) -k LAYOUT=kdf2 clock-signoff clock-signoff-bad || failed="$$failed clock-signoff"; \
-	  $(MAKE) -k LAYOUT=kdf2 clock-signoff CLOCK_SIGNOFF_REVISION=north2 || failed="$$failed north-clock-signoff"; \
+	$(MAKE) -k LAYOUT=kdf2 $(OWN_CHECKS_START) || failed="$$failed start-checks"; \
+	if $(MAKE) LAYOUT=kdf150 build/kdf150/final.gds north; then \
+	  $(MAKE) -k LAYOUT=kdf150 $(OWN_CHECKS_150) north-checks || failed="$$failed own-checks"; \
+	  signoff run signoff/$(TOP)150.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)150 \
+	    || failed="$$failed $(TOP)150"; \
+	  signoff run signoff/$(TOP)150_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)150_eco \
+	    || failed="$$failed $(TOP)150_eco"; \
+	  $(MAKE) -k LAYOUT=kdf150 views views-bad views-arcs views-arcs-bad || failed="$$failed views"; \
+	  $(MAKE) -k LAYOUT=kdf150 clock-signoff clock-signoff-bad || failed="$$failed clock-signoff"; \
+	  $(MAKE) -k LAYOUT=kdf150 clock-signoff CLOCK_SIGNOFF_REVISION=north150 || failed="$$failed north-clock-signoff"; \
 	else \
 	  failed="$$failed layout"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Release 2.2 rebuilt from committed files: both layouts of the second base
+# must equal its checksums. Its RTL is the RTL as it stands, since release
+# 3.0 changes none.
+.PHONY: release-2-2
+release-2-2:
+	$(MAKE) LAYOUT=kdf2 build/kdf2/final.gds north
+	sha256sum -c runs/release_2_2.sha256
 
 # sign-off's early checks of every level that this Makefile builds, on the
 # placed layouts: the first base and its changes on the first base's, the
@@ -939,9 +1036,17 @@ VIEW_SDC_base2 ?= $(SDC_FUNC)
 VIEW_SDC_north2 ?= constraints/kdf_func_north.sdc
 VIEW_EDGE_base2 := base
 VIEW_EDGE_north2 := north
+VIEW_SOURCE_base150 ?= build/kdf150
+VIEW_SOURCE_north150 ?= build/kdf150_north
+VIEW_MISSION_base150 := func
+VIEW_MISSION_north150 := func_north
+VIEW_SDC_base150 ?= constraints/kdf150_func.sdc
+VIEW_SDC_north150 ?= constraints/kdf150_func_north.sdc
+VIEW_EDGE_base150 := base
+VIEW_EDGE_north150 := north
 VIEW_START_base_fix := $(B)
 VIEW_START_north_fix := build/kdf_north
-$(foreach revision,base north base_fix north_fix base2 north2,$(eval VIEW_DATABASE_$(revision) ?= \
+$(foreach revision,base north base_fix north_fix base2 north2 base150 north150,$(eval VIEW_DATABASE_$(revision) ?= \
   $(VIEW_SOURCE_$(revision))/12_final.odb) $(eval VIEW_EDGE_$(revision) ?= $(revision)))
 VIEW_MODE_SDC_shift = $(SDC_SHIFT)
 
@@ -1222,7 +1327,7 @@ eco-fix-bad: tests/cases/eco_bad_edit.tcl
 NORTH_BASE ?= $(B)
 NORTH_DIR ?= build/kdf_north
 NORTH_START := $(NORTH_DIR)/start
-NORTH_SDC := constraints/kdf_func_north.sdc
+NORTH_SDC ?= constraints/kdf_func_north.sdc
 export NORTH_MAX_CHANGES := 1500
 
 north: $(NORTH_DIR)/final.gds

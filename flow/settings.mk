@@ -7,6 +7,8 @@ export RTL_FILES := rtl/kdf_pkg.sv rtl/kdf_sram_1p.sv rtl/kdf_sram_2p.sv \
   rtl/kdf_ring.sv rtl/kdf_cfg_cdc.sv rtl/kdf.sv
 export SDC_FUNC := constraints/kdf_func.sdc
 export SDC_SHIFT := constraints/kdf_shift.sdc
+export SDC_COMMON := constraints/kdf_common.sdc
+DESIGN_FILE := design.json
 
 # kit
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -8,8 +8,10 @@ design = "design_150.json"
 build = "build/kdf150"
 release = "build/kdf2"
 
+# The layout is repaired from release 2.2's, whose synthesized netlist it
+# keeps.
 [files]
-synth = "$build/synth.v"
+synth = "$release/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 

@@ -2,14 +2,15 @@ include = "signoff/kdf150.limits.toml"
 patience = 2
 design = "design_150.json"
 
-# the base that the ECO starts from, and the revision that it writes
+# the base that the ECO starts from, the revision that it writes, and
+# release 2.2's base, whose synthesized netlist the speed grade keeps
 [vars]
 base = "build/kdf150"
 revision = "build/kdf150_north"
+release = "build/kdf2"
 
-# The RTL is the base's, so the base's synthesized netlist serves.
 [files]
-synth = "$base/synth.v"
+synth = "$release/synth.v"
 def = "$revision/final.def"
 gds = "$revision/final.gds"
 
