@@ -622,8 +622,7 @@ $(B)/11_start.odb: FORCE
 	$(MAKE) LAYOUT=kdf2 $(SPEED_START)
 	mkdir -p $(B)
 	cmp -s $(SPEED_START) $@ || cp $(SPEED_START) $@
-	for plan in spares.txt spares_moved.txt; do \
-	  cmp -s $(dir $(SPEED_START))$$plan $(B)/$$plan || cp $(dir $(SPEED_START))$$plan $(B)/$$plan; done
+	cmp -s $(dir $(SPEED_START))spares.txt $(B)/spares.txt || cp $(dir $(SPEED_START))spares.txt $(B)/spares.txt
 $(B)/speed.vars: $(B)/11_start.odb flow/speed.tcl flow/eco_report.tcl flow/spare_keepout.tcl \
   $(STAGE_TCL) $(LAYOUT_SDC)
 $(B)/11_speed.odb: $(B)/speed.vars
@@ -881,9 +880,11 @@ unit-kin:
 	$(SIM_RUN) rtl/kdf_pkg.sv rtl/kdf_kin.sv $(UNIT_GATE) tb/unit/kdf_kin_tb.sv +seed=1
 
 # function checks of the sign-off: lock, design, bench, coverage and mutants
+# sign-off's function checks at the current release's level, the speed
+# grade at 6.667 ns
 .PHONY: function
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	signoff run signoff/$(TOP)150.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out build/signoff/function
 
 # Sign-off's bench on the rtl at other clk periods, ring_clk at its own, each
@@ -976,10 +977,11 @@ release-2-2:
 
 # sign-off's early checks of every level that this Makefile builds, on the
 # placed layouts: the first base and its changes on the first base's, the
-# second base and its revision on the second base's
+# second base, the speed grade and their revisions on the second base's,
+# from which the speed grade is repaired
 .PHONY: early-levels
 EARLY_LEVELS_1 := $(TOP) $(TOP)_eco $(TOP)_fix $(TOP)_eco_fix
-EARLY_LEVELS_2 := $(TOP)2 $(TOP)2_eco
+EARLY_LEVELS_2 := $(TOP)2 $(TOP)2_eco $(TOP)150 $(TOP)150_eco
 early-levels:
 	$(MAKE) build/$(TOP)/placed.def
 	$(MAKE) LAYOUT=kdf2 build/kdf2/placed.def

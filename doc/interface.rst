@@ -11,8 +11,9 @@ seen at the ports and registers, fully enough to verify the block from it.
 Clocks and ports
 ----------------
 
-The main clock ``clk`` runs at 137.5 MHz (7.27 ns). The register ring runs on
-``ring_clk`` at 20 MHz, asynchronous to ``clk``. Every port is sampled or
+The main clock ``clk`` runs at 137.5 MHz (7.27 ns) in releases 1.x and 2.x
+and at 150 MHz (6.667 ns) in the speed grade of release 3.0. The register
+ring runs on ``ring_clk`` at 20 MHz, asynchronous to ``clk``. Every port is sampled or
 driven at the rising edge of its clock.
 
 .. list-table::
@@ -302,7 +303,7 @@ Timing
    * - figure
      - value
    * - pairs tested per cycle
-     - L (1), 137.5 million per second at 137.5 MHz
+     - L (1), 137.5 million per second at 137.5 MHz, 150 million at 150 MHz
    * - cycles of a paired window
      - ceil(U/L) passes of max(D, L) cycles
    * - downstream read to candidate FIFO write
@@ -585,8 +586,8 @@ Revision history
 ----------------
 
 The register map, the defaults and the counters are those of release 1.2,
-which release 2.0 keeps. Earlier releases differ only as the table gives.
-Every other rule of this document holds for all four.
+which releases 2.x and 3.0 keep. Earlier releases differ only as the table
+gives. Every other rule of this document holds for all of them.
 
 .. list-table::
    :header-rows: 1
@@ -607,3 +608,7 @@ Every other rule of this document holds for all four.
      - no change at the ports or registers: a new base with more clock gates, whose outputs equal release 1.2's cycle for cycle on the workload (lockstep bench); ``REVISION`` still reads 1, because the register map is unchanged
    * - 2.1
      - no change at the ports or registers: the layout of release 2.0 with a balanced ``ring_clk`` tree; ``REVISION`` still reads 1
+   * - 2.2
+     - no change at the ports or registers: the layout of release 2.1 with spare group g13 laid out again; ``REVISION`` still reads 1
+   * - 3.0
+     - ``clk`` at 150 MHz (6.667 ns) with the port budgets in the same percentages of the period; no change of function, latency in cycles, registers or ``REVISION``, which still reads 1

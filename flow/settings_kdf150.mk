@@ -9,21 +9,27 @@ export SDC_SHIFT := constraints/kdf150_shift.sdc
 export SDC_COMMON := constraints/kdf150_common.sdc
 NORTH_SDC := constraints/kdf150_func_north.sdc
 
-# The layout starts from release 2.2's spare access stage, rebuilt from
+# The layout starts from release 2.2's balanced layout, rebuilt from
 # committed files, so its outline, pins, clock tree and spare cells are
 # those of release 2.2. Laid out again from synthesis at 6.667 ns, the tree
 # missed the drop-in targets (skew 0.527 ns, mean insertion 2.753 ns at
 # slow on sign-off's parasitics, R141).
-SPEED_START := build/kdf2/11_spare_access.odb
+SPEED_START := build/kdf2/11_balance.odb
 
 # timing repair at 6.667 ns
 # The layout's own extraction reads 0.09 to 0.13 ns slower than sign-off's
-# on the lane's products, so the margin leaves sign-off about 0.25 ns. Hold
-# is repaired as after the tree.
-export SPEED_SETUP_MARGIN := 0.15
+# on the lane's products, so a margin of 0.05 ns leaves sign-off over
+# 0.1 ns and resizes about 210 cells, where 0.15 ns resized 1,284 and added
+# 678. Hold is repaired as after the tree.
+export SPEED_SETUP_MARGIN := 0.05
 export SPEED_HOLD_MARGIN := 0.1
 STAGE_VARS_speed := SPEED_SETUP_MARGIN SPEED_HOLD_MARGIN SPARE_OUTPUT_KEEPOUT ANTENNA_DIODE ANTENNA_MARGIN
-export FINISH_INPUT := 11_speed
+
+# The spare access follows the repair, with release 2.2's moves of group
+# g13. Run on release 2.2's spare access instead, the repair's routing left
+# four to six of that group's pins out of reach (R144).
+export SPARE_ACCESS_INPUT := 11_speed
+export FINISH_INPUT := 11_spare_access
 
 # drop-in checks against release 2.2's layouts
 PINS_REFERENCE := build/kdf2

@@ -35,62 +35,12 @@ set before [speed_figures]
 report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 -format end \
   > $out/setup_before.txt
 
-# Sign-off's extraction reads up to 0.05 ns slower than this one on the
-# lane's products, so setup is repaired to SPEED_SETUP_MARGIN. Hold is
-# repaired as after the tree.
+# setup to its margin on this extraction, hold as after the tree
 set tree_before [clock_tree]
 set held [hold_clock_tree]
 set cells_before [cells]
 set nets_before [nets]
 global_route -start_incremental
-
-# read captures at the macro pins
-# A capture flop that release 2.2 placed far from its macro's read pin got
-# a buffer on that wire for the pin's load limit. The buffer is removed and
-# the flop placed beside the pin, outside the macro and its halo, so that
-# the read reaches it on a short wire.
-set captures {}
-set buffers {}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
-  }
-  set macro_box [$macro getBBox]
-  foreach pin [$macro getITerms] {
-    set net [$pin getNet]
-    if {![string match {[AB]_DOUT*} [[$pin getMTerm] getName]] || $net eq "NULL"} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      set cell [$load getInst]
-      if {$cell eq $macro || ![regexp {^sg13g2_buf_} [[$cell getMaster] getName]]} {
-        continue
-      }
-      set flops {}
-      foreach far [[[$cell findITerm X] getNet] getITerms] {
-        if {[$far getInst] ne $cell} {
-          lappend flops [$far getInst]
-        }
-      }
-      lappend buffers [$cell getName]
-      set pin_box [$pin getBBox]
-      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-      if {[$pin_box yMax] >= [$macro_box yMax]} {
-        set y [expr {[$macro_box yMax] + [dbu $::env(MACRO_HALO)]}]
-      } else {
-        set y [expr {[$macro_box yMin] - [dbu $::env(MACRO_HALO)] - [[[lindex $flops 0] getMaster] getHeight]}]
-      }
-      foreach flop $flops {
-        $flop setLocation $x $y
-        lappend captures [$flop getName]
-      }
-    }
-  }
-}
-puts "read captures placed at their macro pins: [llength $captures] ([join $captures {, }])"
-if {[llength $buffers]} {
-  remove_buffers {*}$buffers
-}
 
 repair_timing -setup -setup_margin $::env(SPEED_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(SPEED_HOLD_MARGIN) -hold_missed_only
