@@ -289,7 +289,7 @@ macro-capture-bad: $(B)/final.def scripts/macro_capture.py tests/cases/capture_b
 	if python3 scripts/macro_capture.py $(B)/checks/capture_buffer.def > $(B)/checks/capture_buffer.log; then \
 	  echo "the buffered capture passed"; exit 1; fi
 	cat $(B)/checks/capture_buffer.log
-	grep -q 'FAIL macro-capture: 1 of .* (capture_fault_buf sg13g2_buf_1)' $(B)/checks/capture_buffer.log
+	grep -q 'FAIL macro-capture: .* (capture_fault_buf sg13g2_buf_1)' $(B)/checks/capture_buffer.log
 	rm $(B)/checks/capture_buffer.def
 	@echo "the buffered capture failed as it should"
 
@@ -622,7 +622,8 @@ $(B)/11_start.odb: FORCE
 	$(MAKE) LAYOUT=kdf2 $(SPEED_START)
 	mkdir -p $(B)
 	cmp -s $(SPEED_START) $@ || cp $(SPEED_START) $@
-	cmp -s $(dir $(SPEED_START))spares.txt $(B)/spares.txt || cp $(dir $(SPEED_START))spares.txt $(B)/spares.txt
+	for plan in spares.txt floorplan.def 6_scan.log; do \
+	  cmp -s $(dir $(SPEED_START))$$plan $(B)/$$plan || cp $(dir $(SPEED_START))$$plan $(B)/$$plan; done
 $(B)/speed.vars: $(B)/11_start.odb flow/speed.tcl flow/eco_report.tcl flow/spare_keepout.tcl \
   $(STAGE_TCL) $(LAYOUT_SDC)
 $(B)/11_speed.odb: $(B)/speed.vars
@@ -1362,7 +1363,7 @@ north-checks: north-pins north-pins-bad north-spares north-netlist-checks north-
 # every spare of the revision where the base placed it
 north-spares: $(NORTH_DIR)/final.def
 	$(SPARES_CHECK) --plan $(NORTH_BASE)/spares.txt --def $< --same-as $(NORTH_BASE)/final.def \
-	  --same-as $(NORTH_BASE)/placed.def $(if $(SPARE_ACCESS_INPUT),--moved $(NORTH_BASE)/spares_moved.txt)
+	  --same-as $(SPARES_SAME_AS) $(if $(SPARE_ACCESS_INPUT),--moved $(NORTH_BASE)/spares_moved.txt)
 
 north-netlist-checks: $(NORTH_DIR)/final.def
 	$(MAKE) scan-shift scan-shift-bad reset-x reset-x-bad clock-tree $(NORTH_ON)

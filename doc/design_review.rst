@@ -33,6 +33,12 @@ second review, by another reviewer with no part in the changes, of the bench
 as it stood after the first (commit 1a39511); it found DR-84 to DR-90
 fixed, DR-91 and DR-92 fixed in part, and no false failure in 3,995 runs at
 main periods of 6.20 to 8.10 ns and ring periods of 45 to 55 ns.
+DR-100 to DR-103 carry the other findings of the review of the speed
+grade's architecture plan (its rows DR-25 to DR-28). DR-104 to DR-116 come
+from a review of the speed grade's plan (the plan, section "Release 3.0:
+150 MHz speed grade") against the specification, the floorplan, the
+constraints and the analysis runs R139 to R142, by a reviewer with no part
+in the plan, read after the first run of the repair stage (R142).
 
 .. list-table::
    :header-rows: 1
@@ -890,3 +896,114 @@ main periods of 6.20 to 8.10 ns and ring periods of 45 to 55 ns.
        the snapshot sweep before these rows were met.
      - Both documents state the bench as it stands and the runs made on it.
      - none needed
+   * - DR-100
+     - serious
+     - Constraints shared by every level would move release 2.2's and 1.x's
+       period to 6.667 ns, rerun their stages and break their checksums.
+     - The speed grade has its own design file, constraints and flow
+       settings; the files of releases 1.x and 2.2 stay at 7.27 ns.
+     - release 2.2 rebuilt to its checksums in the release run R149
+   * - DR-101
+     - serious
+     - A stage added ahead of the lane's difference stage would let a
+       second upstream segment overwrite next before the swap, and the
+       candidate credit would let a write find the FIFO full.
+     - No stage is added: release 2.2's RTL meets 6.667 ns by over 0.7 ns
+       before layout (R139), so the latency, the load path and the credit
+       are unchanged.
+     - R139; locked bench and gate-level runs in sign-off of ``kdf150``
+       (R147); ``latency``
+   * - DR-102
+     - minor
+     - The revision's ``sp_ready`` and ``tp_ready`` at 50% and 52% would
+       close against budgets tighter than the specification's.
+     - Both keep 40% in both revisions.
+     - port budgets of ``kdf150_eco`` in sign-off (R148)
+   * - DR-103
+     - minor
+     - The macro read floor was taken from the first row of the slow
+       tables.
+     - The plan gives the whole table's range with the derate (5.85 ns for
+       the 256x32 macro).
+     - R139 (worst macro capture +0.316 ns); R147
+   * - DR-104
+     - serious
+     - The first repair moved 8 read-capture flops 240 to 320 µm from
+       their clock leaf drivers, so the clock figures were no longer
+       release 2.2's, with nothing in the stage to bound the change.
+     - The captures stay where release 2.2 placed them (R146), and the
+       plan gives the figures measured on the final layout.
+     - clock figures on sign-off's parasitics of R147
+   * - DR-105
+     - minor
+     - The plan said every other cell was held, while the repair resized
+       and moved cells in the lane and the kinematics.
+     - The plan states what the repair changes.
+     - R146 (209 resized, 1 added, none moved)
+   * - DR-106
+     - serious
+     - No make target signed off the new levels or ran their own checks,
+       and the spare checks lacked the start's spare plan.
+     - ``make signoff`` rebuilds release 2.2, builds ``kdf150`` and its
+       revision and runs both sign-offs and every own check; the stage's
+       start brings release 2.2's spare plan.
+     - release run R149
+   * - DR-107
+     - serious
+     - The plan gave the reset pins and crossings over 3.6 ns to spare,
+       but in ``shift`` the reset bound leaves +0.30 ns, and the repair
+       stage times only the mission mode.
+     - The plan states the shift margin; sign-off times ``shift``.
+     - ``shift`` slack in sign-off of both levels (R147, R148)
+   * - DR-108
+     - serious
+     - The interface specification still gave 137.5 MHz only and had no
+       row for release 2.2 or 3.0.
+     - It gives both clocks and both rows.
+     - none needed
+   * - DR-109
+     - minor
+     - The stated reason for the repair margin was backwards: the layout's
+       own extraction reads slower than sign-off's.
+     - Reason restated, margin lowered to 0.05 ns.
+     - R146, R147
+   * - DR-110
+     - minor
+     - No power figure of the repaired layout was given.
+     - Sign-off's and the hand figure of the record run are given.
+     - R147
+   * - DR-111
+     - minor
+     - The moved flops' scan wires ran about 300 µm.
+     - No flop moves in the final layout; every register stays in its
+       chain.
+     - ``scan-shift`` on the final netlist (R150)
+   * - DR-112
+     - minor
+     - The plan counted 704 read-data nets, which is the pin count.
+     - 507 nets in use, 197 pins unused.
+     - ``macro-capture``
+   * - DR-113
+     - remark
+     - The architecture plan names a candidate FIFO read as release 2.2's
+       worst path at 6.667 ns; the data puts it in the lane's stage 6.
+     - The plan follows the data.
+     - R139
+   * - DR-114
+     - minor
+     - The capture placement put every flop behind one buffer at one
+       point and chose the side from the top edge only.
+     - The placement was removed with the capture move.
+     - none needed
+   * - DR-115
+     - minor
+     - The bench figure of 149.7 Mpairs/s came from a run whose design
+       check failed on a missing settings file.
+     - The figure is taken from the full sign-off of ``kdf150``.
+     - R147
+   * - DR-116
+     - serious
+     - The stage, its settings and the check scripts were not committed,
+       so the speed grade did not build from a clean checkout.
+     - Committed with their make targets.
+     - release run R149 in a clean clone

@@ -463,3 +463,8 @@ History by release
        balance: group g13's logic spares laid out again in one row beside
        their ties, and the nets over open spare pins routed again; outline,
        pins, rows, grid, the clock tree and every other cell unchanged
+   * - 3.0
+     - speed grade: the routed layout of 2.2 repaired at 6.667 ns, with
+       cells resized on the lane's paths and the spare access run again;
+       outline, pins, rows, grid, the clock tree and every spare cell
+       unchanged

@@ -11,7 +11,41 @@ that port to the east half of the north edge, and the mission mode is
 both revisions after a change of function on the metal and via layers alone
 (``base_fix`` and ``north_fix``), with the same cells, pins, clock tree and
 base layers as release 1.1. Releases 2.0, 2.1 and 2.2 deliver a second
-base of both revisions with the same pins.
+base of both revisions with the same pins, and release 3.0 a speed grade of
+it at 150 MHz.
+
+Release 3.0
+-----------
+
+Release 3.0 delivers both revisions of the second base at ``clk`` 150 MHz
+(6.667 ns): ``base150`` and ``north150``, levels ``kdf150`` and
+``kdf150_eco``. They are release 2.2's routed layouts with 209 cells
+resized and one buffer added on the lane's paths, and the same RTL,
+outline, pins, pin order, clock tree cells and spare cells. For the chip
+top:
+
+* The clock: ``clk`` at 6.667 ns at the slow corner with the same 5% OCV and
+  uncertainty. Every port budget keeps its percentage of the period, so
+  the outside delays shrink with it (for example ``bt_*`` 3.000 ns and the
+  revision's ``tp_*`` 3.467 ns). ``ring_clk`` and scan shift are
+  unchanged.
+* No pin changes (``make pins-same LAYOUT=kdf150`` against release 2.2's
+  layouts, R150).
+* New GDS, LEF abstracts, timing models, netlists and parasitics for both
+  revisions (``make views LAYOUT=kdf150``). The models are characterized at
+  6.667 ns and must be read with the speed grade's constraints
+  (``constraints/kdf150_func.sdc``, ``kdf150_func_north.sdc`` and
+  ``kdf150_shift.sdc``).
+* Insertion: the mean ``clk`` insertion is 2.562 ns at slow and 1.098 ns at
+  fast (release 2.2: 2.561 and 1.098 ns; release 1.2: 2.552 and 1.110 ns),
+  the latest sink 2.690 ns at slow, and ``ring_clk`` is as in release 2.2
+  (R147), so the chip top's balance stands.
+* Power: 37.70 mW on the workload at typical on sign-off's figure (R147),
+  about 43.5 mW with the macros' reads accounted by hand, against 34.56 mW
+  and about 39.8 mW in release 2.2 at 137.5 MHz.
+* The spare list is release 2.2's: every spare cell stands where it stood
+  (``make spares-same``), and all 2,278 spare pins are reached with every
+  other wire held.
 
 Release 2.2
 -----------

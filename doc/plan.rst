@@ -780,7 +780,8 @@ Fixes
 
 No group needs the RTL: every unit meets 6.667 ns by more than 0.7 ns
 before layout, and the RTL already captures each read at the macro's pins
-in its own wrapper. The fixes are in the layout.
+in its own wrapper. The fixes are in the layout. The read-data nets
+counted here are the 507 in use, of 704 read-data pins.
 
 A layout made again from synthesis at 6.667 ns with the second base's flow
 was tried first (runs R140 and R141). It met setup (+0.431 ns) and hold
@@ -800,27 +801,27 @@ release 2.2's routed layout and closes the eight failing endpoints there.
      - fix
      - estimated gain
    * - lane arithmetic
-     - a timing repair stage at 6.667 ns on release 2.2's routed layout
-       (``flow/speed.tcl``): cells of failing paths are resized or
-       buffered to 0.15 ns of setup margin on the layout's own extraction,
-       legalized alone and routed again, with the clock tree, the spare
-       cells and every other cell held
-     - 0.2 ns or more on the stage 6 products, which need 0.065 ns; the
-       same repair at 6.667 ns gave the relaid layout +0.431 ns (R141)
+     - a timing repair stage at 6.667 ns on release 2.2's balanced layout
+       (``flow/speed.tcl``): cells of failing paths are resized to 0.05 ns
+       of setup margin on the layout's own extraction, which reads 0.09 to
+       0.13 ns slower than sign-off's, legalized alone and routed again,
+       with the clock tree and the spare cells held; release 2.2's spare
+       access stage follows it
+     - 0.15 ns or more on the stage 6 products, which need 0.065 ns
    * - macro capture
-     - in the same stage, each capture flop that release 2.2 reached
-       through a buffer (8 of the 704 read-data nets, all in the
-       broadcast's capture of the spectrometer buffer's half 0) is placed
-       beside its macro pin and the buffer removed; an own check on the
-       final layout (``macro-capture``) fails on any cell between a read
-       pin and its flop
-     - 0.33 ns on those captures
+     - none in the final layout: each read goes straight to its flop but
+       for 8 of the 507 read-data nets in use (the broadcast's capture of
+       the spectrometer buffer's half 0), which pass a buffer as in release
+       2.2; an own check on the final layout (``macro-capture``) lists them
+     - 0.33 ns on those captures if the flops stood at the pins; +0.316 ns
+       stands without it
    * - kinematics, reset fanout, broadcast, ports, macro enables
      - none beyond the repair stage
      - margins of 0.11 to 0.51 ns stand
    * - crossings and reset pins
      - bounds follow the main period (6.667 ns)
-     - none needed: over 3.6 ns to spare
+     - none needed: over 3.6 ns to spare in ``func``; in ``shift`` the
+       reset bound leaves about +0.30 ns, which sign-off times
 
 No stage is added, so the read-to-candidate latency stays 10 cycles, the
 upstream load path, the scheduler's candidate credit and the latency
@@ -828,12 +829,21 @@ assertion are unchanged, and no latency at the ports moves. The kinematics
 keeps its interval of one candidate every 10 cycles.
 
 The second base's floorplan, clock tree and spare cells are kept as
-release 2.2 laid them, so its clock figures carry over: ``clk`` skew
-0.373, 0.252 and 0.175 ns (limit 0.45 ns), the latest sink 2.683 ns at
-slow (limit 2.8 ns), the mean insertion 2.561 and 1.098 ns (within 0.1 ns
-of release 1.2's 2.552 and 1.110 ns), and ``ring_clk`` skew 0.051, 0.033
-and 0.023 ns. The interface revision is made by the same ECO stage on the
-routed speed grade.
+release 2.2 laid them, and the repair resizes cells on data paths alone,
+so the clock figures stay near release 2.2's: ``clk`` skew 0.373, 0.252
+and 0.175 ns (limit 0.45 ns), the latest sink 2.683 ns at slow (limit
+2.8 ns), the mean insertion 2.561 and 1.098 ns (within 0.1 ns of release
+1.2's 2.552 and 1.110 ns), and ``ring_clk`` skew 0.051, 0.033 and 0.023 ns.
+The interface revision is made by the same ECO stage on the routed speed
+grade.
+
+A first version of the stage also placed the 8 buffered capture flops at
+their macro pins (R142). It met every target on sign-off's run but one
+own check: 4 to 7 pins of spare group g13, about 400 µm away, fell out of
+the router's reach in each of four runs, because the router took up the
+wiring of that group's channel again (runs R142 to R145). With the
+captures left in place every spare pin was reached (R146), so those 8
+reads stay as in release 2.2 and are listed as open.
 
 Power scales with the clock: about 37.7 mW on sign-off's figure from
 release 2.2's 34.56 mW, and about 43.4 mW with the macro reads accounted by
@@ -845,3 +855,45 @@ RTL freeze of release 3.0
 Release 3.0 keeps the RTL of release 2.2 unchanged, the freeze of release
 2.0 at commit c046446. The locked testbench runs on it at 6.667 ns, and
 coverage and mutants are measured there by ``kdf150``'s sign-off.
+
+Result of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Measured on the speed grade as signed off (record run R147 of ``kdf150``
+and R148 of ``kdf150_eco``, layouts of commit 48dd4a7), against release
+2.2 (R113, R117):
+
+.. list-table:: Release 3.0 against release 2.2
+   :header-rows: 1
+
+   * - figure
+     - release 2.2 at 7.27 ns
+     - release 3.0 at 6.667 ns
+   * - setup slack slow, hold slack fast
+     - +0.538 / +0.097 ns
+     - +0.134 / +0.097 ns
+   * - throughput on the workload
+     - 137.3 Mpairs/s
+     - 149.7 Mpairs/s
+   * - power on the workload, sign-off
+     - 34.56 mW
+     - 37.70 mW (clock network 8.01, registers 14.62, combinational 9.99,
+       macros 5.08)
+   * - power with the macros accounted by hand
+     - about 39.8 mW
+     - about 43.5 mW (sign-off's figure plus 5.78 mW)
+   * - ``clk`` skew slow / typical / fast
+     - 0.373 / 0.252 / 0.175 ns
+     - 0.378 / 0.256 / 0.173 ns
+   * - latest ``clk`` sink, slow
+     - 2.683 ns
+     - 2.690 ns
+   * - mean ``clk`` insertion slow / fast
+     - 2.561 / 1.098 ns
+     - 2.562 / 1.098 ns
+   * - ``ring_clk`` skew slow / typical / fast
+     - 0.051 / 0.033 / 0.023 ns
+     - 0.051 / 0.033 / 0.023 ns
+   * - cell area
+     - 650,210 µm²
+     - 650,655 µm² (209 cells resized, 1 added)

@@ -1,15 +1,20 @@
 Releases
 ========
 
-The block has been released on two bases. The first base (releases 1.0 to
+The block has been released on two bases and one speed grade. The first base (releases 1.0 to
 1.2) is built in ``build/kdf`` and ``build/kdf_north`` and signed off as
 levels ``kdf`` and ``kdf_eco``, and after the metal-only change of release
 1.2 as ``kdf_fix`` and ``kdf_eco_fix``. The second base (releases 2.0 to
 2.2) is built with ``LAYOUT=kdf2`` in ``build/kdf2`` and ``build/kdf2_north``
-and signed off as ``kdf2`` and ``kdf2_eco``. Each base has a base revision,
+and signed off as ``kdf2`` and ``kdf2_eco``. The speed grade (release 3.0)
+is built with ``LAYOUT=kdf150`` in ``build/kdf150`` and ``build/kdf150_north``
+from release 2.2's routed base and signed off as ``kdf150`` and
+``kdf150_eco``. Each base has a base revision,
 with the trigger primitive port on the east edge, and the interface revision
 that the ECO makes from its routed database, with that port on the north
-edge. Every release is tagged and can be built again from its tag.
+edge. Every release is tagged and can be built again from its tag; the
+table names each tag's commit, because a clone does not always carry the
+tags.
 
 .. list-table::
    :header-rows: 1
@@ -20,27 +25,27 @@ edge. Every release is tagged and can be built again from its tag.
      - levels
      - result
    * - 1.0
-     - ``v1.0``
+     - ``v1.0`` (commit 5eed885)
      - R39, 5eed885
      - ``kdf``, ``kdf_eco``
      - ``SIGNOFF PASS`` at both
    * - 1.1
-     - ``v1.1``
+     - ``v1.1`` (commit 92bfe8a)
      - R54, 92bfe8a
      - ``kdf``, ``kdf_eco``
      - ``SIGNOFF PASS`` at both
    * - 1.2
-     - ``v1.2``
+     - ``v1.2`` (commit 13bf49d)
      - R62, 13bf49d
      - ``kdf_fix``, ``kdf_eco_fix``
      - ``SIGNOFF PASS`` at both, no item pending
    * - 2.0
-     - ``v2.0``
+     - ``v2.0`` (commit fd2830b)
      - R76, 1a89e96
      - ``kdf2``, ``kdf2_eco``
      - ``SIGNOFF PASS`` at both, four own checks failed
    * - 2.1
-     - ``v2.1``
+     - ``v2.1`` (commit aa518ce)
      - R89, 07c4038
      - ``kdf2``, ``kdf2_eco``
      - ``SIGNOFF PASS`` at both, ``spares-reach`` failed

@@ -138,3 +138,11 @@ R135,b433ec7,signoff run signoff/kdf2.toml --only lock design bench coverage mut
 R136,b433ec7,gate-level runs of sign-off on release 2.2's netlists at clk 7.27 and 6.667 ns,,,,,,,bench_periods.rst,24 of 24 items at each period
 R137,b433ec7,own checks of the bench: stage-abort-bad test-mode-bad latency latency-bad fix-mutants sweep-miss-bad and the reset and scan benches with their faults at 6.667 and 7.27 ns,,,,,,,bench_periods.rst,all passed; every aim check failed on both sides in the five patched copies
 R138,b433ec7,CI (.ci/run) in a clean clone,,,,,,,bench_periods.rst,15 passed 0 failed in 8 min 25 s on 6 threads
+R139,b83efac,release 2.2's synthesized netlist and routed base timed at clk 6.667 ns on sign-off's inputs,-0.065,-0.215,0.097,,,,speed_grade.rst,8 of 10616 endpoints miss all in the lane's stage 6; no other group below +0.109 ns
+R140,b83efac,second base's flow from synthesis at 6.667 ns to the power recovery,,,,,,,speed_grade.rst,recovery stopped on 2 slew violations left by detailed routing
+R141,b83efac,as R140 with 30% slew margin at global route to GDS,0.431,0,0.094,,0,,speed_grade.rst,clk skew 0.527 ns and latest sink 2.934 ns and mean 2.753 ns miss the drop-in targets; 5 slew pins
+R142,a7dbaa5,repair at 6.667 ns on release 2.2's spare access layout at 0.15 ns with the 8 buffered captures moved to their pins,0.266,0,0.094,,0,657880,speed_grade.rst,sign-off 30 of 31 (record); 4 spare pins of g13 not reached
+R143,a7dbaa5,as R142 with the spare access run again after the repair,,,,,,,speed_grade.rst,6 spare pins of g13 not reached
+R144,a7dbaa5,repair on release 2.2's balanced layout then the spare access at 0.15 ns with the captures moved,,,,,,,speed_grade.rst,7 spare pins of g13 not reached
+R145,a7dbaa5,as R144 at 0.05 ns,,,,,,,speed_grade.rst,6 spare pins of g13 not reached; 212 cells resized
+R146,48dd4a7,as R145 with the captures left as in release 2.2 (the speed grade's layout),,,,,,,speed_grade.rst,every spare pin reached; 209 cells resized and 1 added

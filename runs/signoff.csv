@@ -13,6 +13,35 @@ kdf,setup_slack_ns,0.565027
 kdf,synth_cells,31981
 kdf,timed_endpoints,23085
 kdf,wire_length_um,3.31445e+06
+kdf150,bench_mpairs_per_s,149.7
+kdf150,cell_area_um2,650655
+kdf150,core_area_um2,3.18243e+06
+kdf150,die_area_um2,3.26037e+06
+kdf150,excepted_endpoints,3480
+kdf150,exceptions,16
+kdf150,hold_slack_ns,0.097297
+kdf150,max_delays_ns,6.667
+kdf150,period_ns,6.667
+kdf150,power_mw,37.7039
+kdf150,setup_slack_ns,0.134075
+kdf150,synth_cells,28854
+kdf150,timed_endpoints,23141
+kdf150,wire_length_um,2.94433e+06
+kdf150_eco,bench_mpairs_per_s,149.7
+kdf150_eco,cell_area_um2,650655
+kdf150_eco,core_area_um2,3.18243e+06
+kdf150_eco,die_area_um2,3.26037e+06
+kdf150_eco,eco_cells_changed,0
+kdf150_eco,excepted_endpoints,3480
+kdf150_eco,exceptions,16
+kdf150_eco,hold_slack_ns,0.097297
+kdf150_eco,max_delays_ns,6.667
+kdf150_eco,period_ns,6.667
+kdf150_eco,power_mw,37.7048
+kdf150_eco,setup_slack_ns,0.134075
+kdf150_eco,synth_cells,28854
+kdf150_eco,timed_endpoints,23141
+kdf150_eco,wire_length_um,2.95622e+06
 kdf2,bench_mpairs_per_s,137.3
 kdf2,cell_area_um2,650210
 kdf2,core_area_um2,3.18243e+06
