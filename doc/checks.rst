@@ -68,6 +68,19 @@ repeated here.
      - ``scripts/gate_enable_check.py``
      - the routed DEF
      - the test enable of ``u_kin.u_prim_gate`` cut off
+   * - ``spares-same``
+     - ``scripts/spares_same.py``
+     - the speed grade's routed DEF and release 2.2's
+     - ``spare_g13_inv_0`` one site east (``spare_shifted.sed``)
+   * - ``macro-capture``
+     - ``scripts/macro_capture.py``
+     - the routed DEF
+     - a buffer put before one capture flop (``capture_buffer.py``)
+   * - ``speed-bad``
+     - ``flow/speed.tcl``
+     - release 2.2's balanced database
+     - one ``clk`` buffer and one spare resized after the repair
+       (``stage_fault.tcl``)
    * - ``lockstep``
      - ``tests/lockstep/kdf_lockstep_tb.sv``
      - release 1.2's RTL and the RTL as it stands, on the locked stimulus
@@ -510,6 +523,23 @@ from ``tests/cases/gds_add_wire.py`` to fail on ``Metal4.drawing``. Two fill
 cells that swap places leave every layer unchanged and fail on the instance
 comparison alone. Texts are compared by string and position, and instance
 properties other than the name are not compared.
+
+Speed grade
+-----------
+
+The speed grade's repair stage (``flow/speed.tcl``) checks its own result
+as the recovery does, and ``speed-bad`` plants the same fault in a scratch
+copy; the stage stopped on both the changed tree and the changed spare
+(R150). ``spares-same`` requires every spare cell of release 2.2's routed
+base to stand in the speed grade with the same master, place and
+orientation. ``macro-capture`` requires every loaded read-data net of an
+SRAM (``A_DOUT`` and ``B_DOUT``) to reach only flop D pins, and counts the
+pins that drive nothing apart; it fails on the speed grade, as on release
+2.2, on 8 of 507 nets, which the README lists as open. Its planted fault
+must add the inserted buffer's net to the list. In the speed grade
+``pins-same`` compares both revisions with release 2.2's, and the spare
+checks read release 2.2's spare list and placed layout, from which the
+speed grade starts.
 
 Running
 -------

@@ -657,3 +657,16 @@ kinematics' unit testbench (``tb/unit/kdf_kin_tb.sv``), as are zero
 momenta, which the ports cannot carry. The lane's unit testbench
 (``tb/unit/kdf_lane_tb.sv``) checks the cuts against the formulas at every
 cut's edge.
+
+Speed grade
+-----------
+
+The speed grade keeps release 2.2's RTL, so the unit benches and the
+lockstep bench are unchanged. Its sign-off (``kdf150``, record run R147)
+runs the locked bench, the gate-level runs, coverage and mutants at the
+level's period of 6.667 ns: 16 of 16 bench items at 149.7 Mpairs/s, 24 of 24
+gate-level items, 816 of 816 lines and 344 of 344 branches, and 29 of 30 and
+18 of 20 mutants with the same three survivors as at 7.27 ns. The make
+targets of the speed grade (``LAYOUT=kdf150``) run the reset, scan and
+latency benches and the planted faults of the bench at the design file's
+period, and the earlier levels keep 7.27 ns.
