@@ -18,7 +18,7 @@ pins, clock tree and spare cells, and a drop-in for release 2.2 at the chip
 top. The block holds 28,854 synthesized cells, 44 clock gates among them,
 and 59 groups of spare cells for metal-only changes.
 
-<img src="doc/kdf2_layout.png" alt="routed layout of the second base: macros, cells by unit, spare groups, clock trunk and pins" width="360">
+<img src="doc/kdf150_layout.png" alt="routed layout of the speed grade: macros, cells by unit, spare groups, clock trunk and pins (made by scripts/picture.py, make LAYOUT=kdf150 readme-picture README_PICTURE=doc/kdf150_layout.png)" width="360">
 
 ## Status
 
