@@ -54,6 +54,11 @@ tags.
      - R117, c58b374
      - ``kdf2``, ``kdf2_eco``
      - ``SIGNOFF PASS`` at both, every own check passed
+   * - 3.0
+     - ``v3.0`` (the commit named in the section Release 3.0)
+     - R153, 912442d (and R149, b251ee2)
+     - ``kdf150``, ``kdf150_eco``
+     - ``SIGNOFF PASS`` at both, ``macro-capture`` open
 
 Release 1.0
 -----------
@@ -526,3 +531,38 @@ the first base and its releases.
    * - ``make eco-fix``
      - repair of the last violations on the routed database with the clock
        tree held
+
+Release 3.0
+-----------
+
+Release 3.0 is a 150 MHz speed grade of the second base: ``clk`` at 6.667 ns
+at the slow corner with the same OCV, uncertainty, function, outline,
+pins, pin order, clock tree and spare cells (plan, section Release 3.0).
+Release 2.2's synthesized netlist and routed base, timed at 6.667 ns,
+missed on 8 endpoints of the lane's stage 6 by at most 0.065 ns (R139). A
+layout made again from synthesis at the new period met timing but not the
+drop-in clock targets (R141), so the speed grade is release 2.2's balanced
+layout with a timing repair stage at 6.667 ns (209 cells resized, one
+added) and release 2.2's spare access after it (R142 to R146,
+runs/speed_grade.rst). The RTL is release 2.2's, so no latency moves.
+
+The release run R149 (``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of b251ee2) rebuilt release 2.2's layouts equal to their checksums
+and gave ``SIGNOFF PASS`` at ``kdf150`` and ``kdf150_eco``. It failed the
+open ``macro-capture`` check and the views' check, whose rules lacked the
+new levels' parasitics; 912442d adds them, and R153 is the same run on
+that commit. The layouts of both runs are those of the record runs R147 and
+R148 (``runs/release_3_0.sha256``). The kit's extra DRC rules passed on
+both GDS (R151) and CI on 15 of 15 steps (R152). The record is in
+runs/release_3_0.rst.
+
+One item is open. 8 of the 507 read-data nets of the SRAMs, bits of the
+broadcast's capture of the spectrometer buffer's half 0, reach their flops
+through a buffer, as in release 2.2, with +0.316 ns of slack. Placing those
+flops at the macro pins left 4 to 7 pins of spare group g13 out of the
+router's reach in each of four runs (R142 to R145), so they stay in place.
+Release 3.0's power by group and unit is in runs/power_3_0.rst and its
+macros in runs/macros_3_0.rst: 37.70 mW on sign-off's figure, about
+43.5 mW with the macros' reads accounted by hand. Release 2.2 stays
+buildable: ``make release-2-2`` rebuilds both its layouts from committed
+files and checks them against ``runs/release_2_2.sha256`` (R149, R153).

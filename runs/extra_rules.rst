@@ -74,6 +74,17 @@ notes).
        ``-D layout=build/kdf2_north``)
      - ``PASS drc 3 of 3 items``, no marker
      - 6,107 s
+   * - R151
+     - the speed grade of release 3.0 (``signoff/kdf150_extra_rules.toml
+       --only drc``, GDS equal byte for byte to the one that the release
+       run R149 built)
+     - ``PASS drc 3 of 3 items``, no marker
+     - 3,337 s
+   * - R151
+     - the interface revision of release 3.0 (the same configuration with
+       ``-D layout=build/kdf150_north``)
+     - ``PASS drc 3 of 3 items``, no marker
+     - 3,323 s
 
 The runs of R85 took longer than R75's because they shared the machine
 with two release runs and the record runs, and those of R114 shared it

@@ -146,3 +146,9 @@ R143,a7dbaa5,as R142 with the spare access run again after the repair,,,,,,,spee
 R144,a7dbaa5,repair on release 2.2's balanced layout then the spare access at 0.15 ns with the captures moved,,,,,,,speed_grade.rst,7 spare pins of g13 not reached
 R145,a7dbaa5,as R144 at 0.05 ns,,,,,,,speed_grade.rst,6 spare pins of g13 not reached; 212 cells resized
 R146,48dd4a7,as R145 with the captures left as in release 2.2 (the speed grade's layout),,,,,,,speed_grade.rst,every spare pin reached; 209 cells resized and 1 added
+R147,48dd4a7,sign-off of kdf150 with --record on the speed grade's layout,0.134,0,0.097,,0,650655,release_3_0.rst,SIGNOFF PASS; 37.70 mW; 149.7 Mpairs/s; coverage 100%; mutants 29 of 30 and 18 of 20
+R148,48dd4a7,sign-off of kdf150_eco with --record,0.134,0,0.097,,0,650655,release_3_0.rst,SIGNOFF PASS; ECO instances changed 0
+R149,b251ee2,make signoff SIGNOFF_FLAGS=--release in a clean clone,0.134,0,0.097,,0,650655,release_3_0.rst,release 2.2 rebuilt to its checksums; SIGNOFF PASS at kdf150 and kdf150_eco; macro-capture (open) and views-arcs (no parasitics named) failed
+R150,b251ee2,own checks of the speed grade and its revision in the working tree and in R149,,,,,,,release_3_0.rst,all passed and every planted fault failed but macro-capture (8 of 507 nets open)
+R151,48dd4a7,the kit's extra DRC rules on both GDS of release 3.0,,,,,0,,extra_rules.rst,PASS drc with no marker on both (3337 s and 3323 s)
+R152,09be680,CI (.ci/run) in a clean clone on 4 threads,,,,,,,release_3_0.rst,15 passed 0 failed in about 14 min
