@@ -550,8 +550,11 @@ The release run R149 (``make signoff SIGNOFF_FLAGS=--release`` in a clean
 clone of b251ee2) rebuilt release 2.2's layouts equal to their checksums
 and gave ``SIGNOFF PASS`` at ``kdf150`` and ``kdf150_eco``. It failed the
 open ``macro-capture`` check and the views' check, whose rules lacked the
-new levels' parasitics; 912442d adds them, and R153 is the same run on
-that commit. The layouts of both runs are those of the record runs R147 and
+new levels' parasitics; 912442d adds them. R153, the same run on that
+commit, gave ``SIGNOFF PASS`` at both levels with every own check but
+``macro-capture`` passing, views included. The tag ``v3.0`` is on the
+commit that records R153, which adds only documents and run records to
+912442d. The layouts of both runs are those of the record runs R147 and
 R148 (``runs/release_3_0.sha256``). The kit's extra DRC rules passed on
 both GDS (R151) and CI on 15 of 15 steps (R152). The record is in
 runs/release_3_0.rst.

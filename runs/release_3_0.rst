@@ -29,8 +29,12 @@ fault failed as it should. Two items failed:
 Release run R153
 ----------------
 
-The same command in a clean clone of commit 912442d (see the table at the
-end for its result).
+The same command in a clean clone of commit 912442d took 47 minutes. It
+rebuilt release 2.2's layouts equal to their checksums, gave ``SIGNOFF
+PASS`` at ``kdf150`` and ``kdf150_eco``, built both revisions' views
+within 2.2 ps of sign-off's timing, met every clock target on sign-off's
+inputs, and passed every own check and planted fault but the open
+``macro-capture``, which make reports as ``failed: own-checks``.
 
 Both runs built the same layouts as the record runs R147 and R148 and the
 working tree:

@@ -152,3 +152,4 @@ R149,b251ee2,make signoff SIGNOFF_FLAGS=--release in a clean clone,0.134,0,0.097
 R150,b251ee2,own checks of the speed grade and its revision in the working tree and in R149,,,,,,,release_3_0.rst,all passed and every planted fault failed but macro-capture (8 of 507 nets open)
 R151,48dd4a7,the kit's extra DRC rules on both GDS of release 3.0,,,,,0,,extra_rules.rst,PASS drc with no marker on both (3337 s and 3323 s)
 R152,09be680,CI (.ci/run) in a clean clone on 4 threads,,,,,,,release_3_0.rst,15 passed 0 failed in about 14 min
+R153,912442d,make signoff SIGNOFF_FLAGS=--release in a clean clone (47 min),0.134,0,0.097,,0,650655,release_3_0.rst,release 2.2 rebuilt to its checksums; SIGNOFF PASS at kdf150 and kdf150_eco; views within 2.2 ps; every own check passed but macro-capture (open)

@@ -22,10 +22,14 @@ and 59 groups of spare cells for metal-only changes.
 
 ## Status
 
-`signoff` gives `SIGNOFF PASS` at `kdf150` and `kdf150_eco` (record runs
-R147 and R148 on the layouts of commit 48dd4a7). One own check is open:
-`macro-capture` (below). The release run is R149 (`runs/release_3_0.rst`).
-The figures come from R147 and R148; release 2.2's are from R113 and R117.
+Release 3.0 is signed off: `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone of commit 912442d gave `SIGNOFF PASS` at `kdf150` and
+`kdf150_eco` (release run R153, `runs/release_3_0.rst`), after rebuilding
+release 2.2's layouts equal to their checksums. One own check is open,
+`macro-capture` (below). The figures come from the record runs R147 and
+R148, whose layouts equal the release run's (`runs/release_3_0.sha256`);
+release 2.2's are from R113 and R117. The tag `v3.0` is on the commit that
+`doc/releases.rst` names.
 
 | target | specification | release 3.0 `kdf150` | `kdf150_eco` | release 2.2 `kdf2` | run |
 |---|---|---|---|---|---|
@@ -40,10 +44,11 @@ The figures come from R147 and R148; release 2.2's are from R113 and R117.
 | throughput at one lane, read-to-candidate latency | ≥ 142.5 Mpairs/s (2.2: 130), ≤ 12 cycles | 149.7 Mpairs/s, 10 cycles | same RTL | 137.3 Mpairs/s, 10 cycles | R147 |
 | coverage of lines and branches, mutants caught in all modules and control | ≥ 90%, ≥ 85% and ≥ 70% | 100% and 100%, 29 of 30 and 18 of 20 | same bench | the same at 7.27 ns | R147 |
 | ECO instances added, resized or moved | ≤ 1,500 | | 0 | 0 | R148 |
-| pins, pin order and die area against release 2.2 | equal | equal, 354 pins | equal | | own check, R150 |
-| spare cells as in release 2.2, spare pins reached with other wires held | all | 1,074 cells, 2,278 of 2,278 pins | | 2,278 of 2,278 | own checks, R150 |
-| every macro read straight to its capture flop | all | 499 of 507 nets (open) | | 499 of 507 | own check, R150 |
-| DRC with the kit's extra rules, LVS, antennas | clean | see R151 | see R151 | clean | R147, R151 |
+| pins, pin order and die area against release 2.2 | equal | equal, 354 pins | equal | | own check, R149 |
+| spare cells as in release 2.2, spare pins reached with other wires held | all | 1,074 cells, 2,278 of 2,278 pins | | 2,278 of 2,278 | own checks, R149 |
+| every macro read straight to its capture flop | all | 499 of 507 nets (open) | | 499 of 507 | own check, R149 |
+| views against sign-off's timing | within 12 ps | 2.2 ps worst | 1.3 ps worst | 2.2 ps worst | own check, R149 |
+| DRC with the kit's extra rules, LVS, antennas | clean | clean | clean | clean | R147, R148, R151 |
 
 Open: `macro-capture`. 8 of the 507 read-data nets, bits of the
 broadcast's capture of the spectrometer buffer's half 0, reach their flops
@@ -92,7 +97,7 @@ where they are installed.
 | `make LAYOUT=kdf2 periods` | sign-off's bench at the `clk` periods of `BENCH_PERIODS` (`make bench-periods`), and the reset and scan benches at those of `NETLIST_PERIODS` on the layout's netlist (`make netlist-periods`) | `signoff`, the simulator, and the placed layout |
 | `make LAYOUT=kdf150 build/kdf150/final.gds`, `make LAYOUT=kdf150 north` | the speed grade in `build/kdf150/`, repaired from release 2.2's routed base (which it builds in `build/kdf2/`), and its interface revision in `build/kdf150_north/`; `LAYOUT=kdf2` builds release 2.2 | synthesis, the router and the kit, and for `north` the base's routed database |
 | `make LAYOUT=kdf150 views`, `views-arcs`, `clock-signoff` | hand-off views of both revisions in `build/kdf150/views/`, their check against sign-off's timing, and the clock targets on sign-off's libraries and parasitics (`CLOCK_SIGNOFF_REVISION=north150` for the revision) | both routed layouts, for `views-arcs` the parasitics of both sign-off runs in `build/signoff/`, and for `clock-signoff` the views |
-| `bash .ci/run` | what CI runs in 15 steps: function checks of `kdf150`, unit testbenches (`make unit`), the lockstep bench against release 1.2 (`make lockstep`), the planted faults of the bench's sweeps, the second base through placement (where the speed grade starts) with its floorplan, spare and layout checks, the proof against the RTL, the bench at 6.667 and 7.27 ns with the reset and scan benches (`make LAYOUT=kdf2 periods`), and the early sign-off of every level | every tool and `signoff`, about 9 min (R138) |
+| `bash .ci/run` | what CI runs in 15 steps: function checks of `kdf150`, unit testbenches (`make unit`), the lockstep bench against release 1.2 (`make lockstep`), the planted faults of the bench's sweeps, the second base through placement (where the speed grade starts) with its floorplan, spare and layout checks, the proof against the RTL, the bench at 6.667 and 7.27 ns with the reset and scan benches (`make LAYOUT=kdf2 periods`), and the early sign-off of every level | every tool and `signoff`, about 14 min on 4 threads (R152) |
 
 A stage is rebuilt when the content of one of its inputs or settings
 changes. `THREADS` sets the thread count of every tool (6 by default), and
