@@ -55,7 +55,7 @@ tags.
      - ``kdf2``, ``kdf2_eco``
      - ``SIGNOFF PASS`` at both, every own check passed
    * - 3.0
-     - ``v3.0`` (the commit named in the section Release 3.0)
+     - ``v3.0`` (commit e5e65e4)
      - R153, 912442d (and R149, b251ee2)
      - ``kdf150``, ``kdf150_eco``
      - ``SIGNOFF PASS`` at both, ``macro-capture`` open
@@ -552,8 +552,8 @@ and gave ``SIGNOFF PASS`` at ``kdf150`` and ``kdf150_eco``. It failed the
 open ``macro-capture`` check and the views' check, whose rules lacked the
 new levels' parasitics; 912442d adds them. R153, the same run on that
 commit, gave ``SIGNOFF PASS`` at both levels with every own check but
-``macro-capture`` passing, views included. The tag ``v3.0`` is on the
-commit that records R153, which adds only documents and run records to
+``macro-capture`` passing, views included. The tag ``v3.0`` is on commit
+e5e65e4, which records R153 and adds only documents and run records to
 912442d. The layouts of both runs are those of the record runs R147 and
 R148 (``runs/release_3_0.sha256``). The kit's extra DRC rules passed on
 both GDS (R151) and CI on 15 of 15 steps (R152). The record is in

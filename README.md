@@ -28,8 +28,8 @@ clean clone of commit 912442d gave `SIGNOFF PASS` at `kdf150` and
 release 2.2's layouts equal to their checksums. One own check is open,
 `macro-capture` (below). The figures come from the record runs R147 and
 R148, whose layouts equal the release run's (`runs/release_3_0.sha256`);
-release 2.2's are from R113 and R117. The tag `v3.0` is on the commit that
-`doc/releases.rst` names.
+release 2.2's are from R113 and R117. The tag `v3.0` is on commit e5e65e4, which
+adds only documents and run records to 912442d.
 
 | target | specification | release 3.0 `kdf150` | `kdf150_eco` | release 2.2 `kdf2` | run |
 |---|---|---|---|---|---|
