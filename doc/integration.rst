@@ -439,10 +439,11 @@ port budgets of the interface specification count from the mean arrival of
 ``clk`` at the block's registers, so the chip top must time the block's ports
 against that arrival, which the Liberty views carry.
 
-``ring_clk`` and ``clk`` are asynchronous, and the block needs no relation
-between them. Both resets may be asserted at any time and are released inside
-the block. The chip top must hold ``scan_en`` and ``test_mode`` at 0 in
-mission mode.
+``ring_clk`` and ``clk`` are asynchronous. The function needs no relation
+between them, and the bounds that the interface specification gives in cycles
+hold at the rated clocks. Both resets may be asserted at any time and are
+released inside the block. The chip top must hold ``scan_en`` and
+``test_mode`` at 0 in mission mode.
 
 Upstream systems
 ----------------

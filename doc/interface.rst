@@ -11,10 +11,13 @@ seen at the ports and registers, fully enough to verify the block from it.
 Clocks and ports
 ----------------
 
-The main clock ``clk`` runs at 137.5 MHz (7.27 ns) in releases 1.x and 2.x
-and at 150 MHz (6.667 ns) in the speed grade of release 3.0. The register
-ring runs on ``ring_clk`` at 20 MHz, asynchronous to ``clk``. Every port is sampled or
-driven at the rising edge of its clock.
+The main clock ``clk`` runs at 137.5 MHz (7.27 ns) in releases 1.x and 2.x and
+at 150 MHz (6.667 ns) in the speed grade of release 3.0. The register ring
+runs on ``ring_clk`` at 20 MHz, asynchronous to ``clk``. Every port is sampled
+or driven at the rising edge of its clock. The bounds given in cycles hold
+with ``clk`` at 137.5 or 150 MHz and ``ring_clk`` at 20 MHz. At other ratios
+the function holds. ``ring_clk`` may stop while no ring word, apply, snapshot
+or reload is in progress.
 
 .. list-table::
    :header-rows: 1
@@ -144,10 +147,13 @@ segment. The pairing below compares tags by their signed difference modulo
 Pairing and order
 -----------------
 
-Each side buffers up to two complete windows. The block compares the oldest
-complete window of each side as soon as both exist. With tags ``tu``
-(upstream) and ``td`` (downstream), let ``d`` = ``tu`` − ``td`` modulo 256,
-read as a signed 8-bit number.
+Each side buffers two complete windows, a window under test included until its
+last segment is read, and its port may take a few beats more before ready
+falls. The block compares the oldest complete window of each side as soon as
+both exist. Windows are compared one at a time, and the next comparison waits
+until the last downstream segment of the window under test has been read. With
+tags ``tu`` (upstream) and ``td`` (downstream), let ``d`` = ``tu`` − ``td``
+modulo 256, read as a signed 8-bit number.
 
 .. list-table::
    :header-rows: 1
@@ -305,11 +311,13 @@ Timing
    * - pairs tested per cycle
      - L (1), 137.5 million per second at 137.5 MHz, 150 million at 150 MHz
    * - cycles of a paired window
-     - ceil(U/L) passes of max(D, L) cycles
+     - ceil(U/L) passes of max(D, L) cycles, and L + 2 cycles between consecutive paired windows
    * - downstream read to candidate FIFO write
      - 10 cycles, 12 at most for every pair
    * - candidates taken by the kinematics
      - one every 10 cycles while candidates are queued and the output FIFO has room
+   * - last beat of a window to the transfer of its first primitive, block idle and its first pair passing
+     - at most 37 + L cycles
    * - buffered candidates and primitives
      - 256 each
 
@@ -449,9 +457,10 @@ block before it. Unused register bits read 0.
 
 Registers 0x04 to 0x0D are the editable set. They act on the data path only
 through an apply. Registers 0x10 to 0x15 show the main domain's counters as
-they were at the last completed snapshot. The counters count from 0 after a
-main reset, and each stops at 0xFFFF. An event that comes while a counter
-holds 0xFFFF is not counted.
+they were at the last completed snapshot. Every register is unsigned except
+``ZMIN`` and ``ZMAX``. The counters count from 0 after a main reset, and each
+stops at 0xFFFF. An event that comes while a counter holds 0xFFFF is not
+counted.
 
 Apply
 -----
@@ -471,8 +480,9 @@ active at the first pair of the next paired window that tests pairs. Until
 then the previous constants stay in use, and a second apply before that
 point overwrites the idle bank again, so the last one wins. Apply busy can
 stay set for as long as queued candidates keep the idle bank in use, for
-example while ``tp_ready`` is low. When the idle bank is not in use, apply
-busy clears within 24 ``ring_clk`` cycles of the command.
+example while ``tp_ready`` is low. When the idle bank stays idle and not in
+use for three ``ring_clk`` cycles after the command, apply busy clears within
+24 ``ring_clk`` cycles of it.
 
 Snapshot
 --------
@@ -482,7 +492,8 @@ snapshot: the main domain copies its six counters into a main-side holding
 set, and the ring domain copies that into registers 0x10 to 0x15 before
 snapshot busy clears. The six values are taken at one ``clk`` edge. A write
 with bit 1 set while snapshot busy is set has no command effect. Bits 0 and 1
-may be set in one write.
+may be set in one write. Snapshot busy clears within 24 ``ring_clk`` cycles
+of the command while ``rst_n`` stays high.
 
 Resets
 ------
@@ -498,8 +509,10 @@ requests a reload from the ring. The ring answers by sending its holding set,
 which is the set of the last apply, or the defaults if no apply has completed
 since the last ring reset. The editable set is not copied for a reload. The
 reloaded bank becomes active at once. ``bt_ready`` and ``sp_ready`` stay low
-until the reload is complete, within 40 ``clk`` cycles and 10 ``ring_clk``
-cycles of the release while ``ring_rst_n`` stays high. A beat offered in the
+until the reload is complete, within 40 ``clk`` cycles plus 10 ``ring_clk``
+cycles of the release while ``ring_rst_n`` stays high. If ``ring_rst_n`` is
+still low at the main domain's release, the readies rise within 8
+``ring_clk`` cycles after it rises. A beat offered in the
 first cycle after the release waits for ready. Apply busy is set while the
 reload is sent, and an apply command in that time is carried out as a write
 with no command. An apply in progress when the main reset comes completes as
@@ -517,6 +530,10 @@ request therefore leaves the ring side at the third rising edge of
 ``ring_clk`` after the main domain's release or later, and ``bt_ready`` and
 ``sp_ready`` are still low at that edge. If no apply or reload was in
 progress when the main reset came, apply busy is set at that edge or later.
+An apply or a snapshot commanded while ``rst_n`` is low, or before apply busy
+is set for the reload, starts as usual and completes as one in progress at
+the reset, the apply as the reload and the snapshot with the counters after
+the reset.
 
 A ring reset alone (``ring_rst_n`` low while the main domain runs) returns the
 editable set, the holding set and the snapshot registers to their defaults,
