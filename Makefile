@@ -1628,6 +1628,18 @@ lockstep-bad: $(LOCKSTEP_REFERENCE) tests/cases/gate_too_narrow.patch
 	grep -m 3 '^MISMATCH clk cycle [0-9]* .* tp_data' $(LOCKSTEP_DIR)/gate_too_narrow.log
 	@echo "the copy with the narrow gate failed as it should"
 
+# two lanes passing a pair every cycle, the kinematics still taking a
+# candidate every 10 cycles, and windows of other sizes and under backpressure
+TWO_LANES_DIR := build/two_lanes
+TWO_LANES_BENCH := tb/kdf_model.sv tb/kdf_stimulus.sv tests/two_lanes/kdf_two_lanes_tb.sv
+
+.PHONY: two-lanes
+two-lanes: SIM_TOP := kdf_two_lanes_tb
+two-lanes:
+	mkdir -p $(TWO_LANES_DIR)
+	$(SIM_RUN) $(RTL_FILES) $(TWO_LANES_BENCH) $(SIM_MODELS) 2>&1 | tee $(TWO_LANES_DIR)/two_lanes.log
+	grep -q '^TWO LANES PASS' $(TWO_LANES_DIR)/two_lanes.log
+
 # Insertion delay and skew again on the libraries and corner parasitics that
 # sign-off times with, in one session of the static timer for each corner.
 # The netlist and parasitics are those of a revision's hand-off views.
