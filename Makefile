@@ -865,9 +865,10 @@ sweep-miss-bad: $(SWEEP_MISS_COPIES:%=tests/cases/%.patch) | $(CHECKS_DIR)
 	grep 'set B still applying [0-9]* ring_clk cycles after its command' $(SWEEP_MISS)/search_fault.log
 	@echo "the sweeps off their aim failed as they should"
 
-# unit testbenches of the lane and the kinematics, against the formulas
-.PHONY: unit unit-lane unit-kin
-unit: unit-lane unit-kin
+# unit testbenches of the lane and the kinematics, against the formulas, and
+# of the candidate FIFO against a scoreboard
+.PHONY: unit unit-lane unit-kin unit-cand-fifo
+unit: unit-lane unit-kin unit-cand-fifo
 
 # The units' clock gates take the kit's cell model.
 UNIT_GATE := rtl/kdf_clock_gate.sv $(CELLS)/verilog/sg13g2_stdcell.v $(CELLS)/verilog/sg13g2_udp.v
@@ -879,6 +880,17 @@ unit-lane:
 unit-kin: SIM_TOP := kdf_kin_tb
 unit-kin:
 	$(SIM_RUN) rtl/kdf_pkg.sv rtl/kdf_kin.sv $(UNIT_GATE) tb/unit/kdf_kin_tb.sv +seed=1
+
+# the candidate FIFO at two lanes, with the kit's model of its macro
+CAND_FIFO_RTL ?= rtl/kdf_cand_fifo.sv
+CAND_FIFO_LOG ?= build/unit/cand_fifo.log
+unit-cand-fifo: SIM_TOP := kdf_cand_fifo_tb
+unit-cand-fifo:
+	mkdir -p $(dir $(CAND_FIFO_LOG))
+	$(SIM_RUN) rtl/kdf_pkg.sv rtl/kdf_sram_2p.sv $(CAND_FIFO_RTL) $(UNIT_GATE) \
+	  $(SRAM)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  tb/unit/kdf_cand_fifo_tb.sv +seed=1 2>&1 | tee $(CAND_FIFO_LOG)
+	grep -q '^CAND FIFO PASS' $(CAND_FIFO_LOG)
 
 # function checks of the sign-off: lock, design, bench, coverage and mutants
 # sign-off's function checks at the current release's level, the speed
@@ -949,7 +961,7 @@ OWN_CHECKS_150 := spares-check spares-moved-bad spares-leaves spares-leaves-bad 
   spares-same spares-same-bad macro-capture macro-capture-bad pins-same pins-same-bad \
   gates-test-enable gates-test-enable-bad scan-shift scan-shift-bad reset-x reset-x-bad clock-tree \
   clock-tree-bad latency latency-bad stage-abort-bad test-mode-bad sweep-miss-bad unit lockstep lockstep-bad \
-  fix-mutants speed-bad
+  fix-mutants speed-bad two-lanes two-lanes-bad
 
 signoff: release-2-2
 	failed=""; \
@@ -1639,6 +1651,25 @@ two-lanes:
 	mkdir -p $(TWO_LANES_DIR)
 	$(SIM_RUN) $(RTL_FILES) $(TWO_LANES_BENCH) $(SIM_MODELS) 2>&1 | tee $(TWO_LANES_DIR)/two_lanes.log
 	grep -q '^TWO LANES PASS' $(TWO_LANES_DIR)/two_lanes.log
+
+# a copy whose read again waits for a cycle without a second write must fail
+# both the two-lane bench and the candidate FIFO's unit bench
+.PHONY: two-lanes-bad
+two-lanes-bad: SIM_TOP := kdf_two_lanes_tb
+two-lanes-bad: tests/cases/read_waits_for_second_write.patch
+	rm -rf $(TWO_LANES_DIR)/read_waits
+	mkdir -p $(TWO_LANES_DIR)/read_waits
+	cp -r rtl $(TWO_LANES_DIR)/read_waits/
+	patch -s -d $(TWO_LANES_DIR)/read_waits -p1 < tests/cases/read_waits_for_second_write.patch
+	if $(SIM_RUN) $(addprefix $(TWO_LANES_DIR)/read_waits/,$(RTL_FILES)) $(TWO_LANES_BENCH) $(SIM_MODELS) \
+	  > $(TWO_LANES_DIR)/read_waits.log 2>&1; then echo "the copy whose read waits passed"; exit 1; fi
+	grep -q '^TWO LANES FAIL' $(TWO_LANES_DIR)/read_waits.log
+	grep -m 1 '^FAIL stream: window 10: first primitive [0-9]* cycles after the last beat' $(TWO_LANES_DIR)/read_waits.log
+	if $(MAKE) --no-print-directory unit-cand-fifo CAND_FIFO_RTL=$(TWO_LANES_DIR)/read_waits/rtl/kdf_cand_fifo.sv \
+	  CAND_FIFO_LOG=$(TWO_LANES_DIR)/read_waits_unit.log > /dev/null 2>&1; then \
+	  echo "the unit bench passed the copy whose read waits"; exit 1; fi
+	grep -m 1 'read held off at cycle' $(TWO_LANES_DIR)/read_waits_unit.log
+	@echo "the copy whose read waits failed as it should"
 
 # Insertion delay and skew again on the libraries and corner parasitics that
 # sign-off times with, in one session of the static timer for each corner.

@@ -603,7 +603,7 @@ Revision history
 ----------------
 
 The register map, the defaults and the counters are those of release 1.2,
-which releases 2.x and 3.0 keep. Earlier releases differ only as the table
+which releases 2.x and 3.x keep. Earlier releases differ only as the table
 gives. Every other rule of this document holds for all of them.
 
 .. list-table::
@@ -629,3 +629,5 @@ gives. Every other rule of this document holds for all of them.
      - no change at the ports or registers: the layout of release 2.1 with spare group g13 laid out again; ``REVISION`` still reads 1
    * - 3.0
      - ``clk`` at 150 MHz (6.667 ns) with the port budgets in the same percentages of the period; no change of function, latency in cycles, registers or ``REVISION``, which still reads 1
+   * - 3.1
+     - no change at one lane, where the layouts are those of release 3.0; at two lanes the kinematics take a candidate every 10 cycles also while both lanes write (in earlier releases a read waited for a cycle without a second write, for up to about 120 cycles)

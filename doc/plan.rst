@@ -35,7 +35,7 @@ Units
        off at one lane
    * - ``kdf_cand_fifo``
      - four two-port macros, pointers, port sharing between writes and the
-       kinematics read
+       kinematics read, and at two lanes a queue of held second writes
    * - ``kdf_kin``
      - square root, dividers and multipliers for one candidate at a time
    * - ``kdf_out_fifo``
@@ -130,10 +130,19 @@ Candidate FIFO and kinematics
 -----------------------------
 
 The FIFO is 256 entries of 128 bits over four macros of 256x32. ``wr0`` goes
-to the next free entry and ``wr1`` to the one after it, through ports A and B
-of every macro. The kinematics reads through port B in a cycle where port B
-does not write. ``kdf_cand_fifo`` starts a read when it holds a candidate,
-``rd_ready`` is high and no read is in flight. The candidate appears on
+to the next free entry through port A of every macro, and ``wr1`` to the one
+after it through port B. The kinematics reads through port B.
+``kdf_cand_fifo`` starts a read when it holds a candidate, ``rd_ready`` is
+high and no read is in flight, whatever the writes do.
+
+At one lane port B only reads. At two lanes a ``wr1`` that meets the start of
+a read is held in a queue of 16 entries and written through port B in a later
+cycle in which port B neither writes nor starts a read. A read of an entry
+that is still held takes it from the queue, with the same timing. Each hold
+needs a read, and reads come at most once in 10 cycles, while the credit ends
+a run of double writes within about 135 cycles (256 entries filled at 1.9 a
+cycle). The queue therefore holds at most about 14 entries, and an assertion
+in the RTL checks that it never overflows. The candidate appears on
 ``rd_cand`` with a one-cycle ``rd_valid`` pulse one cycle after the read, and
 the next read starts no earlier than the cycle after that pulse. A candidate
 is readable from the cycle after its write.

@@ -252,7 +252,7 @@ module kdf
     .wr1_cand  (wr1_cand)
   );
 
-  kdf_cand_fifo u_cand_fifo (
+  kdf_cand_fifo #(.LANES(LANES)) u_cand_fifo (
     .clk       (clk),
     .rst_n     (main_rst_n),
     .scan_en   (scan_en),
