@@ -376,6 +376,27 @@ $(B)/equiv.pass: $(B)/placed.def $(B)/synth.v $(LAYOUT_RTL) scripts/strip_ports.
 	cd "$$(realpath $(B)/equiv)" && $(EQUIV_RUN) 2>&1 | tee equiv.log
 	touch $@
 
+# equivalence of a revision's final netlist with the rtl as it stands, scan
+# outputs taken off both, with the hints of the synthesis it came from; the
+# speed grade's layouts are repaired from the second base's synthesis
+EQUIV_FINAL_NETLIST ?= $(B)/final.v
+EQUIV_FINAL_DIR ?= $(B)/equiv_final
+EQUIV_FINAL_SYNTH ?= build/kdf2
+
+.PHONY: equiv-final equiv-final-north
+equiv-final: EQUIV_HINTS = $(realpath $(EQUIV_FINAL_SYNTH))/stages
+equiv-final: $(EQUIV_FINAL_NETLIST) $(RTL_FILES) scripts/strip_ports.py
+	rm -rf $(EQUIV_FINAL_DIR)
+	mkdir -p $(EQUIV_FINAL_DIR)/in
+	$(SYNTH_REF) $(foreach lib,$(LIB_SLOW),--lib $(lib)) --remove-port scan_out \
+	  -o $(EQUIV_FINAL_DIR)/in/ref.v $(RTL_FILES)
+	python3 scripts/strip_ports.py $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_DIR)/in/net.v scan_out
+	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_FINAL_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_FINAL_DIR))" && $(EQUIV_RUN) 2>&1 | tee equiv.log
+
+equiv-final-north:
+	$(MAKE) equiv-final EQUIV_FINAL_NETLIST=$(NORTH_DIR)/final.v EQUIV_FINAL_DIR=$(NORTH_DIR)/equiv_final
+
 # the layout checks on a copy with an upright macro, a cell off its supply
 # and constraints that name a missing flop and drop an output budget
 check-layout-bad: $(B)/placed.def tests/cases/bad_layout.tcl tests/cases/bad_names.sdc
@@ -961,7 +982,7 @@ OWN_CHECKS_150 := spares-check spares-moved-bad spares-leaves spares-leaves-bad 
   spares-same spares-same-bad macro-capture macro-capture-bad pins-same pins-same-bad \
   gates-test-enable gates-test-enable-bad scan-shift scan-shift-bad reset-x reset-x-bad clock-tree \
   clock-tree-bad latency latency-bad stage-abort-bad test-mode-bad sweep-miss-bad unit lockstep lockstep-bad \
-  fix-mutants speed-bad two-lanes two-lanes-bad
+  fix-mutants speed-bad two-lanes two-lanes-bad equiv-final equiv-final-north
 
 signoff: release-2-2
 	failed=""; \
