@@ -86,6 +86,12 @@ repeated here.
      - release 1.2's RTL and the RTL as it stands, on the locked stimulus
      - the spare word gate opens only while the spare is empty
        (``gate_too_narrow.patch``)
+   * - ``two-lanes``
+     - ``tests/two_lanes/kdf_two_lanes_tb.sv``
+     - the RTL at ``LANES`` = 2 and the reference model
+     - the candidate FIFO's read again waits for a cycle without a second
+       write (``read_waits_for_second_write.patch``), also run on the unit
+       bench ``tb/unit/kdf_cand_fifo_tb.sv``
    * - ``fix-layers``
      - ``scripts/gds_layers.py``
      - each changed GDS and its start of release 1.1
@@ -540,6 +546,24 @@ must add the inserted buffer's net to the list. In the speed grade
 ``pins-same`` compares both revisions with release 2.2's, and the spare
 checks read release 2.2's spare list and placed layout, from which the
 speed grade starts.
+
+Two lanes
+---------
+
+The block is laid out at one lane, and the top-level testbench runs only
+there, so ``two-lanes`` runs the RTL at ``LANES`` = 2 on a bench of its own.
+A window of one pair gives the reference latency from the later last beat to
+its primitive. A 4 x 60 window, whose 240 pairs pass two a cycle, must give
+its first primitive no later than that and every following one exactly 10
+cycles after the last, with each word equal to the reference pair's. Windows
+of 2 x 100, 2 x 160, 3 x 37 and 5 x 29 passing pairs are held to the same
+rules and to the reference model's words, and two windows under ``tp_ready``
+backpressure to the count, order and words. ``unit-cand-fifo`` drives the
+candidate FIFO at two lanes with random single and double writes within the
+free room and a reader at the kinematics' interval, and checks every word
+and that no read waits while the reader is ready and a candidate is queued.
+``equiv-final`` and ``equiv-final-north`` prove each speed-grade revision's
+routed netlist equal to the RTL as it stands.
 
 Running
 -------

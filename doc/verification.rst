@@ -661,12 +661,30 @@ cut's edge.
 Speed grade
 -----------
 
-The speed grade keeps release 2.2's RTL, so the unit benches and the
-lockstep bench are unchanged. Its sign-off (``kdf150``, record run R147)
+At one lane the speed grade's RTL has release 2.2's function, and the
+lockstep bench is unchanged. Its sign-off (``kdf150``, record run R147)
 runs the locked bench, the gate-level runs, coverage and mutants at the
 level's period of 6.667 ns: 16 of 16 bench items at 149.7 Mpairs/s, 24 of 24
 gate-level items, 816 of 816 lines and 344 of 344 branches, and 29 of 30 and
-18 of 20 mutants with the same three survivors as at 7.27 ns. The make
+18 of 20 mutants with the same three survivors as at 7.27 ns. On the RTL of
+release 3.1, whose candidate FIFO has one line fewer at one lane, the same
+checks gave 815 of 815 lines, 343 of 343 branches and the same mutants and
+survivors (R158). The make
 targets of the speed grade (``LAYOUT=kdf150``) run the reset, scan and
 latency benches and the planted faults of the bench at the design file's
 period, and the earlier levels keep 7.27 ns.
+
+Two lanes
+---------
+
+The block is built at one lane, and the locked bench runs only there. The
+RTL at ``LANES`` = 2 is run by its own bench, ``tests/two_lanes/``, with
+``clk`` at 6.667 ns and ``ring_clk`` at 50 ns, and the candidate FIFO at two
+lanes by a unit bench, ``tb/unit/kdf_cand_fifo_tb.sv`` (Own checks,
+section Two lanes). On the RTL of release 3.1 a window of one pair gives its
+primitive 39 cycles after the later last beat, and windows of 4 x 60,
+2 x 100, 2 x 160, 3 x 37 and 5 x 29 passing pairs give their first
+primitive after 39 cycles and the rest exactly 10 cycles apart. The unit
+bench held at most 12 second writes in the queue of 16 (R155). The
+two-lane bench checks only all-pass windows at the default constants; cuts
+that fail some pairs, applies and resets at two lanes are not run.

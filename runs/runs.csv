@@ -153,3 +153,8 @@ R150,b251ee2,own checks of the speed grade and its revision in the working tree 
 R151,48dd4a7,the kit's extra DRC rules on both GDS of release 3.0,,,,,0,,extra_rules.rst,PASS drc with no marker on both (3337 s and 3323 s)
 R152,09be680,CI (.ci/run) in a clean clone on 4 threads,,,,,,,release_3_0.rst,15 passed 0 failed in about 14 min
 R153,912442d,make signoff SIGNOFF_FLAGS=--release in a clean clone (47 min),0.134,0,0.097,,0,650655,release_3_0.rst,release 2.2 rebuilt to its checksums; SIGNOFF PASS at kdf150 and kdf150_eco; views within 2.2 ps; every own check passed but macro-capture (open)
+R154,26efa88,make two-lanes on the RTL of release 3.0 (LANES = 2),,,,,,,two_lanes.rst,TWO LANES FAIL: 4 x 60 window's first primitive 158 cycles after the last beat against 39 for one pair
+R155,838d0e8,make two-lanes unit-cand-fifo two-lanes-bad on the mended RTL,,,,,,,two_lanes.rst,TWO LANES PASS (first primitive 39 cycles; gaps 10); unit bench at most 12 writes held; both benches failed on the copy whose read waits
+R156,838d0e8,synthesis of the second base and release 2.2 and 3.0 rebuilt,,,,,,,two_lanes.rst,synth.v sha256 546218ae unchanged; release_2_2.sha256 and release_3_0.sha256 OK
+R157,5381f47,equivalence of kdf150 and kdf150_eco final netlists with the mended RTL,,,,,,,two_lanes.rst,EQUIVALENT (exit 0) for both
+R158,838d0e8,sign-off's function checks at kdf150 (make function),,,,,,,two_lanes.rst,PASS: 815 of 815 lines; 343 of 343 branches; 29 of 30 and 18 of 20 mutants
