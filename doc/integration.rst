@@ -12,7 +12,9 @@ both revisions after a change of function on the metal and via layers alone
 (``base_fix`` and ``north_fix``), with the same cells, pins, clock tree and
 base layers as release 1.1. Releases 2.0, 2.1 and 2.2 deliver a second
 base of both revisions with the same pins, and release 3.0 a speed grade of
-it at 150 MHz.
+it at 150 MHz. Release 3.1 delivers release 3.0's layouts and views
+unchanged. Its RTL change acts only at two lanes, and the one-lane netlist
+is the same.
 
 Release 3.0
 -----------

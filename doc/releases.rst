@@ -6,7 +6,7 @@ The block has been released on two bases and one speed grade. The first base (re
 levels ``kdf`` and ``kdf_eco``, and after the metal-only change of release
 1.2 as ``kdf_fix`` and ``kdf_eco_fix``. The second base (releases 2.0 to
 2.2) is built with ``LAYOUT=kdf2`` in ``build/kdf2`` and ``build/kdf2_north``
-and signed off as ``kdf2`` and ``kdf2_eco``. The speed grade (release 3.0)
+and signed off as ``kdf2`` and ``kdf2_eco``. The speed grade (releases 3.0 and 3.1)
 is built with ``LAYOUT=kdf150`` in ``build/kdf150`` and ``build/kdf150_north``
 from release 2.2's routed base and signed off as ``kdf150`` and
 ``kdf150_eco``. Each base has a base revision,
@@ -57,6 +57,11 @@ tags.
    * - 3.0
      - ``v3.0`` (commit e5e65e4)
      - R153, 912442d (and R149, b251ee2)
+     - ``kdf150``, ``kdf150_eco``
+     - ``SIGNOFF PASS`` at both, ``macro-capture`` open
+   * - 3.1
+     - ``v3.1`` (the commit that records R159)
+     - R159, 5381f47
      - ``kdf150``, ``kdf150_eco``
      - ``SIGNOFF PASS`` at both, ``macro-capture`` open
 
@@ -569,3 +574,20 @@ macros in runs/macros_3_0.rst: 37.70 mW on sign-off's figure, about
 43.5 mW with the macros' reads accounted by hand. Release 2.2 stays
 buildable: ``make release-2-2`` rebuilds both its layouts from committed
 files and checks them against ``runs/release_2_2.sha256`` (R149, R153).
+
+Release 3.1
+-----------
+
+Release 3.1 mends the candidate FIFO at two lanes, where a read waited for
+a cycle without a second write, so that the kinematics take a candidate
+every 10 cycles also while both lanes write (runs/two_lanes.rst). The new
+bench of two lanes failed on release 3.0's RTL (R154) and passes on the
+mended one (R155). At one lane synthesis gives the same netlist byte for
+byte, so no layout was made. Release 3.0's layouts are rebuilt unchanged,
+and both final netlists are proven equal to the mended RTL (R156, R157).
+The release run R159 (``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of 5381f47) gave ``SIGNOFF PASS`` at ``kdf150`` and ``kdf150_eco``,
+with every own check but the open ``macro-capture`` passing, and CI passed
+17 of 17 steps (R160). The interface specification now also gives the
+bounds and rules that a reader had to guess. The record is in
+runs/release_3_1.rst.

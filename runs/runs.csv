@@ -158,3 +158,5 @@ R155,838d0e8,make two-lanes unit-cand-fifo two-lanes-bad on the mended RTL,,,,,,
 R156,838d0e8,synthesis of the second base and release 2.2 and 3.0 rebuilt,,,,,,,two_lanes.rst,synth.v sha256 546218ae unchanged; release_2_2.sha256 and release_3_0.sha256 OK
 R157,5381f47,equivalence of kdf150 and kdf150_eco final netlists with the mended RTL,,,,,,,two_lanes.rst,EQUIVALENT (exit 0) for both
 R158,838d0e8,sign-off's function checks at kdf150 (make function),,,,,,,two_lanes.rst,PASS: 815 of 815 lines; 343 of 343 branches; 29 of 30 and 18 of 20 mutants
+R159,5381f47,make signoff SIGNOFF_FLAGS=--release in a clean clone (47 min),0.134,0,0.097,,0,650655,release_3_1.rst,release 2.2 and 3.0 layouts rebuilt to their checksums; SIGNOFF PASS at kdf150 and kdf150_eco; both final netlists EQUIVALENT; every own check passed but macro-capture (open)
+R160,5381f47,CI (.ci/run) in a clean clone on 4 threads,,,,,,,release_3_1.rst,17 passed 0 failed in 14.5 min
