@@ -60,7 +60,7 @@ tags.
      - ``kdf150``, ``kdf150_eco``
      - ``SIGNOFF PASS`` at both, ``macro-capture`` open
    * - 3.1
-     - ``v3.1`` (the commit that records R159)
+     - ``v3.1`` (commit 65008bb)
      - R159, 5381f47
      - ``kdf150``, ``kdf150_eco``
      - ``SIGNOFF PASS`` at both, ``macro-capture`` open

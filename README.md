@@ -32,8 +32,8 @@ release 2.2's layouts and release 3.0's equal to their checksums and proving
 both final netlists equal to the RTL. One own check is open,
 `macro-capture` (below). The layouts are those of release 3.0, so the
 figures come from its record runs R147 and R148, whose sign-off figures R159 repeated;
-release 2.2's are from R113 and R117. The tag `v3.1` is on the commit that
-records R159, which adds only documents and run records to 5381f47.
+release 2.2's are from R113 and R117. The tag `v3.1` is on commit 65008bb, which
+records R159 and adds only documents and run records to 5381f47.
 
 | target | specification | release 3.1 `kdf150` | `kdf150_eco` | release 2.2 `kdf2` | run |
 |---|---|---|---|---|---|
